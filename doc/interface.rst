@@ -1,0 +1,342 @@
+MINV interface
+==============
+
+This document gives what is seen at MINV's ports and at the registers behind them, fully enough to verify
+the block from. Cycle numbers count rising edges of ``clk``. "Sampled at edge e" means the port register
+takes the value at edge e, and "from edge e" means the output changes just after edge e. The schedule
+constants ``II`` (issue interval, 16 at eight multipliers) and ``LATENCY`` come from the schedule package
+``rtl/minv_schedule_pkg.sv``.
+
+Ports
+-----
+
+Every functional, BIST and status port is registered at its edge of the block. The test ports are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - edge
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - north
+     - core clock, 120 MHz in ``func`` and ``bist``, 25 MHz in ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - north
+     - asynchronous reset, active low
+   * - ``s_axis_tdata``
+     - 128
+     - in
+     - west
+     - stream data, eight 16-bit values a beat
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - 1 each
+     - in
+     - west
+     - stream handshake, end of packet, configuration packet
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - west
+     - the block takes a beat at an edge where ``tvalid`` and ``tready`` are both high
+   * - ``eq_addr``
+     - 8
+     - in
+     - east
+     - equalizer read address, ``{tone[6:0], word}``
+   * - ``eq_rdata``
+     - 128
+     - out
+     - east
+     - the addressed output word
+   * - ``bist_en``
+     - 1
+     - in
+     - north
+     - BIST mode
+   * - ``bist_sel``
+     - 3
+     - in
+     - north
+     - macro: 0 to 3 input banks 0 to 3, 4 to 7 output banks 0 to 3
+   * - ``bist_port``
+     - 1
+     - in
+     - north
+     - port of an output bank: 0 port A, 1 port B
+   * - ``bist_addr``
+     - 9
+     - in
+     - north
+     - word address (input banks use bits 7:0)
+   * - ``bist_din``, ``bist_bm``
+     - 64 each
+     - in
+     - north
+     - write data and bit mask (output banks use bits 31:0)
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - 1 each
+     - in
+     - north
+     - memory enable, write enable, read enable of the selected macro and port
+   * - ``bist_dout``
+     - 64
+     - out
+     - north
+     - read data of the selected macro (output banks in bits 31:0, upper bits zero)
+   * - ``status_busy``, ``status_tone_done``, ``status_singular``, ``status_packet_done``, ``status_error``
+     - 1 each
+     - out
+     - north
+     - see Status
+   * - ``scan_en``
+     - 1
+     - in
+     - north
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - 8 each
+     - in, out
+     - north
+     - eight scan chains
+   * - ``test_mode``
+     - 1
+     - in
+     - north
+     - test mode, bypasses the reset synchronizer
+
+Reset
+-----
+
+``rst_n`` passes through a two-stage synchronizer and a third register that drives the reset tree, so the
+internal reset asserts and releases on clock edges. If ``rst_n`` is first sampled low at edge ``a``,
+``s_axis_tready`` is low from edge ``a + 1`` (its register is cleared through its data input, on a timed
+path), and the internal reset asserts at edge ``a + 2``. If ``rst_n`` is first sampled high at edge ``b``, the
+internal reset releases at edge ``b + 2``, and ``s_axis_tready`` can be high from edge ``b + 3``. While the
+internal reset is asserted, ``eq_rdata`` is zero, ``bist_dout`` is zero and every status output is low.
+
+The minimum reset length is four clock cycles of ``rst_n`` low. That covers two synchronizer stages and the
+tree register, and clears every control register, every valid bit in the pipeline and the read port's
+packet list in one edge of the asserted tree. A beat accepted at edge ``a + 1`` or earlier and not yet
+processed is lost, and so is every tone in flight.
+
+A reset leaves the banks' contents as they are. Tones written before the reset can still be read, but the
+read port's packet list is empty after it, so reads go to output half 0 until a packet is written.
+
+With ``test_mode`` high, ``rst_n`` drives the reset tree directly, so that the tester controls it.
+
+Estimator stream
+----------------
+
+Packets
+~~~~~~~
+
+A packet whose first beat has ``s_axis_tuser`` high is a configuration packet of one beat with
+``s_axis_tlast`` high. ``s_axis_tuser`` is read only on a packet's first beat.
+
+.. list-table:: Configuration beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - after reset
+   * - 7:0
+     - tone count, 1 to 128
+     - 114
+   * - 15:8
+     - exponent bias, two's complement
+     - 0
+   * - 16
+     - bank select: output half of the next data packet
+     - 0
+   * - 127:17
+     - zero
+     -
+
+Any other packet is a data packet of exactly two beats for each tone of the configured count, the last with
+``s_axis_tlast`` high. Beat 0 of a tone carries values v0 (bits 15:0) to v7 (bits 127:112), beat 1 carries v8
+to v15. A data packet takes the configuration in force when its first beat is accepted (tone count, bias
+and output half), and keeps it to the end, so a configuration packet never changes a packet already begun.
+The output half alternates: each data packet takes the current output half, and the next one takes the other,
+unless a configuration packet sets it again.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration with tone count 0 or above 128
+     - the whole configuration is ignored, ``status_error`` pulses
+   * - configuration beat without ``s_axis_tlast``
+     - the configuration takes effect, the beats up to the next ``s_axis_tlast`` are taken and dropped, ``status_error`` pulses
+   * - data packet with ``s_axis_tlast`` before its last beat
+     - the packet ends there; the loader writes zero beats for the rest of its tones (``s_axis_tready`` low meanwhile), which come out singular, and ``status_error`` pulses
+   * - data packet without ``s_axis_tlast`` on its last beat
+     - the packet ends after its last beat; beats up to the next ``s_axis_tlast`` are taken and dropped, ``status_error`` pulses
+
+The processing of a packet never depends on its data, so a malformed packet's tones keep the grid and the
+latency.
+
+Flow control
+~~~~~~~~~~~~
+
+``s_axis_tready`` is registered. It is low:
+
+* in one cycle of every issue interval, at a fixed phase, because the input banks' single port is then
+  reserved for a tone read whether or not a tone issues;
+* while both input halves hold packets that have not been read completely;
+* while the loader writes zero beats for an early ``s_axis_tlast``;
+* during reset as given above, and in BIST mode.
+
+An input half is free again once its packet's last tone has been read.
+
+Processing
+----------
+
+The sequencer issues tones on a free-running grid of ``II`` cycles. A tone is read from the input banks in a
+cycle of phase 0, and a loaded packet's first tone is read at the first phase-0 cycle that is at least three
+cycles after the edge that accepted the packet's last beat (or wrote its last zero beat). Its other tones
+follow every ``II`` cycles, and the next packet, if loaded, follows with no idle interval.
+
+A tone's second output word is written ``LATENCY`` cycles after its read, and its first word one cycle
+before, so results are written in issue order, exactly ``II`` cycles apart within a packet.
+
+Output banks and read port
+--------------------------
+
+Output words
+~~~~~~~~~~~~
+
+Each tone gives two 128-bit words, each value as a 15-bit two's-complement mantissa under one shared exponent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 0
+     - 127:120
+     - exponent field, two's complement: the group exponent plus the packet's bias, limited to -128 to 127
+   * - 0
+     - 119:0
+     - mantissa of v7 (bits 119:105) down to v0 (bits 14:0)
+   * - 1
+     - 127:121
+     - zero
+   * - 1
+     - 120
+     - singular flag
+   * - 1
+     - 119:0
+     - mantissa of v15 (bits 119:105) down to v8 (bits 14:0)
+
+Value i of the inverse is ``mantissa_i * 2^(exponent field - bias)``. A singular tone has zero mantissas, a
+zero exponent field and the singular flag set. The value order is that of the inputs (specification,
+Input values).
+
+Addresses
+~~~~~~~~~
+
+Output bank b holds bits ``32b + 31`` to ``32b`` of every word at address ``{half, tone[6:0], word}``. Port A
+writes, port B reads. The input banks hold a tone at address ``{half, tone[6:0]}``, bank b holding values
+``4b`` to ``4b + 3``.
+
+Read port
+~~~~~~~~~
+
+``eq_addr`` sampled at edge e gives the addressed word on ``eq_rdata`` from edge ``e + 4`` to edge
+``e + 5``. The read latency is therefore four cycles, and a new address can be given every cycle.
+
+The read port keeps a list, in write order, of up to four packets that the writer has begun and the
+equalizer has not finished, each with its output half and tone count. A packet joins the list when its
+first word is written. Reads go to the half of the oldest packet in the list. When ``eq_addr`` addresses the
+second word of that packet's last tone, the read port marks it finished, and at the next sample of
+``eq_addr = 0`` it leaves the list, so that read and the ones after it go to the next packet. Idle addresses
+between the last word and 0 do not matter, but an idle equalizer must not address the last word of a
+packet and then 0 again before the next packet is due. With the list empty, reads go to the half of the
+packet that left it last (half 0 after reset). A packet that would join a full list is not listed and
+``status_error`` pulses.
+
+The equalizer must not read a tone before it is written. A read of the word that port A writes in the same
+cycle returns undefined data. A read of a tone not yet written returns that address's earlier contents.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - meaning
+   * - ``status_busy``
+     - high while a packet is being loaded, a loaded packet waits, or a tone is in the pipeline
+   * - ``status_tone_done``
+     - high for one cycle, in cycle ``LATENCY + 2`` of each tone (two cycles after its second word is written)
+   * - ``status_singular``
+     - high with ``status_tone_done`` when the tone is singular
+   * - ``status_packet_done``
+     - high with ``status_tone_done`` of a packet's last tone
+   * - ``status_error``
+     - high for one cycle after a malformed packet or a list overflow (Malformed packets, Read port)
+
+BIST
+----
+
+The BIST bus serves the chip's BIST controller on the core clock. The bus is sampled at edge e, registered
+again near the macros at edge ``e + 1``, and reaches the selected macro's BIST pins in cycle ``e + 1``. A
+read's data is on ``bist_dout`` from edge ``e + 4`` until the next read's data replaces it.
+
+When ``bist_en`` changes (sampled at edge e), every functional and BIST memory enable at the macros is low
+in cycles ``e + 1`` and ``e + 2``, the macros' BIST_EN pins change at edge ``e + 2``, and enables resume in
+cycle ``e + 3``. The BIST controller therefore keeps ``bist_men`` low at the edge that samples the change and
+at the two edges after it; a request in that window is dropped. While ``bist_en`` is high the stream input,
+sequencer, pipeline, writer and read port are held in their reset state, with ``s_axis_tready`` low and
+``eq_rdata`` zero. When it falls they start again as after a reset. The banks' contents are undefined after
+BIST.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - tone read against a load write on the input banks
+     - the read has the cycle; ``s_axis_tready`` is low one cycle earlier at that phase every interval, so no beat waits
+   * - a write of output half h against reads of half h
+     - the equalizer finishes a packet before the writer returns to its half (a system rule); a read of the word written in the same cycle is undefined
+   * - equalizer read of a tone not yet written
+     - returns the earlier contents of that address
+   * - configuration packet while a data packet is loading or in flight
+     - it takes effect from the next data packet's first beat
+   * - ``bist_en`` rising during traffic
+     - tones in flight and the packet loading are dropped; enables follow the BIST sequence above
+   * - reset during a packet
+     - the packet and the tones in flight are dropped; the banks keep their contents
+   * - two status events in one cycle
+     - ``status_tone_done`` and ``status_packet_done`` are high together; errors in one cycle give one pulse
+
+Test ports
+----------
+
+``scan_en`` and ``test_mode`` drive the scan flops, the clock gates' test enables and the reset bypass
+directly, without port registers. ``scan_in[k]`` feeds the first flop of chain k and ``scan_out[k]`` comes from
+its last. In the RTL the scan chains do not exist yet and ``scan_out`` is zero. In ``func`` and ``bist``
+modes ``scan_en`` and ``test_mode`` are low.
+
+Throughput figures
+------------------
+
+In back-to-back packets of 114 tones, ``status_tone_done`` pulses every ``II`` cycles and
+``status_packet_done`` every ``114 II`` cycles (1,824 cycles, 15.2 us at eight multipliers).

@@ -1,0 +1,328 @@
+MINV specification
+==================
+
+MINV is the per-tone 4x4 MMSE matrix inverter of the 802.11n 4x4 baseband. For every tone it takes the
+regularized covariance from the channel estimator, a Hermitian 4x4 matrix sent as sixteen real Q1.15
+values, and leaves the sixteen real values of its inverse in block floating point in output banks that the
+equalizer reads by tone index. The block is one flat level, ``minv``, on IHP SG13G2 at 120 MHz, with four
+single-port 256x64 input banks, four two-port 512x32 output banks and about 33,000 placed cells.
+
+The port-level behaviour, with every port, timing and corner case, is in ``interface.rst``. The bit-exact
+reference model is ``model/minv_model.py``. Where this document and the model differ, the model is wrong.
+
+Data flow
+---------
+
+The loader writes each tone's two stream beats into one half of the input banks. The sequencer issues one
+tone every issue interval from the other half, on a free-running grid. A tone is read from the four input
+banks in one cycle into the bank read register. Eight multiply-accumulate lanes then run a fixed modulo
+schedule: operands come from the bank read register, the intermediate store and the reciprocal unit, results
+go to renormalizers, which write the intermediate store. The reciprocal unit turns the determinant product
+into a normalized reciprocal, the lanes scale the sixteen numerators by it, and the packer writes two
+128-bit words per tone into the output banks.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``minv_stream_in``
+     - AXI4-Stream slave, west port registers, beat assembly, configuration packets and snapshot, malformed packets
+   * - ``minv_in_banks``, ``minv_ram_in``
+     - four 1P 256x64 macros, load writes, tone reads, bank read register, BIST access
+   * - ``minv_sequencer``
+     - issue grid, phase counter, packet and tone counters, input and output halves, tone context pipeline
+   * - ``minv_operand_mux``
+     - both operands of every lane, selected by the schedule from the bank read register, the store and the reciprocal unit
+   * - ``minv_mul_tree``
+     - ``MULTIPLIERS`` lanes of a signed 18x18 Booth multiplier with accumulator, and the group renormalizers
+   * - ``minv_store``
+     - 18-bit mantissas and group exponents between multiply levels, as register chains
+   * - ``minv_recip``
+     - normalizer of the determinant product, seed table, Newton-step glue, zero and sign
+   * - ``minv_packer``
+     - output group renormalizer, exponent bias, singular forcing, output words
+   * - ``minv_out_banks``, ``minv_ram_out``, ``minv_read_port``
+     - four 2P 512x32 macros, port A writes, port B reads, packet list of the read port, east registers
+   * - ``minv_bist``
+     - north BIST bus, enable sequencing around ``bist_en``, read data return
+   * - ``minv_status``, ``minv_reset_sync``, ``minv_clock_gate``
+     - status outputs, reset synchronizer with test bypass, clock-gate wrapper
+
+Tone algorithm
+--------------
+
+Input values
+~~~~~~~~~~~~
+
+A tone is sixteen 16-bit two's-complement Q1.15 values ``v0`` to ``v15``. They hold the upper triangle of
+the Hermitian matrix ``A`` as follows. The real diagonal comes first, then each off-diagonal entry as real
+part and imaginary part.
+
+.. list-table:: Value order (inputs and results)
+   :header-rows: 1
+
+   * - value
+     - entry
+     - name in the algorithm
+   * - v0, v1, v2, v3
+     - A00, A11, A22, A33
+     - ``a``, ``dd``, ``e``, ``h``
+   * - v4, v5
+     - A01 (re, im)
+     - ``br``, ``bi``
+   * - v6, v7
+     - A02
+     - ``pr``, ``pi``
+   * - v8, v9
+     - A03
+     - ``qr``, ``qi``
+   * - v10, v11
+     - A12
+     - ``rr``, ``ri``
+   * - v12, v13
+     - A13
+     - ``sr``, ``si``
+   * - v14, v15
+     - A23
+     - ``gr``, ``gi``
+
+The matrix is split into 2x2 blocks: ``A11 = [[a, b], [b*, dd]]``, ``A12 = [[p, q], [r, s]]``,
+``A22 = [[e, g], [g*, h]]``. The results are the same sixteen positions of ``inv(A)``.
+
+Block inverse
+~~~~~~~~~~~~~
+
+With ``d1 = det(A11)``, ``T = adj(A11) A12``, ``S' = d1 A22 - A12^H T`` (``d1`` times the Schur
+complement), ``d2 = det(S')``, ``U = T adj(S')`` and ``P = d1 d2``, the inverse is
+
+* top-left block: ``(d2 adj(A11) + U T^H) / P``
+* top-right block: ``-d1 U / P``
+* bottom-right block: ``d1^2 adj(S') / P``
+
+Every product runs on the lanes as a sum of real products. Each result below is one operation, a signed sum
+of one, three or five products, and the multiply levels are the groups of the next section.
+
+.. list-table:: Operations (128 real multiplies)
+   :header-rows: 1
+
+   * - level
+     - results
+     - terms each
+     - multiplies
+   * - 1
+     - ``d1 = a dd - br br - bi bi``; ``T00r = dd pr - br rr + bi ri``, ``T00i = dd pi - br ri - bi rr``,
+       ``T01r = dd qr - br sr + bi si``, ``T01i = dd qi - br si - bi sr``, ``T10r = a rr - br pr - bi pi``,
+       ``T10i = a ri - br pi + bi pr``, ``T11r = a sr - br qr - bi qi``, ``T11i = a si - br qi + bi qr``
+     - 3
+     - 27
+   * - 2
+     - ``S11 = d1 e - pr T00r - pi T00i - rr T10r - ri T10i``,
+       ``S22 = d1 h - qr T01r - qi T01i - sr T11r - si T11i``,
+       ``S12r = d1 gr - pr T01r - pi T01i - rr T11r - ri T11i``,
+       ``S12i = d1 gi - pr T01i + pi T01r - rr T11i + ri T11r``; ``d1sq = d1 d1``
+     - 5, 1
+     - 21
+   * - 3
+     - ``d2 = S11 S22 - S12r S12r - S12i S12i``;
+       ``U00r = T00r S22 - T01r S12r - T01i S12i``, ``U00i = T00i S22 - T01i S12r + T01r S12i``,
+       ``U01r = T01r S11 - T00r S12r + T00i S12i``, ``U01i = T01i S11 - T00r S12i - T00i S12r``,
+       ``U10r = T10r S22 - T11r S12r - T11i S12i``, ``U10i = T10i S22 - T11i S12r + T11r S12i``,
+       ``U11r = T11r S11 - T10r S12r + T10i S12i``, ``U11i = T11i S11 - T10r S12i - T10i S12r``;
+       ``W22 = d1sq S22``, ``W33 = d1sq S11``, ``W23r = -d1sq S12r``, ``W23i = -d1sq S12i``
+     - 3, 1
+     - 31
+   * - 4
+     - ``P = d1 d2``;
+       ``N00 = d2 cd + U00r T00r + U00i T00i + U01r T01r + U01i T01i``,
+       ``N11 = d2 ca + U10r T10r + U10i T10i + U11r T11r + U11i T11i``,
+       ``N01r = -d2 cbr + U00r T10r + U00i T10i + U01r T11r + U01i T11i``,
+       ``N01i = -d2 cbi + U00i T10r - U00r T10i + U01i T11r - U01r T11i``;
+       ``M02r = -d1 U00r`` and likewise ``M02i``, ``M03r``, ``M03i`` from ``U01``, ``M12r``, ``M12i`` from
+       ``U10``, ``M13r``, ``M13i`` from ``U11``
+     - 1, 5
+     - 29
+   * - 5 to 8
+     - Newton steps: ``y0 = m x0``, ``x1 = x0 z0``, ``y1 = m x1``, ``x2 = x1 z1``
+     - 1
+     - 4
+   * - 9
+     - the sixteen results: each numerator times ``rs``
+     - 1
+     - 16
+
+``ca``, ``cd``, ``cbr`` and ``cbi`` are the entries ``a``, ``dd``, ``br`` and ``bi`` of ``A11``, copied from
+the bank read register into the level-1 group without a multiply, because the bank read register is
+overwritten one issue interval after the read. The results map to the value order as follows: v0 from
+``N00``, v1 from ``N11``, v2 from ``W22``, v3 from ``W33``, v4 and v5 from ``N01r`` and ``N01i``, v6 to v13
+from ``M02r`` to ``M13i`` in order, v14 and v15 from ``W23r`` and ``W23i``.
+
+Number formats
+--------------
+
+Values and exponents
+~~~~~~~~~~~~~~~~~~~~
+
+An intermediate is an 18-bit two's-complement mantissa ``m`` under a group exponent ``E``, with the value
+``m * 2^E``. An input is its 16-bit integer under ``E0 = -15``. Exponents are 10-bit two's complement. The
+model asserts that every exponent of a tone stays within -512 to 511, and the ranges of the test cases stay
+well inside.
+
+A product of two operands under ``Ea`` and ``Eb`` is the exact integer product under ``Ea + Eb``. Every term of
+one operation has the same exponent, by the choice of groups below, so a sum is the exact integer sum. The
+accumulator is 40 bits wide, which holds any sum of five 18x18 products.
+
+Group renormalization
+~~~~~~~~~~~~~~~~~~~~~
+
+After every multiply level the results are renormalized in groups. A group's members share one exponent. A
+member ``i`` arrives as the exact integer ``r_i`` under its raw exponent ``R_i``, and
+
+* ``bl(r)`` is the least ``n >= 0`` with ``-2^n <= r < 2^n``,
+* the group exponent is ``E = max_i(R_i + bl(r_i)) - 17``,
+* each mantissa is ``m_i = sat18(rne(r_i * 2^(R_i - E)))``.
+
+``rne`` rounds to the nearest integer with ties to even, and is exact where ``R_i >= E``. ``sat18`` limits
+to -131072 to 131071 (only a positive round-up can reach 131072). A group of zeros takes
+``E = max_i(R_i) - 17`` and zero mantissas.
+
+.. list-table:: Groups
+   :header-rows: 1
+
+   * - group
+     - members
+     - raw exponent
+   * - K1
+     - ``d1``, ``T00r`` to ``T11i``; ``ca``, ``cd``, ``cbr``, ``cbi``
+     - ``2 E0`` for products, ``E0`` for the copies
+   * - K2
+     - ``S11``, ``S22``, ``S12r``, ``S12i``
+     - ``E1 + E0``
+   * - K2b
+     - ``d1sq``
+     - ``2 E1``
+   * - K3
+     - ``d2``; ``U00r`` to ``U11i``
+     - ``2 E2`` for ``d2``, ``E1 + E2`` for ``U``
+   * - KW
+     - ``W22``, ``W33``, ``W23r``, ``W23i``
+     - ``E2b + E2``
+   * - KN
+     - ``N00``, ``N11``, ``N01r``, ``N01i``, ``M02r`` to ``M13i``
+     - ``E3 + E1``
+   * - KO
+     - the sixteen results
+     - ``EW + Er`` or ``EN + Er``
+
+The groups are the smallest that keep every sum's terms under one exponent. ``S'`` adds ``d1 e`` to
+``pr T00r``, so ``d1`` and ``T`` share K1. The level-4 numerators add ``d2 cd`` to ``U00r T00r``, so ``d2``
+shares K3 with ``U`` and the copies share K1 with ``T``. A larger group would wait longer for its last
+member.
+
+Reciprocal
+~~~~~~~~~~
+
+``P`` is not renormalized as a group. The reciprocal unit takes its raw integer ``rP`` under
+``RP = E1 + E3``:
+
+* ``u = |rP|``, ``pzero = (u == 0)``, ``psign = (rP < 0)``, ``n`` is the bit length of ``u``;
+* the seed index ``idx`` is the seven bits of ``u`` below its leading one, before rounding (bits ``n-2`` down
+  to ``n-8``, zero below bit 0);
+* ``m = rne(u * 2^(17 - n))``, and if that gives 131072 then ``m = 65536`` and ``n = n + 1``;
+* ``EPn = RP + n``, so that ``|P| = m * 2^-17 * 2^EPn`` with ``m`` from 65536 to 131071;
+* ``x0 = SEED[idx]`` with ``SEED[k] = floor(2^33 / (65536 + 512 k + 256) + 1/2)``, the reciprocal of the
+  interval's midpoint in Q2.16;
+* each Newton step takes ``y = m x``, ``z = floor((2^34 - y) / 2^17)`` and
+  ``x' = min(floor(x z / 2^16), 131071)``; two steps give ``x2``;
+* ``rs = -x2`` if ``psign``, else ``x2``, under ``Er = -16 - EPn``.
+
+A zero product (``pzero``) gives ``m = 65536``, ``n = 0`` and the tone's singular flag. The Newton steps
+still run, since the schedule does not depend on the data, and the packer forces the results to zero.
+
+Results and packing
+~~~~~~~~~~~~~~~~~~~
+
+Each result is ``o_i = N_i * rs`` under ``R_i = E_N + Er``, where ``E_N`` is ``EW`` or ``EN``. The packer
+renormalizes the sixteen results as one group to 15 bits: ``Eo = max_i(R_i + bl(o_i)) - 14`` and
+``mant_i = sat15(rne(o_i * 2^(R_i - Eo)))``. The output exponent is ``sat8(Eo + bias)``, with the packet's
+signed 8-bit bias. A singular tone has zero mantissas, a zero exponent and the singular bit set. The output
+words are given in ``interface.rst``.
+
+Schedule
+--------
+
+Time base
+~~~~~~~~~
+
+A tone's cycles are counted from ``tau = 0``, the cycle in which its read address is at the input banks.
+The phase counter runs freely from reset, and ``tau mod II`` is the phase. The bank read register captures the
+banks' data at the end of cycle 1 and holds it in cycles 2 to ``II + 1``. The second output word is at the
+output banks' port A in cycle ``LATENCY``, and the first in cycle ``LATENCY - 1``.
+
+``II = ceil(128 / MULTIPLIERS)``, 16 at eight multipliers. ``LATENCY`` is a constant of the schedule package,
+at most 80, the same for every tone.
+
+Lane
+~~~~
+
+A lane takes one product a cycle. A sum of ``k`` terms occupies one lane for ``k`` consecutive cycles.
+
+* Cycle ``t`` (stage 1): both operands are selected and multiplied to a carry-save pair (Booth recoding and
+  the partial-product tree).
+* Cycle ``t + 1`` (stage 2): the pair is added, with its sign, to the accumulator, or replaces it on a sum's
+  first term. The bit length ``bl`` of the new sum is formed too.
+* The finished sum and its ``bl`` are in the lane's output registers in cycle ``t_last + 2``.
+
+Operands are 18-bit. A bank read register value is sign-extended from 16 bits. Operand sources are the
+bank read register (cycles 2 to ``II + 1`` only), any store value, and the reciprocal unit's values ``m``,
+``x0``, ``z0``, ``x1``, ``z1`` and ``rs``.
+
+Renormalizer
+~~~~~~~~~~~~
+
+Each group has its own renormalizer.
+
+* A member is captured at the end of the cycle in which it is in a lane's output registers, or for a copy,
+  at the end of a cycle in which the bank read register holds it.
+* Cycle ``c``, after the last capture (stage 1): the raw exponents are formed from the group exponents of
+  earlier levels, and the group exponent ``E`` from the maximum.
+* Cycle ``c + 1`` (stage 2): every member is shifted, rounded and saturated.
+* The mantissas and ``E`` are in the store from cycle ``c + 2``.
+
+The members' capture registers are reloaded by the next tone one interval after the first capture, so the
+schedule keeps each group's captures within ``II - 2`` cycles of each other.
+
+Store
+~~~~~
+
+Every stored value, mantissa or exponent, is a chain of registers that steps at every phase-0 edge. A value
+written at the end of cycle ``t`` enters chain position ``floor((t + 1) / II)``, and a read in cycle ``t``
+takes position ``floor(t / II)``. A value's chain runs from the position at which it is written to the
+position of its last read, so a value that lives beyond the next phase-0 edge costs one more register. The
+scheduler's cost is the total width of these registers, the inter-stage register traffic.
+
+Reciprocal and glue timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalizer takes ``P`` in the cycle in which it is in a lane's output registers (``tP``), and ``m``,
+``x0``, ``EPn``, ``psign`` and ``pzero`` are in the store from ``tP + 2``. The glue takes a Newton product in
+the cycle in which it is in a lane's output registers and gives ``z`` or ``x'`` (and ``rs`` after the second
+step) one cycle later.
+
+Packer timing
+~~~~~~~~~~~~~
+
+The packer is the group renormalizer of KO with 15-bit results. Its stage 1 is in cycle ``c`` and stage 2 in
+``c + 1``, word 0 is at the output banks in cycle ``c + 3`` and word 1 in ``c + 4 = LATENCY``.
+
+Scheduler
+~~~~~~~~~
+
+The schedule is a modulo schedule of the tone's dataflow graph over ``II`` cycles, computed offline by
+``sched/minv_sched.py``. It follows the latency-constrained formulation of "Differentiable
+Initialization-Accelerated CPU-GPU Hybrid Combinatorial Scheduling" (section Preliminary, Scheduling and
+Problem statement): nodes are the operations, copies and renormalizer stages, edges their data dependencies
+with the unit latencies above, the latency bound is 80 cycles, the resources are the lanes, each taken by
+one product in each phase, and the cost is the inter-stage register traffic of the store. It writes
+``rtl/minv_schedule_pkg.sv``, and checks its own result: every operand is read while its register holds
+the same tone's value, every lane phase has at most one product, and the capture windows hold.
