@@ -179,7 +179,7 @@ Malformed packets
    * - configuration beat without ``s_axis_tlast``
      - the configuration takes effect, the beats up to the next ``s_axis_tlast`` are taken and dropped, ``status_error`` pulses
    * - data packet with ``s_axis_tlast`` before its last beat
-     - the packet ends there; the loader writes zero beats for the rest of its tones (``s_axis_tready`` low meanwhile), which come out singular, and ``status_error`` pulses
+     - the packet ends there; the loader writes zero beats for the rest of its tones (``s_axis_tready`` low meanwhile), and ``status_error`` pulses; those tones are processed as written, so a tone that got no beat comes out singular
    * - data packet without ``s_axis_tlast`` on its last beat
      - the packet ends after its last beat; beats up to the next ``s_axis_tlast`` are taken and dropped, ``status_error`` pulses
 

@@ -33,7 +33,7 @@ into a normalized reciprocal, the lanes scale the sixteen numerators by it, and 
    * - ``minv_sequencer``
      - issue grid, phase counter, packet and tone counters, input and output halves, tone context pipeline
    * - ``minv_operand_mux``
-     - both operands of every lane, selected by the schedule from the bank read register, the store and the reciprocal unit
+     - input normalizer and normalized read register; both operands of every lane, selected by the schedule from the normalized read register and the store
    * - ``minv_mul_tree``
      - ``MULTIPLIERS`` lanes of a signed 18x18 Booth multiplier with accumulator, and the group renormalizers
    * - ``minv_store``
@@ -164,9 +164,17 @@ Values and exponents
 ~~~~~~~~~~~~~~~~~~~~
 
 An intermediate is an 18-bit two's-complement mantissa ``m`` under a group exponent ``E``, with the value
-``m * 2^E``. An input is its 16-bit integer under ``E0 = -15``. Exponents are 10-bit two's complement. The
-model asserts that every exponent of a tone stays within -512 to 511, and the ranges of the test cases stay
-well inside.
+``m * 2^E``. Exponents are 10-bit two's complement. The model asserts that every exponent of a tone stays
+within -512 to 511, and the ranges of the test cases stay well inside.
+
+Input renormalization
+~~~~~~~~~~~~~~~~~~~~~
+
+The tone is first scaled by a power of two so that its largest value fills 16 bits:
+``k = 15 - max_i bl(v_i)``, from 0 to 15, and value ``i`` enters the lanes as ``v_i * 2^k`` under
+``E0 = -15``. The packer scales the results back by ``2^k``. Without this step the copies, at the scale of
+the inputs, would set K1's exponent against products at its square, and every level-1 result would lose one
+bit for each halving of the input scale.
 
 A product of two operands under ``Ea`` and ``Eb`` is the exact integer product under ``Ea + Eb``. Every term of
 one operation has the same exponent, by the choice of groups below, so a sum is the exact integer sum. The
@@ -228,7 +236,8 @@ Reciprocal
 * ``u = |rP|``, ``pzero = (u == 0)``, ``psign = (rP < 0)``, ``n`` is the bit length of ``u``;
 * the seed index ``idx`` is the seven bits of ``u`` below its leading one, before rounding (bits ``n-2`` down
   to ``n-8``, zero below bit 0);
-* ``m = rne(u * 2^(17 - n))``, and if that gives 131072 then ``m = 65536`` and ``n = n + 1``;
+* ``m = rne(u * 2^(17 - n))``, and if that gives 131072 then ``m = 65536``, ``n = n + 1`` and ``idx = 0``,
+  since the rounded magnitude is then a power of two;
 * ``EPn = RP + n``, so that ``|P| = m * 2^-17 * 2^EPn`` with ``m`` from 65536 to 131071;
 * ``x0 = SEED[idx]`` with ``SEED[k] = floor(2^33 / (65536 + 512 k + 256) + 1/2)``, the reciprocal of the
   interval's midpoint in Q2.16;
@@ -243,9 +252,9 @@ Results and packing
 ~~~~~~~~~~~~~~~~~~~
 
 Each result is ``o_i = N_i * rs`` under ``R_i = E_N + Er``, where ``E_N`` is ``EW`` or ``EN``. The packer
-renormalizes the sixteen results as one group to 15 bits: ``Eo = max_i(R_i + bl(o_i)) - 14`` and
-``mant_i = sat15(rne(o_i * 2^(R_i - Eo)))``. The output exponent is ``sat8(Eo + bias)``, with the packet's
-signed 8-bit bias. A singular tone has zero mantissas, a zero exponent and the singular bit set. The output
+renormalizes the sixteen results as one group to 15 bits: ``E' = max_i(R_i + bl(o_i)) - 14`` and
+``mant_i = sat15(rne(o_i * 2^(R_i - E')))``, and undoes the input scaling with ``Eo = E' + k``. The output
+exponent is ``sat8(Eo + bias)``, with the packet's signed 8-bit bias. A singular tone has zero mantissas, a zero exponent and the singular bit set. The output
 words are given in ``interface.rst``.
 
 Schedule
@@ -256,7 +265,8 @@ Time base
 
 A tone's cycles are counted from ``tau = 0``, the cycle in which its read address is at the input banks.
 The phase counter runs freely from reset, and ``tau mod II`` is the phase. The bank read register captures the
-banks' data at the end of cycle 1 and holds it in cycles 2 to ``II + 1``. The second output word is at the
+banks' data at the end of cycle 1 and holds it in cycles 2 to ``II + 1``. The input normalizer forms ``k`` in
+cycle 2, and the normalized read register holds the scaled values in cycles 3 to ``II + 2``. The second output word is at the
 output banks' port A in cycle ``LATENCY``, and the first in cycle ``LATENCY - 1``.
 
 ``II = ceil(128 / MULTIPLIERS)``, 16 at eight multipliers. ``LATENCY`` is a constant of the schedule package,
@@ -273,9 +283,9 @@ A lane takes one product a cycle. A sum of ``k`` terms occupies one lane for ``k
   first term. The bit length ``bl`` of the new sum is formed too.
 * The finished sum and its ``bl`` are in the lane's output registers in cycle ``t_last + 2``.
 
-Operands are 18-bit. A bank read register value is sign-extended from 16 bits. Operand sources are the
-bank read register (cycles 2 to ``II + 1`` only), any store value, and the reciprocal unit's values ``m``,
-``x0``, ``z0``, ``x1``, ``z1`` and ``rs``.
+Operands are 18-bit. A normalized read register value is sign-extended from 16 bits. Operand sources are
+the normalized read register (cycles 3 to ``II + 2`` only), any store value, and the reciprocal unit's values
+``m``, ``x0``, ``z0``, ``x1``, ``z1`` and ``rs``.
 
 Renormalizer
 ~~~~~~~~~~~~
@@ -283,7 +293,7 @@ Renormalizer
 Each group has its own renormalizer.
 
 * A member is captured at the end of the cycle in which it is in a lane's output registers, or for a copy,
-  at the end of a cycle in which the bank read register holds it.
+  at the end of a cycle in which the normalized read register holds it.
 * Cycle ``c``, after the last capture (stage 1): the raw exponents are formed from the group exponents of
   earlier levels, and the group exponent ``E`` from the maximum.
 * Cycle ``c + 1`` (stage 2): every member is shifted, rounded and saturated.
@@ -299,6 +309,7 @@ Every stored value, mantissa or exponent, is a chain of registers that steps at 
 written at the end of cycle ``t`` enters chain position ``floor((t + 1) / II)``, and a read in cycle ``t``
 takes position ``floor(t / II)``. A value's chain runs from the position at which it is written to the
 position of its last read, so a value that lives beyond the next phase-0 edge costs one more register. The
+input shift ``k`` is stored like an exponent, written at the end of cycle 2 and read by the packer. The
 scheduler's cost is the total width of these registers, the inter-stage register traffic.
 
 Reciprocal and glue timing
@@ -326,3 +337,73 @@ with the unit latencies above, the latency bound is 80 cycles, the resources are
 one product in each phase, and the cost is the inter-stage register traffic of the store. It writes
 ``rtl/minv_schedule_pkg.sv``, and checks its own result: every operand is read while its register holds
 the same tone's value, every lane phase has at most one product, and the capture windows hold.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+     - address
+   * - ``u_in_bank0`` to ``u_in_bank3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - bank b holds values 4b to 4b+3 of a tone
+     - ``{half, tone[6:0]}``
+   * - ``u_out_bank0`` to ``u_out_bank3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - bank b holds bits 32b+31 to 32b of each output word; port A writes, port B reads
+     - ``{half, tone[6:0], word}``
+
+Both bank sets are double-buffered: packet k is read from input half h while packet k+1 loads into the
+other. The input banks' single port is shared, and the tone read always has it, so the loader lowers
+``s_axis_tready`` one cycle ahead of the read phase in every interval. Every macro's ``A_DLY`` and ``B_DLY``
+are tied to 1. Every DOUT pin goes straight into a register placed at its macro, because DOUT is slow at the
+slow corner (5.15 ns for the 1P bank and 6.64 ns for the 2P bank at a typical load).
+
+Clocks, modes and resets
+------------------------
+
+There is one clock, ``clk``. It runs at 8.333 ns in ``func`` and ``bist`` and at 40 ns in ``shift``. Setup
+is timed with 0.25 ns of uncertainty at the slow corner (1.08 V, 125 C) and hold with 0.05 ns at the slow
+and the fast corner, both with 5% derates early and late on cells and nets.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``bist_en``
+     - period (ns)
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 8.333
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 8.333
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 40
+
+Every register group with a load enable sits behind ``minv_clock_gate`` (``sg13g2_slgcp_1``), whose test
+enable is ``scan_en``. Scan is full, on eight chains balanced within one flop, stitched by placement. The
+reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
+
+The macros' clock pins are on the same tree as the registers and are clocked early. The 2P bank's read
+path sets the offset: DOUT is 6.64 ns after its clock at a typical load, 6.97 ns with the 5% derate, so
+with 0.25 ns of uncertainty and about 0.15 ns of register setup a clock at the mean arrival leaves 0.96 ns
+for the DOUT wire. An offset of 0.6 to 1.0 ns gives 1.6 to 2.0 ns, and also covers most of the macros'
+input hold (0.92 to 1.01 ns at the slow corner with a 0.19 ns clock slew, 0.34 ns at the fast one). Every
+macro input keeps more than 5 ns of setup slack with the offset.

@@ -21,7 +21,7 @@ VALUES = [
 ]
 
 # store exponent and flag values, ids fixed
-EXPONENTS = ["E1", "E2", "E2b", "E3", "EW", "EN", "EPn", "psign", "pzero"]
+EXPONENTS = ["E1", "E2", "E2b", "E3", "EW", "EN", "EPn", "psign", "pzero", "ishift"]
 
 # copies from the bank read register into K1, no multiply
 COPIES = {"ca": "a", "cd": "dd", "cbr": "br", "cbi": "bi"}

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it.
+Each finding below gives the failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs (``tb/minv_tb.sv``). Later findings are added at
+the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - The read half follows the writer's position, so with the equalizer far behind the last packet of a
+       burst is never delivered and the one before is read twice; an idle read of address 0 near a packet
+       boundary moves the half early.
+     - high
+     - The read port keeps a write-order list of packets (half, tone count), serves the oldest, and moves on
+       at the first address 0 after the last word of the served packet (interface, Read port).
+     - bench ``test=readport`` (final packet then idle, idle at 0 and at the last word, tone counts 1 to
+       128, bank select repeating a half, smallest and largest equalizer offsets)
+   * - DR-2
+     - ``scan_en`` and ``test_mode`` in port registers that are scan flops turn the second shift edge into a
+       capture and can clear every flop through the reset bypass.
+     - high
+     - The test ports are not registered. ``scan_en`` and ``test_mode`` are buffered straight to their loads,
+       ``scan_en`` is timed in ``shift`` and held by case analysis elsewhere, ``test_mode`` held everywhere.
+     - scan shift simulation through every chain; ``shift`` timing at sign-off
+   * - DR-3
+     - A multiplier split in two stages leaves two stages of about 3 ns, under the 4.17 ns floor.
+     - high
+     - A lane's stage 1 is the operand mux, Booth recoding and the carry-save tree; stage 2 the final adder,
+       the accumulation and the bit length of the sum. Renormalizers are two stages of their own.
+     - stage-figure script on placed timing at the slow corner
+   * - DR-4
+     - The leading block's entries are needed at level 4, after the bank read register has taken the next
+       tone.
+     - medium
+     - The copies ``ca``, ``cd``, ``cbr`` and ``cbi`` enter the level-1 group from the bank read register
+       without a multiply, and the scheduler gives every value a register chain long enough for its last read.
+     - bench ``test=workload`` bit-exact against the model; the scheduler's checker, seen to fail on a value
+       whose chain is one position short (``sched/test_sched.py``)
+   * - DR-5
+     - A packet that finishes loading mid-interval and issues at once collides with tones in flight in the
+       modulo table and moves the writer off the equalizer's offset.
+     - medium
+     - Tones are read only in phase-0 cycles of a free-running grid.
+     - bench ``test=gaps`` (gaps of 1 to 15 cycles and longer, checked bit-exact and on the grid); an RTL
+       assertion on the read phase
+   * - DR-6
+     - At seven multipliers the interval grows to 19 cycles and a packet to 2,166 cycles against a fixed
+       1,824.
+     - medium
+     - The bench prints ``tone_cycles``, ``packet_cycles`` and ``multipliers``, and the specification's
+       goals hold them.
+     - bench ``test=workload`` through the sign-off goals
+   * - DR-7
+     - Memory enables registered before ``bist_en`` reach the macros with BIST_EN, against the macros' rule
+       of no access in the cycle before or after BIST_EN changes; tones in flight write macros that listen to
+       their BIST pins.
+     - medium
+     - Enables are low in the cycles around the BIST_EN change, and ``bist_en`` holds the functional logic
+       in reset; bank contents are undefined after BIST.
+     - bench ``test=bist`` (entry in mid-traffic, then a clean packet); an RTL assertion on the enables
+       around every BIST_EN change
+   * - DR-8
+     - An asynchronous clear drops ``s_axis_tready`` inside the estimator's setup window, and a beat counted
+       as sent is lost.
+     - medium
+     - The internal reset asserts and releases on clock edges through the synchronizer; ``test_mode``
+       bypasses it.
+     - bench ``test=reset`` (mid-traffic, minimum length, access in the first cycle after release); gate-level
+       runs of the same at sign-off
+   * - DR-9
+     - Utilization counted over the whole core shrinks the die until 107 um remain beside the output pair.
+     - medium
+     - Utilization is cells and macros over the core less the keep-out, measured by the floorplan check and
+       recorded beside the sign-off figure.
+     - floorplan check in CI
+   * - DR-10
+     - About 400 nets between channel S and the rest must pass between the output pair and the keep-out.
+     - medium
+     - That corridor is at least 150 um wide, the gap between the pairs' backs at least 30 um.
+     - global-route congestion map and layout picture of the placed trial; floorplan check
+   * - DR-11
+     - Buffering, the clock tree and hold cells add 4,000 to 5,000 cells, and the slow-corner hold on macro
+       inputs is about 1 ns.
+     - medium
+     - The multiplier count is chosen from a placed trial; the macros' clock is early by 0.6 to 1.0 ns.
+     - placed trial's cell and hold-cell counts in ``runs/``
+   * - R2-1
+     - After a 114-tone packet the equalizer steps 227, 228 and waits, then 0: it never steps straight from
+       the last word to 0, and a rule that needs that step keeps serving the old packet.
+     - high
+     - The read port marks the packet finished when its last word is addressed and moves at the next
+       address 0, whatever comes between.
+     - bench ``test=readport`` (227, 228 idle, then 0)
+   * - R2-2
+     - The reset tree clears ``s_axis_tready`` through an untimed clear-to-output arc, so a slow tree lets
+       it fall inside the estimator's setup window.
+     - medium
+     - ``s_axis_tready`` is cleared through its data input from the synchronizer's first stage, one edge
+       before the tree asserts, on a timed path.
+     - bench ``test=reset`` (tready low from the edge after the first low sample); west output timing at
+       sign-off
