@@ -1,0 +1,198 @@
+module minv_mul_tree
+  import minv_schedule_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [INTERVAL-1:0] phase_hot,
+  input  logic [MULTIPLIERS-1:0][17:0] operand_a,
+  input  logic [MULTIPLIERS-1:0][17:0] operand_b,
+  input  logic [255:0] nrr,
+  input  logic [POSITIONS-1:0][NEXPONENTS-1:0][9:0] exponent_tap,
+  output logic [MULTIPLIERS-1:0][39:0] lane_sum,
+  output logic [MULTIPLIERS-1:0][5:0] lane_length,
+  output logic [V_M13I:0][17:0] group_value,
+  output logic [X_EN:0][9:0] group_exponent
+);
+
+  localparam logic [9:0] INPUT_EXP = 10'(-15);
+  localparam logic [9:0] PRODUCT_EXP = 10'(-30);
+  localparam int COPY = 255;
+
+  // the six groups before the packer, members contiguous in value order
+  localparam int GROUPS = 6;
+  localparam logic [GROUPS*8-1:0] GROUP_BASE = {
+    8'(V_N00), 8'(V_W22), 8'(V_D2), 8'(V_D1SQ), 8'(V_S11), 8'(V_D1)
+  };
+  localparam logic [GROUPS*8-1:0] GROUP_SIZE = {
+    8'd12, 8'd4, 8'd9, 8'd1, 8'd4, 8'd13
+  };
+  localparam logic [GROUPS*8-1:0] GROUP_EXP = {
+    8'(X_EN), 8'(X_EW), 8'(X_E3), 8'(X_E2B), 8'(X_E2), 8'(X_E1)
+  };
+
+  // bl is one more than the highest bit that differs from the bit above it, which leaves the sign
+  // bit off the path to every other bit
+  function automatic logic [5:0] bit_length(logic [39:0] value);
+    logic [38:0] change;
+    logic [5:0] length;
+    change = value[39:1] ^ value[38:0];
+    length = '0;
+    for (int i = 0; i < 39; i++) begin
+      if (change[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // phases whose stage 1 holds the last term of a sum
+  function automatic logic [INTERVAL-1:0] last_terms(int lane);
+    logic [INTERVAL-1:0] mask;
+    int next;
+    for (int p = 0; p < INTERVAL; p++) begin
+      next = lane * INTERVAL + (p + 1) % INTERVAL;
+      mask[p] = LANE_VALID[lane*INTERVAL+p] && !(LANE_VALID[next] && !LANE_FIRST[next]);
+    end
+    return mask;
+  endfunction
+
+  // lanes
+  for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
+    logic [39:0] product_sum;
+    logic [39:0] product_carry;
+    logic next_subtract;
+    logic [39:0] pair_sum;
+    logic [39:0] pair_carry;
+    logic first;
+    logic subtract;
+
+    // stage 1
+    minv_booth_mul u_multiplier (
+      .a(operand_a[lane]),
+      .b(operand_b[lane]),
+      .sum(product_sum),
+      .carry(product_carry)
+    );
+
+    // a subtracted term leaves stage 1 inverted, so stage 2 only adds the two ones
+    assign next_subtract = |(phase_hot & LANE_SUB[lane*INTERVAL +: INTERVAL]);
+
+    always_ff @(posedge clk) begin
+      pair_sum <= product_sum ^ {40{next_subtract}};
+      pair_carry <= product_carry ^ {40{next_subtract}};
+      first <= |(phase_hot & LANE_FIRST[lane*INTERVAL +: INTERVAL]);
+      subtract <= next_subtract;
+    end
+
+    // stage 2: base - sum - carry is base + ~sum + ~carry + 2, one in the free carry bit, one carried in
+    logic [39:0] accumulator;
+    logic [5:0] length;
+    logic [39:0] base;
+    logic [39:0] merged_sum;
+    logic [39:0] majority;
+    logic [39:0] merged_carry;
+    logic [39:0] total;
+
+    assign base = first ? '0 : accumulator;
+    assign merged_sum = base ^ pair_sum ^ pair_carry;
+    assign majority = (base & pair_sum) | (base & pair_carry) | (pair_sum & pair_carry);
+    assign merged_carry = {majority[38:0], subtract};
+    assign total = merged_sum + merged_carry + 40'(subtract);
+
+    always_ff @(posedge clk) begin
+      accumulator <= total;
+      length <= bit_length(total);
+    end
+
+    assign lane_sum[lane] = accumulator;
+    assign lane_length[lane] = length;
+  end
+
+  // group renormalizers
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int BASE = int'(GROUP_BASE[g*8 +: 8]);
+    localparam int SIZE = int'(GROUP_SIZE[g*8 +: 8]);
+    localparam int STAGE1 = int'(GRP_C1[g*8 +: 8]);
+    localparam int POSITION = STAGE1 / INTERVAL;
+
+    logic [9:0] e1;
+    logic [9:0] e2;
+    logic [9:0] e2b;
+    logic [9:0] e3;
+    logic [SIZE-1:0] cap_en;
+    logic [SIZE-1:0][39:0] cap_raw;
+    logic [SIZE-1:0][5:0] cap_bl;
+    logic [SIZE-1:0][9:0] raw_exp;
+    logic [SIZE-1:0][17:0] mant;
+    logic [9:0] exp;
+
+    assign e1 = exponent_tap[POSITION][X_E1];
+    assign e2 = exponent_tap[POSITION][X_E2];
+    assign e2b = exponent_tap[POSITION][X_E2B];
+    assign e3 = exponent_tap[POSITION][X_E3];
+
+    for (genvar j = 0; j < SIZE; j++) begin : g_member
+      localparam int ENTRY = g * MAXMEMBERS + j;
+      localparam int CYCLE = int'(CAP_CYCLE[ENTRY*8 +: 8]);
+      localparam int LANE = int'(CAP_LANE[ENTRY*8 +: 8]);
+      localparam int VALUE = BASE + j;
+
+      assign cap_en[j] = phase_hot[CYCLE % INTERVAL];
+
+      if (LANE == COPY) begin : g_copy
+        localparam int SOURCE = int'(CAP_BRR[ENTRY*8 +: 8]);
+
+        assign cap_raw[j] = 40'($signed(nrr[16*SOURCE +: 16]));
+        assign cap_bl[j] = bit_length(cap_raw[j]);
+      end else begin : g_product
+        localparam logic [INTERVAL-1:0] LAST = last_terms(LANE);
+
+        assign cap_raw[j] = lane_sum[LANE];
+        assign cap_bl[j] = lane_length[LANE];
+
+        capture_finished_sum: assert property (@(posedge clk) disable iff (!rst_n)
+          cap_en[j] && $past(rst_n, 3) |-> $past(|(phase_hot & LAST), 2));
+      end
+
+      // raw exponents from the groups of earlier levels
+      if (g == G_K1) begin : g_k1
+        assign raw_exp[j] = (LANE == COPY) ? INPUT_EXP : PRODUCT_EXP;
+      end else if (g == G_K2) begin : g_k2
+        assign raw_exp[j] = e1 + INPUT_EXP;
+      end else if (g == G_K2B) begin : g_k2b
+        assign raw_exp[j] = e1 + e1;
+      end else if (g == G_K3 && VALUE == V_D2) begin : g_d2
+        assign raw_exp[j] = e2 + e2;
+      end else if (g == G_K3) begin : g_k3
+        assign raw_exp[j] = e1 + e2;
+      end else if (g == G_KW) begin : g_kw
+        assign raw_exp[j] = e2b + e2;
+      end else begin : g_kn
+        assign raw_exp[j] = e3 + e1;
+      end
+
+      assign group_value[VALUE] = mant[j];
+    end
+
+    minv_renorm #(
+      .MEMBERS(SIZE)
+    ) u_renorm (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .cap_en(cap_en),
+      .cap_raw(cap_raw),
+      .cap_bl(cap_bl),
+      .stage1(phase_hot[STAGE1 % INTERVAL]),
+      .raw_exp(raw_exp),
+      .force_zero(1'b0),
+      .exp_early(),
+      .mant(mant),
+      .exp(exp)
+    );
+
+    assign group_exponent[GROUP_EXP[g*8 +: 8]] = exp;
+  end
+
+endmodule

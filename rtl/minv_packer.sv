@@ -1,0 +1,93 @@
+module minv_packer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [15:0] cap_en,
+  input  logic [15:0][39:0] cap_raw,
+  input  logic [15:0][5:0] cap_bl,
+  input  logic stage1,
+  input  logic [15:0][9:0] raw_exp,
+  input  logic [7:0] bias,
+  input  logic [3:0] ishift,
+  input  logic pzero,
+  output logic [255:0] words,
+  output logic singular
+);
+
+  logic [9:0] group_exp;
+  logic [15:0][14:0] mantissas;
+  logic [9:0] unused_exp;
+
+  minv_renorm #(
+    .MEMBERS(16),
+    .OUT_W(15)
+  ) u_renorm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .cap_en(cap_en),
+    .cap_raw(cap_raw),
+    .cap_bl(cap_bl),
+    .stage1(stage1),
+    .raw_exp(raw_exp),
+    .force_zero(pzero),
+    .exp_early(group_exp),
+    .mant(mantissas),
+    .exp(unused_exp)
+  );
+
+  // input scaling undone, bias added, saturated to eight bits
+  logic signed [11:0] biased;
+  logic [7:0] exponent_field;
+
+  assign biased = $signed({{2{group_exp[9]}}, group_exp}) + $signed({8'd0, ishift}) + $signed({{4{bias[7]}}, bias});
+
+  always_comb begin
+    if (pzero) begin
+      exponent_field = 8'h00;
+    end else if (biased > 12'sd127) begin
+      exponent_field = 8'h7f;
+    end else if (biased < -12'sd128) begin
+      exponent_field = 8'h80;
+    end else begin
+      exponent_field = biased[7:0];
+    end
+  end
+
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2 <= 1'b0;
+    end else begin
+      stage2 <= stage1;
+    end
+  end
+
+  logic stage2_clk;
+  logic [7:0] exponent_q;
+
+  minv_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage2),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      singular <= 1'b0;
+    end else begin
+      singular <= pzero;
+    end
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    exponent_q <= exponent_field;
+  end
+
+  // word 0 then word 1
+  assign words[127:0] = {exponent_q, mantissas[7:0]};
+  assign words[255:128] = {7'd0, singular, mantissas[15:8]};
+
+endmodule
