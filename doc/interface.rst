@@ -197,7 +197,11 @@ Flow control
 * while the loader writes zero beats for an early ``s_axis_tlast``;
 * during reset as given above, and in BIST mode.
 
-An input half is free again once its packet's last tone has been read.
+Because ``s_axis_tready`` is registered, the loader sets it one cycle ahead and reckons with a transfer at
+every edge at which it is high. A beat after a packet's last beat begins a new packet, which needs a free
+half. So while the other half is full and the packet's last beat has not been taken, ``s_axis_tready`` can
+also be low in a cycle that follows a cycle in which it was high. An input half is free again once its
+packet's last tone has been read.
 
 Processing
 ----------
@@ -279,7 +283,9 @@ Status
    * - output
      - meaning
    * - ``status_busy``
-     - high while a packet is being loaded, a loaded packet waits, or a tone is in the pipeline
+     - high, one cycle later, while a packet is being loaded, a loaded packet waits, or a tone is in the
+       pipeline; a tone counts as in the pipeline from its read to the end of the issue interval that holds
+       its ``status_tone_done`` pulse
    * - ``status_tone_done``
      - high for one cycle, in cycle ``LATENCY + 2`` of each tone (two cycles after its second word is written)
    * - ``status_singular``
