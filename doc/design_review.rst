@@ -108,3 +108,12 @@ the end.
        before the tree asserts, on a timed path.
      - bench ``test=reset`` (tready low from the edge after the first low sample); west output timing at
        sign-off
+   * - R3-1
+     - The plan's 33,000 cells assumed that the multiplier count moves the size most. The group
+       renormalizers need one variable shift and round for each of their 59 members, about 430 cells a
+       member, and the first synthesis gives 57,251 cells at eight multipliers and 51,786 at six.
+     - high
+     - Open. The multiplier count is set by the sizing rule (six, nearest the planned count). Sharing a few
+       shift-and-round units between the members of a group over several cycles would remove most of the
+       excess, at some latency; it changes the schedule's renormalizer model and needs its own review.
+     - synthesis and placed trials in ``runs/``

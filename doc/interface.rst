@@ -114,17 +114,18 @@ Every functional, BIST and status port is registered at its edge of the block. T
 Reset
 -----
 
-``rst_n`` passes through a two-stage synchronizer and a third register that drives the reset tree, so the
-internal reset asserts and releases on clock edges. If ``rst_n`` is first sampled low at edge ``a``,
-``s_axis_tready`` is low from edge ``a + 1`` (its register is cleared through its data input, on a timed
-path), and the internal reset asserts at edge ``a + 2``. If ``rst_n`` is first sampled high at edge ``b``, the
-internal reset releases at edge ``b + 2``, and ``s_axis_tready`` can be high from edge ``b + 3``. While the
+``rst_n`` passes through a two-stage synchronizer and two more registers, the second of which drives the
+reset tree, so the internal reset asserts and releases on clock edges. If ``rst_n`` is first sampled low at
+edge ``a``, ``s_axis_tready`` is low from edge ``a + 2`` (the synchronizer's output clears its register
+through its data input, on a timed path), and the internal reset asserts at edge ``a + 3``. If ``rst_n`` is
+first sampled high at edge ``b``, the internal reset releases at edge ``b + 3``, and ``s_axis_tready`` can be
+high from edge ``b + 4``. While the
 internal reset is asserted, ``eq_rdata`` is zero, ``bist_dout`` is zero and every status output is low.
 
-The minimum reset length is four clock cycles of ``rst_n`` low. That covers two synchronizer stages and the
-tree register, and clears every control register, every valid bit in the pipeline and the read port's
-packet list in one edge of the asserted tree. A beat accepted at edge ``a + 1`` or earlier and not yet
-processed is lost, and so is every tone in flight.
+The minimum reset length is four clock cycles of ``rst_n`` low. That covers the two synchronizer stages,
+and clears every control register, every valid bit in the pipeline and the read port's packet list in one
+edge of the asserted tree. A beat accepted at edge ``a + 2`` or earlier and not yet processed is lost, and so
+is every tone in flight.
 
 A reset leaves the banks' contents as they are. Tones written before the reset can still be read, but the
 read port's packet list is empty after it, so reads go to output half 0 until a packet is written.

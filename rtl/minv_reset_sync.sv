@@ -10,6 +10,7 @@ module minv_reset_sync (
 
   logic sync_stage1;
   logic sync_stage2;
+  logic delay_stage;
   logic tree_stage;
   logic func_stage;
 
@@ -19,14 +20,16 @@ module minv_reset_sync (
     sync_stage2 <= sync_stage1;
   end
 
-  // the functional tree also follows bist mode
+  // one register after the synchronizer, then the trees; the functional tree also follows bist mode
   always_ff @(posedge clk) begin
-    tree_stage <= sync_stage2;
-    func_stage <= sync_stage2 & ~hold;
+    delay_stage <= sync_stage2;
+    tree_stage <= delay_stage;
+    func_stage <= delay_stage & ~hold;
   end
 
-  // the first stage clears s_axis_tready one edge before the trees assert
-  assign early_rst_n = sync_stage1;
+  // the synchronizer's output clears s_axis_tready one edge before the trees assert. The first stage
+  // would gain another edge, but a synchronizer stage that feeds logic is no longer a synchronizer.
+  assign early_rst_n = sync_stage2;
 
   // test bypass
   assign tree_rst_n = test_mode ? rst_n : tree_stage;

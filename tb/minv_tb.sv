@@ -855,23 +855,23 @@ module minv_tb;
   bit offered_early = 1'b0;
 
   function automatic bit reset_ready_low(int c);
-    for (int k = 0; k < n_resets; k++) if (c >= rs_a[k] + 1 && c <= rs_b[k] + 2) return 1'b1;
+    for (int k = 0; k < n_resets; k++) if (c >= rs_a[k] + 2 && c <= rs_b[k] + 3) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic bit reset_zero(int c);
-    for (int k = 0; k < n_resets; k++) if (c >= rs_a[k] + 2 && c <= rs_b[k] + 2) return 1'b1;
+    for (int k = 0; k < n_resets; k++) if (c >= rs_a[k] + 3 && c <= rs_b[k] + 3) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic bit reset_no_accept(int e);
-    for (int k = 0; k < n_resets; k++) if (e >= rs_a[k] + 2 && e <= rs_b[k] + 3) return 1'b1;
+    for (int k = 0; k < n_resets; k++) if (e >= rs_a[k] + 3 && e <= rs_b[k] + 4) return 1'b1;
     return 1'b0;
   endfunction
 
   // the read pipeline is not cleared by reset, so words from reads sampled in reset are not judged
   function automatic bit reset_settling(int c);
-    for (int k = 0; k < n_resets; k++) if (c >= rs_b[k] + 3 && c <= rs_b[k] + 6) return 1'b1;
+    for (int k = 0; k < n_resets; k++) if (c >= rs_b[k] + 4 && c <= rs_b[k] + 7) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -926,7 +926,7 @@ module minv_tb;
       rs_a[n_resets] = e;
       rs_b[n_resets] = NEVER;
       n_resets++;
-      drop_at = e + 1;
+      drop_at = e + 2;
       drop_kind = DROP_RESET;
       drop_end = e;
       bd_known = 1'b0;
@@ -934,9 +934,9 @@ module minv_tb;
     end else if (rst_n === 1'b1 && reset_on) begin
       reset_on = 1'b0;
       rs_b[n_resets - 1] = e;
-      ep_start[epoch] = e + 3;
-      first_accept_deadline = e + 5;
-      post_reset_read_cycle = e + 7;
+      ep_start[epoch] = e + 4;
+      first_accept_deadline = e + 6;
+      post_reset_read_cycle = e + 8;
     end
 
     if (bist_en === 1'b1 && !bist_on) begin
@@ -1024,7 +1024,7 @@ module minv_tb;
     end
 
     if (reset_ready_low(c) && s_axis_tready !== 1'b0)
-      fail($sformatf("s_axis_tready is %b in reset (low from edge a + 1 to b + 2)", s_axis_tready));
+      fail($sformatf("s_axis_tready is %b in reset (low from edge a + 2 to b + 3)", s_axis_tready));
     if (bist_zero(c) && s_axis_tready !== 1'b0)
       fail($sformatf("s_axis_tready is %b in BIST mode", s_axis_tready));
 
