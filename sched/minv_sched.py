@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-"""Modulo scheduler of the MINV tone graph: places every product on a lane and writes the schedule package.
+"""Modulo scheduler of the tone graph, which writes the schedule package.
 
 The formulation is the latency-constrained one of "Differentiable Initialization-Accelerated CPU-GPU Hybrid
-Combinatorial Scheduling" (section Preliminary, Scheduling and Problem statement): nodes are the operations,
-copies, renormalizer stages, normalizer and Newton glue, every data edge is a difference constraint between
-their cycles, the lanes are the resource (one product per lane and phase), the latency bound is 80 cycles,
-and the cost is the inter-stage register traffic, here the total width of the store's register chains.
-It is solved exactly with CP-SAT.
+Combinatorial Scheduling" (section Preliminary, Scheduling and Problem statement). Every data edge is a
+difference constraint between cycles, the lanes are the resource, the latency bound is 80 cycles and the
+cost is the width of the store's register chains. CP-SAT solves it exactly, with the lanes first taken as
+one cumulative resource, and lanes are then assigned to the phases it found.
 """
 
 import argparse
@@ -167,7 +166,6 @@ def solve(problem, time_limit, workers, seed, log):
                 capture[member] = output_cycle(member)
             model.Add(stage1[group] >= capture[member] + 1)
             model.Add(stage1[group] <= capture[member] + interval - 1)
-    norm_cycle = output_cycle("P")
     glue_cycle = [output_cycle(name) for name in NEWTON]
 
     # one glue unit serves the four newton products, so their phases differ

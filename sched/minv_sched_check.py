@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Reads a written schedule package back and runs it cycle by cycle over consecutive tones.
+"""Independent check of a written schedule package, replayed cycle by cycle over consecutive tones.
 
-Every register holds a tag (tone, value name) instead of data. A violation is any consumer that sees a tag
-other than its own tone's value, any read of a chain position that does not exist, and any rule of the
-schedule broken in the tables themselves.
+Registers hold tags (tone, value name) instead of data, so a consumer that sees another tone's value, or a
+partial sum, is caught where it reads.
 """
 
 import argparse
@@ -251,7 +250,6 @@ class Checker:
         captured = {group: [None] * len(members) for group, (_, members) in self.members.items()}
         renormalized = {group: None for group in self.members}
         normalized = None
-        glue_out = [None] * 4
         finished = []
 
         def expect_sum(tag_list, op, tone, where):

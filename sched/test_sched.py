@@ -2,6 +2,7 @@ import math
 import os
 import re
 import shutil
+import subprocess
 import sys
 
 import pytest
@@ -20,7 +21,7 @@ def edit_table(path, name, index, change):
     """Replace field index of a packed table in the package at path by change(old value)."""
     text = open(path).read()
     match = re.search(r"(localparam logic \[(\d+)\*(\d+)-1:0\] %s = \{)([^}]*)(\})" % name, text)
-    count, width = int(match.group(2)), int(match.group(3))
+    count = int(match.group(2))
     items = [item.strip() for item in match.group(4).split(",")]
     position = count - 1 - index
     size, base, digits = re.fullmatch(r"(\d+)'([bdh])(\w+)", items[position]).groups()
@@ -149,3 +150,19 @@ def test_seed_formula_ends():
     _, table = checker.parse_package(PACKAGE)
     assert table["SEED"][0] == round(2 ** 33 / 65792)
     assert table["SEED"][127] == round(2 ** 33 / (65536 + 512 * 127 + 256))
+
+
+def test_generator_reproduces_package(tmp_path):
+    # a full solve, about two minutes on eight threads
+    first_line = open(PACKAGE).readline()
+    command = first_line.split("do not edit: ", 1)[1].split()
+    out = command.index("--out") + 1
+    report = command.index("--report") + 1
+    command[out] = str(tmp_path / "package.sv")
+    command[report] = str(tmp_path / "schedule.txt")
+    subprocess.run([sys.executable] + command[1:], cwd=os.path.join(HERE, ".."), check=True,
+                   stdout=subprocess.DEVNULL)
+    written = open(command[out]).read().split("\n", 1)[1]
+    assert written == open(PACKAGE).read().split("\n", 1)[1]
+    report_text = open(command[report]).read().split("\n", 1)[1]
+    assert report_text == open(os.path.join(HERE, "schedule.txt")).read().split("\n", 1)[1]
