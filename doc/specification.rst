@@ -269,7 +269,8 @@ banks' data at the end of cycle 1 and holds it in cycles 2 to ``II + 1``. The in
 cycle 2, and the normalized read register holds the scaled values in cycles 3 to ``II + 2``. The second output word is at the
 output banks' port A in cycle ``LATENCY``, and the first in cycle ``LATENCY - 1``.
 
-``II = ceil(128 / MULTIPLIERS)``, 16 at eight multipliers. ``LATENCY`` is a constant of the schedule package,
+``II = ceil(128 / MULTIPLIERS)``. ``MULTIPLIERS`` is 6 (section Size), so ``II`` is 22 and ``LATENCY`` 71.
+``LATENCY`` is a constant of the schedule package,
 at most 80, the same for every tone.
 
 Lane
@@ -407,3 +408,12 @@ with 0.25 ns of uncertainty and about 0.15 ns of register setup a clock at the m
 for the DOUT wire. An offset of 0.6 to 1.0 ns gives 1.6 to 2.0 ns, and also covers most of the macros'
 input hold (0.92 to 1.01 ns at the slow corner with a 0.19 ns clock slew, 0.34 ns at the fast one). Every
 macro input keeps more than 5 ns of setup slack with the offset.
+
+Size
+----
+
+The multiplier count is set by the sizing rule of the plan: from 6 to 10, the count whose placed design comes
+nearest 33,000 cells. Synthesis gives 51,786 cells at six multipliers and 57,251 at eight, because the group
+renormalizers, not the lanes, take most of the area (59 members, about 430 cells each). Six multipliers are
+therefore used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the schedule's latency
+is 71 cycles. The placed counts are in ``runs/``.

@@ -1484,7 +1484,7 @@ module minv_tb;
     start = cycle;
     while (!all_quiet()) begin
       tick();
-      if (cycle - start > 20000) begin
+      if (cycle - start > 1250 * II) begin
         fail($sformatf("timeout waiting for %s", what));
         abort_requested = 1'b1;
       end
