@@ -200,16 +200,24 @@ Flow control
 
 Because ``s_axis_tready`` is registered, the loader sets it one cycle ahead and reckons with a transfer at
 every edge at which it is high. A beat after a packet's last beat begins a new packet, which needs a free
-half. So while the other half is full and the packet's last beat has not been taken, ``s_axis_tready`` can
-also be low in a cycle that follows a cycle in which it was high. An input half is free again once its
-packet's last tone has been read.
+half. So while the other input half holds a packet that has not been read completely, ``s_axis_tready`` is
+low in the cycle after each cycle in which it was high, once the packet's second-to-last beat has been
+taken; before that, the full half does not lower it. An input half is free again once its packet's last tone
+has been read.
+
+When an early ``s_axis_tlast`` is sampled at edge e, the loader writes the missing beats as zeros, one in each
+cycle from the cycle after edge e, except in cycles of phase ``II - 1``. If the last zero beat is written in
+the cycle after edge f, ``s_axis_tready`` is low from edge ``e + 1`` to edge f and high from edge ``f + 1``,
+unless edge ``f + 1`` begins the reserved cycle, the other input half is full, or a beat was taken at edge
+``e + 1``. Such a beat waits in the port register until the zero beats are written and a half is free.
 
 Processing
 ----------
 
 The sequencer issues tones on a free-running grid of ``II`` cycles. A tone is read from the input banks in a
 cycle of phase 0, and a loaded packet's first tone is read at the first phase-0 cycle that is at least three
-cycles after the edge that accepted the packet's last beat (or wrote its last zero beat). Its other tones
+cycles after the edge that accepted the packet's last beat (or, for a packet that ended early, edge f of
+Flow control). Its other tones
 follow every ``II`` cycles, and the next packet, if loaded, follows with no idle interval.
 
 A tone's second output word is written ``LATENCY`` cycles after its read, and its first word one cycle

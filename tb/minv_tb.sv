@@ -371,6 +371,8 @@ module minv_tb;
   int pk_first [MAX_PACKETS];
   int pk_loaded [MAX_PACKETS];
   int pk_tlast [MAX_PACKETS];
+  int pk_fill_end [MAX_PACKETS];
+  int pk_penult [MAX_PACKETS];
   int pk_t0 [MAX_PACKETS];
   int pk_prev [MAX_PACKETS];
   int pk_epoch [MAX_PACKETS];
@@ -481,6 +483,8 @@ module minv_tb;
     pk_first[p] = e;
     pk_loaded[p] = UNKNOWN;
     pk_tlast[p] = UNKNOWN;
+    pk_fill_end[p] = UNKNOWN;
+    pk_penult[p] = UNKNOWN;
     pk_t0[p] = UNKNOWN;
     pk_prev[p] = last_data_packet;
     pk_epoch[p] = epoch;
@@ -519,6 +523,7 @@ module minv_tb;
     p = stream_packet;
     pk_beat_source[p][stream_beats] = beat_source[i];
     stream_beats++;
+    if (stream_beats == 2 * pk_n[p] - 1) pk_penult[p] = e;
     if (stream_beats == 2 * pk_n[p]) begin
       pk_loaded[p] = e;
       complete_packet(p);
@@ -532,6 +537,7 @@ module minv_tb;
     end else if (beat_last[i]) begin
       pk_zero_fill[p] = 1'b1;
       pk_tlast[p] = e;
+      pk_fill_end[p] = fill_end(e, 2 * pk_n[p] - stream_beats);
       complete_packet(p);
       pk_error_window[p] = expect_error(e, NEVER, $sformatf("packet %0d with an early tlast", p));
       stream_mode = MODE_FIRST;
@@ -662,11 +668,24 @@ module minv_tb;
     return value + modulo(grid_ref - value, II);
   endfunction
 
+  // cycle of the last zero beat, with one zero beat a cycle after the early tlast except in phase II - 1
+  function automatic int fill_end(int e, int beats);
+    int c;
+    if (!grid_known) return UNKNOWN;
+    c = e;
+    while (beats > 0) begin
+      c++;
+      if (modulo(c - grid_ref, II) != II - 1) beats--;
+    end
+    return c;
+  endfunction
+
   function automatic void set_start(int p, int t0);
     logic [255:0] words;
     int source;
     int a;
     pk_t0[p] = t0;
+    if (pk_error_window[p] >= 0) er_to[pk_error_window[p]] = t0;
     for (int t = 0; t < pk_n[p]; t++) begin
       source = tone_source(p, t);
       words = source == SRC_PARTIAL ? '0 : expected_words(source, pk_bias[p]);
@@ -701,8 +720,8 @@ module minv_tb;
       if (!pk_complete[p]) break;
       q = pk_prev[p];
       if (q >= 0 && pk_t0[q] == UNKNOWN) break;
-      if (grid_known && !pk_zero_fill[p]) begin
-        t0 = grid_ceil(pk_loaded[p] + 3);
+      if (grid_known && (!pk_zero_fill[p] || pk_fill_end[p] != UNKNOWN)) begin
+        t0 = grid_ceil((pk_zero_fill[p] ? pk_fill_end[p] : pk_loaded[p]) + 3);
         if (q >= 0 && t0 < last_read(q) + II) t0 = last_read(q) + II;
         set_start(p, t0);
         schedule_next++;
@@ -738,7 +757,6 @@ module minv_tb;
       grid_ref = t0;
       ep_grid[epoch] = t0;
     end
-    if (pk_error_window[p] >= 0) er_to[pk_error_window[p]] = t0;
     set_start(p, t0);
   endfunction
 
@@ -1211,21 +1229,30 @@ module minv_tb;
     for (int p = ep_first_packet[k]; p <= epoch_last_packet(k); p++) begin
       q = pk_prev[p];
       if (q < 0 || !pk_complete[p]) continue;
-      loaded = pk_zero_fill[p] ? pk_tlast[p] : pk_loaded[p];
+      // a beat at the edge after an early tlast is taken before the loader knows, and waits for a half
+      loaded = pk_zero_fill[p] ? pk_tlast[p] + 1 : pk_loaded[p];
       if (c >= loaded && c <= read_end(q, t)) return 1'b1;
     end
     return 1'b0;
   endfunction
 
+  // tready stays low while the loader writes zero beats, and one cycle longer when a beat taken at the
+  // edge after the early tlast waits in the port register
+  function automatic int zero_fill_excused(int p, int t);
+    if (pk_fill_end[p] == UNKNOWN) return pk_t0[p] != UNKNOWN ? pk_t0[p] - 3 : t;
+    if (pk_tlast[p] + 1 < MAX_LOG && acc_log[pk_tlast[p] + 1]) return pk_fill_end[p] + 1;
+    return pk_fill_end[p];
+  endfunction
+
   function automatic bit ready_excused(int k, int c, int t);
     int q;
     for (int p = ep_first_packet[k]; p <= epoch_last_packet(k); p++) begin
-      if (pk_zero_fill[p] && c >= pk_tlast[p] && c <= (pk_t0[p] != UNKNOWN ? pk_t0[p] - 3 : t)) return 1'b1;
+      if (pk_zero_fill[p] && c >= pk_tlast[p] && c <= zero_fill_excused(p, t)) return 1'b1;
       // the loader reckons with a beat at every edge where tready was high, so with the other half
       // full it skips the cycle after one in which the packet's last beat could have been taken
       q = pk_prev[p];
-      if (q >= 0 && c > pk_first[p] && c > 0 && rdy_log[c - 1] && c <= read_end(q, t) &&
-          (pk_loaded[p] == UNKNOWN || c <= pk_loaded[p])) return 1'b1;
+      if (q >= 0 && pk_penult[p] != UNKNOWN && c > pk_penult[p] && c > 0 && rdy_log[c - 1] &&
+          c <= read_end(q, t) && (pk_loaded[p] == UNKNOWN || c <= pk_loaded[p])) return 1'b1;
     end
     return input_full(k, c, t);
   endfunction
@@ -1295,6 +1322,22 @@ module minv_tb;
       if (reserved_phase < 0) reserved_phase = dip;
       else if (dip != reserved_phase)
         fail($sformatf("reserved tready phase %0d after the tone read phase, earlier %0d", dip, reserved_phase));
+    end
+
+    // tready low through the zero beats, and high again in the next cycle when a half is free
+    for (int p = ep_first_packet[k]; p <= epoch_last_packet(k); p++) begin
+      if (!pk_zero_fill[p] || pk_fill_end[p] == UNKNOWN || pk_fill_end[p] + 1 > t) continue;
+      for (int c = pk_tlast[p] + 1; c <= pk_fill_end[p]; c++) begin
+        if (rdy_log[c]) begin
+          fail($sformatf("s_axis_tready high at cycle %0d while the loader writes the zero beats of packet %0d (to cycle %0d)",
+                         c, p, pk_fill_end[p]));
+          break;
+        end
+      end
+      if (!rdy_log[pk_fill_end[p] + 1] && !ready_excused(k, pk_fill_end[p] + 1, t) && dip >= 0 &&
+          modulo(pk_fill_end[p] + 1 - ref_cycle, II) != dip)
+        fail($sformatf("s_axis_tready low at cycle %0d, after the last zero beat of packet %0d at cycle %0d",
+                       pk_fill_end[p] + 1, p, pk_fill_end[p]));
     end
 
     // no beat while both input halves hold unread packets
@@ -1771,6 +1814,17 @@ module minv_tb;
 
     push_data(3, base + 30, 1'b0, 4, 0, -1, 3);
     wait_quiet("a packet with tuser on a later beat");
+
+    // the next packet's first beat is taken at the edge after the early tlast and waits out the fill
+    push_data(3, base + 36, 1'b0, 4, 0, 3, -1);
+    push_data(3, base + 39, 1'b0, 0, 0, -1, -1);
+    wait_quiet("a packet right after an early tlast");
+
+    // the zero beats end while the other half still holds an unread packet
+    push_data(8, base + 42, 1'b0, 4, 0, -1, -1);
+    push_data(3, base + 50, 1'b0, 0, 0, 1, -1);
+    push_data(3, base + 53, 1'b0, 0, 0, -1, -1);
+    wait_quiet("an early tlast while the other half is full");
 
     push_config(5, 0, 1, 4, 1'b1);
     push_data(5, base + 33, 1'b0, 2, 0, -1, -1);
