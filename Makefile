@@ -1,0 +1,111 @@
+PYTHON ?= python3
+THREADS ?= 8
+BUILD ?= build/flow
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
+EARLY_DIR := build/signoff/minv.early
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := rtl/minv_schedule_pkg.sv $(filter-out rtl/minv_schedule_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+FLOW_SDC := constraints/minv_merged.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_LIBRARY := flow/setup.tcl flow/config.tcl flow/checks.tcl flow/scan.tcl
+
+export FLOW_BUILD := $(abspath $(LAYOUT_DIR))
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(abspath $(FLOW_SDC))
+export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place placed cts route gds pictures check-floorplan check-floorplan-bad \
+  equivalence early ci-flow ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: placed
+
+$(BUILD) $(SYNTH_DIR) $(LAYOUT_DIR):
+	mkdir -p $@
+
+# a step runs again only when the content of its inputs changes: each stamp holds their hashes
+# and is rewritten only when these differ
+define content_stamp
+$(1): FORCE $(2) | $(patsubst %/,%,$(dir $(1)))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(SYNTH_INPUTS)))
+$(SYNTH_DIR)/minv_synth.v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/minv_synth.v
+
+# layout stages: name, script, the stage before
+define layout_stage
+$(eval $(call content_stamp,$(LAYOUT_DIR)/$(1).sha256,$(3) flow/$(2).tcl $(FLOW_LIBRARY) $(SDC_FILES)))
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
+	$$(LAYOUT) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/minv_synth.v))
+$(eval $(call layout_stage,2_scan_flops,scan_flops,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/2_scan_flops.odb))
+$(eval $(call layout_stage,4_place,place,$(LAYOUT_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,5_placed,clone,$(LAYOUT_DIR)/4_place.odb))
+$(eval $(call layout_stage,6_cts,cts,$(LAYOUT_DIR)/5_placed.odb))
+$(eval $(call layout_stage,7_route,route,$(LAYOUT_DIR)/6_cts.odb))
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_route.odb
+	cp $(LAYOUT_DIR)/7_route.def $@
+
+$(LAYOUT_DIR)/minv.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $< --out $@
+
+$(LAYOUT_DIR)/congestion.rpt: $(LAYOUT_DIR)/5_placed.odb flow/congestion.tcl
+	$(LAYOUT) flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
+	grep -h 'GRT-9010\|GRT-0096\|overflow' $(LAYOUT_DIR)/congestion.log || true
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place: $(LAYOUT_DIR)/4_place.odb
+placed: $(LAYOUT_DIR)/5_placed.odb
+cts: $(LAYOUT_DIR)/6_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+gds: $(LAYOUT_DIR)/minv.gds
+
+# project checks of the placed design
+check-floorplan: $(LAYOUT_DIR)/5_placed.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_placed.def --scan-def $(LAYOUT_DIR)/2_scan_flops.def \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt --config flow/config.tcl
+
+# the bad case must fail its checks, not crash
+check-floorplan-bad: | $(BUILD)
+	status=0; $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/minv.def \
+	  --chains tests/cases/floorplan_bad/scan_chains.txt --config tests/cases/floorplan_bad/config.tcl \
+	  > $(BUILD)/floorplan_bad.txt || status=$$?; \
+	test $$status -eq 1 && grep -q 'checks failed' $(BUILD)/floorplan_bad.txt && \
+	  echo "the bad floorplan case fails $$(grep -c '^FAIL' $(BUILD)/floorplan_bad.txt) checks, as it must"
+
+pictures: $(LAYOUT_DIR)/5_placed.odb $(LAYOUT_DIR)/congestion.rpt
+	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/5_placed.def --congestion $(LAYOUT_DIR)/congestion.rpt \
+	  --out $(BUILD)/pictures
+
+# the netlist of global placement, scan chains stitched, equals the RTL
+equivalence: $(EQUIV_DIR)/verdict
+
+early: $(LAYOUT_DIR)/5_placed.odb
+	signoff run signoff/minv.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)
+
+ci-flow: placed check-floorplan check-floorplan-bad
+
+ci: ci-flow equivalence early
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equivalence $(BUILD)/pictures

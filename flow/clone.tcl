@@ -1,0 +1,258 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+load_stage 4_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+# loads of a flop output through buffers and inverters, each with its parity
+proc flop_loads {inst} {
+  set loads {}
+  foreach pin {Q Q_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend loads {*}[lmap leaf [parity_sinks [$iterm getNet] 0] { linsert $leaf 1 $pin }]
+  }
+  return $loads
+}
+
+proc parity_sinks {net parity} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[is_repeater $inst] && $out ne "NULL"} {
+      set inverted [string match {*_inv_*} [[$inst getMaster] getName]]
+      lappend leaves {*}[parity_sinks $out [expr {$parity ^ $inverted}]]
+    } else {
+      lappend leaves [list $iterm $parity]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend leaves [list $bterm $parity]
+    }
+  }
+  return $leaves
+}
+
+proc load_location {object} {
+  if {[is_iterm $object]} {
+    return [[$object getInst] getLocation]
+  }
+  set box [$object getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# groups of at most limit loads, by columns and then rows of their places
+proc group_loads {loads limit} {
+  set count [llength $loads]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set column_size [expr {($count + $columns - 1) / $columns}]
+  set placed [lmap load $loads { concat [load_location [lindex $load 0]] [list $load] }]
+  set result {}
+  set by_x [lsort -integer -index 0 $placed]
+  for {set start 0} {$start < $count} {incr start $column_size} {
+    set column [lsort -integer -index 1 [lrange $by_x $start [expr {$start + $column_size - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $limit} {
+      lappend result [lmap entry [lrange $column $first [expr {$first + $limit - 1}]] { lindex $entry 2 }]
+    }
+  }
+  return $result
+}
+
+proc centre_of {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [load_location [lindex $load 0]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# a name not yet taken by an instance or a net: copies can be copied again
+proc free_name {base} {
+  set name $base
+  set count 1
+  while {[[block] findInst $name] ne "NULL" || [[block] findNet $name] ne "NULL"} {
+    set name "${base}_$count"
+    incr count
+  }
+  return $name
+}
+
+proc connect_load {object net} {
+  $object disconnect
+  $object connect $net
+}
+
+# names of the nets of a repeater tree, the root first
+proc tree_nets {net} {
+  set names [list [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[is_repeater $inst] && $out ne "NULL"} {
+      lappend names {*}[tree_nets $out]
+    }
+  }
+  return $names
+}
+
+proc clone_flop {inst loads limit} {
+  set name [$inst getName]
+  set old_nets {}
+  foreach pin {Q Q_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend old_nets {*}[tree_nets [$iterm getNet]]
+    }
+  }
+
+  # a flop that feeds its own input through repeaters (a toggle) gets that loop in every copy
+  set own {}
+  set others {}
+  foreach load $loads {
+    set object [lindex $load 0]
+    if {[is_iterm $object] && [$object getInst] eq $inst} {
+      lappend own $load
+    } else {
+      lappend others $load
+    }
+  }
+
+  set copies {}
+  set index 0
+  foreach group [group_loads $others [expr {$limit - [llength $own]}]] {
+    if {$index == 0} {
+      set flop $inst
+    } else {
+      set flop [odb::dbInst_create [block] [$inst getMaster] [free_name "${name}_clone$index"]]
+      $flop setLocation {*}[centre_of $group]
+      $flop setPlacementStatus PLACED
+      lappend copies $flop
+    }
+    set nets {}
+    foreach load $group {
+      lassign $load object pin parity
+      set key $pin,$parity
+      if {![dict exists $nets $key]} {
+        dict set nets $key [clone_net $flop $pin $parity $index [centre_of $group]]
+      }
+      connect_load $object [dict get $nets $key]
+    }
+    foreach load $own {
+      lassign $load object pin parity
+      set key $pin,$parity
+      if {![dict exists $nets $key]} {
+        dict set nets $key [clone_net $flop $pin $parity $index [centre_of $group]]
+      }
+      connect_load [$flop findITerm [[$object getMTerm] getName]] [dict get $nets $key]
+    }
+    incr index
+  }
+
+  set looped [lmap load $own { [[lindex $load 0] getMTerm] getName }]
+  foreach flop $copies {
+    foreach pin {D CLK RESET_B SCE} {
+      if {$pin in $looped} continue
+      [$flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+  }
+  foreach net_name [lreverse $old_nets] {
+    remove_dangling [[block] findNet $net_name]
+  }
+  return [lmap flop $copies { $flop getName }]
+}
+
+# the net of one output and parity of a flop copy, with an inverter for the odd parity
+proc clone_net {flop pin parity index centre} {
+  set base "[$flop getName]_${pin}_$index"
+  set iterm [$flop findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::clone_nets [$net getName]]} {
+    if {$net ne "NULL"} {
+      $iterm disconnect
+    }
+    set net [odb::dbNet_create [block] [free_name "${base}_net"]]
+    dict set ::clone_nets [$net getName] 1
+    $iterm connect $net
+  }
+  if {!$parity} {
+    return $net
+  }
+  set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $::clone_inverter] [free_name "${base}_inverter"]]
+  [$inverter findITerm A] connect $net
+  set inverted [odb::dbNet_create [block] [free_name "${base}_inverted"]]
+  [$inverter findITerm Y] connect $inverted
+  $inverter setLocation {*}$centre
+  $inverter setPlacementStatus PLACED
+  return $inverted
+}
+
+proc worst_flop_fanout {skip} {
+  set worst 0
+  set worst_name ""
+  foreach inst [scan_flops] {
+    if {$inst in $skip} continue
+    set count [llength [flop_loads $inst]]
+    if {$count > $worst} {
+      set worst $count
+      set worst_name [$inst getName]
+    }
+  }
+  return [list $worst $worst_name]
+}
+
+proc clone_pass {stages limit list} {
+  set ::clone_nets {}
+  set cloned 0
+  foreach inst [scan_flops] {
+    if {$inst in $stages} continue
+    set loads [flop_loads $inst]
+    if {[llength $loads] <= $limit} continue
+    set copies [clone_flop $inst $loads $limit]
+    puts $list "[$inst getName] [llength $loads] [llength $copies] [join $copies { }]"
+    incr cloned
+  }
+  return $cloned
+}
+
+# the chains are stitched again once the copies stand, and each chain input takes one load
+disconnect_chains
+set stages [synchronizer_stages]
+set load_limit [expr {$clone_fanout_max - 1}]
+set clone_list [open $build_dir/clones.txt w]
+puts "clone: [clone_pass $stages $load_limit $clone_list] flops copied"
+
+# the copies stand at their loads, so their inputs carry longer wires than before; timing
+# repair can give a flop a load or two more, and those are copied again
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_gate_cloning
+puts "clone: [clone_pass $stages $load_limit $clone_list] flops copied after repair"
+close $clone_list
+
+stitch_scan_chains
+write_scan_chains $build_dir/scan_chains.txt
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
+lassign [worst_flop_fanout $stages] worst worst_name
+puts "clone: largest flop fanout $worst ($worst_name)"
+if {$worst > $clone_fanout_max} {
+  error "clone: $worst_name drives $worst loads"
+}
+check_placement
+check_macros
+check_supplies
+check_constraints
+write_timing_report 5_placed
+save_stage 5_placed
+write_verilog $build_dir/5_placed.v

@@ -1,0 +1,68 @@
+# design
+set design_top minv
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set input_bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set output_bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# floorplan
+set place_site CoreSite
+set target_utilization 0.53
+set die_aspect 1.5
+set core_margin 10.08
+set keepout_width_share 0.30
+set keepout_height_share 0.35
+set macro_halo 10.0
+set back_gap 40.0
+set corridor_min 150.0
+set channel_s_share 0.36
+
+# pins
+set west_pins {s_axis_*}
+set east_pins {eq_*}
+set north_pins {clk rst_n bist_* status_* scan_* test_mode}
+set pin_pitch_min 0.84
+
+# scan
+set scan_chains 8
+set scan_masters {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_strip_height 60.0
+
+# power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 40.0
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+
+# placement
+set place_density 0.60
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl*
+  sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+
+# cloning
+set clone_fanout_max 24
+set clone_inverter sg13g2_inv_2
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_macro_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set macro_clock_offset {0.6 1.0}
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64

@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_placed
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+# the srams' clock pins leave the register tree: they get a short branch of their own from the
+# root, so that they are clocked ahead of the registers by the planned offset
+set macro_clock [odb::dbNet_create [block] clk_macros]
+set macro_pins {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $macro_clock
+    lappend macro_pins $iterm
+  }
+}
+
+# register tree; the kit's fanout limit of 8 holds on clocks too
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+set clock_root [[[block] findBTerm clk] getNet]
+
+# sram branch: a trunk buffer at the clock pin and a leaf buffer at each macro
+set trunk [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] clk_macros_trunk]
+lassign [[[[block] findBTerm clk] getBBox] ll] pin_x pin_y
+$trunk setLocation $pin_x [expr {$pin_y - [dbu 20]}]
+$trunk setPlacementStatus PLACED
+[$trunk findITerm A] connect $clock_root
+set trunk_net [odb::dbNet_create [block] clk_macros_trunk]
+[$trunk findITerm X] connect $trunk_net
+set branch_nets [list $trunk_net]
+set index 0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set leaf [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] clk_macros_leaf$index]
+  set leaf_net [odb::dbNet_create [block] clk_macros_leaf$index]
+  lappend branch_nets $leaf_net
+  [$leaf findITerm A] connect $trunk_net
+  [$leaf findITerm X] connect $leaf_net
+  set first [$inst findITerm [lindex $macro_clock_pins 0]]
+  lassign [[$first getBBox] ll] x y
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr index
+}
+odb::dbNet_destroy $macro_clock
+foreach net $branch_nets {
+  $net setSigType CLOCK
+}
+repair_clock_nets
+detailed_placement
+
+# port budgets and timing follow the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_offset
+
+repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+detailed_placement
+global_connect
+
+check_placement
+check_macros
+check_supplies
+check_constraints
+write_timing_report 6_cts
+save_stage 6_cts
+write_verilog $build_dir/6_cts.v

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+load_stage 3_pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+# first placement, for the chains; synthesis buffers are planned again by place
+remove_buffers
+global_placement -density $place_density
+stitch_scan_chains
+write_scan_chains $build_dir/scan_chains.txt
+
+# timing-driven placement with the chains in
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
+check_placement
+check_macros
+check_supplies
+check_constraints
+write_timing_report 4_place
+save_stage 4_place
+write_verilog $build_dir/4_place.v
