@@ -417,3 +417,43 @@ nearest 33,000 cells. Synthesis gives 51,786 cells at six multipliers and 57,251
 renormalizers, not the lanes, take most of the area (59 members, about 430 cells each). Six multipliers are
 therefore used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the schedule's latency
 is 71 cycles. The placed counts are in ``runs/``.
+
+Verification
+------------
+
+The self-checking bench ``tb/minv_tb.sv`` is written from this document and ``interface.rst``. Every tone
+is compared bit for bit with the vectors that ``model/make_vectors.py`` writes from the model, and every
+port's timing with the interface. It holds its own model of the read port's packet list.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - four back-to-back 114-tone packets; prints ``tone_cycles``, ``packet_cycles`` and ``multipliers``, and gives the activity for power
+   * - ``test=config``, two seeds
+     - random configurations, tone counts 1, 2, 56, 114 and 128, biases that saturate, bank select repeating a half
+   * - ``test=edge``
+     - the edge tones at three biases: singular, ties, saturation, every renormalizer shift, results rounded away, Newton low bits
+   * - ``test=gaps``, two seeds
+     - backpressure and gaps of 1 to 15 cycles and longer between packets, checked on the grid
+   * - ``test=malformed``
+     - every malformed case, the zero beats' timing, and a clean packet after each
+   * - ``test=readport``
+     - final packet then idle, idle at 0 and at the last word, 227 then 228 then 0, tone counts changing, list overflow, smallest and largest equalizer offsets
+   * - ``test=bist``
+     - write, mask and read of all eight macros and both ports of the output banks, ``bist_dout`` latency, BIST entry in mid-traffic, then a clean packet
+   * - ``test=reset``
+     - seven resets of the minimum length at different points of a packet, an access in the first cycle after each release
+
+All runs take about 1.2 s of simulation together. Coverage over all runs is above 90% of lines and branches;
+the only branches never taken are the ``test_mode`` bypass in ``minv_reset_sync``, which the scan shift
+simulation drives.
+
+Of the mutants that the sign-off command draws, three change no port in any cycle, so no test can catch
+them. A sticky bit of the ``M03i`` capture needs a bit length of 37, but a single product of two 18-bit
+operands has at most 35. A stuck BIST read enable of input bank 2 only adds a read to a BIST write, whose
+output register is reloaded by the next read before anything uses it. Loading ``status_singular`` on the
+first word's write instead of the second gives the same value, because the packer's flag changes only once
+an interval. A fourth is a clock gate's test pin, which the sign-off configuration holds at 0.

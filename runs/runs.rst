@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.25 ns setup uncertainty, from the flow's own timing unless the row says sign-off. Area is the
+standard-cell area without the macros (975,323 um2 in every run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - multipliers
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - 8
+     - synthesis
+     - 57,251
+     - (+0.24 est.)
+     -
+     -
+     -
+     -
+     - 850,180
+     - ``01-first-synthesis.rst``
+   * - 02
+     - 6
+     - synthesis
+     - 51,786
+     - (+0.22 est.)
+     -
+     -
+     -
+     -
+     - 776,659
+     - ``01-first-synthesis.rst``
+   * - 03
+     - 8
+     - placement
+     - 64,898
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``02-sizing.rst``
+   * - 04
+     - 6
+     - placement
+     - 59,410
+     - +0.17
+     - 0.00
+     - (-0.67 before the tree)
+     - 0.099 (placer)
+     -
+     - 934,964
+     - ``02-sizing.rst``
