@@ -409,6 +409,67 @@ for the DOUT wire. An offset of 0.6 to 1.0 ns gives 1.6 to 2.0 ns, and also cove
 input hold (0.92 to 1.01 ns at the slow corner with a 0.19 ns clock slew, 0.34 ns at the fast one). Every
 macro input keeps more than 5 ns of setup slack with the offset.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as tall, sized from 53% utilization of the core less the
+keep-out, counted with the scan netlist's cells and the macros. The sign-off command's ``utilisation_pct``
+counts the whole core and is recorded beside it.
+
+.. list-table:: Derived sizes (six multipliers)
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - macro area
+     - 975,323 um2
+     - 4 x 784.48 x 118.78 plus 4 x 685.49 x 219.77
+   * - cell area, scan netlist
+     - 880,225 um2
+     - the floorplan's scan swap
+   * - placeable area
+     - 3,501,000 um2
+     - (975,323 + 880,225) / 0.53
+   * - core
+     - 2,429.76 x 1,610.28 um
+     - placeable area over (1 - 0.30 x 0.35), at 1.5 to 1, on the site grid
+   * - die
+     - 2,449.92 x 1,632.96 um
+     - core plus a margin of 10.08 um
+   * - keep-out
+     - 734.88 x 570.78 um, from x = 1,715.04 um
+     - 30% of the width by 35% of the height, south-east corner
+   * - channel N (input pair)
+     - 571.88 um
+     - the datapath, between the input pair's pin edges
+   * - channel S (output pair)
+     - 321.30 um
+     - write and read registers of the output banks
+   * - corridor to channel S
+     - 313.79 um
+     - the output pair's east end (1,371 um of macros) to the keep-out
+   * - gap between the pairs' backs
+     - 40 um
+     - routing only
+
+The input banks face each other around channel N, which holds the datapath, so the 256-bit read path and
+the operand muxes stay short: IB0 and IB1 at the top in R0 with their pins down, IB2 and IB3 below in MX with
+their pins up. The output banks form the south pair around channel S west of the keep-out, OB0 and OB1 in
+R0 and OB2 and OB3 in MX, because two output banks side by side (1,371 um) fit only there. Macros are placed
+by query from the die size, never rotated, with a 10 um halo. Over the macros only Metal5 is free, and it runs
+east to west, so every net between channel S and the rest passes through the corridor. The keep-out has a
+placement blockage and a routing blockage on every layer, and no grid shape enters it.
+
+Pins are placed by edge: the stream on the west, the equalizer port on the east, and the clock, reset, BIST,
+status and test ports on the north above the east region. The power grid has Metal1 rails, Metal5 stripes
+(2 um on a 40 um pitch, east to west, crossing the SRAMs' Metal4 supply pins) and TopMetal1 stripes (2.2 um on
+a 75.6 um pitch), which are the block's supply pins. Signals and clocks route on Metal2 to Metal5.
+
+Port budgets are external delays against the mean clock arrival at the port registers. The inside of each
+budget is a register and a wire: 8.333 - 0.25 - 3.3 = 4.78 ns on the west edge, 4.28 ns for the equalizer
+address, and 3.88 ns for the outputs of the east and north edges.
+
 Size
 ----
 
