@@ -1,4 +1,4 @@
-# gatesyn script: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# arguments: output folder, constraints, RTL files
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
