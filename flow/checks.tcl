@@ -71,22 +71,30 @@ proc write_timing_report {name} {
   puts -nonewline $summary
 }
 
+# arrivals at the slow corner of an sram's clock pins
+proc macro_clock_arrivals {inst} {
+  set arrivals {}
+  foreach pin $::macro_clock_pins {
+    if {[$inst findITerm $pin] eq "NULL"} continue
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins [$inst getName]/$pin]]
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2}]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock: no arrival at the clock pins of [$inst getName]"
+  }
+  return $arrivals
+}
+
 # the srams' clock arrival against the registers' mean, at the slow corner
 proc report_clock_offset {} {
   set register_mean [mean_clock_arrival clk slow]
   set arrivals {}
   foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin $::macro_clock_pins {
-      if {[$inst findITerm $pin] eq "NULL"} continue
-      with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins [$inst getName]/$pin]]
-      if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        lappend arrivals [expr {($early + $late) / 2}]
-      }
+    if {[[$inst getMaster] isBlock]} {
+      lappend arrivals {*}[macro_clock_arrivals $inst]
     }
-  }
-  if {![llength $arrivals]} {
-    error "clock: no arrival at the srams' clock pins"
   }
   set macro_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set offset [expr {$register_mean - $macro_mean}]

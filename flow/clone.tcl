@@ -216,7 +216,7 @@ proc clone_pass {stages limit list} {
     set loads [flop_loads $inst]
     if {[llength $loads] <= $limit} continue
     set copies [clone_flop $inst $loads $limit]
-    puts $list "[$inst getName] [llength $loads] [llength $copies] [join $copies { }]"
+    puts $list "[plain_name $inst] [llength $loads] [llength $copies] [string map {\\ {}} [join $copies { }]]"
     incr cloned
   }
   return $cloned

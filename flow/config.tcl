@@ -58,7 +58,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_offset {0.6 1.0}
+set cts_delay_cell sg13g2_dlygate4sd3_1
+set cts_delay_cells_max 6
 set hold_margin 0.1
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

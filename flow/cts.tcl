@@ -3,10 +3,12 @@ load_stage 5_placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
+# delay cells serve hold repair and the sram branch from the clock tree on
+unset_dont_use $hold_cells
+
 # the srams' clock pins leave the register tree: they get a short branch of their own from the
 # root, so that they are clocked ahead of the registers by the planned offset
 set macro_clock [odb::dbNet_create [block] clk_macros]
-set macro_pins {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin $macro_clock_pins {
@@ -14,7 +16,6 @@ foreach inst [[block] getInsts] {
     if {$iterm eq "NULL"} continue
     $iterm disconnect
     $iterm connect $macro_clock
-    lappend macro_pins $iterm
   }
 }
 
@@ -63,7 +64,29 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-report_clock_offset
+
+# srams nearer the clock pin than the planned offset allows get delay cells ahead of their leaf
+lassign $macro_clock_offset offset_low offset_high
+set register_mean [mean_clock_arrival clk slow]
+set index 0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set leaf [[block] findInst clk_macros_leaf$index]
+  for {set step 0} {$step < $cts_delay_cells_max} {incr step} {
+    set early [expr {$register_mean - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}]
+    if {$early <= $offset_high} break
+    insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins [$leaf getName]/A] \
+      -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_
+    estimate_parasitics -placement
+  }
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+set offset [report_clock_offset]
+if {$offset < $offset_low || $offset > $offset_high} {
+  puts [format "clock: the srams' offset %.3f ns lies outside the planned %.1f to %.1f ns" $offset $offset_low $offset_high]
+}
 
 repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 6_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
+
+# delay cells serve hold repair and the sram branch from the clock tree on
+unset_dont_use $hold_cells
 set ::clock_tree_built 1
 read_constraints
 

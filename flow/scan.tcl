@@ -200,13 +200,18 @@ proc compare_band_along {a b} {
   return [string compare [lindex $a 2] [lindex $b 2]]
 }
 
+# instance names as the netlist spells them, without the database's escapes
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
 proc write_scan_chains {file} {
   set out [open $file w]
   set chain 0
   foreach flops $::scan_chain_lists {
     puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
     foreach inst $flops {
-      puts $out "  [$inst getName]"
+      puts $out "  [plain_name $inst]"
     }
     incr chain
   }
