@@ -54,12 +54,23 @@ standard-cell area without the macros (975,323 um2 in every run).
      - ``02-sizing.rst``
    * - 04
      - 6
-     - placement
-     - 59,410
+     - placement, clone step
+     - 59,344
      - +0.17
      - 0.00
      - (-0.67 before the tree)
-     - 0.099 (placer)
+     - 0 (global route)
      -
      - 934,964
-     - ``02-sizing.rst``
+     - ``02-sizing.rst``, ``03-placement-and-tree.rst``
+   * - 05
+     - 6
+     - clock tree
+     - 62,799
+     - +0.23
+     - 0.00
+     - +0.10
+     - 0 (global route; WNS -0.37 on global routes)
+     -
+     -
+     - ``03-placement-and-tree.rst``
