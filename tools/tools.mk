@@ -8,6 +8,7 @@ EQCHECK ?= eqcheck
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 LAYOUT = $(LAYPNR) -exit
 SIMULATE = $(POPPY) sim
+SIMULATE_THREADS = --threads $(THREADS) --build-threads $(THREADS)
 SIMULATOR_BUILD = $(POPPY) verilate
 
 # views that the equivalence check reads, slow corner
