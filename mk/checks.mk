@@ -1,0 +1,91 @@
+# settings
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_DB ?= $(LAYOUT_DIR)/9_eco.odb
+CHECK_PARASITICS ?= extract
+# a layout stage's netlist, written with its database
+CHECK_NETLIST ?= $(LAYOUT_DIR)/9_eco.v
+CHECK_SDC := constraints/minv_func.sdc
+CHECK_LAYOUT = $(LAYOUT)
+# the tool layer's thread option of the simulator, where it gives one
+CHECK_SIMULATE = $(SIMULATE) $(SIMULATE_THREADS)
+
+CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
+
+.PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate \
+  checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad
+
+checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
+checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# each check keeps its report in the build folder and prints it
+report_to = > $(CHECKS_DIR)/$(1).txt; status=$$?; cat $(CHECKS_DIR)/$(1).txt; exit $$status
+
+# a bad input must fail its check with the given line, not crash
+expect_failure = > $(CHECKS_DIR)/$(1).txt; status=$$?; cat $(CHECKS_DIR)/$(1).txt; \
+  test $$status -eq 1 && grep -q '$(2)' $(CHECKS_DIR)/$(1).txt && echo "$(1): fails, as it must"
+
+# stage figures, slow corner
+check-stages: $(CHECK_DB) | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_stages.py --db $(CHECK_DB) --sdc $(CHECK_SDC) --layout "$(CHECK_LAYOUT)" \
+	  --parasitics $(CHECK_PARASITICS) --threads $(CHECK_THREADS) --paths $(CHECKS_DIR)/stage_paths.tsv \
+	  $(call report_to,stages)
+
+# lane 0's second stage is 3.8 ns
+check-stages-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_stages.py --no-run --paths tests/cases/stages_bad/paths.tsv \
+	  $(call expect_failure,stages_bad,^FAIL 1 arithmetic stages under 4.17 ns: lane 0 stage 2$$)
+
+# flop loads after the copy step
+check-fanout: $(LAYOUT_DIR)/5_placed.odb | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_fanout.py --netlist $(LAYOUT_DIR)/5_placed.v --liberty $(CHECK_LIBERTY) \
+	  $(foreach lef,$(CHECK_SRAM_LEF),--lef $(lef)) $(call report_to,fanout)
+
+# one flop drives thirty loads through a buffer and an inverter
+check-fanout-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_fanout.py --netlist tests/cases/fanout_bad/minv.v --liberty $(CHECK_LIBERTY) \
+	  $(call expect_failure,fanout_bad,^FAIL 1 datapath flops drive more than 24 loads$$)
+
+# clock tree at every corner
+check-clocks: $(CHECK_DB) | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_clocks.py --db $(CHECK_DB) --sdc $(CHECK_SDC) --layout "$(CHECK_LAYOUT)" \
+	  --parasitics $(CHECK_PARASITICS) --threads $(CHECK_THREADS) --out $(CHECKS_DIR)/clocks \
+	  $(call report_to,clocks)
+
+# input bank 3 is clocked only 0.375 ns ahead of the registers
+check-clocks-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_clocks.py --no-run --out tests/cases/clocks_bad \
+	  $(call expect_failure,clocks_bad,^FAIL 2 sram clock pins outside the planned offset$$)
+
+check-latency: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_latency.py --package rtl/minv_schedule_pkg.sv --report sched/schedule.txt \
+	  $(call report_to,latency)
+
+check-latency-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_latency.py --package tests/cases/latency_bad/minv_schedule_pkg.sv \
+	  --report tests/cases/latency_bad/schedule.txt $(call expect_failure,latency_bad,^FAIL LATENCY 81 is over 80 cycles$$)
+
+# scan shift through every chain, 25 MHz
+check-scan: $(CHECK_NETLIST:.v=.odb) | $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --simulate "$(CHECK_SIMULATE)" --out $(CHECKS_DIR)/scan $(call report_to,scan)
+
+# chain 5 of the list has three flops, the netlist's chain 5 two
+check-scan-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_shift.py --netlist tests/cases/netlist_bad/minv.v --chains tests/cases/netlist_bad/scan_chains.txt \
+	  --simulate "$(CHECK_SIMULATE)" --out $(CHECKS_DIR)/scan_bad $(call expect_failure,scan_bad,^FAIL 1 chains do not shift)
+
+# control outputs after reset, four states
+check-xstate: $(CHECK_NETLIST:.v=.odb) | $(CHECKS_DIR)
+	$(PYTHON) scripts/xcheck.py --netlist $(CHECK_NETLIST) --simulate "$(CHECK_SIMULATE)" --out $(CHECKS_DIR)/xstate \
+	  $(call report_to,xstate)
+
+# status_busy comes from a flop that no reset reaches
+check-xstate-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/xcheck.py --netlist tests/cases/netlist_bad/minv.v --simulate "$(CHECK_SIMULATE)" \
+	  --out $(CHECKS_DIR)/xstate_bad $(call expect_failure,xstate_bad,^FAIL outputs unknown or not zero after reset)

@@ -1,0 +1,60 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(CHECK_CORNER)
+set_thread_count $::env(CHECK_THREADS)
+
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $sram_dir/lib/${master}_$sram_corner.lib
+}
+read_db $::env(CHECK_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# extraction takes the kit's nominal rules at every corner
+if {$::env(CHECK_PARASITICS) eq "extract"} {
+  set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+  extract_parasitics
+  write_spef $::env(CHECK_OUT).spef
+  read_spef $::env(CHECK_OUT).spef
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![string match "*Found 0 unannotated drivers*" $annotation]} {
+    error "parasitics: nets without extracted wires"
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+proc arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 6 $pin }
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "clocks: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# one line a clock pin: kind (register or macro), pin, early and late arrival of the rising edge
+set out [open $::env(CHECK_OUT) w]
+set macro_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set macro_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $macro_pins {
+    if {[$inst findITerm $name] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/$name]
+    dict set macro_sinks [get_full_name $pin] 1
+    puts $out [join [concat macro [get_full_name $pin] [arrival $pin]] \t]
+  }
+}
+
+# the srams are among the registers, and their is_macro property is not set
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $macro_sinks [get_full_name $pin]]} continue
+  puts $out [join [concat register [get_full_name $pin] [arrival $pin]] \t]
+}
+close $out
