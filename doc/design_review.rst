@@ -117,3 +117,30 @@ the end.
        shift-and-round units between the members of a group over several cycles would remove most of the
        excess, at some latency; it changes the schedule's renormalizer model and needs its own review.
      - synthesis and placed trials in ``runs/``
+   * - R3-2
+     - A single-member group (K2b) has no maximum to find and a fixed shift, and the Newton glue for
+       ``x1`` is a clamp alone, so these stages are shorter than half the period: 3.87, 3.96 and 4.14 ns
+       on the routed database.
+     - medium
+     - Open. Merging ``d1sq`` into K2 (the renormalizer handles mixed raw exponents) and folding the
+       clamp into the lane's second stage would lengthen them; both change the schedule's model.
+     - stage-figure script (``make check-stages``)
+   * - R3-3
+     - Synthesis hung every constant-zero load on the tie of ``scan_out[0]``. After stitching, the
+       netlist joined that net to the port again, so two drivers met on ``scan_out[0]`` and 26 constant
+       registers took chain 0's data in the netlist that sign-off reads.
+     - high
+     - Fixed: the stitch keeps such a net under a name of its own.
+     - sign-off structure, equivalence and RTL checks on the clock-tree database
+   * - R3-4
+     - The clock script gave the SRAM clock branch's buffers and nets equal names, which the sign-off's
+       netlist reader refuses.
+     - medium
+     - Fixed: nets carry a suffix of their own.
+     - sign-off structure check
+   * - R3-5
+     - Input bank 3, the macro farthest from the clock pin, is clocked only 0.48 ns early, against the
+       planned 0.6 to 1.0 ns.
+     - medium
+     - Open: its branch needs a shorter path from the trunk.
+     - clock script (``make check-clocks``)
