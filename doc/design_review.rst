@@ -104,10 +104,12 @@ the end.
      - The reset tree clears ``s_axis_tready`` through an untimed clear-to-output arc, so a slow tree lets
        it fall inside the estimator's setup window.
      - medium
-     - ``s_axis_tready`` is cleared through its data input from the synchronizer's first stage, one edge
-       before the tree asserts, on a timed path.
-     - bench ``test=reset`` (tready low from the edge after the first low sample); west output timing at
-       sign-off
+     - ``s_axis_tready`` is cleared through its data input from the synchronizer's output, on a timed path,
+       and a register after the synchronizer delays the trees by one edge, so tready is low one edge before
+       the reset asserts. The synchronizer's first stage is not used, since a stage that feeds logic breaks
+       the crossing rule.
+     - bench ``test=reset`` (tready low from the second edge after the first low sample, trees one edge
+       later); west output timing and crossings at sign-off
    * - R3-1
      - The plan's 33,000 cells assumed that the multiplier count moves the size most. The group
        renormalizers need one variable shift and round for each of their 59 members, about 430 cells a
