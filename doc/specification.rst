@@ -204,17 +204,14 @@ to -131072 to 131071 (only a positive round-up can reach 131072). A group of zer
      - ``d1``, ``T00r`` to ``T11i``; ``ca``, ``cd``, ``cbr``, ``cbi``
      - ``2 E0`` for products, ``E0`` for the copies
    * - K2
-     - ``S11``, ``S22``, ``S12r``, ``S12i``
-     - ``E1 + E0``
-   * - K2b
-     - ``d1sq``
-     - ``2 E1``
+     - ``S11``, ``S22``, ``S12r``, ``S12i``; ``d1sq``
+     - ``E1 + E0`` for ``S'``, ``2 E1`` for ``d1sq``
    * - K3
      - ``d2``; ``U00r`` to ``U11i``
      - ``2 E2`` for ``d2``, ``E1 + E2`` for ``U``
    * - KW
      - ``W22``, ``W33``, ``W23r``, ``W23i``
-     - ``E2b + E2``
+     - ``2 E2``
    * - KN
      - ``N00``, ``N11``, ``N01r``, ``N01i``, ``M02r`` to ``M13i``
      - ``E3 + E1``
@@ -222,10 +219,15 @@ to -131072 to 131071 (only a positive round-up can reach 131072). A group of zer
      - the sixteen results
      - ``EW + Er`` or ``EN + Er``
 
-The groups are the smallest that keep every sum's terms under one exponent. ``S'`` adds ``d1 e`` to
-``pr T00r``, so ``d1`` and ``T`` share K1. The level-4 numerators add ``d2 cd`` to ``U00r T00r``, so ``d2``
-shares K3 with ``U`` and the copies share K1 with ``T``. A larger group would wait longer for its last
-member.
+The groups are the smallest that keep every sum's terms under one exponent, with one exception. ``S'`` adds
+``d1 e`` to ``pr T00r``, so ``d1`` and ``T`` share K1. The level-4 numerators add ``d2 cd`` to ``U00r T00r``,
+so ``d2`` shares K3 with ``U`` and the copies share K1 with ``T``. A larger group would wait longer for its
+last member. No sum adds ``d1sq`` to an ``S'`` value, but it joins K2 all the same,
+because a group of one member has no maximum to find and a fixed shift, and both of its stages would be far
+shorter than half the clock period. ``d1sq`` depends only on ``d1``, so it fits K2's capture window. The
+shared exponent costs the smaller side low bits. ``S'`` is ``d1`` times the Schur complement, so ``d1sq``
+exceeds it by the ratio of ``d1`` to the Schur complement, and where that ratio is large the ``S'`` values lose
+about its base-2 logarithm in bits.
 
 Reciprocal
 ~~~~~~~~~~

@@ -69,8 +69,7 @@ def test_half_identity():
     store = result["trace"]["store"]
     expected = {
         "E1": -17, "d1": 32768, "ca": 65536, "cd": 65536, "cbr": 0, "T00r": 0,
-        "E2": -19, "S11": 65536, "S22": 65536, "S12r": 0,
-        "E2b": -20, "d1sq": 65536,
+        "E2": -19, "S11": 65536, "S22": 65536, "S12r": 0, "d1sq": 32768,
         "E3": -22, "d2": 65536, "U00r": 0,
         "EW": -23, "W22": 65536, "W33": 65536,
         "EN": -23, "N00": 65536, "N11": 65536, "N01r": 0, "M02r": 0,
@@ -103,7 +102,8 @@ def test_minus_one_diagonal():
     result = tone(diagonal(-32768, -32768, -32768, -32768), bias=3)
     store = result["trace"]["store"]
     assert (store["E1"], store["d1"], store["ca"]) == (-16, 65536, -65536)
-    assert (store["E2"], store["S11"], store["EW"], store["W22"]) == (-17, -131072, -17, -131072)
+    assert (store["E2"], store["S11"], store["d1sq"]) == (-16, -65536, 65536)
+    assert (store["EW"], store["W22"]) == (-17, -131072)
     assert (store["EN"], store["N00"], store["EPn"], store["rs"]) == (-17, -131072, 1, 131071)
     assert result["mantissas"] == [-16384] * 4 + [0] * 12
     assert (result["eo"], result["exponent"]) == (-14, -11)
@@ -203,7 +203,7 @@ def test_edge_coverage():
         for name in trace["saturated"]:
             seen.add("saturated " + ("KO" if name.startswith("o") else "18-bit"))
     wanted = {"singular", "negative P", "normalizer overflow", "saturated KO", "saturated 18-bit"}
-    wanted |= {"tie " + group for group in ("K1", "K2", "K2b", "K3", "KW", "KN", "KO", "m")}
+    wanted |= {"tie " + group for group in ("K1", "K2", "K3", "KW", "KN", "KO", "m")}
     assert wanted <= seen, wanted - seen
 
 

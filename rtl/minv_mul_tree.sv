@@ -19,16 +19,16 @@ module minv_mul_tree
   localparam logic [9:0] PRODUCT_EXP = 10'(-30);
   localparam int COPY = 255;
 
-  // the six groups before the packer, members contiguous in value order
-  localparam int GROUPS = 6;
+  // the five groups before the packer, members contiguous in value order
+  localparam int GROUPS = 5;
   localparam logic [GROUPS*8-1:0] GROUP_BASE = {
-    8'(V_N00), 8'(V_W22), 8'(V_D2), 8'(V_D1SQ), 8'(V_S11), 8'(V_D1)
+    8'(V_N00), 8'(V_W22), 8'(V_D2), 8'(V_S11), 8'(V_D1)
   };
   localparam logic [GROUPS*8-1:0] GROUP_SIZE = {
-    8'd12, 8'd4, 8'd9, 8'd1, 8'd4, 8'd13
+    8'd12, 8'd4, 8'd9, 8'd5, 8'd13
   };
   localparam logic [GROUPS*8-1:0] GROUP_EXP = {
-    8'(X_EN), 8'(X_EW), 8'(X_E3), 8'(X_E2B), 8'(X_E2), 8'(X_E1)
+    8'(X_EN), 8'(X_EW), 8'(X_E3), 8'(X_E2), 8'(X_E1)
   };
 
   // bl is one more than the highest bit that differs from the bit above it, which leaves the sign
@@ -118,7 +118,6 @@ module minv_mul_tree
 
     logic [9:0] e1;
     logic [9:0] e2;
-    logic [9:0] e2b;
     logic [9:0] e3;
     logic [SIZE-1:0] cap_en;
     logic [SIZE-1:0][39:0] cap_raw;
@@ -129,7 +128,6 @@ module minv_mul_tree
 
     assign e1 = exponent_tap[POSITION][X_E1];
     assign e2 = exponent_tap[POSITION][X_E2];
-    assign e2b = exponent_tap[POSITION][X_E2B];
     assign e3 = exponent_tap[POSITION][X_E3];
 
     for (genvar j = 0; j < SIZE; j++) begin : g_member
@@ -158,16 +156,16 @@ module minv_mul_tree
       // raw exponents from the groups of earlier levels
       if (g == G_K1) begin : g_k1
         assign raw_exp[j] = (LANE == COPY) ? INPUT_EXP : PRODUCT_EXP;
+      end else if (g == G_K2 && VALUE == V_D1SQ) begin : g_d1sq
+        assign raw_exp[j] = e1 + e1;
       end else if (g == G_K2) begin : g_k2
         assign raw_exp[j] = e1 + INPUT_EXP;
-      end else if (g == G_K2B) begin : g_k2b
-        assign raw_exp[j] = e1 + e1;
       end else if (g == G_K3 && VALUE == V_D2) begin : g_d2
         assign raw_exp[j] = e2 + e2;
       end else if (g == G_K3) begin : g_k3
         assign raw_exp[j] = e1 + e2;
       end else if (g == G_KW) begin : g_kw
-        assign raw_exp[j] = e2b + e2;
+        assign raw_exp[j] = e2 + e2;
       end else begin : g_kn
         assign raw_exp[j] = e3 + e1;
       end

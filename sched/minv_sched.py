@@ -34,7 +34,7 @@ NORMALIZER_EXPONENTS = ["EPn", "psign", "pzero"]
 
 # exponents that a group's stage 1 reads
 GROUP_EXPONENT_READS = {
-    "K1": [], "K2": ["E1"], "K2b": ["E1"], "K3": ["E1", "E2"], "KW": ["E2b", "E2"],
+    "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KW": ["E2"],
     "KN": ["E1", "E3"], "KO": ["EW", "EN", "EPn"],
 }
 

@@ -20,7 +20,7 @@ import minv_graph as graph  # noqa: E402
 NEWTON = ["y0", "x1p", "y1", "x2p"]
 NORMALIZER_OUTPUTS = ["m", "x0", "EPn", "psign", "pzero"]
 STAGE1_EXPONENTS = {
-    "K1": [], "K2": ["E1"], "K2b": ["E1"], "K3": ["E1", "E2"], "KW": ["E2b", "E2"],
+    "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KW": ["E2"],
     "KN": ["E1", "E3"], "KO": ["EW", "EN", "EPn"],
 }
 
@@ -97,7 +97,8 @@ class Checker:
                  "LANE_FIRST": lanes * interval, "LANE_SUB": lanes * interval,
                  "VAL_WCYCLE": 49, "VAL_FIRST": 49, "VAL_LAST": 49,
                  "EXP_WCYCLE": len(graph.EXPONENTS), "EXP_FIRST": len(graph.EXPONENTS),
-                 "EXP_LAST": len(graph.EXPONENTS), "CAP_CYCLE": 112, "CAP_LANE": 112, "CAP_BRR": 112, "GRP_C1": 7,
+                 "EXP_LAST": len(graph.EXPONENTS), "CAP_CYCLE": 16 * len(graph.GROUPS),
+                 "CAP_LANE": 16 * len(graph.GROUPS), "CAP_BRR": 16 * len(graph.GROUPS), "GRP_C1": len(graph.GROUPS),
                  "GLUE_CYCLE": 4, "GLUE_LANE": 4, "SEED": 128}
         for name, size in sizes.items():
             if len(tables[name]) != size:

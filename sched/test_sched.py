@@ -39,6 +39,10 @@ def edit_scalar(path, name, value):
     open(path, "w").write(text)
 
 
+def group_index(name):
+    return [group for group, _, _ in graph.GROUPS].index(name)
+
+
 @pytest.fixture
 def package(tmp_path):
     copy = tmp_path / "minv_schedule_pkg.sv"
@@ -84,8 +88,9 @@ def test_every_shortened_chain_fails(package, tables):
 
 def test_late_capture_fails(package, tables):
     _, table = tables
-    member = graph.GROUPS[3][1].index("d2")
-    edit_table(package, "CAP_CYCLE", 3 * 16 + member, lambda cycle: cycle + 1)
+    group = group_index("K3")
+    member = graph.GROUPS[group][1].index("d2")
+    edit_table(package, "CAP_CYCLE", group * 16 + member, lambda cycle: cycle + 1)
     errors = checker.check_package(package)
     assert any("member d2" in error for error in errors), errors
 
@@ -135,8 +140,9 @@ def test_latency_over_bound_fails(package, tables):
 
 def test_early_packer_fails(package, tables):
     _, table = tables
-    edit_table(package, "GRP_C1", 6, lambda cycle: cycle - 1)
-    edit_scalar(package, "LATENCY", table["GRP_C1"][6] + 3)
+    packer = group_index("KO")
+    edit_table(package, "GRP_C1", packer, lambda cycle: cycle - 1)
+    edit_scalar(package, "LATENCY", table["GRP_C1"][packer] + 3)
     assert checker.check_package(package)
 
 
