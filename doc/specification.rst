@@ -35,11 +35,11 @@ into a normalized reciprocal, the lanes scale the sixteen numerators by it, and 
    * - ``minv_operand_mux``
      - input normalizer and normalized read register; both operands of every lane, selected by the schedule from the normalized read register and the store
    * - ``minv_mul_tree``
-     - ``MULTIPLIERS`` lanes of a signed 18x18 Booth multiplier with accumulator, and the group renormalizers
+     - ``MULTIPLIERS`` lanes of a signed 18x18 Booth multiplier with accumulator, the clamp of ``x1``, and the group renormalizers
    * - ``minv_store``
      - 18-bit mantissas and group exponents between multiply levels, as register chains
    * - ``minv_recip``
-     - normalizer of the determinant product, seed table, Newton-step glue, zero and sign
+     - normalizer of the determinant product, seed table, Newton-step glue of ``z0``, ``z1`` and ``rs``, zero and sign
    * - ``minv_packer``
      - output group renormalizer, exponent bias, singular forcing, output words
    * - ``minv_out_banks``, ``minv_ram_out``, ``minv_read_port``
@@ -319,9 +319,14 @@ Reciprocal and glue timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The normalizer takes ``P`` in the cycle in which it is in a lane's output registers (``tP``), and ``m``,
-``x0``, ``EPn``, ``psign`` and ``pzero`` are in the store from ``tP + 2``. The glue takes a Newton product in
-the cycle in which it is in a lane's output registers and gives ``z`` or ``x'`` (and ``rs`` after the second
-step) one cycle later.
+``x0``, ``EPn``, ``psign`` and ``pzero`` are in the store from ``tP + 2``. The glue takes the products ``m x0``,
+``m x1`` and ``x1 z1`` in the cycle in which each is in a lane's output registers and gives ``z0``, ``z1`` or
+``rs`` one cycle later. No two of them reach the glue in the same phase.
+
+The truncation and clamp of the product ``x0 z0`` would be a stage far shorter than half the period, so they
+have no stage of their own. The lane that computes ``x0 z0`` clamps the sum in its stage 2 (cycle
+``t_last + 1``) into ``x1``, which is in the store from ``t_last + 2``, the cycle in which the sum is in the
+lane's output registers.
 
 Packer timing
 ~~~~~~~~~~~~~
@@ -512,7 +517,8 @@ port's timing with the interface. It holds its own model of the read port's pack
 
 All runs take about 1.2 s of simulation together. Coverage over all runs is above 90% of lines and branches;
 the only branches never taken are the ``test_mode`` bypass in ``minv_reset_sync``, which the scan shift
-simulation drives.
+simulation drives, and the clamp of ``x1``, which never acts because ``x1`` before it is at most 131070 for
+every ``m`` and its seed.
 
 Of the mutants that the sign-off command draws, three change no port in any cycle, so no test can catch
 them. A sticky bit of the ``M03i`` capture needs a bit length of 37, but a single product of two 18-bit

@@ -76,17 +76,18 @@ module minv_datapath
     .lane_sum(lane_sum),
     .lane_length(lane_length),
     .group_value(group_value),
-    .group_exponent(group_exponent)
+    .group_exponent(group_exponent),
+    .newton_x1(newton_x1)
   );
 
   // reciprocal
   logic [9:0] product_exp;
-  logic [3:0] glue_en;
+  logic [2:0] glue_en;
   logic [39:0] glue_raw;
+  logic [17:0] newton_x1;
   logic [17:0] recip_m;
   logic [17:0] recip_x0;
   logic [17:0] recip_z0;
-  logic [17:0] recip_x1;
   logic [17:0] recip_z1;
   logic [17:0] recip_rs;
   logic [9:0] recip_epn;
@@ -95,14 +96,19 @@ module minv_datapath
 
   assign product_exp = exponent_tap[NORM_POSITION][X_E1] + exponent_tap[NORM_POSITION][X_E3];
 
-  for (genvar k = 0; k < 4; k++) begin : g_glue
-    assign glue_en[k] = phase_hot[int'(GLUE_CYCLE[k*8 +: 8]) % INTERVAL];
+  // the glue takes y0, y1 and x2p, products 0, 2 and 3 of the schedule's newton tables
+  localparam logic [3*8-1:0] GLUE_PRODUCT = {8'd3, 8'd2, 8'd0};
+
+  for (genvar k = 0; k < 3; k++) begin : g_glue
+    localparam int PRODUCT = int'(GLUE_PRODUCT[k*8 +: 8]);
+
+    assign glue_en[k] = phase_hot[int'(GLUE_CYCLE[PRODUCT*8 +: 8]) % INTERVAL];
   end
 
   always_comb begin
     glue_raw = '0;
-    for (int k = 0; k < 4; k++) begin
-      glue_raw = glue_raw | ({40{glue_en[k]}} & lane_sum[GLUE_LANE[k*8 +: 8]]);
+    for (int k = 0; k < 3; k++) begin
+      glue_raw = glue_raw | ({40{glue_en[k]}} & lane_sum[GLUE_LANE[int'(GLUE_PRODUCT[k*8 +: 8])*8 +: 8]]);
     end
   end
 
@@ -122,7 +128,6 @@ module minv_datapath
     .glue_raw(glue_raw),
     .psign_rs(exponent_tap[SIGN_POSITION][X_PSIGN][0]),
     .z0(recip_z0),
-    .x1(recip_x1),
     .z1(recip_z1),
     .rs(recip_rs)
   );
@@ -136,7 +141,7 @@ module minv_datapath
     value_in[V_M] = recip_m;
     value_in[V_X0] = recip_x0;
     value_in[V_Z0] = recip_z0;
-    value_in[V_X1] = recip_x1;
+    value_in[V_X1] = newton_x1;
     value_in[V_Z1] = recip_z1;
     value_in[V_RS] = recip_rs;
   end

@@ -12,12 +12,15 @@ module minv_mul_tree
   output logic [MULTIPLIERS-1:0][39:0] lane_sum,
   output logic [MULTIPLIERS-1:0][5:0] lane_length,
   output logic [V_M13I:0][17:0] group_value,
-  output logic [X_EN:0][9:0] group_exponent
+  output logic [X_EN:0][9:0] group_exponent,
+  output logic [17:0] newton_x1
 );
 
   localparam logic [9:0] INPUT_EXP = 10'(-15);
   localparam logic [9:0] PRODUCT_EXP = 10'(-30);
   localparam int COPY = 255;
+  localparam int X1_LANE = int'(GLUE_LANE[8 +: 8]);
+  localparam int X1_PHASE = (int'(GLUE_CYCLE[8 +: 8]) + INTERVAL - 1) % INTERVAL;
 
   // the five groups before the packer, members contiguous in value order
   localparam int GROUPS = 5;
@@ -107,6 +110,29 @@ module minv_mul_tree
 
     assign lane_sum[lane] = accumulator;
     assign lane_length[lane] = length;
+
+    // x1 = min(floor(x0 z0 / 2^16), 131071) is clamped from the sum as stage 2 forms it, because the
+    // clamp alone would be a stage far shorter than half the period
+    if (lane == X1_LANE) begin : g_newton
+      logic x1_clk;
+      logic signed [23:0] scaled;
+      logic [17:0] x1;
+
+      minv_clock_gate u_gate (
+        .clk(clk),
+        .enable(phase_hot[X1_PHASE]),
+        .test_enable(scan_en),
+        .gated_clk(x1_clk)
+      );
+
+      assign scaled = total[39:16];
+
+      always_ff @(posedge x1_clk) begin
+        x1 <= (scaled > 24'sd131071) ? 18'd131071 : scaled[17:0];
+      end
+
+      assign newton_x1 = x1;
+    end
   end
 
   // group renormalizers

@@ -12,11 +12,10 @@ module minv_recip
   output logic [9:0] epn,
   output logic psign,
   output logic pzero,
-  input  logic [3:0] glue_en,
+  input  logic [2:0] glue_en,
   input  logic [39:0] glue_raw,
   input  logic psign_rs,
   output logic [17:0] z0,
-  output logic [17:0] x1,
   output logic [17:0] z1,
   output logic [17:0] rs
 );
@@ -123,7 +122,7 @@ module minv_recip
     pzero <= zero;
   end
 
-  // newton glue
+  // newton glue of y0, y1 and x2p; the lane clamps x1 itself
   logic [17:0] correction;
   logic signed [23:0] scaled;
   logic [17:0] clamped;
@@ -135,9 +134,9 @@ module minv_recip
   assign clamped = (scaled > 24'sd131071) ? 18'd131071 : scaled[17:0];
   assign reciprocal = psign_rs ? 18'(-clamped) : clamped;
 
-  logic [3:0] glue_clk;
+  logic [2:0] glue_clk;
 
-  for (genvar k = 0; k < 4; k++) begin : g_glue_gate
+  for (genvar k = 0; k < 3; k++) begin : g_glue_gate
     minv_clock_gate u_gate (
       .clk(clk),
       .enable(glue_en[k]),
@@ -151,14 +150,10 @@ module minv_recip
   end
 
   always_ff @(posedge glue_clk[1]) begin
-    x1 <= clamped;
-  end
-
-  always_ff @(posedge glue_clk[2]) begin
     z1 <= correction;
   end
 
-  always_ff @(posedge glue_clk[3]) begin
+  always_ff @(posedge glue_clk[2]) begin
     rs <= reciprocal;
   end
 

@@ -29,6 +29,9 @@ FLAGS = ("psign", "pzero")
 SHIFT_BITS = 4
 SHIFT_WRITE = 2
 NEWTON = ["y0", "x1p", "y1", "x2p"]
+# x1p is clamped to x1 in its lane's stage 2, the others go through the glue a cycle later
+LANE_CLAMPED = "x1p"
+GLUED = [name for name in NEWTON if name != LANE_CLAMPED]
 RECIPROCAL_OUTPUTS = ["m", "x0"]
 NORMALIZER_EXPONENTS = ["EPn", "psign", "pzero"]
 
@@ -166,11 +169,11 @@ def solve(problem, time_limit, workers, seed, log):
                 capture[member] = output_cycle(member)
             model.Add(stage1[group] >= capture[member] + 1)
             model.Add(stage1[group] <= capture[member] + interval - 1)
-    glue_cycle = [output_cycle(name) for name in NEWTON]
+    glue_cycle = [output_cycle(name) for name in GLUED]
 
-    # one glue unit serves the four newton products, so their phases differ
-    for first in range(4):
-        for second in range(first + 1, 4):
+    # one glue unit serves three newton products, so their phases differ
+    for first in range(len(GLUED)):
+        for second in range(first + 1, len(GLUED)):
             turns = model.NewIntVar(0, horizon // interval, "gq_%d_%d" % (first, second))
             rest = model.NewIntVar(1, interval - 1, "gr_%d_%d" % (first, second))
             model.Add(glue_cycle[second] - glue_cycle[first] == turns * interval + rest)
@@ -183,8 +186,8 @@ def solve(problem, time_limit, workers, seed, log):
         write[exponent] = (("group", group), 1)
     for name in RECIPROCAL_OUTPUTS + NORMALIZER_EXPONENTS:
         write[name] = (("op", "P"), output_offset("P") + 1)
-    for index, name in enumerate(NEWTON):
-        write[graph.GLUE[name]] = (("op", name), output_offset(name))
+    for name in NEWTON:
+        write[graph.GLUE[name]] = (("op", name), output_offset(name) - (name == LANE_CLAMPED))
 
     def cycle_of(key, offset):
         kind, name = key
@@ -345,7 +348,7 @@ class Schedule:
         for name in RECIPROCAL_OUTPUTS + NORMALIZER_EXPONENTS:
             self.write[name] = self.norm_cycle + 1
         for index, name in enumerate(NEWTON):
-            self.write[graph.GLUE[name]] = self.glue[index][0]
+            self.write[graph.GLUE[name]] = self.glue[index][0] - (name == LANE_CLAMPED)
         self.write["ishift"] = SHIFT_WRITE
 
         self.reads = {}
@@ -490,7 +493,7 @@ def write_package(schedule, path, command):
     out.append(packed("CAP_BRR", 8, bank))
     out.append(packed("GRP_C1", 8, [schedule.stage1[group] for group, _, _ in problem.groups]))
 
-    out.append("\n  // newton glue, index 0 y0, 1 x1p, 2 y1, 3 x2p\n")
+    out.append("\n  // newton products in their lanes' output registers, index 0 y0, 1 x1p, 2 y1, 3 x2p\n")
     out.append(packed("GLUE_CYCLE", 8, [cycle for cycle, _ in schedule.glue]))
     out.append(packed("GLUE_LANE", 8, [lane for _, lane in schedule.glue]))
 
@@ -550,8 +553,12 @@ def critical_path(schedule):
                 node = ("op", "P")
             else:
                 producer = [key for key, value in graph.GLUE.items() if value == source][0]
-                steps.append("%3d  glue after %s gives %s"
-                             % (schedule.glue[NEWTON.index(producer)][0], producer, source))
+                if producer == LANE_CLAMPED:
+                    steps.append("%3d  lane stage 2 of %s gives %s"
+                                 % (schedule.write[source], producer, source))
+                else:
+                    steps.append("%3d  glue after %s gives %s"
+                                 % (schedule.glue[NEWTON.index(producer)][0], producer, source))
                 node = ("op", producer)
     return list(reversed(steps))
 
@@ -612,7 +619,10 @@ def write_report(schedule, path, command, result):
     out.append("normalizer takes P in %d from lane %d\n" % (schedule.norm_cycle, schedule.norm_lane))
     for index, name in enumerate(NEWTON):
         cycle, lane = schedule.glue[index]
-        out.append("glue takes %s in %d from lane %d\n" % (name, cycle, lane))
+        if name == LANE_CLAMPED:
+            out.append("lane %d clamps %s in its stage 2 in %d\n" % (lane, name, cycle - 1))
+        else:
+            out.append("glue takes %s in %d from lane %d\n" % (name, cycle, lane))
 
     out.append("\nCritical path\n\n")
     for step in critical_path(schedule):

@@ -18,6 +18,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import minv_graph as graph  # noqa: E402
 
 NEWTON = ["y0", "x1p", "y1", "x2p"]
+LANE_CLAMPED = "x1p"
 NORMALIZER_OUTPUTS = ["m", "x0", "EPn", "psign", "pzero"]
 STAGE1_EXPONENTS = {
     "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KW": ["E2"],
@@ -195,13 +196,15 @@ class Checker:
                            % (name, self.chain[name][0], scalars["NORM_CYCLE"] + 1))
         for index, name in enumerate(NEWTON):
             value = graph.GLUE[name]
-            if self.chain[value][0] != tables["GLUE_CYCLE"][index]:
-                self.error("%s is written in %d, the glue writes it in %d"
-                           % (value, self.chain[value][0], tables["GLUE_CYCLE"][index]))
+            written = tables["GLUE_CYCLE"][index] - (name == LANE_CLAMPED)
+            if self.chain[value][0] != written:
+                self.error("%s is written in %d, the %s writes it in %d"
+                           % (value, self.chain[value][0],
+                              "lane" if name == LANE_CLAMPED else "glue", written))
         if self.chain["ishift"][0] != 2:
             self.error("ishift is written in %d, the input normalizer writes it in 2" % self.chain["ishift"][0])
-        phases = [cycle % interval for cycle in tables["GLUE_CYCLE"]]
-        if len(set(phases)) != 4:
+        phases = [cycle % interval for cycle, name in zip(tables["GLUE_CYCLE"], NEWTON) if name != LANE_CLAMPED]
+        if len(set(phases)) != len(phases):
             self.error("two newton products reach the glue in one phase")
 
         # latency
@@ -395,16 +398,20 @@ class Checker:
                         for name in NORMALIZER_OUTPUTS:
                             writes[name] = (tone, name)
 
-            # newton glue
+            # newton glue, and the clamp in the lane's stage 2
             for index, name in enumerate(NEWTON):
                 glue_cycle = tables["GLUE_CYCLE"][index]
+                sums = output
+                if name == LANE_CLAMPED:
+                    glue_cycle -= 1
+                    sums = next_output
                 if glue_cycle % interval != phase:
                     continue
                 tone = tone_of(cycle, glue_cycle)
                 if tone is None:
                     continue
                 lane = tables["GLUE_LANE"][index]
-                good = lane < lanes and expect_sum(output[lane], name, tone, "glue of %s in %d" % (name, glue_cycle))
+                good = lane < lanes and expect_sum(sums[lane], name, tone, "glue of %s in %d" % (name, glue_cycle))
                 if name == "x2p":
                     good = read_chain("psign", glue_cycle // interval, tone, "glue of x2p") == (tone, "psign") and good
                 if good:

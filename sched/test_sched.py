@@ -132,6 +132,15 @@ def test_two_terms_on_one_lane_phase_fails(package, tables):
     assert any("missing from the lane program" in error for error in errors), errors
 
 
+def test_x1_after_the_lane_fails(package, tables):
+    # the lane clamps x1 in its stage 2, a cycle before the product is in its output registers
+    _, table = tables
+    value = graph.VALUES.index("x1")
+    edit_table(package, "VAL_WCYCLE", value, lambda cycle: cycle + 1)
+    errors = checker.check_package(package)
+    assert any("x1 is written in" in error and "the lane writes it" in error for error in errors), errors
+
+
 def test_latency_over_bound_fails(package, tables):
     edit_scalar(package, "LATENCY", 81)
     errors = checker.check_package(package)
