@@ -520,9 +520,12 @@ the only branches never taken are the ``test_mode`` bypass in ``minv_reset_sync`
 simulation drives, and the clamp of ``x1``, which never acts because ``x1`` before it is at most 131070 for
 every ``m`` and its seed.
 
-Of the mutants that the sign-off command draws, three change no port in any cycle, so no test can catch
-them. A sticky bit of the ``M03i`` capture needs a bit length of 37, but a single product of two 18-bit
-operands has at most 35. A stuck BIST read enable of input bank 2 only adds a read to a BIST write, whose
-output register is reloaded by the next read before anything uses it. Loading ``status_singular`` on the
-first word's write instead of the second gives the same value, because the packer's flag changes only once
-an interval. A fourth is a clock gate's test pin, which the sign-off configuration holds at 0.
+Of the mutants that the sign-off command draws, two change no port in any cycle, so no test can catch them.
+A stuck BIST read enable of input bank 2 only adds a read to a BIST write, whose output register is reloaded
+by the next read before anything uses it. Loading ``status_singular`` on the first word's write instead of
+the second gives the same value, because the packer's flag changes only once an interval. A third is a clock
+gate's test pin, which the sign-off configuration holds at 0. A fourth sets a constant bit below the capture
+window of ``U11i``. It reaches the window only for a raw sum from -8 to 7, and it changes the mantissa
+only where all of K3 is about as small or where ``U11i`` rounds from an exact tie far below the group's top.
+The second case moves the lowest bit of ``U11i``, which the 15-bit results show only at a rounding boundary,
+and no tone of the bench does so.
