@@ -209,25 +209,26 @@ to -131072 to 131071 (only a positive round-up can reach 131072). A group of zer
    * - K3
      - ``d2``; ``U00r`` to ``U11i``
      - ``2 E2`` for ``d2``, ``E1 + E2`` for ``U``
-   * - KW
-     - ``W22``, ``W33``, ``W23r``, ``W23i``
-     - ``2 E2``
    * - KN
-     - ``N00``, ``N11``, ``N01r``, ``N01i``, ``M02r`` to ``M13i``
-     - ``E3 + E1``
+     - ``W22``, ``W33``, ``W23r``, ``W23i``; ``N00``, ``N11``, ``N01r``, ``N01i``, ``M02r`` to ``M13i``
+     - ``2 E2`` for ``W``, ``E3 + E1`` for ``N`` and ``M``
    * - KO
      - the sixteen results
-     - ``EW + Er`` or ``EN + Er``
+     - ``EN + Er``
 
-The groups are the smallest that keep every sum's terms under one exponent, with one exception. ``S'`` adds
+The groups are the smallest that keep every sum's terms under one exponent, with two exceptions. ``S'`` adds
 ``d1 e`` to ``pr T00r``, so ``d1`` and ``T`` share K1. The level-4 numerators add ``d2 cd`` to ``U00r T00r``,
 so ``d2`` shares K3 with ``U`` and the copies share K1 with ``T``. A larger group would wait longer for its
-last member. No sum adds ``d1sq`` to an ``S'`` value, but it joins K2 all the same,
-because a group of one member has no maximum to find and a fixed shift, and both of its stages would be far
-shorter than half the clock period. ``d1sq`` depends only on ``d1``, so it fits K2's capture window. The
-shared exponent costs the smaller side low bits. ``S'`` is ``d1`` times the Schur complement, so ``d1sq``
-exceeds it by the ratio of ``d1`` to the Schur complement, and where that ratio is large the ``S'`` values lose
-about its base-2 logarithm in bits.
+last member.
+
+The exceptions avoid renormalizers whose stages would be far shorter than half the clock period. Alone,
+``d1sq`` would be a group of one member, with no maximum to find and a fixed shift. It joins K2, whose
+capture window it fits because it depends only on ``d1``. The shared exponent costs the smaller side low
+bits. ``S'`` is ``d1`` times the Schur complement, so ``d1sq`` exceeds it by the ratio of ``d1`` to the
+Schur complement, and where that ratio is large the ``S'`` values lose about its base-2 logarithm in bits.
+The four ``W`` values share one raw exponent, so a group of their own would have a stage 1 of little more
+than a four-way maximum. They join KN. Every result is scaled by the same ``rs`` and all meet in KO under
+one exponent, so the shared 18-bit exponent only adds a rounding three bits below the one that KO makes.
 
 Reciprocal
 ~~~~~~~~~~
@@ -253,7 +254,7 @@ still run, since the schedule does not depend on the data, and the packer forces
 Results and packing
 ~~~~~~~~~~~~~~~~~~~
 
-Each result is ``o_i = N_i * rs`` under ``R_i = E_N + Er``, where ``E_N`` is ``EW`` or ``EN``. The packer
+Each result is ``o_i = N_i * rs`` under ``R_i = EN + Er``. The packer
 renormalizes the sixteen results as one group to 15 bits: ``E' = max_i(R_i + bl(o_i)) - 14`` and
 ``mant_i = sat15(rne(o_i * 2^(R_i - E')))``, and undoes the input scaling with ``Eo = E' + k``. The output
 exponent is ``sat8(Eo + bias)``, with the packet's signed 8-bit bias. A singular tone has zero mantissas, a zero exponent and the singular bit set. The output
@@ -524,8 +525,4 @@ Of the mutants that the sign-off command draws, two change no port in any cycle,
 A stuck BIST read enable of input bank 2 only adds a read to a BIST write, whose output register is reloaded
 by the next read before anything uses it. Loading ``status_singular`` on the first word's write instead of
 the second gives the same value, because the packer's flag changes only once an interval. A third is a clock
-gate's test pin, which the sign-off configuration holds at 0. A fourth sets a constant bit below the capture
-window of ``U11i``. It reaches the window only for a raw sum from -8 to 7, and it changes the mantissa
-only where all of K3 is about as small or where ``U11i`` rounds from an exact tie far below the group's top.
-The second case moves the lowest bit of ``U11i``, which the 15-bit results show only at a rounding boundary,
-and no tone of the bench does so.
+gate's test pin, which the sign-off configuration holds at 0.

@@ -21,7 +21,7 @@ VALUES = [
 ]
 
 # store exponent and flag values, ids fixed
-EXPONENTS = ["E1", "E2", "E3", "EW", "EN", "EPn", "psign", "pzero", "ishift"]
+EXPONENTS = ["E1", "E2", "E3", "EN", "EPn", "psign", "pzero", "ishift"]
 
 # copies from the bank read register into K1, no multiply
 COPIES = {"ca": "a", "cd": "dd", "cbr": "br", "cbi": "bi"}
@@ -32,9 +32,8 @@ GROUPS = [
             "ca", "cd", "cbr", "cbi"], "E1"),
     ("K2", ["S11", "S22", "S12r", "S12i", "d1sq"], "E2"),
     ("K3", ["d2", "U00r", "U00i", "U01r", "U01i", "U10r", "U10i", "U11r", "U11i"], "E3"),
-    ("KW", ["W22", "W33", "W23r", "W23i"], "EW"),
-    ("KN", ["N00", "N11", "N01r", "N01i", "M02r", "M02i", "M03r", "M03i",
-            "M12r", "M12i", "M13r", "M13i"], "EN"),
+    ("KN", ["W22", "W33", "W23r", "W23i", "N00", "N11", "N01r", "N01i",
+            "M02r", "M02i", "M03r", "M03i", "M12r", "M12i", "M13r", "M13i"], "EN"),
     ("KO", ["o%d" % i for i in range(16)], "Eo"),
 ]
 

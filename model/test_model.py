@@ -71,8 +71,7 @@ def test_half_identity():
         "E1": -17, "d1": 32768, "ca": 65536, "cd": 65536, "cbr": 0, "T00r": 0,
         "E2": -19, "S11": 65536, "S22": 65536, "S12r": 0, "d1sq": 32768,
         "E3": -22, "d2": 65536, "U00r": 0,
-        "EW": -23, "W22": 65536, "W33": 65536,
-        "EN": -23, "N00": 65536, "N11": 65536, "N01r": 0, "M02r": 0,
+        "EN": -23, "W22": 65536, "W33": 65536, "N00": 65536, "N11": 65536, "N01r": 0, "M02r": 0,
         "EPn": -7, "psign": 0, "pzero": 0,
         "m": 65536, "x0": 130562, "z0": 65791, "x1": 131070, "z1": 65537, "rs": 131071,
     }
@@ -92,8 +91,10 @@ def test_power_of_two_diagonal():
     store = result["trace"]["store"]
     assert (store["E1"], store["d1"], store["ca"], store["cd"]) == (-17, 16384, 65536, 32768)
     assert (store["E2"], store["S11"], store["S22"]) == (-22, 65536, 32768)
-    assert (store["E3"], store["d2"], store["EW"], store["W22"], store["W33"]) == (-29, 65536, -28, 32768, 65536)
-    assert (store["EN"], store["N00"], store["N11"], store["EPn"]) == (-30, 32768, 65536, -15)
+    assert (store["E3"], store["d2"]) == (-29, 65536)
+    # W33 sets the exponent that the numerators share
+    assert (store["EN"], store["W22"], store["W33"], store["N00"], store["N11"]) == (-28, 32768, 65536, 8192, 16384)
+    assert store["EPn"] == -15
     assert result["mantissas"] == [2048, 4096, 8192, 16383] + [0] * 12
     assert result["eo"] == -10
 
@@ -103,8 +104,7 @@ def test_minus_one_diagonal():
     store = result["trace"]["store"]
     assert (store["E1"], store["d1"], store["ca"]) == (-16, 65536, -65536)
     assert (store["E2"], store["S11"], store["d1sq"]) == (-16, -65536, 65536)
-    assert (store["EW"], store["W22"]) == (-17, -131072)
-    assert (store["EN"], store["N00"], store["EPn"], store["rs"]) == (-17, -131072, 1, 131071)
+    assert (store["EN"], store["W22"], store["N00"], store["EPn"], store["rs"]) == (-17, -131072, -131072, 1, 131071)
     assert result["mantissas"] == [-16384] * 4 + [0] * 12
     assert (result["eo"], result["exponent"]) == (-14, -11)
     assert result["words"][0] >> 120 == 0xf5
@@ -203,7 +203,7 @@ def test_edge_coverage():
         for name in trace["saturated"]:
             seen.add("saturated " + ("KO" if name.startswith("o") else "18-bit"))
     wanted = {"singular", "negative P", "normalizer overflow", "saturated KO", "saturated 18-bit"}
-    wanted |= {"tie " + group for group in ("K1", "K2", "K3", "KW", "KN", "KO", "m")}
+    wanted |= {"tie " + group for group in ("K1", "K2", "K3", "KN", "KO", "m")}
     assert wanted <= seen, wanted - seen
 
 

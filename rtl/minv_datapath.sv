@@ -19,9 +19,6 @@ module minv_datapath
   localparam int SIGN_POSITION = int'(GLUE_CYCLE[3*8 +: 8]) / INTERVAL;
   localparam logic [9:0] RECIPROCAL_OFFSET = 10'd16;
 
-  // results 2, 3, 14 and 15 scale the W group, the others the N group
-  localparam logic [15:0] FROM_W = 16'b1100_0000_0000_1100;
-
   // phase, one-hot and registered. It trails a jump of the phase counter by one cycle, which only
   // happens as reset ends, before any tone is in flight.
   logic [INTERVAL-1:0] phase_following;
@@ -170,12 +167,10 @@ module minv_datapath
   logic [15:0][5:0] pack_bl;
   logic [15:0][9:0] pack_exp;
   logic [9:0] reciprocal_exp;
-  logic [9:0] exp_w;
   logic [9:0] exp_n;
 
   // Er = -16 - EPn
   assign reciprocal_exp = -(exponent_tap[PACK_POSITION][X_EPN] + RECIPROCAL_OFFSET);
-  assign exp_w = exponent_tap[PACK_POSITION][X_EW] + reciprocal_exp;
   assign exp_n = exponent_tap[PACK_POSITION][X_EN] + reciprocal_exp;
 
   for (genvar j = 0; j < 16; j++) begin : g_result
@@ -185,7 +180,7 @@ module minv_datapath
     assign pack_en[j] = phase_hot[int'(CAP_CYCLE[ENTRY*8 +: 8]) % INTERVAL];
     assign pack_raw[j] = lane_sum[LANE];
     assign pack_bl[j] = lane_length[LANE];
-    assign pack_exp[j] = FROM_W[j] ? exp_w : exp_n;
+    assign pack_exp[j] = exp_n;
   end
 
   minv_packer u_packer (

@@ -22,16 +22,16 @@ module minv_mul_tree
   localparam int X1_LANE = int'(GLUE_LANE[8 +: 8]);
   localparam int X1_PHASE = (int'(GLUE_CYCLE[8 +: 8]) + INTERVAL - 1) % INTERVAL;
 
-  // the five groups before the packer, members contiguous in value order
-  localparam int GROUPS = 5;
+  // the four groups before the packer, members contiguous in value order
+  localparam int GROUPS = 4;
   localparam logic [GROUPS*8-1:0] GROUP_BASE = {
-    8'(V_N00), 8'(V_W22), 8'(V_D2), 8'(V_S11), 8'(V_D1)
+    8'(V_W22), 8'(V_D2), 8'(V_S11), 8'(V_D1)
   };
   localparam logic [GROUPS*8-1:0] GROUP_SIZE = {
-    8'd12, 8'd4, 8'd9, 8'd5, 8'd13
+    8'd16, 8'd9, 8'd5, 8'd13
   };
   localparam logic [GROUPS*8-1:0] GROUP_EXP = {
-    8'(X_EN), 8'(X_EW), 8'(X_E3), 8'(X_E2), 8'(X_E1)
+    8'(X_EN), 8'(X_E3), 8'(X_E2), 8'(X_E1)
   };
 
   // bl is one more than the highest bit that differs from the bit above it, which leaves the sign
@@ -190,7 +190,7 @@ module minv_mul_tree
         assign raw_exp[j] = e2 + e2;
       end else if (g == G_K3) begin : g_k3
         assign raw_exp[j] = e1 + e2;
-      end else if (g == G_KW) begin : g_kw
+      end else if (g == G_KN && VALUE <= V_W23I) begin : g_w
         assign raw_exp[j] = e2 + e2;
       end else begin : g_kn
         assign raw_exp[j] = e3 + e1;

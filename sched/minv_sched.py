@@ -37,8 +37,8 @@ NORMALIZER_EXPONENTS = ["EPn", "psign", "pzero"]
 
 # exponents that a group's stage 1 reads
 GROUP_EXPONENT_READS = {
-    "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KW": ["E2"],
-    "KN": ["E1", "E3"], "KO": ["EW", "EN", "EPn"],
+    "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KN": ["E1", "E2", "E3"],
+    "KO": ["EN", "EPn"],
 }
 
 

@@ -21,8 +21,8 @@ NEWTON = ["y0", "x1p", "y1", "x2p"]
 LANE_CLAMPED = "x1p"
 NORMALIZER_OUTPUTS = ["m", "x0", "EPn", "psign", "pzero"]
 STAGE1_EXPONENTS = {
-    "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KW": ["E2"],
-    "KN": ["E1", "E3"], "KO": ["EW", "EN", "EPn"],
+    "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KN": ["E1", "E2", "E3"],
+    "KO": ["EN", "EPn"],
 }
 
 

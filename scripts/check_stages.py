@@ -13,7 +13,7 @@ FLOOR = PERIOD / 2
 PLANNED_CEILING = 7.0
 
 # renormalizer groups of the multiplier tree, by generate index
-GROUP_NAMES = {0: "K1", 1: "K2", 2: "K3", 3: "KW", 4: "KN"}
+GROUP_NAMES = {0: "K1", 1: "K2", 2: "K3", 3: "KN"}
 
 # Arithmetic stages, by the registers that end them. Each is one cycle of logic between the bank read
 # register and the packer's output registers. A stage's figure is its worst path into any register
