@@ -35,11 +35,11 @@ into a normalized reciprocal, the lanes scale the sixteen numerators by it, and 
    * - ``minv_operand_mux``
      - input normalizer and normalized read register; both operands of every lane, selected by the schedule from the normalized read register and the store
    * - ``minv_mul_tree``
-     - ``MULTIPLIERS`` lanes of a signed 18x18 Booth multiplier with accumulator, and the group renormalizers
+     - ``MULTIPLIERS`` lanes of a signed 18x18 Booth multiplier with accumulator, the clamp of ``x1``, and the group renormalizers
    * - ``minv_store``
      - 18-bit mantissas and group exponents between multiply levels, as register chains
    * - ``minv_recip``
-     - normalizer of the determinant product, seed table, Newton-step glue, zero and sign
+     - normalizer of the determinant product, seed table, Newton-step glue of ``z0``, ``z1`` and ``rs``, zero and sign
    * - ``minv_packer``
      - output group renormalizer, exponent bias, singular forcing, output words
    * - ``minv_out_banks``, ``minv_ram_out``, ``minv_read_port``
@@ -204,28 +204,31 @@ to -131072 to 131071 (only a positive round-up can reach 131072). A group of zer
      - ``d1``, ``T00r`` to ``T11i``; ``ca``, ``cd``, ``cbr``, ``cbi``
      - ``2 E0`` for products, ``E0`` for the copies
    * - K2
-     - ``S11``, ``S22``, ``S12r``, ``S12i``
-     - ``E1 + E0``
-   * - K2b
-     - ``d1sq``
-     - ``2 E1``
+     - ``S11``, ``S22``, ``S12r``, ``S12i``; ``d1sq``
+     - ``E1 + E0`` for ``S'``, ``2 E1`` for ``d1sq``
    * - K3
      - ``d2``; ``U00r`` to ``U11i``
      - ``2 E2`` for ``d2``, ``E1 + E2`` for ``U``
-   * - KW
-     - ``W22``, ``W33``, ``W23r``, ``W23i``
-     - ``E2b + E2``
    * - KN
-     - ``N00``, ``N11``, ``N01r``, ``N01i``, ``M02r`` to ``M13i``
-     - ``E3 + E1``
+     - ``W22``, ``W33``, ``W23r``, ``W23i``; ``N00``, ``N11``, ``N01r``, ``N01i``, ``M02r`` to ``M13i``
+     - ``2 E2`` for ``W``, ``E3 + E1`` for ``N`` and ``M``
    * - KO
      - the sixteen results
-     - ``EW + Er`` or ``EN + Er``
+     - ``EN + Er``
 
-The groups are the smallest that keep every sum's terms under one exponent. ``S'`` adds ``d1 e`` to
-``pr T00r``, so ``d1`` and ``T`` share K1. The level-4 numerators add ``d2 cd`` to ``U00r T00r``, so ``d2``
-shares K3 with ``U`` and the copies share K1 with ``T``. A larger group would wait longer for its last
-member.
+The groups are the smallest that keep every sum's terms under one exponent, with two exceptions. ``S'`` adds
+``d1 e`` to ``pr T00r``, so ``d1`` and ``T`` share K1. The level-4 numerators add ``d2 cd`` to ``U00r T00r``,
+so ``d2`` shares K3 with ``U`` and the copies share K1 with ``T``. A larger group would wait longer for its
+last member.
+
+The exceptions avoid renormalizers whose stages would be far shorter than half the clock period. Alone,
+``d1sq`` would be a group of one member, with no maximum to find and a fixed shift. It joins K2, whose
+capture window it fits because it depends only on ``d1``. The shared exponent costs the smaller side low
+bits. ``S'`` is ``d1`` times the Schur complement, so ``d1sq`` exceeds it by the ratio of ``d1`` to the
+Schur complement, and where that ratio is large the ``S'`` values lose about its base-2 logarithm in bits.
+The four ``W`` values share one raw exponent, so a group of their own would have a stage 1 of little more
+than a four-way maximum. They join KN. Every result is scaled by the same ``rs`` and all meet in KO under
+one exponent, so the shared 18-bit exponent only adds a rounding three bits below the one that KO makes.
 
 Reciprocal
 ~~~~~~~~~~
@@ -251,7 +254,7 @@ still run, since the schedule does not depend on the data, and the packer forces
 Results and packing
 ~~~~~~~~~~~~~~~~~~~
 
-Each result is ``o_i = N_i * rs`` under ``R_i = E_N + Er``, where ``E_N`` is ``EW`` or ``EN``. The packer
+Each result is ``o_i = N_i * rs`` under ``R_i = EN + Er``. The packer
 renormalizes the sixteen results as one group to 15 bits: ``E' = max_i(R_i + bl(o_i)) - 14`` and
 ``mant_i = sat15(rne(o_i * 2^(R_i - E')))``, and undoes the input scaling with ``Eo = E' + k``. The output
 exponent is ``sat8(Eo + bias)``, with the packet's signed 8-bit bias. A singular tone has zero mantissas, a zero exponent and the singular bit set. The output
@@ -317,9 +320,14 @@ Reciprocal and glue timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The normalizer takes ``P`` in the cycle in which it is in a lane's output registers (``tP``), and ``m``,
-``x0``, ``EPn``, ``psign`` and ``pzero`` are in the store from ``tP + 2``. The glue takes a Newton product in
-the cycle in which it is in a lane's output registers and gives ``z`` or ``x'`` (and ``rs`` after the second
-step) one cycle later.
+``x0``, ``EPn``, ``psign`` and ``pzero`` are in the store from ``tP + 2``. The glue takes the products ``m x0``,
+``m x1`` and ``x1 z1`` in the cycle in which each is in a lane's output registers and gives ``z0``, ``z1`` or
+``rs`` one cycle later. No two of them reach the glue in the same phase.
+
+The truncation and clamp of the product ``x0 z0`` would be a stage far shorter than half the period, so they
+have no stage of their own. The lane that computes ``x0 z0`` clamps the sum in its stage 2 (cycle
+``t_last + 1``) into ``x1``, which is in the store from ``t_last + 2``, the cycle in which the sum is in the
+lane's output registers.
 
 Packer timing
 ~~~~~~~~~~~~~
@@ -510,11 +518,11 @@ port's timing with the interface. It holds its own model of the read port's pack
 
 All runs take about 1.2 s of simulation together. Coverage over all runs is above 90% of lines and branches;
 the only branches never taken are the ``test_mode`` bypass in ``minv_reset_sync``, which the scan shift
-simulation drives.
+simulation drives, and the clamp of ``x1``, which never acts because ``x1`` before it is at most 131070 for
+every ``m`` and its seed.
 
-Of the mutants that the sign-off command draws, three change no port in any cycle, so no test can catch
-them. A sticky bit of the ``M03i`` capture needs a bit length of 37, but a single product of two 18-bit
-operands has at most 35. A stuck BIST read enable of input bank 2 only adds a read to a BIST write, whose
-output register is reloaded by the next read before anything uses it. Loading ``status_singular`` on the
-first word's write instead of the second gives the same value, because the packer's flag changes only once
-an interval. A fourth is a clock gate's test pin, which the sign-off configuration holds at 0.
+Of the mutants that the sign-off command draws, two change no port in any cycle, so no test can catch them.
+A stuck BIST read enable of input bank 2 only adds a read to a BIST write, whose output register is reloaded
+by the next read before anything uses it. Loading ``status_singular`` on the first word's write instead of
+the second gives the same value, because the packer's flag changes only once an interval. A third is a clock
+gate's test pin, which the sign-off configuration holds at 0.

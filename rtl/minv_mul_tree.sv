@@ -12,23 +12,26 @@ module minv_mul_tree
   output logic [MULTIPLIERS-1:0][39:0] lane_sum,
   output logic [MULTIPLIERS-1:0][5:0] lane_length,
   output logic [V_M13I:0][17:0] group_value,
-  output logic [X_EN:0][9:0] group_exponent
+  output logic [X_EN:0][9:0] group_exponent,
+  output logic [17:0] newton_x1
 );
 
   localparam logic [9:0] INPUT_EXP = 10'(-15);
   localparam logic [9:0] PRODUCT_EXP = 10'(-30);
   localparam int COPY = 255;
+  localparam int X1_LANE = int'(GLUE_LANE[8 +: 8]);
+  localparam int X1_PHASE = (int'(GLUE_CYCLE[8 +: 8]) + INTERVAL - 1) % INTERVAL;
 
-  // the six groups before the packer, members contiguous in value order
-  localparam int GROUPS = 6;
+  // the four groups before the packer, members contiguous in value order
+  localparam int GROUPS = 4;
   localparam logic [GROUPS*8-1:0] GROUP_BASE = {
-    8'(V_N00), 8'(V_W22), 8'(V_D2), 8'(V_D1SQ), 8'(V_S11), 8'(V_D1)
+    8'(V_W22), 8'(V_D2), 8'(V_S11), 8'(V_D1)
   };
   localparam logic [GROUPS*8-1:0] GROUP_SIZE = {
-    8'd12, 8'd4, 8'd9, 8'd1, 8'd4, 8'd13
+    8'd16, 8'd9, 8'd5, 8'd13
   };
   localparam logic [GROUPS*8-1:0] GROUP_EXP = {
-    8'(X_EN), 8'(X_EW), 8'(X_E3), 8'(X_E2B), 8'(X_E2), 8'(X_E1)
+    8'(X_EN), 8'(X_E3), 8'(X_E2), 8'(X_E1)
   };
 
   // bl is one more than the highest bit that differs from the bit above it, which leaves the sign
@@ -107,6 +110,29 @@ module minv_mul_tree
 
     assign lane_sum[lane] = accumulator;
     assign lane_length[lane] = length;
+
+    // x1 = min(floor(x0 z0 / 2^16), 131071) is clamped from the sum as stage 2 forms it, because the
+    // clamp alone would be a stage far shorter than half the period
+    if (lane == X1_LANE) begin : g_newton
+      logic x1_clk;
+      logic signed [23:0] scaled;
+      logic [17:0] x1;
+
+      minv_clock_gate u_gate (
+        .clk(clk),
+        .enable(phase_hot[X1_PHASE]),
+        .test_enable(scan_en),
+        .gated_clk(x1_clk)
+      );
+
+      assign scaled = total[39:16];
+
+      always_ff @(posedge x1_clk) begin
+        x1 <= (scaled > 24'sd131071) ? 18'd131071 : scaled[17:0];
+      end
+
+      assign newton_x1 = x1;
+    end
   end
 
   // group renormalizers
@@ -118,7 +144,6 @@ module minv_mul_tree
 
     logic [9:0] e1;
     logic [9:0] e2;
-    logic [9:0] e2b;
     logic [9:0] e3;
     logic [SIZE-1:0] cap_en;
     logic [SIZE-1:0][39:0] cap_raw;
@@ -129,7 +154,6 @@ module minv_mul_tree
 
     assign e1 = exponent_tap[POSITION][X_E1];
     assign e2 = exponent_tap[POSITION][X_E2];
-    assign e2b = exponent_tap[POSITION][X_E2B];
     assign e3 = exponent_tap[POSITION][X_E3];
 
     for (genvar j = 0; j < SIZE; j++) begin : g_member
@@ -158,16 +182,16 @@ module minv_mul_tree
       // raw exponents from the groups of earlier levels
       if (g == G_K1) begin : g_k1
         assign raw_exp[j] = (LANE == COPY) ? INPUT_EXP : PRODUCT_EXP;
+      end else if (g == G_K2 && VALUE == V_D1SQ) begin : g_d1sq
+        assign raw_exp[j] = e1 + e1;
       end else if (g == G_K2) begin : g_k2
         assign raw_exp[j] = e1 + INPUT_EXP;
-      end else if (g == G_K2B) begin : g_k2b
-        assign raw_exp[j] = e1 + e1;
       end else if (g == G_K3 && VALUE == V_D2) begin : g_d2
         assign raw_exp[j] = e2 + e2;
       end else if (g == G_K3) begin : g_k3
         assign raw_exp[j] = e1 + e2;
-      end else if (g == G_KW) begin : g_kw
-        assign raw_exp[j] = e2b + e2;
+      end else if (g == G_KN && VALUE <= V_W23I) begin : g_w
+        assign raw_exp[j] = e2 + e2;
       end else begin : g_kn
         assign raw_exp[j] = e3 + e1;
       end

@@ -13,7 +13,7 @@ FLOOR = PERIOD / 2
 PLANNED_CEILING = 7.0
 
 # renormalizer groups of the multiplier tree, by generate index
-GROUP_NAMES = {0: "K1", 1: "K2", 2: "K2b", 3: "K3", 4: "KW", 5: "KN"}
+GROUP_NAMES = {0: "K1", 1: "K2", 2: "K3", 3: "KN"}
 
 # Arithmetic stages, by the registers that end them. Each is one cycle of logic between the bank read
 # register and the packer's output registers. A stage's figure is its worst path into any register
@@ -22,14 +22,13 @@ GROUP_NAMES = {0: "K1", 1: "K2", 2: "K2b", 3: "K3", 4: "KW", 5: "KN"}
 ARITHMETIC = [
     ("input normalizer", r"u_operand_mux\.u_input_norm\.(nrr|shift)\["),
     ("lane {0} stage 1", r"u_mul_tree\.g_lane\[(\d+)\]\.pair_(sum|carry)\["),
-    ("lane {0} stage 2", r"u_mul_tree\.g_lane\[(\d+)\]\.(accumulator|length)\["),
+    ("lane {0} stage 2", r"u_mul_tree\.g_lane\[(\d+)\]\.(accumulator\[|length\[|g_newton\.x1\[)"),
     ("{group} capture", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.g_capture\[\d+\]\.(window_q|sticky_q|bit_length_q)"),
     ("{group} stage 1", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.(exp_early\[|g_several\.member_top_q\[)"),
     ("{group} stage 2", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.(mant|exp)\["),
     ("reciprocal normalizer stage 1", r"u_recip\.(magnitude_q\[|length_q\[|sign_q|rexp_q\[)"),
     ("reciprocal normalizer stage 2", r"u_recip\.(m\[|x0\[|epn\[|psign|pzero)"),
     ("newton glue z0", r"u_recip\.z0\["),
-    ("newton glue x1", r"u_recip\.x1\["),
     ("newton glue z1", r"u_recip\.z1\["),
     ("newton glue rs", r"u_recip\.rs\["),
     ("packer capture", r"u_packer\.u_renorm\.g_capture\[\d+\]\.(window_q|sticky_q|bit_length_q)"),
