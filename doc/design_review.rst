@@ -124,9 +124,12 @@ the end.
        ``x1`` is a clamp alone, so these stages are shorter than half the period: 3.87, 3.96 and 4.14 ns
        on the routed database.
      - medium
-     - Open. Merging ``d1sq`` into K2 (the renormalizer handles mixed raw exponents) and folding the
-       clamp into the lane's second stage would lengthen them; both change the schedule's model.
-     - stage-figure script (``make check-stages``)
+     - Fixed. ``d1sq`` joined K2 and the W values joined KN, since merging K2b left KW's first stage
+       without an adder (3.82 ns); the lane that forms ``x0 z0`` clamps ``x1`` in its second stage. Every
+       arithmetic stage is now 5.48 to 7.17 ns on the clock-tree database. Sharing an exponent with ``S'``
+       costs ``d1sq`` bits when the Schur complement is small against ``d1`` (median error 1.0e-4 to 3.8e-4
+       at condition up to 1000 with the off-diagonal blocks scaled by 1/8).
+     - stage-figure script (``make check-stages``); the model's accuracy tests
    * - R3-3
      - Synthesis hung every constant-zero load on the tie of ``scan_out[0]``. After stitching, the
        netlist joined that net to the port again, so two drivers met on ``scan_out[0]`` and 26 constant

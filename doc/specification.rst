@@ -482,10 +482,11 @@ Size
 ----
 
 The multiplier count is set by the sizing rule of the plan: from 6 to 10, the count whose placed design comes
-nearest 33,000 cells. Synthesis gives 51,786 cells at six multipliers and 57,251 at eight, because the group
-renormalizers, not the lanes, take most of the area (59 members, about 430 cells each). Six multipliers are
-therefore used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the schedule's latency
-is 71 cycles. The placed counts are in ``runs/``.
+nearest 33,000 cells. The first synthesis gave 51,786 cells at six multipliers and 57,251 at eight, because
+the group renormalizers, not the lanes, take most of the area (59 members, about 430 cells each). Six
+multipliers are therefore used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the
+schedule's latency is 71 cycles. With the groups of this document synthesis gives 51,363 cells. The placed
+counts are in ``runs/``.
 
 Verification
 ------------
