@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place placed cts route gds pictures check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place placed cts global-route route eco gds timing pictures check-floorplan check-floorplan-bad \
   equivalence early ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -61,13 +61,25 @@ $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/2_scan_flops.odb))
 $(eval $(call layout_stage,4_place,place,$(LAYOUT_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_placed,clone,$(LAYOUT_DIR)/4_place.odb))
 $(eval $(call layout_stage,6_cts,cts,$(LAYOUT_DIR)/5_placed.odb))
-$(eval $(call layout_stage,7_route,route,$(LAYOUT_DIR)/6_cts.odb))
+$(eval $(call layout_stage,7_global_route,global_route,$(LAYOUT_DIR)/6_cts.odb))
+$(eval $(call layout_stage,8_detail_route,detail_route,$(LAYOUT_DIR)/7_global_route.odb))
+$(eval $(call layout_stage,9_eco,eco,$(LAYOUT_DIR)/8_detail_route.odb flow/parasitics.tcl))
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_route.odb
-	cp $(LAYOUT_DIR)/7_route.def $@
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/9_eco.odb
+	cp $(LAYOUT_DIR)/9_eco.def $@
 
-$(LAYOUT_DIR)/minv.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py --def $< --out $@
+$(LAYOUT_DIR)/minv.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $< --out $@
+
+# routed timing: each mode at each corner in a session of its own, on extracted wires
+TIMING_MODES := func bist shift
+TIMING_CORNERS := slow typ fast
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(LAYOUT_DIR)/timing/$(mode)_$(corner).txt))
+$(LAYOUT_DIR)/timing/%.txt: $(LAYOUT_DIR)/9_eco.odb flow/timing.tcl flow/parasitics.tcl
+	@mkdir -p $(dir $@)
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_STAGE=9_eco \
+	  $(LAYOUT) flow/timing.tcl > $(LAYOUT_DIR)/timing/$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/timing/$*.log; exit 1; }
+	@grep -h '^worst\|^tns' $@ | sed 's/^/$*: /'
 
 $(LAYOUT_DIR)/congestion.rpt: $(LAYOUT_DIR)/5_placed.odb flow/congestion.tcl
 	$(LAYOUT) flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
@@ -77,8 +89,11 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/4_place.odb
 placed: $(LAYOUT_DIR)/5_placed.odb
 cts: $(LAYOUT_DIR)/6_cts.odb
-route: $(LAYOUT_DIR)/7_route.odb
+global-route: $(LAYOUT_DIR)/7_global_route.odb
+route: $(LAYOUT_DIR)/8_detail_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
 gds: $(LAYOUT_DIR)/minv.gds
+timing: $(TIMING_REPORTS)
 
 # project checks of the placed design
 check-floorplan: $(LAYOUT_DIR)/5_placed.odb
@@ -97,7 +112,7 @@ pictures: $(LAYOUT_DIR)/5_placed.odb $(LAYOUT_DIR)/congestion.rpt
 	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/5_placed.def --congestion $(LAYOUT_DIR)/congestion.rpt \
 	  --out $(BUILD)/pictures
 
-# the netlist of global placement, scan chains stitched, equals the RTL
+# the netlist after the copy step, scan chains stitched, equals the RTL
 equivalence: $(EQUIV_DIR)/verdict
 
 early: $(LAYOUT_DIR)/5_placed.odb

@@ -103,3 +103,13 @@ proc report_clock_offset {} {
     [tcl::mathfunc::max {*}$arrivals] $offset]
   return $offset
 }
+
+# markers that the router's report lists at the end of a route
+proc check_route_markers {file} {
+  set in [open $file]
+  set markers [regexp -all -line {^violation type:} [read $in]]
+  close $in
+  if {$markers} {
+    error "route: $markers markers left, listed in $file"
+  }
+}

@@ -65,7 +65,15 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set macro_metal5_adjustment 0.5
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+set route_bottom_layer Metal2
+set route_top_layer Metal5
+set setup_margin 0.05
+
+# eco
+set eco_setup_margin 0.35
+set port_buffer sg13g2_buf_2

@@ -30,14 +30,14 @@ lassign [[[[block] findBTerm clk] getBBox] ll] pin_x pin_y
 $trunk setLocation $pin_x [expr {$pin_y - [dbu 20]}]
 $trunk setPlacementStatus PLACED
 [$trunk findITerm A] connect $clock_root
-set trunk_net [odb::dbNet_create [block] clk_macros_trunk]
+set trunk_net [odb::dbNet_create [block] clk_macros_trunk_net]
 [$trunk findITerm X] connect $trunk_net
 set branch_nets [list $trunk_net]
 set index 0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set leaf [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] clk_macros_leaf$index]
-  set leaf_net [odb::dbNet_create [block] clk_macros_leaf$index]
+  set leaf_net [odb::dbNet_create [block] clk_macros_leaf${index}_net]
   lappend branch_nets $leaf_net
   [$leaf findITerm A] connect $trunk_net
   [$leaf findITerm X] connect $leaf_net
@@ -76,7 +76,7 @@ foreach inst [[block] getInsts] {
     set early [expr {$register_mean - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}]
     if {$early <= $offset_high} break
     insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins [$leaf getName]/A] \
-      -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_
+      -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_net_
     estimate_parasitics -placement
   }
   incr index

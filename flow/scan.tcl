@@ -135,6 +135,11 @@ proc disconnect_chains {} {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     $bterm disconnect
+    # synthesis may have hung other constant loads on the tied-low output; that net keeps them under
+    # a name of its own, or the netlist would join it to the port again
+    if {[llength [$net getITerms]] > 1} {
+      $net rename "scan_out_${chain}_tied"
+    }
     remove_dangling $net
   }
 }

@@ -14,12 +14,20 @@ foreach master $sram_masters {
   read_lef $sram_dir/lef/$master.lef
 }
 
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+# corners: the flow repairs at slow and fast together, a timing session loads one (FLOW_CORNER)
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[info exists ::env(FLOW_CORNER)]} {
+  set flow_corners [list $::env(FLOW_CORNER)]
+} else {
+  set flow_corners {slow fast}
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
+  }
 }
 
 # a warning while the constraints are read (a name that matches nothing) stops the flow

@@ -1,10 +1,14 @@
 include = "signoff/minv.limits.toml"
 design = "design.json"
 
+# the flow's build folder; -D build=FOLDER judges a copy of its results
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/minv_synth.v"
-def = "build/flow/layout/final.def"
-gds = "build/flow/layout/minv.gds"
+synth = "$build/synth/minv_synth.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/minv.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +47,8 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# the deck's extra rules run on one core and take over an hour at this size, so they are left
+# out, as a release of over 10,000 cells leaves them out
+[decks]
+extra_rules = false

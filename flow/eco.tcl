@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/parasitics.tcl
+set ::clock_tree_built 1
+load_stage 8_detail_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+unset_dont_use $hold_cells
+
+# extracted wires at both corners, as sign-off reads them
+file mkdir $build_dir/eco
+read_corner_parasitics $build_dir/eco/before
+write_timing_report 9_eco_before
+
+# repair on the extracted wires; the touched nets are routed again
+remove_fillers
+global_route -start_incremental
+
+# a buffer on every input that meets logic directly: repairs leave some inputs straight on a flop or
+# a hold cell, and sign-off wants a buffer at each port
+foreach port [[block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] eq "CLOCK"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    set name [string map {[ _ ] _} [$port getName]]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+  }
+}
+
+# srams that the routed tree clocks later than the planned offset get faster delay cells, nearest
+# the macro first; the clock tree step set them by estimated wires
+proc macro_clock_early {inst} {
+  expr {[mean_clock_arrival clk slow] - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}
+}
+proc branch_driver {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+lassign $macro_clock_offset offset_low offset_high
+set faster [lreverse $hold_cells]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set leaf [[[[$inst findITerm [lindex $macro_clock_pins 0]] getNet] getFirstOutput] getInst]
+  set cell [branch_driver $leaf]
+  while {$cell ne "NULL" && [[$cell getMaster] getName] in $faster} {
+    set step [lsearch $faster [[$cell getMaster] getName]]
+    while {[macro_clock_early $inst] < $offset_low && $step < [llength $faster] - 1} {
+      incr step
+      $cell swapMaster [[ord::get_db] findMaster [lindex $faster $step]]
+    }
+    if {[macro_clock_early $inst] >= $offset_low} break
+    set cell [branch_driver $cell]
+  }
+}
+report_clock_offset
+
+repair_design
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/9_eco_drc.rpt -droute_end_iter $route_iterations \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+check_route_markers $build_dir/9_eco_drc.rpt
+check_antennas -report_file $build_dir/9_eco_antennas.rpt
+
+# fillers into the gaps that the repair left
+filler_placement $fill_cells
+global_connect
+check_placement
+check_wiring
+check_supplies
+
+# the database is written ahead of extraction, which drops the router's patches
+save_stage 9_eco
+write_verilog $build_dir/9_eco.v
+read_corner_parasitics $build_dir/eco/after
+check_constraints
+write_timing_report 9_eco
