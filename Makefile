@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place placed cts global-route route eco gds timing pictures check-floorplan check-floorplan-bad \
+.PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures check-floorplan check-floorplan-bad \
   equivalence early ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -124,3 +124,17 @@ ci: ci-flow equivalence early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equivalence $(BUILD)/pictures
+
+include mk/checks.mk
+
+# every stage to the GDS, the sign-off command in every mode, and the project's own checks
+signoff: gds timing
+	status=0; signoff run signoff/minv.toml || status=1; \
+	  $(MAKE) checks checks-bad || status=1; exit $$status
+
+# hand-off views: abstract, netlist, constraints, and Liberty and parasitics for each corner
+VIEW_CORNERS := slow typ fast
+$(LAYOUT_DIR)/views/minv_%.lib: $(LAYOUT_DIR)/9_eco.odb flow/views.tcl flow/parasitics.tcl
+	FLOW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_$*.log; exit 1; }
+	@if [ $* = slow ]; then $(PYTHON) flow/clear_keepout.py --lef $(LAYOUT_DIR)/views/minv.lef --floorplan $(LAYOUT_DIR)/floorplan.txt; fi
+views: gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/minv_$(corner).lib)
