@@ -421,10 +421,11 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as wide as tall, sized from 53% utilization of the core less the
-keep-out, counted with the scan netlist's cells and the macros. The sign-off command's ``utilisation_pct``
+keep-out, counted with the scan netlist's cells and the macros. The RTL is frozen at the sizes below: later
+RTL changes need a reason from a report, a review or a failing test, and the outline stays as it is. The sign-off command's ``utilisation_pct``
 counts the whole core and is recorded beside it.
 
-.. list-table:: Derived sizes (six multipliers)
+.. list-table:: Derived sizes at RTL freeze (six multipliers)
    :header-rows: 1
 
    * - quantity
@@ -434,28 +435,28 @@ counts the whole core and is recorded beside it.
      - 975,323 um2
      - 4 x 784.48 x 118.78 plus 4 x 685.49 x 219.77
    * - cell area, scan netlist
-     - 880,225 um2
+     - 874,811 um2
      - the floorplan's scan swap
    * - placeable area
-     - 3,501,000 um2
-     - (975,323 + 880,225) / 0.53
+     - 3,490,800 um2
+     - (975,323 + 874,811) / 0.53
    * - core
-     - 2,429.76 x 1,610.28 um
+     - 2,424.00 x 1,606.50 um
      - placeable area over (1 - 0.30 x 0.35), at 1.5 to 1, on the site grid
    * - die
-     - 2,449.92 x 1,632.96 um
+     - 2,444.16 x 1,629.18 um
      - core plus a margin of 10.08 um
    * - keep-out
-     - 734.88 x 570.78 um, from x = 1,715.04 um
+     - 733.44 x 570.78 um, from x = 1,710.72 um
      - 30% of the width by 35% of the height, south-east corner
    * - channel N (input pair)
-     - 571.88 um
+     - 568.10 um
      - the datapath, between the input pair's pin edges
    * - channel S (output pair)
      - 321.30 um
      - write and read registers of the output banks
    * - corridor to channel S
-     - 313.79 um
+     - 309.47 um
      - the output pair's east end (1,371 um of macros) to the keep-out
    * - gap between the pairs' backs
      - 40 um

@@ -74,3 +74,47 @@ standard-cell area without the macros (975,323 um2 in every run).
      -
      -
      - ``03-placement-and-tree.rst``
+   * - 06
+     - 6
+     - global route (frozen RTL)
+     - 61,939 after the tree
+     - +0.29
+     - 0.00
+     - +0.10
+     - 0
+     -
+     -
+     - ``05-routing.rst``
+   * - 07
+     - 6
+     - detailed route
+     -
+     - +0.31 (nominal RC)
+     - 0.00
+     - +0.06
+     -
+     - 0
+     -
+     - ``05-routing.rst``
+   * - 08
+     - 6
+     - ECO, GDS
+     -
+     - +0.36
+     - 0.00
+     - +0.14
+     -
+     - 0
+     -
+     - ``05-routing.rst``
+   * - 09
+     - 6
+     - sign-off, SIGNOFF PASS
+     - 64,026
+     - +0.195
+     - 0.00
+     - +0.118
+     -
+     - 0
+     - 995,630
+     - ``06-signoff.rst``
