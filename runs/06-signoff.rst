@@ -71,3 +71,14 @@ The project's own checks (``make checks checks-bad``) on the same database::
 
 and each of their bad inputs fails as it must. The stage figures run from 6.11 to 7.06 ns (lane 1's second
 stage is the one over the plan's "about 7 ns"); SRAM clock pins are 0.73 to 0.86 ns early.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit 4c196db rebuilt every stage from synthesis to the GDS and gave::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the figures within 2% of ``runs/signoff.csv``, and every project check passed again, each bad input
+failing as it must. The same clone passed ``.ci/run`` (5 passed, 0 failed).

@@ -118,3 +118,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 995,630
      - ``06-signoff.rst``
+   * - 10
+     - 6
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - 64,026
+     - +0.195
+     - 0.00
+     - +0.118
+     -
+     - 0
+     - 995,630
+     - ``06-signoff.rst``

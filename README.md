@@ -13,9 +13,10 @@ outline with a PLL keep-out in the south-east corner.
 channel in the north, the output banks face channel S west of the keep-out, and the east region above the
 keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-The sign-off command (`signoff`, installed on the machine) gives **SIGNOFF PASS** on the routed layout
-(run 09, `runs/06-signoff.rst`), and the project's own checks pass on the same database. Only a run of that
-command that ends in SIGNOFF PASS is signed off.
+The block is signed off: `make signoff` from a clean checkout rebuilds every stage to the GDS, and the
+sign-off command (`signoff`, installed on the machine) gives **SIGNOFF PASS** on it, with the project's own
+checks passing on the same database (run 10, `runs/06-signoff.rst`). Only a run of that command that ends
+in SIGNOFF PASS is signed off.
 
 ## Targets and measured results
 
