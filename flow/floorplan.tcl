@@ -17,39 +17,23 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# die from the utilization over the core less the keep-out, at the given aspect
-proc placeable_area {height} {
-  set width [expr {$::die_aspect * $height}]
-  set core [expr {($width - 2 * $::core_margin) * ($height - 2 * $::core_margin)}]
-  set keepout [expr {($::keepout_width_share * $width - $::core_margin) * ($::keepout_height_share * $height - $::core_margin)}]
-  return [expr {$core - $keepout}]
-}
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.01} {
-  set middle [expr {($low + $high) / 2}]
-  if {[placeable_area $middle] < $needed} { set low $middle } else { set high $middle }
-}
+# the frozen outline, and the utilization that this netlist gives over the core less the keep-out
+lassign $die_size die_width die_height
+lassign $core_box core_lx core_ly core_ux core_uy
+lassign $keepout_box keepout_lx keepout_ly keepout_ux keepout_uy
+initialize_floorplan -site $place_site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $place_site]] ne "NULL"} break
 }
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_height [expr {ceil(($high - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {ceil(($die_aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set core_lx $margin_x
-set core_ly $margin_y
-set core_ux [expr {$margin_x + $core_width}]
-set core_uy [expr {$margin_y + $core_height}]
-initialize_floorplan -site $place_site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_height [expr {$core_uy - $core_ly}]
+set placeable [expr {($core_ux - $core_lx) * $core_height - ($core_ux - $keepout_lx) * ($keepout_uy - $core_ly)}]
+set utilization [expr {($cell_area + $macro_area) / $placeable}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, %.1f%% of the core less the keep-out" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > $utilization_max} {
+  error [format "floorplan: the netlist fills %.1f%% of the frozen core less the keep-out, over %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+}
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -59,12 +43,7 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # pll keep-out: no cells, no wires and no grid on any layer
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
-}
-set keepout_lx [snap [expr {(1 - $keepout_width_share) * $die_width}] $site_width]
-set keepout_uy [snap [expr {$keepout_height_share * $die_height}] $row_height]
-set keepout [list $keepout_lx 0 $die_width $keepout_uy]
+set keepout $keepout_box
 create_blockage -region $keepout
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} continue
@@ -96,14 +75,17 @@ set macro_gap [expr {2 * $macro_halo}]
 
 # rows of macros from the top: input pair around channel N, output pair around channel S
 set free_height [expr {$core_height - 2 * $input_height - 2 * $output_height - $back_gap}]
-set channel_s [snap [expr {$channel_s_share * $free_height}] $row_height]
-set channel_n [expr {$free_height - $channel_s}]
+if {abs($channel_n + $channel_s - $free_height) > 0.005} {
+  error [format "floorplan: channels of %.2f and %.2f um do not fill the %.2f um between the macro rows" \
+    $channel_n $channel_s $free_height]
+}
 set input_top_y [expr {$core_uy - $input_height}]
 set input_bottom_y [expr {$input_top_y - $channel_n - $input_height}]
 set output_top_y [expr {$input_bottom_y - $back_gap - $output_height}]
 set output_bottom_y $core_ly
-set input_second_x [snap [expr {$core_lx + $input_width + $macro_gap}] $site_width]
-set output_second_x [snap [expr {$core_lx + $output_width + $macro_gap}] $site_width]
+set site_width [microns [$site getWidth]]
+set input_second_x [expr {round(($core_lx + $input_width + $macro_gap) / $site_width) * $site_width}]
+set output_second_x [expr {round(($core_lx + $output_width + $macro_gap) / $site_width) * $site_width}]
 
 set macro_places [list \
   [lindex $input_banks 0] $core_lx $input_top_y R0 \
@@ -120,11 +102,12 @@ foreach {inst x y orientation} $macro_places {
 }
 
 set output_east [microns [[[lindex $output_banks 1] getBBox] xMax]]
-set corridor [expr {$keepout_lx - $output_east}]
-if {$corridor < $corridor_min} {
-  error [format "floorplan: corridor %.1f um is under %.1f um" $corridor $corridor_min]
+set placed_corridor [expr {$keepout_lx - $output_east}]
+if {abs($placed_corridor - $corridor) > 0.005 || $placed_corridor < $corridor_min} {
+  error [format "floorplan: corridor %.2f um, frozen at %.2f um and at least %.1f um" \
+    $placed_corridor $corridor $corridor_min]
 }
-puts [format "floorplan: channel N %.1f um, channel S %.1f um, corridor %.1f um" $channel_n $channel_s $corridor]
+puts [format "floorplan: channel N %.1f um, channel S %.1f um, corridor %.1f um" $channel_n $channel_s $placed_corridor]
 
 # only Metal5 crosses a macro row, so wires between the channels take the corridor and the
 # east region instead of the narrow gaps beside and between the macros
@@ -200,13 +183,13 @@ proc spread_pins {names layer side low high fixed} {
 set channel_n_low [expr {$input_bottom_y + $input_height}]
 spread_pins [ports_matching $west_pins] Metal3 west $channel_n_low $input_top_y 0
 spread_pins [ports_matching $east_pins] Metal3 east [expr {$keepout_uy + $macro_halo}] \
-  [expr {$die_height - $core_margin}] $die_width
+  [expr {$die_height - $pin_margin}] $die_width
 set north_names {}
 foreach pattern $north_pins {
   lappend north_names {*}[ports_matching $pattern]
 }
 set east_region_x [expr {$input_second_x + $input_width + $macro_halo}]
-spread_pins $north_names Metal2 north $east_region_x [expr {$die_width - $core_margin}] $die_height
+spread_pins $north_names Metal2 north $east_region_x [expr {$die_width - $pin_margin}] $die_height
 
 set floorplan_report [open $build_dir/floorplan.txt w]
 puts $floorplan_report [format "die %.2f %.2f" $die_width $die_height]
@@ -214,9 +197,10 @@ puts $floorplan_report [format "core %.2f %.2f %.2f %.2f" $core_lx $core_ly $cor
 puts $floorplan_report [format "keepout %.2f %.2f %.2f %.2f" {*}$keepout]
 puts $floorplan_report [format "cell_area %.1f" $cell_area]
 puts $floorplan_report [format "macro_area %.1f" $macro_area]
+puts $floorplan_report [format "utilization %.4f" $utilization]
 puts $floorplan_report [format "channel_n %.2f" $channel_n]
 puts $floorplan_report [format "channel_s %.2f" $channel_s]
-puts $floorplan_report [format "corridor %.2f" $corridor]
+puts $floorplan_report [format "corridor %.2f" $placed_corridor]
 puts $floorplan_report [format "back_gap %.2f" $back_gap]
 puts $floorplan_report "signal_layers $signal_layers"
 close $floorplan_report

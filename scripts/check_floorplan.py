@@ -7,7 +7,6 @@ import re
 import sys
 
 UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 KEEPOUT_WIDTH = 0.30
 KEEPOUT_HEIGHT = 0.35
@@ -183,9 +182,20 @@ def main():
     width = die_x2 - die_x1
     height = die_y2 - die_y1
 
-    # outline
+    # outline: the frozen die and core
+    frozen_die = [float(value) for value in config.get("die_size", [])]
+    frozen_core = [float(value) for value in config.get("core_box", [])]
+    frozen_keepout = [float(value) for value in config.get("keepout_box", [])]
+    report.check("die", len(frozen_die) == 2 and die_x1 == 0 and die_y1 == 0 and
+                 abs(width - frozen_die[0]) < 0.005 and abs(height - frozen_die[1]) < 0.005,
+                 "die %.2f x %.2f um, frozen at %s um" % (width, height, " x ".join(config.get("die_size", ["unset"]))))
     report.check("aspect", abs(width / height - ASPECT) < 0.01,
-                 "die %.2f x %.2f um, %.3f wide to tall" % (width, height, width / height))
+                 "%.3f wide to tall" % (width / height))
+    core_rows = design.core(sizes["CoreSite"])
+    report.check("core", len(frozen_core) == 4 and
+                 all(abs(a - b) < 0.005 for a, b in zip(core_rows, frozen_core)),
+                 "core %s, frozen at %s" % (" ".join("%.2f" % value for value in core_rows),
+                                            " ".join(config.get("core_box", ["unset"]))))
 
     # keep-out: the south-east corner, free of cells, pins, wires and grid
     keepout = None
@@ -201,6 +211,10 @@ def main():
     report.check("keep-out size", abs(keepout_width - KEEPOUT_WIDTH) < 0.005 and
                  abs(keepout_height - KEEPOUT_HEIGHT) < 0.005,
                  "%.1f%% of the width by %.1f%% of the height" % (100 * keepout_width, 100 * keepout_height))
+    report.check("keep-out place", len(frozen_keepout) == 4 and
+                 all(abs(a - b) < 0.005 for a, b in zip(keepout, frozen_keepout)),
+                 "%s, frozen at %s" % (" ".join("%.2f" % value for value in keepout),
+                                       " ".join(config.get("keepout_box", ["unset"]))))
     unblocked = [layer for layer in ROUTING_LAYERS
                  if not any(covers(box, keepout) for box in design.routing_blockages.get(layer, []))]
     report.check("keep-out layers", not unblocked,
@@ -245,9 +259,11 @@ def main():
     scan_cells, scan_macros = areas(scan_design)
     placed_cells, placed_macros = areas(design)
     floorplan_utilization = (scan_cells + scan_macros) / placeable
-    report.check("utilization", abs(floorplan_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "%.1f%% of the core less the keep-out at the floorplan (scan netlist %.0f um2 of cells)" %
-                 (100 * floorplan_utilization, scan_cells))
+    utilization_max = float(config.get("utilization_max", ["0"])[0])
+    report.check("utilization", floorplan_utilization <= utilization_max,
+                 "%.1f%% of the core less the keep-out at the floorplan (scan netlist %.0f um2 of cells), "
+                 "at most %.0f%%; %.0f%% at freeze" %
+                 (100 * floorplan_utilization, scan_cells, 100 * utilization_max, 100 * UTILIZATION))
     print("     %-22s %.1f%% of the core less the keep-out, %.1f%% of the whole core (sign-off's figure)" %
           ("placed", 100 * (placed_cells + placed_macros) / placeable,
            100 * (placed_cells + placed_macros) / core_area))
@@ -288,8 +304,11 @@ def main():
         input_east = max(location[0] + sizes[INPUT_BANK][0] for name, location, orient in macros[INPUT_BANK])
         report.check("back gap", input_bottom - output_top >= BACK_GAP_MIN,
                      "%.1f um between the pairs' backs" % (input_bottom - output_top))
-        report.check("corridor", keepout[0] - output_east >= CORRIDOR_MIN,
-                     "%.1f um from the output pair to the keep-out" % (keepout[0] - output_east))
+        frozen_corridor = float(config.get("corridor", ["0"])[0])
+        report.check("corridor", keepout[0] - output_east >= CORRIDOR_MIN and
+                     abs(keepout[0] - output_east - frozen_corridor) < 0.005,
+                     "%.2f um from the output pair to the keep-out, frozen at %.2f, at least %.0f" %
+                     (keepout[0] - output_east, frozen_corridor, CORRIDOR_MIN))
     else:
         input_east = keepout[0]
 
@@ -338,10 +357,18 @@ def main():
                  "%d flops listed, %d in the design, %d without scan" % (len(listed), len(flops), len(plain)))
 
     # the flow's settings
-    expected = {"target_utilization": UTILIZATION, "die_aspect": ASPECT, "keepout_width_share": KEEPOUT_WIDTH,
-                "keepout_height_share": KEEPOUT_HEIGHT, "scan_chains": CHAINS}
+    expected = {"scan_chains": CHAINS}
     wrong = ["%s %s" % (key, config.get(key, ["unset"])[0]) for key, value in expected.items()
              if config.get(key) is None or abs(float(config[key][0]) - value) > 1e-9]
+    if len(frozen_die) == 2 and len(frozen_keepout) == 4:
+        if abs(frozen_keepout[2] - frozen_die[0]) > 0.005 or frozen_keepout[1] != 0 or \
+                abs(frozen_keepout[2] - frozen_keepout[0] - KEEPOUT_WIDTH * frozen_die[0]) > 0.5 or \
+                abs(frozen_keepout[3] - KEEPOUT_HEIGHT * frozen_die[1]) > 2.0:
+            wrong.append("keepout_box %s" % " ".join(config["keepout_box"]))
+    else:
+        wrong.append("die_size or keepout_box unset")
+    if utilization_max <= 0 or utilization_max > 0.65:
+        wrong.append("utilization_max %s" % config.get("utilization_max", ["unset"])[0])
     if float(config.get("corridor_min", ["0"])[0]) < CORRIDOR_MIN:
         wrong.append("corridor_min %s" % config.get("corridor_min", ["unset"])[0])
     if float(config.get("back_gap", ["0"])[0]) < BACK_GAP_MIN:

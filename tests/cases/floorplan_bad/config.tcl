@@ -8,15 +8,16 @@ set clock_layers Metal2-Metal5
 
 # floorplan
 set place_site CoreSite
-set target_utilization 0.60
-set die_aspect 1.5
-set core_margin 10.08
-set keepout_width_share 0.30
-set keepout_height_share 0.35
-set macro_halo 10.0
+set die_size {2444.16 1629.18}
+set core_box {10.08 11.34 2434.08 1617.84}
+set keepout_box {1710.72 0.00 2444.16 570.78}
+set channel_n 568.10
+set channel_s 321.30
 set back_gap 40.0
+set corridor 309.47
 set corridor_min 150.0
-set channel_s_share 0.36
+set utilization_max 0.75
+set macro_halo 10.0
 
 # pins
 set west_pins {s_axis_*}
