@@ -115,9 +115,11 @@ the end.
        renormalizers need one variable shift and round for each of their 59 members, about 430 cells a
        member, and the first synthesis gives 57,251 cells at eight multipliers and 51,786 at six.
      - high
-     - Open. The multiplier count is set by the sizing rule (six, nearest the planned count). Sharing a few
-       shift-and-round units between the members of a group over several cycles would remove most of the
-       excess, at some latency; it changes the schedule's renormalizer model and needs its own review.
+     - Open. The multiplier count is set by the sizing rule (six, nearest the planned count), and the
+       specification now plans the measured size, about 64,000 placed cells. Sharing a few
+       shift-and-round units between the members of a group over an interval would remove most of the
+       excess, at some latency. It changes the schedule's renormalizer model, needs its own review, and is
+       the next work after release 1.0.
      - synthesis and placed trials in ``runs/``
    * - R3-2
      - A single-member group (K2b) has no maximum to find and a fixed shift, and the Newton glue for
@@ -147,5 +149,7 @@ the end.
      - Input bank 3, the macro farthest from the clock pin, is clocked only 0.48 ns early, against the
        planned 0.6 to 1.0 ns.
      - medium
-     - Open: its branch needs a shorter path from the trunk.
-     - clock script (``make check-clocks``)
+     - Fixed in the ECO stage, which replaces delay cells on the macro branches with faster ones: every
+       SRAM clock pin is 0.73 to 0.86 ns early on the routed database (run 08, and again at sign-off in
+       runs 09 and 10).
+     - clock script (``make check-clocks``) on the routed database

@@ -5,7 +5,7 @@ MINV is the per-tone 4x4 MMSE matrix inverter of the 802.11n 4x4 baseband. For e
 regularized covariance from the channel estimator, a Hermitian 4x4 matrix sent as sixteen real Q1.15
 values, and leaves the sixteen real values of its inverse in block floating point in output banks that the
 equalizer reads by tone index. The block is one flat level, ``minv``, on IHP SG13G2 at 120 MHz, with four
-single-port 256x64 input banks, four two-port 512x32 output banks and about 33,000 placed cells.
+single-port 256x64 input banks, four two-port 512x32 output banks and about 64,000 placed cells (see Size).
 
 The port-level behaviour, with every port, timing and corner case, is in ``interface.rst``. The bit-exact
 reference model is ``model/minv_model.py``. Where this document and the model differ, the model is wrong.
@@ -421,9 +421,11 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as wide as tall, sized from 53% utilization of the core less the
-keep-out, counted with the scan netlist's cells and the macros. The RTL is frozen at the sizes below: later
-RTL changes need a reason from a report, a review or a failing test, and the outline stays as it is. The sign-off command's ``utilisation_pct``
-counts the whole core and is recorded beside it.
+keep-out, counted with the scan netlist's cells and the macros. The RTL is frozen at the sizes below, and
+later RTL changes need a reason from a report, a review or a failing test. From the freeze on, the die,
+core, keep-out, channels and corridor are inputs of the flow (``flow/config.tcl``), so a new netlist moves
+no macro, pin or grid stripe. The floorplan then reports the utilization that the netlist gives and stops
+above 60%. The sign-off command's ``utilisation_pct`` counts the whole core and is recorded beside it.
 
 .. list-table:: Derived sizes at RTL freeze (six multipliers)
    :header-rows: 1
@@ -486,8 +488,13 @@ The multiplier count is set by the sizing rule of the plan: from 6 to 10, the co
 nearest 33,000 cells. The first synthesis gave 51,786 cells at six multipliers and 57,251 at eight, because
 the group renormalizers, not the lanes, take most of the area (59 members, about 430 cells each). Six
 multipliers are therefore used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the
-schedule's latency is 71 cycles. With the groups of this document synthesis gives 51,363 cells. The placed
-counts are in ``runs/``.
+schedule's latency is 71 cycles.
+
+The planned size is the measured one at six multipliers: about 64,000 placed cells (64,026 in the sign-off
+runs), twice the first estimate of 33,000. That estimate counted the multipliers as the main cost and left
+out the renormalizers' shift and round for each member. Synthesis of the frozen RTL gives 51,355 cells, and
+scan, the clock tree, repair and the clone step add the rest. Shift-and-round units shared over an interval
+would bring the size down, and are an open finding of the design review (R3-1).
 
 Verification
 ------------

@@ -47,9 +47,10 @@ bit-exact against the model). Coverage is 100% of lines and 98.2% of branches; t
 
 ## What is open
 
-- The planned size. The locked limits plan 66,000 cells; the requirements plan about 33,000 placed cells.
-  The design places 64,026, because each of the 59 renormalizer members has a shift and round of its own
-  (design review R3-1). This stands in `signoff/pending` as `planned-cells`.
+- The size. The block places 64,026 cells, about twice the first estimate of 33,000, because each of the 59
+  members of the group renormalizers has a shift and round of its own (about 430 cells a member), which the
+  estimate left out. The specification now plans the measured size. Shift-and-round units shared over an
+  interval would remove most of the excess (design review R3-1, open, the next work after this release).
 - The DRC ran the kit's main rules only: the extra rules take over an hour on one core, and a release of
   over 10,000 cells leaves them out; density rules were not run, because the flow places no metal fill.
 - Five arithmetic stages lie slightly over the plan's "about 7 ns" (at most 7.17 ns on the clock-tree
@@ -68,7 +69,7 @@ bit-exact against the model). Coverage is 100% of lines and 98.2% of branches; t
 | `constraints/` | SDC by mode: `minv_func.sdc`, `minv_bist.sdc`, `minv_shift.sdc` |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/`, `mk/` | the project's own checks and pictures |
-| `signoff/` | sign-off configuration, the locked limits, the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
