@@ -139,14 +139,16 @@ create_blockage -region [list $core_lx [expr {$output_top_y + $output_height}] \
   [expr {$output_east + $macro_halo}] $input_bottom_y]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# rows in the keep-out, and the row on its edge, whose rail would reach into it
+# rows in the keep-out, and the row on its edge, whose rail would reach into it. Rows beside it end
+# short of its edge, because the cells' wells and implants reach past their outlines.
+set row_end [dbu [expr {$keepout_lx - $keepout_margin}]]
 foreach row [[block] getRows] {
   set box [$row getBBox]
-  if {[$box yMin] > [dbu $keepout_uy] || [$box xMax] <= [dbu $keepout_lx]} continue
+  if {[$box yMin] > [dbu $keepout_uy] || [$box xMax] <= $row_end} continue
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
-  set sites [expr {([dbu $keepout_lx] - [$box xMin]) / [$site getWidth]}]
+  set sites [expr {($row_end - [$box xMin]) / [$site getWidth]}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create [block] $name $site [$box xMin] [lindex $origin 1] $orient HORIZONTAL \

@@ -11,6 +11,7 @@ ASPECT = 1.5
 KEEPOUT_WIDTH = 0.30
 KEEPOUT_HEIGHT = 0.35
 CORRIDOR_MIN = 150.0
+WELL_MARGIN = 1.0
 BACK_GAP_MIN = 30.0
 CHAINS = 8
 FANOUT_MAX = 24
@@ -232,6 +233,20 @@ def main():
                if location and keepout[0] < location[0] < keepout[2] and keepout[1] < location[1] < keepout[3]]
     report.check("keep-out cells", not inside, "%d instances or pins inside%s" %
                  (len(inside), (": " + " ".join(inside[:5])) if inside else ""))
+    margin = float(config.get("keepout_margin", ["0"])[0])
+    apron = (keepout[0] - margin, keepout[1], keepout[2], keepout[3] + margin)
+    near = []
+    for name, master, location, orient in design.components:
+        if location is None or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        if overlaps((location[0], location[1], location[0] + cell_width, location[1] + cell_height), apron):
+            near.append(name)
+    report.check("keep-out margin", margin >= WELL_MARGIN and not near,
+                 "%d instances within %.2f um of the keep-out (wells and implants reach past a cell), at least %.2f%s" %
+                 (len(near), margin, WELL_MARGIN, (": " + " ".join(near[:5])) if near else ""))
     wires = [(layer, box) for layer, box in design.special_wires + design.signal_wires if overlaps(box, keepout)]
     report.check("keep-out wires", not wires, "%d wire or grid shapes inside%s" %
                  (len(wires), (" on " + " ".join(sorted({layer for layer, box in wires}))) if wires else ""))

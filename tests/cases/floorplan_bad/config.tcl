@@ -16,6 +16,7 @@ set channel_s 321.30
 set back_gap 40.0
 set corridor 309.47
 set corridor_min 150.0
+set keepout_margin 1.92
 set utilization_max 0.75
 set macro_halo 10.0
 
