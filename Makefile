@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 
 include tools/tools.mk
 
-.PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures check-floorplan check-floorplan-bad \
+.PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture check-floorplan check-floorplan-bad \
   equivalence early ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -111,6 +111,10 @@ check-floorplan-bad: | $(BUILD)
 pictures: $(LAYOUT_DIR)/5_placed.odb $(LAYOUT_DIR)/congestion.rpt
 	$(PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/5_placed.def --congestion $(LAYOUT_DIR)/congestion.rpt \
 	  --out $(BUILD)/pictures
+
+routed-picture: $(LAYOUT_DIR)/minv.gds $(LAYOUT_DIR)/final.def scripts/routed_picture.py
+	$(PYTHON) scripts/routed_picture.py --gds $(LAYOUT_DIR)/minv.gds --floorplan $(LAYOUT_DIR)/floorplan.txt \
+	  --def $(LAYOUT_DIR)/final.def --out $(BUILD)/pictures/minv_routed.png
 
 # the netlist after the copy step, scan chains stitched, equals the RTL
 equivalence: $(EQUIV_DIR)/verdict
