@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 
 include tools/tools.mk
 
-.PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture check-floorplan check-floorplan-bad \
+.PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture ir-feed ir-feed-bad check-floorplan check-floorplan-bad \
   equivalence early ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -115,6 +115,28 @@ pictures: $(LAYOUT_DIR)/5_placed.odb $(LAYOUT_DIR)/congestion.rpt
 routed-picture: $(LAYOUT_DIR)/minv.gds $(LAYOUT_DIR)/final.def scripts/routed_picture.py
 	$(PYTHON) scripts/routed_picture.py --gds $(LAYOUT_DIR)/minv.gds --floorplan $(LAYOUT_DIR)/floorplan.txt \
 	  --def $(LAYOUT_DIR)/final.def --out $(BUILD)/pictures/minv_routed.png
+
+# static drop with the chip's TopMetal2 straps at coarser pitches, and at the stripe ends only
+FEED_PITCHES := 100 200 400
+FEED_DIR := build/signoff/feed
+ir-feed: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/minv.gds $(SYNTH_DIR)/minv_synth.v
+	@mkdir -p $(FEED_DIR)
+	for case in $(FEED_PITCHES) ends; do \
+	  if [ $$case = ends ]; then feed=--ends; else feed="--pitch $$case"; fi; \
+	  $(PYTHON) scripts/feed_points.py --def $(LAYOUT_DIR)/final.def $$feed --out $(FEED_DIR)/minv_feed_$$case.toml && \
+	  signoff validate $(FEED_DIR)/minv_feed_$$case.toml && \
+	  signoff run $(FEED_DIR)/minv_feed_$$case.toml --only power,ir -j 4 -D build=$(BUILD) --out $(FEED_DIR)/so_$$case || exit 1; \
+	done
+	@for case in $(FEED_PITCHES) ends; do \
+	  $(PYTHON) -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; print(sys.argv[2], "ir_drop_pct", f["ir_drop_pct"], "ir_drop_mv", f["ir_drop_mv"])' \
+	    $(FEED_DIR)/so_$$case/report.json $$case; done
+
+# a strap pitch larger than the die must fail and write nothing
+ir-feed-bad: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(FEED_DIR)
+	rm -f $(FEED_DIR)/bad.toml
+	! $(PYTHON) scripts/feed_points.py --def $< --pitch 2000 --out $(FEED_DIR)/bad.toml
+	test ! -e $(FEED_DIR)/bad.toml && echo "ir-feed-bad: a pitch over the die fails, as it must"
 
 # the netlist after the copy step, scan chains stitched, equals the RTL
 equivalence: $(EQUIV_DIR)/verdict
