@@ -158,9 +158,4 @@ signoff: gds timing
 	status=0; signoff run signoff/minv.toml || status=1; \
 	  $(MAKE) checks checks-bad || status=1; exit $$status
 
-# hand-off views: abstract, netlist, constraints, and Liberty and parasitics for each corner
-VIEW_CORNERS := slow typ fast
-$(LAYOUT_DIR)/views/minv_%.lib: $(LAYOUT_DIR)/9_eco.odb flow/views.tcl flow/parasitics.tcl
-	FLOW_CORNER=$* $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_$*.log; exit 1; }
-	@if [ $* = slow ]; then $(PYTHON) flow/clear_keepout.py --lef $(LAYOUT_DIR)/views/minv.lef --floorplan $(LAYOUT_DIR)/floorplan.txt; fi
-views: gds $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/minv_$(corner).lib)
+include mk/views.mk

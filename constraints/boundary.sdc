@@ -1,4 +1,3 @@
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers

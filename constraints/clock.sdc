@@ -1,5 +1,4 @@
 create_clock -name clk -period $clock_period [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

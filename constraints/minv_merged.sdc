@@ -8,3 +8,5 @@ source [file join [file dirname [info script]] clock.sdc]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] boundary.sdc]
+
+source [file join [file dirname [info script]] drivers.sdc]

@@ -1,0 +1,71 @@
+# hand-off views: layout, abstract, netlist, constraints of every mode, Liberty and parasitics for
+# each corner, and the clone and scan-chain lists, in one folder with a manifest
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func bist shift
+VIEW_THREADS := 4
+VIEW_DB := $(LAYOUT_DIR)/9_eco.odb
+VIEW_INPUTS := $(VIEW_DB) flow/views.tcl flow/parasitics.tcl $(FLOW_LIBRARY) $(SDC_FILES)
+VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt
+
+.PHONY: check-lef check-lef-bad
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+# one mode at one corner a session: $(1) mode, $(2) corner
+view_session = FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEWS=$(abspath $(VIEWS_DIR)) FLOW_THREADS=$(VIEW_THREADS) \
+  $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_$(1)_$(2).log; exit 1; }
+
+# the functional mode gives the timing models and parasitics, and its slow session also writes the
+# abstract, whose keep-out is then cleared, the netlist and the functional constraints
+$(VIEWS_DIR)/minv_slow.lib $(VIEWS_DIR)/minv_slow.spef $(VIEWS_DIR)/minv.lef $(VIEWS_DIR)/minv.v \
+  $(VIEWS_DIR)/minv_func.sdc &: $(VIEW_INPUTS) flow/clear_keepout.py | $(VIEWS_DIR)
+	$(call view_session,func,slow)
+	$(PYTHON) flow/clear_keepout.py --lef $(VIEWS_DIR)/minv.lef --floorplan $(LAYOUT_DIR)/floorplan.txt
+
+$(VIEWS_DIR)/minv_%.lib $(VIEWS_DIR)/minv_%.spef: $(VIEW_INPUTS) | $(VIEWS_DIR)
+	$(call view_session,func,$*)
+
+$(VIEWS_DIR)/minv_bist.sdc $(VIEWS_DIR)/minv_shift.sdc: $(VIEWS_DIR)/minv_%.sdc: $(VIEW_INPUTS) | $(VIEWS_DIR)
+	$(call view_session,$*,slow)
+
+$(VIEWS_DIR)/minv.gds: $(LAYOUT_DIR)/minv.gds | $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/clones.txt $(VIEWS_DIR)/scan_chains.txt: $(VIEWS_DIR)/%: $(VIEW_DB) | $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/$* $@
+
+# manifest: $(1) file, $(2) view, $(3) corner, $(4) mode
+view_entry = printf '%-16s %-12s %-7s %-6s %s\n' '$(1)' '$(2)' '$(3)' '$(4)' $$(sha256sum $(VIEWS_DIR)/$(1) | cut -d' ' -f1)
+$(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	{ echo "commit    $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+	  echo "database  $(abspath $(VIEW_DB)) $$(sha256sum $(VIEW_DB) | cut -d' ' -f1)"; \
+	  echo "written   $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "Timing models and constraints leave out the port drivers of constraints/drivers.sdc."; \
+	  echo; \
+	  printf '%-16s %-12s %-7s %-6s %s\n' file view corner mode sha256; \
+	  $(call view_entry,minv.gds,layout,-,-); \
+	  $(call view_entry,minv.lef,abstract,-,-); \
+	  $(call view_entry,minv.v,netlist,-,-); \
+	  $(foreach mode,$(VIEW_MODES),$(call view_entry,minv_$(mode).sdc,constraints,-,$(mode));) \
+	  $(foreach corner,$(VIEW_CORNERS),$(call view_entry,minv_$(corner).lib,timing,$(corner),func); \
+	    $(call view_entry,minv_$(corner).spef,parasitics,$(corner),-);) \
+	  $(call view_entry,clones.txt,clone list,-,-); \
+	  $(call view_entry,scan_chains.txt,scan chains,-,-); \
+	} > $@.new && mv $@.new $@
+	cat $@
+
+views: $(VIEWS_DIR)/manifest.txt
+
+# the written abstract against the keep-out, obstruction, pin and supply rules
+check-lef: $(VIEWS_DIR)/minv.lef | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS_DIR)/minv.lef --floorplan $(LAYOUT_DIR)/floorplan.txt \
+	  $(call report_to,lef)
+
+# a Metal3 obstruction in the keep-out, an open strip on Metal4, a pin on the wrong edge and one on the
+# wrong layer, no VSS, and a TopMetal2 obstruction
+check-lef-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad/minv.lef --floorplan tests/cases/lef_bad/floorplan.txt \
+	  $(call expect_failure,lef_bad,^FAIL 5 of 6 checks: keep-out$(comma) obstructions$(comma) pins$(comma) supply pins$(comma) top metal$$)
