@@ -298,7 +298,8 @@ Status
    * - ``status_tone_done``
      - high for one cycle, in cycle ``LATENCY + 2`` of each tone (two cycles after its second word is written)
    * - ``status_singular``
-     - high with ``status_tone_done`` when the tone is singular
+     - high with ``status_tone_done`` when the tone is singular, which is when its word 1 has the singular flag
+       set, also for a tone of a malformed packet
    * - ``status_packet_done``
      - high with ``status_tone_done`` of a packet's last tone
    * - ``status_error``
@@ -308,8 +309,13 @@ BIST
 ----
 
 The BIST bus serves the chip's BIST controller on the core clock. The bus is sampled at edge e, registered
-again near the macros at edge ``e + 1``, and reaches the selected macro's BIST pins in cycle ``e + 1``. A
-read's data is on ``bist_dout`` from edge ``e + 4`` until the next read's data replaces it.
+again near the macros at edge ``e + 1``, and reaches the selected macro's BIST pins in cycle ``e + 1``, while
+every macro and port not selected keeps its BIST memory enable low. A request is an edge that samples
+``bist_men`` high, and ``bist_wen`` and ``bist_ren`` are ignored at other edges. ``bist_wen`` writes the bits
+of ``bist_din`` that are set in ``bist_bm``, and ``bist_ren`` reads the word. A request with both returns the
+word as written, as the macros' write-through does, and a request with neither changes nothing. A read's data
+is on ``bist_dout`` from edge ``e + 4`` until the next read's data replaces it, so idle cycles, writes and
+requests without a read leave it as it is, whichever macro they select.
 
 When ``bist_en`` changes (sampled at edge e), every functional and BIST memory enable at the macros is low
 in cycles ``e + 1`` and ``e + 2``, the macros' BIST_EN pins change at edge ``e + 2``, and enables resume in
