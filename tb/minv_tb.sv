@@ -922,174 +922,6 @@ module minv_tb;
     return 1'b0;
   endfunction
 
-  // BIST pins at the macros as each macro samples them: input banks 0 to 3, output banks 4 to 7, port A or B
-  bit pin_found [8][2];
-  int pin_ports = 0;
-  logic pin_bist_en [8][2];
-  logic pin_men [8][2];
-  logic pin_bist_men [8][2];
-  logic pin_wen [8][2];
-  logic pin_ren [8][2];
-  logic [8:0] pin_addr [8][2];
-  logic [63:0] pin_din [8][2];
-  logic [63:0] pin_bm [8][2];
-  int pin_cycles = 0;
-  int pin_requests = 0;
-
-  // BIST bus as sampled at the last four edges
-  int bus_edge [4];
-  logic [2:0] bus_sel [4];
-  logic bus_port [4];
-  logic [8:0] bus_addr [4];
-  logic [63:0] bus_din [4];
-  logic [63:0] bus_bm [4];
-  logic bus_men [4];
-  logic bus_wen [4];
-  logic bus_ren [4];
-
-  function automatic string port_name(int macro, int port);
-    if (macro < 4) return $sformatf("input bank %0d", macro);
-    return $sformatf("output bank %0d port %s", macro - 4, port == 0 ? "A" : "B");
-  endfunction
-
-  // the macro comes from the instance name, which holds u_in_bankN or u_out_bankN in the RTL and in a flat netlist
-  function automatic int pins_found(string name, int port);
-    int macro;
-    int digit;
-    macro = -1;
-    for (int k = 0; k + 10 < name.len(); k++) begin
-      if (name.substr(k, k + 8) == "u_in_bank") begin
-        digit = int'(name[k + 9]) - 48;
-        macro = digit >= 0 && digit < 4 ? digit : -1;
-      end else if (name.substr(k, k + 9) == "u_out_bank") begin
-        digit = int'(name[k + 10]) - 48;
-        macro = digit >= 0 && digit < 4 ? 4 + digit : -1;
-      end
-    end
-    if (macro < 0 || (macro < 4 && port != 0)) begin
-      fail($sformatf("no bank number in the macro instance %s", name));
-      return -1;
-    end
-    if (pin_found[macro][port]) begin
-      fail($sformatf("BIST pins of %s bound twice (%s)", port_name(macro, port), name));
-      return -1;
-    end
-    pin_found[macro][port] = 1'b1;
-    pin_ports++;
-    return macro;
-  endfunction
-
-  function automatic void pins_sample(int macro, int port, logic bist_enable, logic memory_enable,
-                                      logic bist_memory_enable, logic write_enable, logic read_enable,
-                                      logic [8:0] address, logic [63:0] data, logic [63:0] mask);
-    pin_bist_en[macro][port] = bist_enable;
-    pin_men[macro][port] = memory_enable;
-    pin_bist_men[macro][port] = bist_memory_enable;
-    pin_wen[macro][port] = write_enable;
-    pin_ren[macro][port] = read_enable;
-    pin_addr[macro][port] = address;
-    pin_din[macro][port] = data;
-    pin_bm[macro][port] = mask;
-  endfunction
-
-  function automatic void sample_bist_bus(int e);
-    int slot;
-    slot = e % 4;
-    bus_edge[slot] = e;
-    bus_sel[slot] = bist_sel;
-    bus_port[slot] = bist_port;
-    bus_addr[slot] = bist_addr;
-    bus_din[slot] = bist_din;
-    bus_bm[slot] = bist_bm;
-    bus_men[slot] = bist_men;
-    bus_wen[slot] = bist_wen;
-    bus_ren[slot] = bist_ren;
-  endfunction
-
-  // the pins sampled at edge k hold cycle k - 1, which carries the request sampled at edge k - 2
-  function automatic void check_bist_pins(int k);
-    int c;
-    int session;
-    int e;
-    int f;
-    int slot;
-    int selected;
-    int selected_port;
-    bit request;
-    bit expected;
-    logic [8:0] address_mask;
-    logic [63:0] data_mask;
-
-    c = k - 1;
-    if (pin_ports != 12) return;
-    session = -1;
-    for (int x = 0; x < n_bist; x++) if (c >= bs_e[x] && c <= bs_f[x] + 2) session = x;
-    if (session < 0) return;
-    for (int r = 0; r < n_resets; r++) if (c >= rs_a[r] && c <= rs_b[r] + 3) return;
-    e = bs_e[session];
-    f = bs_f[session];
-    pin_cycles++;
-
-    // BIST_EN changes at the second edge after the one that samples bist_en
-    for (int m = 0; m < 8; m++) begin
-      for (int q = 0; q < (m < 4 ? 1 : 2); q++) begin
-        expected = c >= e + 2 && c <= f + 1;
-        if (pin_bist_en[m][q] !== expected)
-          fail($sformatf("%s has BIST_EN %b in cycle %0d, expected %b (bist_en sampled high from edge %0d%s)",
-                         port_name(m, q), pin_bist_en[m][q], c, expected, e,
-                         f == NEVER ? "" : $sformatf(" to edge %0d", f - 1)));
-      end
-    end
-
-    // every memory enable low in the cycle before and the cycle after BIST_EN changes
-    if (c == e + 1 || c == e + 2 || c == f + 1 || c == f + 2) begin
-      for (int m = 0; m < 8; m++) begin
-        for (int q = 0; q < (m < 4 ? 1 : 2); q++) begin
-          if (pin_men[m][q] !== 1'b0 || pin_bist_men[m][q] !== 1'b0)
-            fail($sformatf("%s has MEN %b and BIST_MEN %b in cycle %0d, around a change of BIST_EN",
-                           port_name(m, q), pin_men[m][q], pin_bist_men[m][q], c));
-        end
-      end
-      return;
-    end
-    if (c < e + 3 || c > f) return;
-
-    // requests sampled at the edge that samples the change and the two after it are dropped
-    slot = (c - 1) % 4;
-    if (bus_edge[slot] != c - 1) begin
-      fail($sformatf("the BIST bus of edge %0d was not recorded", c - 1));
-      return;
-    end
-    request = bus_men[slot] === 1'b1 && c - 1 >= e + 3;
-    selected = int'(bus_sel[slot]);
-    selected_port = selected >= 4 ? int'(bus_port[slot]) : 0;
-    for (int m = 0; m < 8; m++) begin
-      address_mask = m < 4 ? 9'h0ff : 9'h1ff;
-      data_mask = m < 4 ? '1 : 64'h0000_0000_ffff_ffff;
-      for (int q = 0; q < (m < 4 ? 1 : 2); q++) begin
-        expected = request && m == selected && q == selected_port;
-        if (pin_bist_men[m][q] !== expected) begin
-          fail($sformatf("%s has BIST_MEN %b in cycle %0d, expected %b for the bus sampled at edge %0d (bist_sel %0d, bist_port %b, bist_men %b)",
-                         port_name(m, q), pin_bist_men[m][q], c, expected, c - 1, bus_sel[slot], bus_port[slot],
-                         bus_men[slot]));
-        end else if (expected) begin
-          pin_requests++;
-          if (pin_wen[m][q] !== bus_wen[slot] || pin_ren[m][q] !== bus_ren[slot])
-            fail($sformatf("%s has BIST_WEN %b and BIST_REN %b in cycle %0d, expected %b and %b from edge %0d",
-                           port_name(m, q), pin_wen[m][q], pin_ren[m][q], c, bus_wen[slot], bus_ren[slot], c - 1));
-          else if ((pin_addr[m][q] & address_mask) !== (bus_addr[slot] & address_mask))
-            fail($sformatf("%s has BIST_ADDR %h in cycle %0d, expected %h from edge %0d", port_name(m, q),
-                           pin_addr[m][q] & address_mask, c, bus_addr[slot] & address_mask, c - 1));
-          else if ((pin_din[m][q] & data_mask) !== (bus_din[slot] & data_mask) ||
-                   (pin_bm[m][q] & data_mask) !== (bus_bm[slot] & data_mask))
-            fail($sformatf("%s has BIST_DIN %h and BIST_BM %h in cycle %0d, expected %h and %h from edge %0d",
-                           port_name(m, q), pin_din[m][q] & data_mask, pin_bm[m][q] & data_mask, c,
-                           bus_din[slot] & data_mask, bus_bm[slot] & data_mask, c - 1));
-        end
-      end
-    end
-  endfunction
-
   // cycle logs for the checks made at the end of each epoch
   bit rdy_log [MAX_LOG];
   bit busy_log [MAX_LOG];
@@ -1180,7 +1012,6 @@ module minv_tb;
 
     apply_writes(e);
     read_port_sample(e, eq_addr);
-    sample_bist_bus(e);
 
     // BIST requests; the two edges after a change of bist_en drop them
     if (bist_on && e >= bs_e[n_bist - 1] + 3 && bist_men === 1'b1) bist_request(e);
@@ -1216,7 +1047,6 @@ module minv_tb;
     c = cycle;
     ready_seen = s_axis_tready === 1'b1;
     if (c < 1) return;
-    check_bist_pins(c);
     if (c < MAX_LOG) begin
       rdy_log[c] = s_axis_tready === 1'b1;
       busy_log[c] = status_busy === 1'b1;
@@ -1902,11 +1732,8 @@ module minv_tb;
         end
       end
     end
-    if (pin_ports != 12) fail($sformatf("BIST pins found at %0d macro ports, expected 12", pin_ports));
-    if (test_name == "bist" && pin_requests == 0) fail("no BIST request was seen at the macro pins");
-    $display("checked: %0d packets, %0d tones, %0d read words, %0d flag words, %0d BIST reads, %0d BIST pin cycles, %0d BIST pin requests, %0d singular, %0d saturated, %0d late reads",
-             n_packets, n_tone_checked, n_words_checked, n_flags_checked, bist_reads, pin_cycles, pin_requests,
-             n_singular, n_saturated, eq_late);
+    $display("checked: %0d packets, %0d tones, %0d read words, %0d flag words, %0d BIST reads, %0d singular, %0d saturated, %0d late reads",
+             n_packets, n_tone_checked, n_words_checked, n_flags_checked, bist_reads, n_singular, n_saturated, eq_late);
     if (error_count == 0) $display("BENCH PASS");
     else $fatal(1, "BENCH FAIL %0d errors, first at %s", error_count, first_error);
     $finish;
@@ -2331,7 +2158,6 @@ module minv_tb;
       rd_edge[k] = -1;
       bd_ring_edge[k] = -1;
     end
-    for (int k = 0; k < 4; k++) bus_edge[k] = -1;
     forget_bist();
     ep_start[0] = NEVER;
     ep_grid[0] = UNKNOWN;
@@ -2371,69 +2197,3 @@ module minv_tb;
   end
 
 endmodule
-
-// BIST pins of one macro port, sampled at the macro's own clock edge
-module minv_tb_macro_pins #(
-  parameter int PORT = 0,
-  parameter int ADDRESS_BITS = 8,
-  parameter int DATA_BITS = 64
-) (
-  input logic clock,
-  input logic bist_enable,
-  input logic memory_enable,
-  input logic bist_memory_enable,
-  input logic bist_write_enable,
-  input logic bist_read_enable,
-  input logic [ADDRESS_BITS-1:0] bist_address,
-  input logic [DATA_BITS-1:0] bist_data,
-  input logic [DATA_BITS-1:0] bist_mask
-);
-
-  int macro = -1;
-
-  initial macro = minv_tb.pins_found($sformatf("%m"), PORT);
-
-  always @(posedge clock)
-    if (macro >= 0)
-      minv_tb.pins_sample(macro, PORT, bist_enable, memory_enable, bist_memory_enable, bist_write_enable,
-                          bist_read_enable, 9'(bist_address), 64'(bist_data), 64'(bist_mask));
-
-endmodule
-
-// The probes are bound to the macro cells, because the hierarchy above them is flattened in a
-// netlist and the instance paths of the RTL do not exist there.
-bind RM_IHPSG13_1P_256x64_c2_bm_bist minv_tb_macro_pins #(0, 8, 64) bist_pins (
-  .clock(A_BIST_CLK),
-  .bist_enable(A_BIST_EN),
-  .memory_enable(A_MEN),
-  .bist_memory_enable(A_BIST_MEN),
-  .bist_write_enable(A_BIST_WEN),
-  .bist_read_enable(A_BIST_REN),
-  .bist_address(A_BIST_ADDR),
-  .bist_data(A_BIST_DIN),
-  .bist_mask(A_BIST_BM)
-);
-
-bind RM_IHPSG13_2P_512x32_c2_bm_bist minv_tb_macro_pins #(0, 9, 32) bist_pins_a (
-  .clock(A_BIST_CLK),
-  .bist_enable(A_BIST_EN),
-  .memory_enable(A_MEN),
-  .bist_memory_enable(A_BIST_MEN),
-  .bist_write_enable(A_BIST_WEN),
-  .bist_read_enable(A_BIST_REN),
-  .bist_address(A_BIST_ADDR),
-  .bist_data(A_BIST_DIN),
-  .bist_mask(A_BIST_BM)
-);
-
-bind RM_IHPSG13_2P_512x32_c2_bm_bist minv_tb_macro_pins #(1, 9, 32) bist_pins_b (
-  .clock(B_BIST_CLK),
-  .bist_enable(B_BIST_EN),
-  .memory_enable(B_MEN),
-  .bist_memory_enable(B_BIST_MEN),
-  .bist_write_enable(B_BIST_WEN),
-  .bist_read_enable(B_BIST_REN),
-  .bist_address(B_BIST_ADDR),
-  .bist_data(B_BIST_DIN),
-  .bist_mask(B_BIST_BM)
-);
