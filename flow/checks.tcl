@@ -105,6 +105,28 @@ proc report_clock_offset {} {
 }
 
 # markers that the router's report lists at the end of a route
+# an sram that its branch clocks later than the planned offset gets the strongest buffer at each
+# stage of the branch, from the macro back to the trunk, until it is early enough; the register
+# tree's insertion moves from run to run, so the branch can end up late as well as early
+proc strengthen_macro_branch {inst offset_low} {
+  set strongest [[ord::get_db] findMaster $::cts_root_buffer]
+  set cell [[[[$inst findITerm [lindex $::macro_clock_pins 0]] getNet] getFirstOutput] getInst]
+  while {$cell ne "NULL"} {
+    set early [expr {[mean_clock_arrival clk slow] - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}]
+    if {$early >= $offset_low} {
+      return
+    }
+    set name [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $name] && $name ne $::cts_root_buffer} {
+      $cell swapMaster $strongest
+      puts [format "clock: %s from %s to %s for %s, %.3f ns early" [$cell getName] $name $::cts_root_buffer \
+        [$inst getName] $early]
+    }
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+    set cell [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  }
+}
+
 proc check_route_markers {file} {
   set in [open $file]
   set markers [regexp -all -line {^violation type:} [read $in]]

@@ -63,6 +63,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_offset {0.6 1.0}
+# the tree's steps aim this far inside the planned offset, since the routed tree and the ECO's
+# repairs still move the arrivals by tens of picoseconds
+set macro_clock_guard 0.1
 set cts_delay_cell sg13g2_dlygate4sd3_1
 set cts_delay_cells_max 6
 set hold_margin 0.1

@@ -74,11 +74,12 @@ foreach inst [[block] getInsts] {
   set leaf [[block] findInst clk_macros_leaf$index]
   for {set step 0} {$step < $cts_delay_cells_max} {incr step} {
     set early [expr {$register_mean - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}]
-    if {$early <= $offset_high} break
+    if {$early <= $offset_high - $macro_clock_guard} break
     insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins [$leaf getName]/A] \
       -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_net_
     estimate_parasitics -placement
   }
+  strengthen_macro_branch $inst [expr {$offset_low + $macro_clock_guard}]
   incr index
 }
 detailed_placement

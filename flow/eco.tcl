@@ -47,6 +47,7 @@ proc branch_driver {inst} {
   return [$driver getInst]
 }
 lassign $macro_clock_offset offset_low offset_high
+set offset_target [expr {$offset_low + $macro_clock_guard}]
 set faster [lreverse $hold_cells]
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -54,13 +55,14 @@ foreach inst [[block] getInsts] {
   set cell [branch_driver $leaf]
   while {$cell ne "NULL" && [[$cell getMaster] getName] in $faster} {
     set step [lsearch $faster [[$cell getMaster] getName]]
-    while {[macro_clock_early $inst] < $offset_low && $step < [llength $faster] - 1} {
+    while {[macro_clock_early $inst] < $offset_target && $step < [llength $faster] - 1} {
       incr step
       $cell swapMaster [[ord::get_db] findMaster [lindex $faster $step]]
     }
-    if {[macro_clock_early $inst] >= $offset_low} break
+    if {[macro_clock_early $inst] >= $offset_target} break
     set cell [branch_driver $cell]
   }
+  strengthen_macro_branch $inst $offset_target
 }
 report_clock_offset
 

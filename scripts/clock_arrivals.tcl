@@ -16,11 +16,23 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-# extraction takes the kit's nominal rules at every corner
+# the kit's extraction rules are nominal; the capacitance is scaled for the corner, as the flow
+# and sign-off scale it
 if {$::env(CHECK_PARASITICS) eq "extract"} {
   set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
   extract_parasitics
   write_spef $::env(CHECK_OUT).spef
+  set spef [open $::env(CHECK_OUT).spef]
+  set text [read $spef]
+  close $spef
+  if {![regexp {\*C_UNIT\s+([\d.eE+-]+)\s+(\w+)} $text -> value unit]} {
+    error "parasitics: no C_UNIT in $::env(CHECK_OUT).spef"
+  }
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  regsub {\*C_UNIT[^\n]*} $text "*C_UNIT [expr {$value * $scale}] $unit" text
+  set spef [open $::env(CHECK_OUT).spef w]
+  puts -nonewline $spef $text
+  close $spef
   read_spef $::env(CHECK_OUT).spef
   with_output_to_variable annotation { report_parasitic_annotation }
   if {![string match "*Found 0 unannotated drivers*" $annotation]} {

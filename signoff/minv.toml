@@ -48,7 +48,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# the deck's extra rules run on one core and take over an hour at this size, so they are left
-# out, as a release of over 10,000 cells leaves them out
+# the deck's extra rules add about 27 minutes at this size and a release of over 10,000 cells leaves
+# them out, so they run in a configuration of their own (minv_drc_extra.toml, runs/08-closure.rst)
 [decks]
 extra_rules = false
