@@ -7,8 +7,9 @@ place, connect, time and test it. Port behaviour is in ``interface.rst``.
 Views
 -----
 
-``make views`` writes every view from the signed-off database into ``build/flow/layout/views/``, and
-``make gds`` the layout into ``build/flow/layout/minv.gds``.
+``make views`` writes every view from the signed-off database into ``build/flow/views/``, with
+``manifest.txt``, which gives each file's view, corner, mode and hash, the commit and the database that it
+came from. ``make check-lef`` holds the abstract to the rules of this document.
 
 .. list-table::
    :header-rows: 1
@@ -20,26 +21,31 @@ Views
      - ``minv.gds``
      - the kit's cells and SRAMs merged in
    * - abstract
-     - ``views/minv.lef``
-     - CLASS BLOCK, 2,444.16 x 1,629.18 um; obstructions on Metal1 to Metal5 over the block, none in the keep-out
+     - ``minv.lef``
+     - CLASS BLOCK, 2,444.16 x 1,629.18 um; Metal1 to Metal5 obstructed over the core, wires kept within 10 um of the edge at the pins; nothing in the keep-out and nothing on TopMetal2
    * - netlist
-     - ``views/minv.v``
+     - ``minv.v``
      - flat, with scan chains, clock tree and fill
    * - timing
-     - ``views/minv_slow.lib``, ``minv_typ.lib``, ``minv_fast.lib``
-     - one corner a session, from the functional constraints
+     - ``minv_slow.lib``, ``minv_typ.lib``, ``minv_fast.lib``
+     - functional mode, one corner a session, without port drivers and without OCV on the delay arcs
    * - parasitics
-     - ``views/minv_slow.spef``, ``minv_typ.spef``, ``minv_fast.spef``
+     - ``minv_slow.spef``, ``minv_typ.spef``, ``minv_fast.spef``
      - capacitance scaled by 1.12 and 0.88 from the kit's nominal rules, as sign-off does
    * - constraints
-     - ``constraints/minv_func.sdc``, ``minv_bist.sdc``, ``minv_shift.sdc``
-     - one file a mode, sourcing the shared clock and interface files
+     - ``minv_func.sdc``, ``minv_bist.sdc``, ``minv_shift.sdc``
+     - each mode as the timer writes it back, without the port drivers that the block was closed against
    * - scan chains
-     - ``layout/scan_chains.txt``
+     - ``scan_chains.txt``
      - eight chains, ``scan_in[k]`` to ``scan_out[k]``, every flop in order
    * - clone list
-     - ``layout/clones.txt``
+     - ``clones.txt``
      - every flop copied by the clone step, with its copies
+
+The timing models hold the block's 5% derates in their setup and hold checks, but their clock-to-output arcs
+are nominal. The chip must apply its own cell derate to the block's arcs. It then reads the boundary within
+2.3 ps of flat timing (``runs/07-views.rst``). Without it, late arcs read about 5% short and early arcs 5%
+long.
 
 Placement and keep-out
 ----------------------
@@ -65,24 +71,77 @@ Pins
    * - north, above the east region
      - ``clk``, ``rst_n``, ``bist_*``, ``status_*``, ``scan_*``, ``test_mode``
 
-Signal pins are on Metal2 to Metal5. The block routes signals and its clock on Metal2 to Metal5 only.
+The west and east pins are on Metal3, the north pins on Metal2, all on the die's edge. The block routes
+signals and its clock on Metal2 to Metal5 only.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes (2.2 um on a 75.6 um pitch, VDD and VSS alternating), which
-the chip's TopMetal2 grid must strap. TopMetal2 belongs to the chip: the block has no shape on it. The
-static drop inside the block is 0.10% of the supply (run 09) when every TopMetal1 stripe is fed; the chip's
-share of the 3% limit is what the chip's grid may add above the TopMetal1 pins. Power in the sustained
-workload is 61.8 mW at the typical corner, 22.3 mW of it in the SRAMs.
+The block's supply pins are its TopMetal1 stripes (2.2 um on a 75.6 um pitch, VDD and VSS alternating, 32 of
+each), which the chip's TopMetal2 grid must strap. TopMetal2 belongs to the chip, and the block has no shape
+on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
+so the chip joins the supply pins from its straps through TopVia2. Power in the sustained workload is 62.0 mW
+at the typical corner, 22.3 mW of it in the SRAMs (run 11).
+
+The sign-off figure of 0.107% (1.28 mV, run 11) feeds each rail over its 32 TopMetal1 pin shapes, as the
+sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin densely. A coarser chip
+grid feeds each pin only where a strap crosses it. ``make ir-feed`` runs the sign-off's drop analysis with horizontal TopMetal2 straps at three
+pitches, and with the pins fed at their north and south ends alone, on the layout of run 11:
+
+.. list-table:: Static drop inside the block, worst of VDD and VSS
+   :header-rows: 1
+
+   * - feed
+     - points per net
+     - drop
+   * - every TopMetal1 pin along its length (sign-off)
+     - 32 pins
+     - 0.107% (1.28 mV)
+   * - TopMetal2 straps at a 100 um pitch
+     - 452
+     - 0.109% (1.31 mV)
+   * - straps at a 200 um pitch
+     - 226
+     - 0.118% (1.41 mV)
+   * - straps at a 400 um pitch
+     - 118
+     - 0.149% (1.79 mV)
+   * - the north and south ends of each pin only
+     - 64
+     - 0.349% (4.19 mV)
+
+Even the ends-only feed leaves the chip most of the 3% limit. The straps are taken as ideal sources, and their own resistance and the straps' offset are
+left to the chip's analysis.
 
 Clock and timing
 ----------------
 
-``clk`` is one clock of 8.333 ns in ``func`` and ``bist`` and 40 ns in ``shift``, driven by an
-``sg13g2_buf_8`` or stronger. The block's insertion delay is 2.01 ns at the slow corner, 1.26 ns at the
-typical and 0.83 ns at the fast one, with 0.27 ns of skew; the SRAMs' clock pins are 0.73 to 0.86 ns earlier
-than the registers' mean. Port budgets are external delays against the mean clock arrival at the port
+``clk`` is one clock of 8.333 ns in ``func`` and ``bist`` and 40 ns in ``shift``, closed against an
+``sg13g2_buf_8`` driving it. The block's insertion delay, from ``clk`` to the registers' clock pins midway
+between early and late arrival, was measured by ``make check-clocks`` on the layout of run 11:
+
+.. list-table:: Clock insertion delay (ns)
+   :header-rows: 1
+
+   * - corner
+     - registers, min / mean / max
+     - spread
+     - SRAM clock pins, min / max
+   * - slow (1.08 V, 125 C)
+     - 1.545 / 1.782 / 1.942
+     - 0.396
+     - 0.795 / 1.046
+   * - typical (1.2 V, 25 C)
+     - 0.945 / 1.103 / 1.233
+     - 0.288
+     - 0.495 / 0.695
+   * - fast (1.32 V, -40 C)
+     - 0.603 / 0.711 / 0.829
+     - 0.226
+     - 0.323 / 0.485
+
+The SRAMs' clock pins are clocked early on purpose, 0.737 to 0.987 ns before the registers' mean at the
+slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
 registers:
 
 .. list-table::
@@ -112,8 +171,12 @@ Test
 
 Scan is full, on eight chains of 903 or 904 flops, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high.
 Every register group with a load enable sits behind an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
-The BIST controller drives the SRAMs through the ``bist_*`` bus on the core clock, and must keep ``bist_men``
-low around a change of ``bist_en`` as ``interface.rst`` gives.
+The BIST controller drives the SRAMs through the ``bist_*`` bus on the core clock. It enters BIST with the
+stream idle, since tones in flight and a packet being loaded are dropped. If edge e samples the change of
+``bist_en``, it keeps ``bist_men`` low at edges e, e + 1 and e + 2, and gives the first request at edge
+e + 3. Requests in that window are dropped. While ``bist_en`` is high the functional logic is held in reset,
+with ``s_axis_tready`` low and ``eq_rdata`` zero. The same window applies when ``bist_en`` falls. The block
+then starts as after a reset with the banks' contents undefined, so the chip treats the read port as empty.
 
 System rules
 ------------
@@ -121,6 +184,12 @@ System rules
 * The equalizer reads every packet, trails the writer by a fixed offset, never reads tone t before tone t is
   written, finishes a packet before the writer returns to its half, and never addresses a packet's last word
   and then 0 again while idle.
+* If edge S samples ``status_tone_done`` high for a packet's tone 0, the equalizer samples ``eq_addr`` for
+  word w of tone t at edge S + 22 t + w + D - 3. The offset D is fixed for the packet, at least 1 cycle and at
+  most 22 (n' + 1) - 3 cycles, where n' is the tone count of the packet that follows into the other half.
+  Back-to-back packets of 114 tones give 1 to 2,527 cycles, and a following packet of one tone gives 1 to 41.
+  Idle intervals between packets add to the upper bound. Bench run ``test=readport`` reads packets at both
+  ends of the range.
 * The estimator holds the stream's rules of ``interface.rst``; malformed packets are handled but flag
   ``status_error``.
 * ``rst_n`` is low for at least four clock cycles.

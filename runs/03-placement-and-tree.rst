@@ -1,5 +1,5 @@
 Placement, clone step and clock tree (six multipliers)
-=====================================================
+======================================================
 
 Timing-driven global placement of the scan netlist, then detailed placement and repair (``make placed``),
 then the clock tree (``make cts``). All figures at the slow corner with scan, clock gates, 5% derates and

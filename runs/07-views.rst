@@ -1,10 +1,11 @@
 Hand-off views
 ==============
 
-``make views`` on the routed ECO database of run 10 (``9_eco.odb``, sha256 beginning ``0902a868``, before the rows were set back from the keep-out) writes every view into
-``build/flow/views/`` with a manifest: the functional mode at the slow, typical and fast corners and the
-``bist`` and ``shift`` modes at the slow corner, each in a session of its own on four threads. ``make
-check-lef`` then holds the abstract to the hand-off rules.
+``make views`` on the routed ECO database of run 10 (``9_eco.odb``, sha256 beginning ``0902a868``, before the
+rows were set back from the keep-out) writes every view into ``build/flow/views/`` with a manifest: the
+functional mode at the slow, typical and fast corners and the ``bist`` and ``shift`` modes at the slow corner,
+each in a session of its own on four threads. ``make check-lef`` then holds the abstract to the hand-off
+rules.
 
 Port drivers and the timing model
 ---------------------------------

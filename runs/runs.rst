@@ -129,3 +129,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 995,630
      - ``06-signoff.rst``
+   * - 11
+     - 6
+     - frozen outline, rows set back from the keep-out, SRAM branch; sign-off, SIGNOFF PASS
+     - 64,175
+     - +0.240
+     - 0.00
+     - +0.129
+     -
+     - 0 (main and extra rules)
+     - 1,003,915
+     - ``08-closure.rst``, ``07-views.rst``

@@ -5,71 +5,95 @@ regularized covariance (a Hermitian 4x4 matrix as sixteen Q1.15 values) from the
 128-bit AXI4-Stream, inverts it on six 18x18 multiply-accumulate lanes that run a fixed modulo schedule, and
 leaves the sixteen results in block floating point in output banks that the equalizer reads by tone index.
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
-outline with a PLL keep-out in the south-east corner.
+outline of 2,444.16 x 1,629.18 um with a PLL keep-out in the south-east corner.
 
-![placed layout](doc/images/minv_placed.png)
+![routed layout](doc/images/minv_routed.png)
 
-*Cells and macros after the clock tree of the frozen RTL (run 06): the input banks face the datapath
-channel in the north, the output banks face channel S west of the keep-out, and the east region above the
-keep-out holds the reciprocal, packer, read port and BIST bus.*
+*The routed layout of run 11, drawn from its GDS by `make routed-picture`: the input banks (IB) face the
+datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the east
+region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-The block is signed off: `make signoff` from a clean checkout rebuilds every stage to the GDS, and the
-sign-off command (`signoff`, installed on the machine) gives **SIGNOFF PASS** on it, with the project's own
-checks passing on the same database (run 10, `runs/06-signoff.rst`). Only a run of that command that ends
-in SIGNOFF PASS is signed off.
+The block is signed off: `make signoff` rebuilds every stage to the GDS, and the sign-off command
+(`signoff`, installed on the machine) gives **SIGNOFF PASS** on it, with the project's own checks passing on
+the same database (run 11, `runs/08-closure.rst`). Only a run of that command that ends in SIGNOFF PASS is
+signed off. Every figure below comes from run 11 (commit 78636cf).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.195 ns, TNS 0 (func and bist) | 09 |
-| hold, slow and fast, 0.05 ns | no negative slack | +0.118 ns (fast), +0.347 ns (slow) | 09 |
-| scan shift mode | 40 ns | setup +28.96 ns, every chain shifts | 09, `make check-scan` |
-| BIST mode | 8.333 ns | setup +0.195 ns, hold +0.118 ns | 09 |
-| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`) | 09 |
-| multipliers | 6 to 10, nearest 33,000 placed cells | 6 (64,026 placed cells) | 03, 04, 09 |
+| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.240 ns, TNS 0 (func and bist) | 11 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.129 ns (fast), +0.370 ns (slow) | 11 |
+| scan shift mode | 40 ns | setup +29.98 ns, every chain shifts | 11, `make check-scan` |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`) | 11 |
+| multipliers | 6 to 10, nearest 33,000 placed cells | 6 (every count from 6 to 10 lies far above) | 03, 04 |
+| placed cells | about 64,000 (first estimate 33,000) | 64,175 | 11 |
 | tone interval | at most ceil(128 / multipliers) = 22 | 22 cycles | bench `test=workload` |
 | 114-tone packet | 114 intervals, no gap | 2,508 cycles (20.9 us) | bench `test=workload` |
-| latency, first read to last write | at most 80 cycles, the same for every tone | 71 cycles | `make check-latency`, RTL assertion |
-| stages between bank read register and packer | every worst path at least 4.17 ns | 6.11 to 7.06 ns | 09, `make check-stages` |
-| fanout after cloning | at most 24 loads per datapath flop | 24 | 09, `make check-fanout` |
-| outline | 1.5 : 1, 53% of the core less the keep-out | 2,444.16 x 1,629.18 um, 52.9% | `make check-floorplan` |
-| keep-out | south-east, 30% x 35%, no cells, no wiring | 733.44 x 570.78 um, empty | `make check-floorplan` |
+| latency, first read to last write | at most 80 cycles, the same for every tone | 71 cycles | `make check-latency` |
+| stages between bank read register and packer | every worst path at least 4.17 ns | 5.56 to 7.08 ns | 11, `make check-stages` |
+| fanout after cloning | at most 24 loads per datapath flop | 24 | 11, `make check-fanout` |
+| outline | frozen 2,444.16 x 1,629.18 um, 1.5 : 1 | exact; 53.0% of the core less the keep-out | `make check-floorplan` |
+| keep-out | south-east, 30% x 35%, no cells, no wiring | 733.44 x 570.78 um, empty; rows 1.92 um short of it | `make check-floorplan`, `make check-lef` |
 | corridor beside the output banks | at least 150 um | 309.47 um | `make check-floorplan` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5 | 09 (`routing`) |
-| static IR drop | 3% per rail | 0.10% | 09 |
-| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.73 to 0.86 ns | `make check-clocks` |
-| DRC, LVS | no marker | 0, passed (main rules; extra and density rules not run) | 09 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5 | 11 (`routing`) |
+| static IR drop | 3% per rail | 0.107% fed over every TopMetal1 pin, 0.35% from the pins' ends alone | 11, `make ir-feed` |
+| power, sustained workload | | 62.0 mW (22.3 mW in the SRAMs) | 11 |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.737 to 0.987 ns | 11, `make check-clocks` |
+| DRC, LVS | no marker | 0 with the main and the extra rules, LVS passed | 11, `runs/08-closure.rst` |
+| coverage | | 100% of lines, 98.2% of branches | 11 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 11 |
 
-Bit-exactness, the read-port rules, BIST and resets are covered by the bench (ten runs, 1.2 s, every tone
-bit-exact against the model). Coverage is 100% of lines and 98.2% of branches; the mutant bars are met
-(28 of 30, 20 of 20).
+The bench (ten runs, about 1 s in all) checks every tone bit for bit against the model, and the read-port
+rules, BIST and resets against the interface; it runs in the sign-off's two-state simulator and in the
+team's four-state one.
+
+## What is closed
+
+The closure work is in `runs/`: the frozen outline as an input of the flow, the rows set back from the
+keep-out after the routed GDS showed cell wells in it, the SRAM clock branch that can now speed up a late
+macro, the DRC with the kit's extra rules, the worst paths of every mode (`runs/08-closure.rst`), and the
+hand-off views checked as the chip reads them (`runs/07-views.rst`).
 
 ## What is open
 
-- The size. The block places 64,026 cells, about twice the first estimate of 33,000, because each of the 59
+- The size. The block places 64,175 cells, about twice the first estimate of 33,000, because each of the 59
   members of the group renormalizers has a shift and round of its own (about 430 cells a member), which the
   estimate left out. The specification now plans the measured size. Shift-and-round units shared over an
   interval would remove most of the excess (design review R3-1, open, the next work after this release).
-- The DRC ran the kit's main rules only: the extra rules take over an hour on one core, and a release of
-  over 10,000 cells leaves them out; density rules were not run, because the flow places no metal fill.
-- Five arithmetic stages lie slightly over the plan's "about 7 ns" (at most 7.17 ns on the clock-tree
-  database); they meet timing.
+- Mutants 20 and 21 survive. Neither changes a port in any cycle (`doc/specification.rst`, Verification).
+- The density rules were not run, because the flow places no metal fill. A release of over 10,000 cells
+  leaves the kit's extra DRC rules out, so they ran in a configuration of their own
+  (`signoff/minv_drc_extra.toml`), with no marker.
+- The registers' clock arrivals spread over 0.40 ns at the slow corner, against 0.24 ns before the rows were
+  set back from the keep-out. Sign-off passes with it.
+- The equivalence check of the netlist after the clone step pairs each copy with its original first
+  (`scripts/pair_clones.py`), which assumes that a copy without reset powers up with its original's value.
+  The sign-off's `equiv` and `rtl` checks pass without that assumption; 30 of `rtl`'s compare points rest on
+  random cycles.
+
+## Hand-off
+
+`make views` writes into `build/flow/views/` the GDS, the abstract LEF (keep-out free on every layer), the
+netlist, the constraints of `func`, `bist` and `shift` without the port drivers, Liberty and SPEF at the
+slow, typical and fast corners (one corner a session), the clone list and the scan-chain list, with
+`manifest.txt` naming each file and the commit and database it came from. `doc/integration.rst` gives what
+the chip needs beyond the views. None of the views is committed.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (the plan, with floorplan and clocking), interface, design review |
+| `doc/` | specification (the plan, with floorplan and clocking), interface, design review, integration notes |
 | `model/` | bit-exact Python model, dataflow graph, vector generator |
 | `sched/` | modulo scheduler and its checker; writes `rtl/minv_schedule_pkg.sv` |
 | `rtl/` | SystemVerilog, one module per file; `minv.sv` is the top |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | vectors and check inputs that the project writes, scan and four-state benches |
-| `constraints/` | SDC by mode: `minv_func.sdc`, `minv_bist.sdc`, `minv_shift.sdc` |
+| `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, and their settings |
-| `scripts/`, `mk/` | the project's own checks and pictures |
-| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
+| `signoff/` | sign-off configuration, the extra-rules DRC configuration and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
@@ -82,8 +106,7 @@ names.
     make placed            # synthesis to the placed database
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
     make signoff           # all of it, the sign-off command, and the project's own checks
+    make views             # hand-off views with their manifest
     bash .ci/run           # what CI runs
 
-Hand-off views are in `build/flow/`: `synth/minv_synth.v`, `layout/final.def`, `layout/minv.gds`, the
-scan-chain list `layout/scan_chains.txt` and the clone list `layout/clones.txt`; the sign-off run writes the
-final netlist and the extracted parasitics under `build/signoff/minv/`. `build/` is never committed.
+`build/` is never committed.
