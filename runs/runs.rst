@@ -140,3 +140,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0 (main and extra rules)
      - 1,003,915
      - ``08-closure.rst``, ``07-views.rst``
+   * - 12
+     - 6
+     - release 1.0: ``make signoff``, ``make views`` and ``--release`` from a clean checkout of 7046333, SIGNOFF PASS
+     - 64,175
+     - +0.240
+     - 0.00
+     - +0.129
+     -
+     - 0
+     - 1,003,915
+     - ``09-release.rst``

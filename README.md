@@ -13,21 +13,24 @@ outline of 2,444.16 x 1,629.18 um with a PLL keep-out in the south-east corner.
 datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the east
 region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-The block is signed off: `make signoff` rebuilds every stage to the GDS, and the sign-off command
-(`signoff`, installed on the machine) gives **SIGNOFF PASS** on it, with the project's own checks passing on
-the same database (run 11, `runs/08-closure.rst`). Only a run of that command that ends in SIGNOFF PASS is
-signed off. Every figure below comes from run 11 (commit 78636cf).
+**Release 1.0 is commit 7046333.** From a clean checkout of that commit, `make signoff` rebuilt every stage
+to the GDS and the sign-off command (`signoff`, installed on the machine) gave **SIGNOFF PASS** (30 passed),
+with the project's own checks passing; `make views` wrote the hand-off views, and `signoff run
+signoff/minv.toml --release` on the same build gave `SIGNOFF PASS minv: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` (run 12, `runs/09-release.rst`). Only a run of that command that ends in SIGNOFF
+PASS is signed off. Every figure below comes from run 11 (commit 78636cf) and was repeated by run 12 at commit
+7046333 on a byte-identical routed layout.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.240 ns, TNS 0 (func and bist) | 11 |
-| hold, slow and fast, 0.05 ns | no negative slack | +0.129 ns (fast), +0.370 ns (slow) | 11 |
-| scan shift mode | 40 ns | setup +29.98 ns, every chain shifts | 11, `make check-scan` |
-| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`) | 11 |
+| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.240 ns, TNS 0 (func and bist) | 11, 12 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.129 ns (fast), +0.370 ns (slow) | 11, 12 |
+| scan shift mode | 40 ns | setup +29.98 ns, every chain shifts | 11, 12, `make check-scan` |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`) | 11, 12 |
 | multipliers | 6 to 10, nearest 33,000 placed cells | 6 (every count from 6 to 10 lies far above) | 03, 04 |
-| placed cells | about 64,000 (first estimate 33,000) | 64,175 | 11 |
+| placed cells | about 64,000 (first estimate 33,000) | 64,175 | 11, 12 |
 | tone interval | at most ceil(128 / multipliers) = 22 | 22 cycles | bench `test=workload` |
 | 114-tone packet | 114 intervals, no gap | 2,508 cycles (20.9 us) | bench `test=workload` |
 | latency, first read to last write | at most 80 cycles, the same for every tone | 71 cycles | `make check-latency` |
@@ -38,11 +41,11 @@ signed off. Every figure below comes from run 11 (commit 78636cf).
 | corridor beside the output banks | at least 150 um | 309.47 um | `make check-floorplan` |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5 | 11 (`routing`) |
 | static IR drop | 3% per rail | 0.107% fed over every TopMetal1 pin, 0.35% from the pins' ends alone | 11, `make ir-feed` |
-| power, sustained workload | | 62.0 mW (22.3 mW in the SRAMs) | 11 |
+| power, sustained workload | | 62.0 mW (22.3 mW in the SRAMs) | 11, 12 |
 | SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.737 to 0.987 ns | 11, `make check-clocks` |
 | DRC, LVS | no marker | 0 with the main and the extra rules, LVS passed | 11, `runs/08-closure.rst` |
-| coverage | | 100% of lines, 98.2% of branches | 11 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 11 |
+| coverage | | 100% of lines, 98.2% of branches | 11, 12 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 11, 12 |
 
 The bench (ten runs, about 1 s in all) checks every tone bit for bit against the model, and the read-port
 rules, BIST and resets against the interface; it runs in the sign-off's two-state simulator and in the
