@@ -4,6 +4,7 @@ from minv_graph import COPIES, EXPONENTS, GROUPS, INPUTS, OPS, VALUES, destinati
 
 E0 = -15
 MANTISSA_BITS = 18
+LANE_BITS = 18
 OUTPUT_BITS = 15
 OPERAND_BITS = 18
 ACCUMULATOR_BITS = 40
@@ -35,6 +36,49 @@ def round_even(value, shift):
     if remainder > half or (remainder == half and quotient & 1):
         quotient += 1
     return quotient, remainder == half
+
+
+def lane_normalize(total, lane_bits=LANE_BITS):
+    """a sum cut to its top lane_bits significant bits: mantissa, round bit, sticky bit, bit length"""
+    length = bit_length(total)
+    shift = max(length - (lane_bits - 1), 0)
+    if shift == 0:
+        return total, 0, 0, length
+    below = total & ((1 << (shift - 1)) - 1)
+    return total >> shift, (total >> (shift - 1)) & 1, int(below != 0), length
+
+
+def group_round(lane, group_shift, lane_bits=LANE_BITS):
+    """a lane's sum times 2^-group_shift, rounded to nearest, ties to even, and whether it was a tie"""
+    mantissa, round_bit, sticky, length = lane
+    residual = group_shift - max(length - (lane_bits - 1), 0)
+    if residual < 0:
+        # a left shift is exact only where the lane did not shift
+        assert round_bit == 0 and sticky == 0, (lane, group_shift)
+        return mantissa << -residual, False
+    if residual == 0:
+        quotient, half, below = mantissa, round_bit, sticky
+    else:
+        quotient = mantissa >> residual
+        half = (mantissa >> (residual - 1)) & 1
+        below = mantissa & ((1 << (residual - 1)) - 1) or round_bit or sticky
+    if half and (below or quotient & 1):
+        quotient += 1
+    return quotient, bool(half and not below)
+
+
+def renormalize_one_step(raws, bits):
+    """group exponent, and the rounded value and tie flag of each (total, exponent) member"""
+    group_exponent = max(exponent + bit_length(total) for total, exponent in raws) - (bits - 1)
+    return group_exponent, [round_even(total, exponent - group_exponent) for total, exponent in raws]
+
+
+def renormalize_two_step(raws, bits, lane_bits=LANE_BITS):
+    """as renormalize_one_step, from each member's lane normalization"""
+    assert bits <= lane_bits, (bits, lane_bits)
+    lanes = [(lane_normalize(total, lane_bits), exponent) for total, exponent in raws]
+    group_exponent = max(exponent + lane[3] for lane, exponent in lanes) - (bits - 1)
+    return group_exponent, [group_round(lane, group_exponent - exponent, lane_bits) for lane, exponent in lanes]
 
 
 def saturate(value, bits):
@@ -84,7 +128,7 @@ def beat_values(beat):
 
 
 class _Tone:
-    def __init__(self, values):
+    def __init__(self, values, two_step=False):
         assert len(values) == len(INPUTS)
         for value in values:
             assert fits(value, 16), value
@@ -100,6 +144,7 @@ class _Tone:
         self.saturated = []
         self.reciprocal = {}
         self.store = {"ishift": shift}
+        self.two_step = two_step
 
     def check_exponent(self, name, value):
         assert EXPONENT_MIN <= value <= EXPONENT_MAX, (name, value)
@@ -108,15 +153,15 @@ class _Tone:
         """shared exponent and rounded mantissas of one group"""
         for member in members:
             self.check_exponent(member, self.raw[member][1])
-        top = max(exponent + bit_length(total) for total, exponent in
-                  (self.raw[member] for member in members))
-        group_exponent = top - (bits - 1)
+        raws = [self.raw[member] for member in members]
+        if self.two_step:
+            group_exponent, results = renormalize_two_step(raws, bits)
+        else:
+            group_exponent, results = renormalize_one_step(raws, bits)
         self.check_exponent(name, group_exponent)
 
         mantissas = []
-        for member in members:
-            total, exponent = self.raw[member]
-            rounded, tie = round_even(total, exponent - group_exponent)
+        for member, (rounded, tie) in zip(members, results):
             if tie:
                 self.ties.append(member)
             mantissa = saturate(rounded, bits)
@@ -201,10 +246,10 @@ def _floor_shift(value, shift):
     return value << shift if shift >= 0 else value >> -shift
 
 
-def tone(values, bias=0):
+def tone(values, bias=0, two_step=False):
     """results of one tone: 15-bit mantissas, exponent field, Eo, singular flag, words and trace"""
     assert fits(bias, 8), bias
-    state = _Tone(list(values))
+    state = _Tone(list(values), two_step)
     group_of = {member: group for group in GROUPS for member in group[1]}
     remaining = {group[0]: set(group[1]) for group in GROUPS}
 
