@@ -222,7 +222,7 @@ def decode(line):
     return values, mantissas, field(6, 10), (number >> 1) & 0x1f, number & 1
 
 
-@pytest.mark.parametrize("name, count", [("tones_random.hex", 600), ("tones_edge.hex", 118)])
+@pytest.mark.parametrize("name, count", [("tones_random.hex", 600), ("tones_edge.hex", 143)])
 def test_vector_file(name, count):
     lines = (CASES / name).read_text().split("\n")
     assert lines[-1] == ""
