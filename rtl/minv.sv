@@ -324,7 +324,18 @@ module minv
   );
 
   // schedule limits
-  latency_limit: assert property (@(posedge clk) (LATENCY <= 80) && (LATENCY == int'(GRP_C1[G_KO*8 +: 8]) + 4));
+  function automatic int last_packer_round();
+    int last;
+    last = 0;
+    for (int j = 0; j < 16; j++) begin
+      if (int'(RND_CYCLE[(G_KO*MAXMEMBERS+j)*8 +: 8]) > last) begin
+        last = int'(RND_CYCLE[(G_KO*MAXMEMBERS+j)*8 +: 8]);
+      end
+    end
+    return last;
+  endfunction
+
+  latency_limit: assert property (@(posedge clk) (LATENCY <= 80) && (LATENCY == last_packer_round() + 3));
 
   // tones are read from the input banks only in phase-0 cycles
   issue_grid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || func_rst_n !== 1'b1)

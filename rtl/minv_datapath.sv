@@ -17,7 +17,6 @@ module minv_datapath
   localparam int PACK_POSITION = PACK_STAGE1 / INTERVAL;
   localparam int PACK_LATE_POSITION = (PACK_STAGE1 + 1) / INTERVAL;
   localparam int SIGN_POSITION = int'(GLUE_CYCLE[3*8 +: 8]) / INTERVAL;
-  localparam logic [9:0] RECIPROCAL_OFFSET = 10'd16;
 
   // phase, one-hot and registered. It trails a jump of the phase counter by one cycle, which only
   // happens as reset ends, before any tone is in flight.
@@ -58,6 +57,8 @@ module minv_datapath
   // lanes and group renormalizers
   logic [MULTIPLIERS-1:0][39:0] lane_sum;
   logic [MULTIPLIERS-1:0][5:0] lane_length;
+  logic [MULTIPLIERS-1:0][18:0] lane_window;
+  logic [MULTIPLIERS-1:0] lane_sticky;
   logic [V_M13I:0][17:0] group_value;
   logic [X_EN:0][9:0] group_exponent;
 
@@ -72,6 +73,8 @@ module minv_datapath
     .exponent_tap(exponent_tap),
     .lane_sum(lane_sum),
     .lane_length(lane_length),
+    .lane_window(lane_window),
+    .lane_sticky(lane_sticky),
     .group_value(group_value),
     .group_exponent(group_exponent),
     .newton_x1(newton_x1)
@@ -163,35 +166,33 @@ module minv_datapath
 
   // packer
   logic [15:0] pack_en;
-  logic [15:0][39:0] pack_raw;
+  logic [15:0][15:0] pack_window;
+  logic [15:0] pack_sticky;
   logic [15:0][5:0] pack_bl;
-  logic [15:0][9:0] pack_exp;
-  logic [9:0] reciprocal_exp;
-  logic [9:0] exp_n;
-
-  // Er = -16 - EPn
-  assign reciprocal_exp = -(exponent_tap[PACK_POSITION][X_EPN] + RECIPROCAL_OFFSET);
-  assign exp_n = exponent_tap[PACK_POSITION][X_EN] + reciprocal_exp;
 
   for (genvar j = 0; j < 16; j++) begin : g_result
     localparam int ENTRY = G_KO * MAXMEMBERS + j;
     localparam int LANE = int'(CAP_LANE[ENTRY*8 +: 8]);
 
+    // the packer keeps the top 16 bits of the lane's window, the rest goes into its sticky bit
     assign pack_en[j] = phase_hot[int'(CAP_CYCLE[ENTRY*8 +: 8]) % INTERVAL];
-    assign pack_raw[j] = lane_sum[LANE];
+    assign pack_window[j] = lane_window[LANE][18:3];
+    assign pack_sticky[j] = lane_sticky[LANE] | (|lane_window[LANE][2:0]);
     assign pack_bl[j] = lane_length[LANE];
-    assign pack_exp[j] = exp_n;
   end
 
   minv_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .phase_hot(phase_hot),
     .cap_en(pack_en),
-    .cap_raw(pack_raw),
+    .cap_window(pack_window),
+    .cap_sticky(pack_sticky),
     .cap_bl(pack_bl),
     .stage1(phase_hot[PACK_STAGE1 % INTERVAL]),
-    .raw_exp(pack_exp),
+    .exp_n(exponent_tap[PACK_POSITION][X_EN]),
+    .exp_pn(exponent_tap[PACK_POSITION][X_EPN]),
     .bias(bias),
     .ishift(exponent_tap[PACK_LATE_POSITION][X_ISHIFT][3:0]),
     .pzero(exponent_tap[PACK_LATE_POSITION][X_PZERO][0]),

@@ -11,6 +11,8 @@ module minv_mul_tree
   input  logic [POSITIONS-1:0][NEXPONENTS-1:0][9:0] exponent_tap,
   output logic [MULTIPLIERS-1:0][39:0] lane_sum,
   output logic [MULTIPLIERS-1:0][5:0] lane_length,
+  output logic [MULTIPLIERS-1:0][18:0] lane_window,
+  output logic [MULTIPLIERS-1:0] lane_sticky,
   output logic [V_M13I:0][17:0] group_value,
   output logic [X_EN:0][9:0] group_exponent,
   output logic [17:0] newton_x1
@@ -47,6 +49,22 @@ module minv_mul_tree
       end
     end
     return length;
+  endfunction
+
+  // kind of raw exponent of each member of a group
+  function automatic logic [63:0] member_kinds(int group, int base, int size);
+    logic [63:0] kinds;
+    int value;
+    kinds = '0;
+    for (int j = 0; j < size; j++) begin
+      value = base + j;
+      if ((group == G_K1 && int'(CAP_LANE[(group*MAXMEMBERS+j)*8 +: 8]) == COPY) ||
+          (group == G_K2 && value == V_D1SQ) || (group == G_K3 && value == V_D2) ||
+          (group == G_KN && value <= V_W23I)) begin
+        kinds[j*4 +: 4] = 4'd1;
+      end
+    end
+    return kinds;
   endfunction
 
   // phases whose stage 1 holds the last term of a sum
@@ -111,6 +129,16 @@ module minv_mul_tree
     assign lane_sum[lane] = accumulator;
     assign lane_length[lane] = length;
 
+    // one normalization of the finished sum serves every capture from this lane
+    minv_align #(
+      .OUT_W(18)
+    ) u_align (
+      .raw(accumulator),
+      .bit_length(length),
+      .window(lane_window[lane]),
+      .sticky(lane_sticky[lane])
+    );
+
     // x1 = min(floor(x0 z0 / 2^16), 131071) is clamped from the sum as stage 2 forms it, because the
     // clamp alone would be a stage far shorter than half the period
     if (lane == X1_LANE) begin : g_newton
@@ -146,9 +174,11 @@ module minv_mul_tree
     logic [9:0] e2;
     logic [9:0] e3;
     logic [SIZE-1:0] cap_en;
-    logic [SIZE-1:0][39:0] cap_raw;
+    logic [SIZE-1:0][18:0] cap_window;
+    logic [SIZE-1:0] cap_sticky;
     logic [SIZE-1:0][5:0] cap_bl;
-    logic [SIZE-1:0][9:0] raw_exp;
+    logic [1:0][9:0] kind_exp;
+    logic [1:0][9:0] kind_held;
     logic [SIZE-1:0][17:0] mant;
     logic [9:0] exp;
 
@@ -167,50 +197,121 @@ module minv_mul_tree
       if (LANE == COPY) begin : g_copy
         localparam int SOURCE = int'(CAP_BRR[ENTRY*8 +: 8]);
 
-        assign cap_raw[j] = 40'($signed(nrr[16*SOURCE +: 16]));
-        assign cap_bl[j] = bit_length(cap_raw[j]);
+        logic [39:0] copy_raw;
+
+        assign copy_raw = 40'($signed(nrr[16*SOURCE +: 16]));
+        assign cap_bl[j] = bit_length(copy_raw);
+
+        minv_align #(
+          .OUT_W(18)
+        ) u_align (
+          .raw(copy_raw),
+          .bit_length(cap_bl[j]),
+          .window(cap_window[j]),
+          .sticky(cap_sticky[j])
+        );
       end else begin : g_product
         localparam logic [INTERVAL-1:0] LAST = last_terms(LANE);
 
-        assign cap_raw[j] = lane_sum[LANE];
+        assign cap_window[j] = lane_window[LANE];
+        assign cap_sticky[j] = lane_sticky[LANE];
         assign cap_bl[j] = lane_length[LANE];
 
         capture_finished_sum: assert property (@(posedge clk) disable iff (!rst_n)
           cap_en[j] && $past(rst_n, 3) |-> $past(|(phase_hot & LAST), 2));
       end
 
-      // raw exponents from the groups of earlier levels
-      if (g == G_K1) begin : g_k1
-        assign raw_exp[j] = (LANE == COPY) ? INPUT_EXP : PRODUCT_EXP;
-      end else if (g == G_K2 && VALUE == V_D1SQ) begin : g_d1sq
-        assign raw_exp[j] = e1 + e1;
-      end else if (g == G_K2) begin : g_k2
-        assign raw_exp[j] = e1 + INPUT_EXP;
-      end else if (g == G_K3 && VALUE == V_D2) begin : g_d2
-        assign raw_exp[j] = e2 + e2;
-      end else if (g == G_K3) begin : g_k3
-        assign raw_exp[j] = e1 + e2;
-      end else if (g == G_KN && VALUE <= V_W23I) begin : g_w
-        assign raw_exp[j] = e2 + e2;
-      end else begin : g_kn
-        assign raw_exp[j] = e3 + e1;
-      end
-
       assign group_value[VALUE] = mant[j];
     end
 
+    // raw exponents from the groups of earlier levels, two kinds a group; kind 1 is the copies in K1,
+    // d1sq in K2, d2 in K3 and the W values in KN
+    if (g == G_K1) begin : g_k1
+      assign kind_exp[0] = PRODUCT_EXP;
+      assign kind_exp[1] = INPUT_EXP;
+      assign kind_held = kind_exp;
+    end else if (g == G_K2) begin : g_k2
+      logic [9:0] e1_held;
+      logic hold_clk;
+
+      minv_clock_gate u_hold_gate (
+        .clk(clk),
+        .enable(phase_hot[STAGE1 % INTERVAL]),
+        .test_enable(scan_en),
+        .gated_clk(hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        e1_held <= e1;
+      end
+
+      assign kind_exp[0] = e1 + INPUT_EXP;
+      assign kind_exp[1] = e1 + e1;
+      assign kind_held[0] = e1_held + INPUT_EXP;
+      assign kind_held[1] = e1_held + e1_held;
+    end else if (g == G_K3) begin : g_k3
+      logic [9:0] e1_held;
+      logic [9:0] e2_held;
+      logic hold_clk;
+
+      minv_clock_gate u_hold_gate (
+        .clk(clk),
+        .enable(phase_hot[STAGE1 % INTERVAL]),
+        .test_enable(scan_en),
+        .gated_clk(hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        e1_held <= e1;
+        e2_held <= e2;
+      end
+
+      assign kind_exp[0] = e1 + e2;
+      assign kind_exp[1] = e2 + e2;
+      assign kind_held[0] = e1_held + e2_held;
+      assign kind_held[1] = e2_held + e2_held;
+    end else begin : g_kn
+      logic [9:0] e1_held;
+      logic [9:0] e2_held;
+      logic [9:0] e3_held;
+      logic hold_clk;
+
+      minv_clock_gate u_hold_gate (
+        .clk(clk),
+        .enable(phase_hot[STAGE1 % INTERVAL]),
+        .test_enable(scan_en),
+        .gated_clk(hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        e1_held <= e1;
+        e2_held <= e2;
+        e3_held <= e3;
+      end
+
+      assign kind_exp[0] = e3 + e1;
+      assign kind_exp[1] = e2 + e2;
+      assign kind_held[0] = e3_held + e1_held;
+      assign kind_held[1] = e2_held + e2_held;
+    end
+
     minv_renorm #(
-      .MEMBERS(SIZE)
+      .GROUP(g),
+      .MEMBERS(SIZE),
+      .KINDS(2),
+      .KIND((SIZE * 4)'(member_kinds(g, BASE, SIZE)))
     ) u_renorm (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
+      .phase_hot(phase_hot),
       .cap_en(cap_en),
-      .cap_raw(cap_raw),
+      .cap_window(cap_window),
+      .cap_sticky(cap_sticky),
       .cap_bl(cap_bl),
       .stage1(phase_hot[STAGE1 % INTERVAL]),
-      .raw_exp(raw_exp),
-      .force_zero(1'b0),
+      .kind_exp(kind_exp),
+      .kind_held(kind_held),
       .exp_early(),
       .mant(mant),
       .exp(exp)

@@ -1,12 +1,17 @@
-module minv_packer (
+module minv_packer
+  import minv_schedule_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic [INTERVAL-1:0] phase_hot,
   input  logic [15:0] cap_en,
-  input  logic [15:0][39:0] cap_raw,
+  input  logic [15:0][15:0] cap_window,
+  input  logic [15:0] cap_sticky,
   input  logic [15:0][5:0] cap_bl,
   input  logic stage1,
-  input  logic [15:0][9:0] raw_exp,
+  input  logic [9:0] exp_n,
+  input  logic [9:0] exp_pn,
   input  logic [7:0] bias,
   input  logic [3:0] ishift,
   input  logic pzero,
@@ -17,20 +22,44 @@ module minv_packer (
   logic [9:0] group_exp;
   logic [15:0][14:0] mantissas;
   logic [9:0] unused_exp;
+  logic [9:0] raw_exp;
+  logic [9:0] raw_held;
+  logic hold_clk;
+  logic [9:0] exp_n_held;
+  logic [9:0] exp_pn_held;
+
+  // results carry EN + Er, with Er = -16 - EPn; the units take copies of the taps held since stage 1
+  minv_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(stage1),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    exp_n_held <= exp_n;
+    exp_pn_held <= exp_pn;
+  end
+
+  assign raw_exp = exp_n - exp_pn - 10'd16;
+  assign raw_held = exp_n_held - exp_pn_held - 10'd16;
 
   minv_renorm #(
+    .GROUP(G_KO),
     .MEMBERS(16),
     .OUT_W(15)
   ) u_renorm (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .phase_hot(phase_hot),
     .cap_en(cap_en),
-    .cap_raw(cap_raw),
+    .cap_window(cap_window),
+    .cap_sticky(cap_sticky),
     .cap_bl(cap_bl),
     .stage1(stage1),
-    .raw_exp(raw_exp),
-    .force_zero(pzero),
+    .kind_exp(raw_exp),
+    .kind_held(raw_held),
     .exp_early(group_exp),
     .mant(mantissas),
     .exp(unused_exp)
@@ -86,8 +115,11 @@ module minv_packer (
     exponent_q <= exponent_field;
   end
 
-  // word 0 then word 1
-  assign words[127:0] = {exponent_q, mantissas[7:0]};
-  assign words[255:128] = {7'd0, singular, mantissas[15:8]};
+  // word 0 then word 1; a singular tone gives zero mantissas, whatever its units rounded
+  logic [15:0][14:0] results;
+
+  assign results = singular ? '0 : mantissas;
+  assign words[127:0] = {exponent_q, results[7:0]};
+  assign words[255:128] = {7'd0, singular, results[15:8]};
 
 endmodule

@@ -1,49 +1,58 @@
-module minv_renorm #(
+module minv_renorm
+  import minv_schedule_pkg::*;
+#(
+  parameter int GROUP = 0,
   parameter int MEMBERS = 4,
-  parameter int OUT_W = 18
+  parameter int OUT_W = 18,
+  parameter int KINDS = 1,
+  parameter logic [MEMBERS*4-1:0] KIND = '0
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic [INTERVAL-1:0] phase_hot,
   input  logic [MEMBERS-1:0] cap_en,
-  input  logic [MEMBERS-1:0][39:0] cap_raw,
+  input  logic [MEMBERS-1:0][OUT_W:0] cap_window,
+  input  logic [MEMBERS-1:0] cap_sticky,
   input  logic [MEMBERS-1:0][5:0] cap_bl,
   input  logic stage1,
-  input  logic [MEMBERS-1:0][9:0] raw_exp,
-  input  logic force_zero,
+  input  logic [KINDS-1:0][9:0] kind_exp,
+  input  logic [KINDS-1:0][9:0] kind_held,
   output logic [9:0] exp_early,
   output logic [MEMBERS-1:0][OUT_W-1:0] mant,
   output logic [9:0] exp
 );
 
+  localparam int UNITS = int'(GRP_UNITS[GROUP*8 +: 8]);
   localparam int LEAVES = 1 << (2 * (($clog2(MEMBERS) + 1) / 2));
   localparam int INNER = (LEAVES - 1) / 3;
   localparam logic signed [10:0] LOWEST = 11'sh400;
   localparam logic signed [10:0] TOP_BIT = 11'(OUT_W - 1);
   localparam logic [OUT_W-1:0] LARGEST = {1'b0, {(OUT_W - 1){1'b1}}};
 
-  // member captures, aligned to the leading bit so only OUT_W + 1 bits and a sticky bit are kept.
-  // Members taken from one lane output see the same nets, so their aligners merge once flattened.
+  function automatic int kind_of(int member);
+    return int'(KIND[member*4 +: 4]);
+  endfunction
+
+  function automatic int round_phase(int member);
+    return int'(RND_CYCLE[(GROUP*MAXMEMBERS+member)*8 +: 8]) % INTERVAL;
+  endfunction
+
+  function automatic int unit_of(int member);
+    return int'(RND_UNIT[(GROUP*MAXMEMBERS+member)*8 +: 8]);
+  endfunction
+
+  // member captures: the lane has already aligned each sum to its leading bit, so OUT_W + 1 bits and a
+  // sticky bit are kept with the bit length
   logic [MEMBERS-1:0][OUT_W:0] window;
   logic [MEMBERS-1:0] window_sticky;
   logic [MEMBERS-1:0][5:0] bit_length;
 
   for (genvar j = 0; j < MEMBERS; j++) begin : g_capture
     logic capture_clk;
-    logic [OUT_W:0] aligned;
-    logic aligned_sticky;
     logic [OUT_W:0] window_q;
     logic sticky_q;
     logic [5:0] bit_length_q;
-
-    minv_align #(
-      .OUT_W(OUT_W)
-    ) u_align (
-      .raw(cap_raw[j]),
-      .bit_length(cap_bl[j]),
-      .window(aligned),
-      .sticky(aligned_sticky)
-    );
 
     minv_clock_gate u_gate (
       .clk(clk),
@@ -53,8 +62,8 @@ module minv_renorm #(
     );
 
     always_ff @(posedge capture_clk) begin
-      window_q <= aligned;
-      sticky_q <= aligned_sticky;
+      window_q <= cap_window[j];
+      sticky_q <= cap_sticky[j];
       bit_length_q <= cap_bl[j];
     end
 
@@ -65,12 +74,13 @@ module minv_renorm #(
 
   // stage 1: each member's top bit less OUT_W - 1, and the largest of them
   logic signed [10:0] node [INNER+LEAVES];
-  logic [MEMBERS-1:0][10:0] member_top;
 
   for (genvar j = 0; j < LEAVES; j++) begin : g_leaf
     if (j < MEMBERS) begin : g_member
-      assign member_top[j] = $signed({raw_exp[j][9], raw_exp[j]}) + $signed({5'd0, bit_length[j]}) - TOP_BIT;
-      assign node[INNER+j] = member_top[j];
+      logic [9:0] raw_exp;
+
+      assign raw_exp = kind_exp[kind_of(j)];
+      assign node[INNER+j] = $signed({raw_exp[9], raw_exp}) + $signed({5'd0, bit_length[j]}) - TOP_BIT;
     end else begin : g_pad
       assign node[INNER+j] = LOWEST;
     end
@@ -121,6 +131,7 @@ module minv_renorm #(
   end
 
   logic stage2;
+  logic stage2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,26 +141,35 @@ module minv_renorm #(
     end
   end
 
-  // stage 2: each window shifted right by its distance below the group's top bit, then rounded
-  logic [MEMBERS-1:0][10:0] distance;
+  minv_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage2),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
 
-  if (MEMBERS == 1) begin : g_single
-    assign distance = '0;
-  end else begin : g_several
-    logic [MEMBERS-1:0][10:0] member_top_q;
-
-    always_ff @(posedge stage1_clk) begin
-      member_top_q <= member_top;
-    end
-
-    for (genvar j = 0; j < MEMBERS; j++) begin : g_distance
-      assign distance[j] = {exp_early[9], exp_early} - member_top_q[j];
-    end
+  always_ff @(posedge stage2_clk) begin
+    exp <= exp_early;
   end
 
-  logic [MEMBERS-1:0][OUT_W-1:0] rounded;
+  // the group's top bit as seen from each kind of raw exponent. The units may round a member in a later
+  // interval than stage 1, when the store taps have moved on, so they take the raw exponents from copies
+  // of the taps held since stage 1.
+  logic [KINDS-1:0][10:0] kind_reach;
 
-  for (genvar j = 0; j < MEMBERS; j++) begin : g_member
+  for (genvar k = 0; k < KINDS; k++) begin : g_kind
+    assign kind_reach[k] = {exp_early[9], exp_early} + TOP_BIT - {kind_held[k][9], kind_held[k]};
+  end
+
+  // shift-and-round units, each taking the members of its phases in turn
+  logic [UNITS-1:0][OUT_W-1:0] rounded;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    logic [OUT_W:0] pick_window;
+    logic pick_sticky;
+    logic [5:0] pick_length;
+    logic [10:0] pick_reach;
+    logic [10:0] distance;
     logic vanish;
     logic [4:0] amount;
     logic [OUT_W:0] shifted;
@@ -159,40 +179,63 @@ module minv_renorm #(
     logic sticky;
     logic increment;
 
+    always_comb begin
+      pick_window = '0;
+      pick_sticky = 1'b0;
+      pick_length = '0;
+      pick_reach = '0;
+      for (int j = 0; j < MEMBERS; j++) begin
+        if (unit_of(j) == u && phase_hot[round_phase(j)]) begin
+          pick_window = pick_window | window[j];
+          pick_sticky = pick_sticky | window_sticky[j];
+          pick_length = pick_length | bit_length[j];
+          pick_reach = pick_reach | kind_reach[kind_of(j)];
+        end
+      end
+    end
+
+    // distance of the member's leading bit below the group's, never negative
+    assign distance = pick_reach - {5'd0, pick_length};
+
     // a window OUT_W or more bits below the top rounds to zero
-    assign vanish = distance[j] > 11'(OUT_W - 1);
-    assign amount = vanish ? 5'd0 : distance[j][4:0];
-    assign shifted = $signed(window[j]) >>> amount;
+    assign vanish = distance > 11'(OUT_W - 1);
+    assign amount = vanish ? 5'd0 : distance[4:0];
+    assign shifted = $signed(pick_window) >>> amount;
     assign dropped_mask = ~({(OUT_W + 1){1'b1}} << amount);
     assign truncated = shifted[OUT_W:1];
     assign guard = shifted[0];
-    assign sticky = window_sticky[j] || (|(window[j] & dropped_mask));
+    assign sticky = pick_sticky || (|(pick_window & dropped_mask));
     assign increment = guard && (sticky || truncated[0]);
 
     // a round-up of the largest mantissa saturates, which leaves it as it is
     always_comb begin
-      if (force_zero || vanish) begin
-        rounded[j] = '0;
+      if (vanish) begin
+        rounded[u] = '0;
       end else if (increment && (truncated != LARGEST)) begin
-        rounded[j] = truncated + 1'b1;
+        rounded[u] = truncated + 1'b1;
       end else begin
-        rounded[j] = truncated;
+        rounded[u] = truncated;
       end
     end
   end
 
-  logic stage2_clk;
+  // each member's mantissa is loaded in its unit's phase
+  for (genvar j = 0; j < MEMBERS; j++) begin : g_member
+    logic round_clk;
+    logic [OUT_W-1:0] mant_q;
 
-  minv_clock_gate u_stage2_gate (
-    .clk(clk),
-    .enable(stage2),
-    .test_enable(scan_en),
-    .gated_clk(stage2_clk)
-  );
+    minv_clock_gate u_gate (
+      .clk(clk),
+      .enable(phase_hot[round_phase(j)]),
+      .test_enable(scan_en),
+      .gated_clk(round_clk)
+    );
 
-  always_ff @(posedge stage2_clk) begin
-    mant <= rounded;
-    exp <= exp_early;
+    always_ff @(posedge round_clk) begin
+      mant_q <= rounded[unit_of(j)];
+    end
+
+    assign mant[j] = mant_q;
   end
 
 endmodule

@@ -3,9 +3,10 @@
 
 The formulation is the latency-constrained one of "Differentiable Initialization-Accelerated CPU-GPU Hybrid
 Combinatorial Scheduling" (section Preliminary, Scheduling and Problem statement). Every data edge is a
-difference constraint between cycles, the lanes are the resource, the latency bound is 80 cycles and the
-cost is the width of the store's register chains. CP-SAT solves it exactly, with the lanes first taken as
-one cumulative resource, and lanes are then assigned to the phases it found.
+difference constraint between cycles, the lanes and each group's shift-and-round units are the resources,
+the latency bound is 80 cycles and the cost is the width of the store's register chains. CP-SAT solves it
+exactly, with the lanes first taken as one cumulative resource, and lanes are then assigned to the phases
+it found.
 """
 
 import argparse
@@ -35,6 +36,11 @@ GLUED = [name for name in NEWTON if name != LANE_CLAMPED]
 RECIPROCAL_OUTPUTS = ["m", "x0"]
 NORMALIZER_EXPONENTS = ["EPn", "psign", "pzero"]
 
+# shift-and-round units of each group; a unit takes one member a cycle after the group's stage 1
+ROUND_UNITS = {"K1": 1, "K2": 1, "K3": 1, "KN": 2, "KO": 2}
+# turns a unit may wait beyond the fewest that its group needs
+ROUND_SLACK = 2
+
 # exponents that a group's stage 1 reads
 GROUP_EXPONENT_READS = {
     "K1": [], "K2": ["E1"], "K3": ["E1", "E2"], "KN": ["E1", "E2", "E3"],
@@ -62,8 +68,9 @@ def exponent_bits(name):
 class Problem:
     """The graph in the form the scheduler needs."""
 
-    def __init__(self, multipliers):
+    def __init__(self, multipliers, units=None):
         self.multipliers = multipliers
+        self.units = dict(units or ROUND_UNITS)
         self.interval = interval_for(multipliers)
         self.ops = [(name, terms) for name, _, terms in graph.OPS]
         self.op_index = {name: index for index, (name, _) in enumerate(self.ops)}
@@ -123,8 +130,13 @@ def solve(problem, time_limit, workers, seed, log):
 
     def position(key, offset, label):
         """Chain position of a cycle that is key's cycle plus offset."""
-        variable = model.NewIntVar(0, (horizon + offset) // interval, label)
-        model.Add(variable == sum(((cycle + offset) // interval) * literal for cycle, literal in choices[key]))
+        variable = model.NewIntVar(0, (LATENCY_BOUND + offset) // interval, label)
+        if key in choices:
+            model.Add(variable == sum(((cycle + offset) // interval) * literal for cycle, literal in choices[key]))
+        else:
+            shifted = model.NewIntVar(0, LATENCY_BOUND + offset, label + "_cycle")
+            model.Add(shifted == cycle_of(key, offset))
+            model.AddDivisionEquality(variable, shifted, interval)
         return variable
 
     # operation starts and phases, each operation twice on a doubled circle
@@ -171,6 +183,32 @@ def solve(problem, time_limit, workers, seed, log):
             model.Add(stage1[group] <= capture[member] + interval - 1)
     glue_cycle = [output_cycle(name) for name in GLUED]
 
+    # rounding slots: after stage 1, while the stage 1 result and the member's capture still hold its tone,
+    # and never more members of a group in one cycle than it has units
+    round_cycle = {}
+    for group, members, _ in problem.groups:
+        units = problem.units[group]
+        turns = min(interval - 1, -(-len(members) // units) + ROUND_SLACK)
+        taken = [[] for _ in range(turns)]
+        for member in members:
+            offset = model.NewIntVar(0, turns - 1, "o_" + member)
+            literals = [model.NewBoolVar("o_%s_%d" % (member, turn)) for turn in range(turns)]
+            model.AddExactlyOne(literals)
+            model.Add(offset == sum(turn * literal for turn, literal in enumerate(literals)))
+            for turn, literal in enumerate(literals):
+                taken[turn].append(literal)
+            round_cycle[member] = model.NewIntVar(window_first + 2, LATENCY_BOUND - 3, "r_" + member)
+            model.Add(round_cycle[member] == stage1[group] + 1 + offset)
+            model.Add(round_cycle[member] <= capture[member] + interval)
+        for literals in taken:
+            model.Add(sum(literals) <= units)
+    finish = model.NewIntVar(0, LATENCY_BOUND - 3, "finish")
+    packer_members = [members for group, members, _ in problem.groups if group == "KO"][0]
+    model.AddMaxEquality(finish, [round_cycle[member] for member in packer_members])
+    # the output words are taken two cycles after the last packer result, before the first is overwritten
+    for member in packer_members:
+        model.Add(finish + 2 <= round_cycle[member] + interval - 1)
+
     # one glue unit serves three newton products, so their phases differ
     for first in range(len(GLUED)):
         for second in range(first + 1, len(GLUED)):
@@ -182,7 +220,7 @@ def solve(problem, time_limit, workers, seed, log):
     write = {}
     for group, members, exponent in problem.groups:
         for member in members:
-            write[member] = (("group", group), 1)
+            write[member] = (("round", member), 0)
         write[exponent] = (("group", group), 1)
     for name in RECIPROCAL_OUTPUTS + NORMALIZER_EXPONENTS:
         write[name] = (("op", "P"), output_offset("P") + 1)
@@ -191,7 +229,8 @@ def solve(problem, time_limit, workers, seed, log):
 
     def cycle_of(key, offset):
         kind, name = key
-        return (start[name] if kind == "op" else stage1[name]) + offset
+        base = {"op": start, "group": stage1, "round": round_cycle}[kind]
+        return base[name] + offset
 
     # data edges
     for name, index, value in problem.readers():
@@ -232,7 +271,7 @@ def solve(problem, time_limit, workers, seed, log):
         model.AddMaxEquality(final, last[name])
         bits = MANTISSA_BITS if name in problem.values else exponent_bits(name)
         cost_terms.append(bits * (final - first + 1))
-    model.Minimize(100 * sum(cost_terms) + stage1["KO"])
+    model.Minimize(100 * sum(cost_terms) + finish)
 
     solver = cp_model.CpSolver()
     solver.parameters.num_workers = workers
@@ -263,12 +302,13 @@ def solve(problem, time_limit, workers, seed, log):
     placement = {name: (starts[name], assignment[name]) for name in starts}
     copies = {copy: solver.Value(capture[copy]) for copy in problem.copy_source}
     stage1_cycles = {group: solver.Value(stage1[group]) for group in stage1}
+    rounds = {member: solver.Value(round_cycle[member]) for member in round_cycle}
     result.update({
         "status": solver.StatusName(status),
         "objective": solver.ObjectiveValue(),
         "bound": solver.BestObjectiveBound(),
     })
-    return Schedule(problem, placement, copies, stage1_cycles), result
+    return Schedule(problem, placement, copies, stage1_cycles, rounds), result
 
 
 def assign_lanes(problem, starts, workers, seed):
@@ -313,12 +353,13 @@ def assign_lanes(problem, starts, workers, seed):
 class Schedule:
     """A placed schedule and everything derived from it."""
 
-    def __init__(self, problem, placement, copies, stage1):
+    def __init__(self, problem, placement, copies, stage1, rounds):
         self.problem = problem
         self.interval = problem.interval
         self.placement = placement
         self.copies = copies
         self.stage1 = stage1
+        self.rounds = rounds
         self.derive()
 
     def output_cycle(self, name):
@@ -340,10 +381,21 @@ class Schedule:
                 else:
                     self.capture[member] = (self.output_cycle(member), self.placement[member][1])
 
+        # units in order of the members that they take, first free unit first
+        self.unit = {}
+        for group, members, _ in problem.groups:
+            taken = {}
+            for member in members:
+                cycle = self.rounds[member]
+                self.unit[member] = taken.get(cycle, 0)
+                taken[cycle] = self.unit[member] + 1
+                if self.unit[member] >= problem.units[group]:
+                    raise SystemExit("group %s rounds more members in %d than it has units" % (group, cycle))
+
         self.write = {}
         for group, members, exponent in problem.groups:
             for member in members:
-                self.write[member] = self.stage1[group] + 1
+                self.write[member] = self.rounds[member]
             self.write[exponent] = self.stage1[group] + 1
         for name in RECIPROCAL_OUTPUTS + NORMALIZER_EXPONENTS:
             self.write[name] = self.norm_cycle + 1
@@ -368,7 +420,9 @@ class Schedule:
         for name in list(problem.values) + list(problem.exponents):
             self.first[name] = (self.write[name] + 1) // interval
             self.last[name] = max(cycle for cycle, _ in self.reads[name]) // interval
-        self.latency = self.stage1["KO"] + 4
+        self.finish = max(self.rounds[member] for member in
+                          [members for group, members, _ in problem.groups if group == "KO"][0])
+        self.latency = self.finish + 3
         self.positions = max(self.last.values()) + 1
 
     def bits(self, name):
@@ -471,12 +525,14 @@ def write_package(schedule, path, command):
     out.append(packed("EXP_FIRST", 8, [schedule.first[name] for name in graph.EXPONENTS]))
     out.append(packed("EXP_LAST", 8, [schedule.last[name] for name in graph.EXPONENTS]))
 
-    cycles, lanes_out, bank = [], [], []
+    cycles, lanes_out, bank, rounds, units = [], [], [], [], []
     for group, members, _ in problem.groups:
         for slot in range(16):
             if slot < len(members):
                 cycle, lane = schedule.capture[members[slot]]
                 cycles.append(cycle)
+                rounds.append(schedule.rounds[members[slot]])
+                units.append(schedule.unit[members[slot]])
                 if lane is None:
                     lanes_out.append(255)
                     bank.append(problem.copy_source[members[slot]])
@@ -487,11 +543,16 @@ def write_package(schedule, path, command):
                 cycles.append(0)
                 lanes_out.append(0)
                 bank.append(0)
+                rounds.append(0)
+                units.append(0)
     out.append("\n  // group renormalizers, index group * MAXMEMBERS + member\n")
     out.append(packed("CAP_CYCLE", 8, cycles))
     out.append(packed("CAP_LANE", 8, lanes_out))
     out.append(packed("CAP_BRR", 8, bank))
     out.append(packed("GRP_C1", 8, [schedule.stage1[group] for group, _, _ in problem.groups]))
+    out.append(packed("RND_CYCLE", 8, rounds))
+    out.append(packed("RND_UNIT", 8, units))
+    out.append(packed("GRP_UNITS", 8, [problem.units[group] for group, _, _ in problem.groups]))
 
     out.append("\n  // newton products in their lanes' output registers, index 0 y0, 1 x1p, 2 y1, 3 x2p\n")
     out.append(packed("GLUE_CYCLE", 8, [cycle for cycle, _ in schedule.glue]))
@@ -513,7 +574,9 @@ def source_id(problem, operand):
 def critical_path(schedule):
     """Walk back from the packer along the tightest edges."""
     problem = schedule.problem
-    steps = []
+    packer = [members for group, members, _ in problem.groups if group == "KO"][0]
+    last = max(packer, key=lambda member: schedule.rounds[member])
+    steps = ["%3d  packer unit %d rounds %s" % (schedule.rounds[last], schedule.unit[last], last)]
     node = ("group", "KO")
     while node is not None:
         kind, name = node
@@ -547,6 +610,8 @@ def critical_path(schedule):
                 steps.append("     %d cycle%s after its operands are ready" % (begin - ready,
                                                                             "" if begin - ready == 1 else "s"))
             if source in problem.group_of:
+                steps.append("%3d  unit %d of %s rounds %s" % (schedule.rounds[source], schedule.unit[source],
+                                                              problem.group_of[source], source))
                 node = ("group", problem.group_of[source])
             elif source in RECIPROCAL_OUTPUTS:
                 steps.append("%3d  normalizer of P" % schedule.norm_cycle)
@@ -611,11 +676,13 @@ def write_report(schedule, path, command, result):
     out.append("total %d bits\n" % schedule.cost())
 
     out.append("\nRenormalizers\n\n")
-    out.append("group  first capture  last capture  window  stage 1\n")
+    out.append("group  first capture  last capture  window  stage 1  units  rounding\n")
     for group, members, _ in problem.groups:
         cycles = [schedule.capture[member][0] for member in members]
-        out.append("%-6s %13d %13d %7d %8d\n" % (group, min(cycles), max(cycles),
-                                                  max(cycles) - min(cycles), schedule.stage1[group]))
+        rounds = [schedule.rounds[member] for member in members]
+        out.append("%-6s %13d %13d %7d %8d %6d  %d..%d\n" % (group, min(cycles), max(cycles),
+                                                  max(cycles) - min(cycles), schedule.stage1[group],
+                                                  problem.units[group], min(rounds), max(rounds)))
     out.append("normalizer takes P in %d from lane %d\n" % (schedule.norm_cycle, schedule.norm_lane))
     for index, name in enumerate(NEWTON):
         cycle, lane = schedule.glue[index]
@@ -639,9 +706,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--time-limit", type=float, default=1500.0,
                         help="solver budget in deterministic seconds")
-    parser.add_argument("--workers", type=int, default=8)
+    parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--log", action="store_true")
+    parser.add_argument("--units", default="",
+                        help="units of some groups, such as K1=3,KO=4")
     arguments = parser.parse_args()
     if not 6 <= arguments.multipliers <= 10:
         parser.error("multipliers must be 6 to 10")
@@ -651,7 +720,13 @@ def main():
         raise SystemExit("ortools %s is needed, %s is installed" % (ORTOOLS_VERSION, ortools.__version__))
 
     command = "python3 sched/minv_sched.py " + " ".join(sys.argv[1:])
-    problem = Problem(arguments.multipliers)
+    units = dict(ROUND_UNITS)
+    for item in filter(None, arguments.units.split(",")):
+        group, count = item.split("=")
+        if group not in units or int(count) < 1:
+            parser.error("bad unit count %r" % item)
+        units[group] = int(count)
+    problem = Problem(arguments.multipliers, units)
     began = time.time()
     schedule, result = solve(problem, arguments.time_limit, arguments.workers, arguments.seed,
                              arguments.log)

@@ -75,7 +75,7 @@ class Checker:
                    "MAXMEMBERS", "NORM_CYCLE", "NORM_LANE"], scalars)
         self.need(["LANE_VALID", "LANE_SRC_A", "LANE_SRC_B", "LANE_POS", "LANE_FIRST", "LANE_SUB",
                    "VAL_WCYCLE", "VAL_FIRST", "VAL_LAST", "EXP_WCYCLE", "EXP_FIRST", "EXP_LAST",
-                   "CAP_CYCLE", "CAP_LANE", "CAP_BRR", "GRP_C1", "GLUE_CYCLE", "GLUE_LANE", "SEED"], tables)
+                   "CAP_CYCLE", "CAP_LANE", "CAP_BRR", "GRP_C1", "RND_CYCLE", "RND_UNIT", "GRP_UNITS", "GLUE_CYCLE", "GLUE_LANE", "SEED"], tables)
         lanes = scalars["MULTIPLIERS"]
         interval = scalars["INTERVAL"]
         self.lanes, self.interval = lanes, interval
@@ -100,6 +100,8 @@ class Checker:
                  "EXP_WCYCLE": len(graph.EXPONENTS), "EXP_FIRST": len(graph.EXPONENTS),
                  "EXP_LAST": len(graph.EXPONENTS), "CAP_CYCLE": 16 * len(graph.GROUPS),
                  "CAP_LANE": 16 * len(graph.GROUPS), "CAP_BRR": 16 * len(graph.GROUPS), "GRP_C1": len(graph.GROUPS),
+                 "RND_CYCLE": 16 * len(graph.GROUPS), "RND_UNIT": 16 * len(graph.GROUPS),
+                 "GRP_UNITS": len(graph.GROUPS),
                  "GLUE_CYCLE": 4, "GLUE_LANE": 4, "SEED": 128}
         for name, size in sizes.items():
             if len(tables[name]) != size:
@@ -181,15 +183,31 @@ class Checker:
             if stage1 > min(captures) + interval - 1:
                 self.error("group %s stage 1 in %d is later than its first capture %d + %d"
                            % (group, stage1, min(captures), interval - 1))
+            units = tables["GRP_UNITS"][group_index]
+            busy = set()
+            for member_index, member in enumerate(members):
+                slot = group_index * 16 + member_index
+                cycle, unit = tables["RND_CYCLE"][slot], tables["RND_UNIT"][slot]
+                if unit >= units:
+                    self.error("%s is rounded by unit %d, group %s has %d" % (member, unit, group, units))
+                if (unit, cycle % interval) in busy:
+                    self.error("unit %d of group %s takes two members in phase %d" % (unit, group, cycle % interval))
+                busy.add((unit, cycle % interval))
+                if not stage1 + 1 <= cycle <= stage1 + interval - 1:
+                    self.error("%s is rounded in %d, outside %d..%d after stage 1 of %s"
+                               % (member, cycle, stage1 + 1, stage1 + interval - 1, group))
             self.members[group] = (stage1, members)
 
         # producers of the store values
         for group, (stage1, members) in self.members.items():
             exponent = [x for g, _, x in graph.GROUPS if g == group][0]
+            base = [g for g, _, _ in graph.GROUPS].index(group) * 16
+            written = {name: tables["RND_CYCLE"][base + index] for index, name in enumerate(members)}
+            written[exponent] = stage1 + 1
             for name in members + [exponent]:
-                if name in self.chain and self.chain[name][0] != stage1 + 1:
+                if name in self.chain and self.chain[name][0] != written[name]:
                     self.error("%s is written in %d, group %s writes it in %d"
-                               % (name, self.chain[name][0], group, stage1 + 1))
+                               % (name, self.chain[name][0], group, written[name]))
         for name in NORMALIZER_OUTPUTS:
             if self.chain[name][0] != scalars["NORM_CYCLE"] + 1:
                 self.error("%s is written in %d, the normalizer writes it in %d"
@@ -209,9 +227,12 @@ class Checker:
 
         # latency
         latency = scalars["LATENCY"]
-        packer = self.members["KO"][0]
-        if latency != packer + 4:
-            self.error("LATENCY %d is not the packer's stage 1 %d + 4" % (latency, packer))
+        packer_base = [g for g, _, _ in graph.GROUPS].index("KO") * 16
+        packer_rounds = tables["RND_CYCLE"][packer_base:packer_base + len(self.members["KO"][1])]
+        if latency != max(packer_rounds) + 3:
+            self.error("LATENCY %d is not the packer's last rounding %d + 3" % (latency, max(packer_rounds)))
+        if max(packer_rounds) + 2 > min(packer_rounds) + interval - 1:
+            self.error("packer results of a tone are overwritten before its words are taken")
         if latency > 80:
             self.error("LATENCY %d is over 80" % latency)
 
@@ -255,6 +276,7 @@ class Checker:
         renormalized = {group: None for group in self.members}
         normalized = None
         finished = []
+        rounded = {}
 
         def expect_sum(tag_list, op, tone, where):
             """True when a lane output is op's whole sum for tone."""
@@ -281,12 +303,14 @@ class Checker:
                            % (where, name, position, describe_tag(tag), tone))
             return tag
 
-        def held_members(group, members, tone, where):
-            """True when every capture register of group holds its member of tone."""
+        def held_members(group, members, tone, where, only=None):
+            """True when every capture register of group (or only the one named) holds its member of tone."""
             if tone is None:
                 return True
             good = True
             for index, member in enumerate(members):
+                if only is not None and member != only:
+                    continue
                 held = captured[group][index]
                 if member in graph.COPIES:
                     if held != ("copy", (tone, graph.COPIES[member])):
@@ -366,22 +390,41 @@ class Checker:
                         good = good and (tone is None or tag == (tone, exponent))
                     next_renormalized[group] = (tone, good)
 
+                held = renormalized[group]
                 if (stage1 + 1) % interval == phase:
-                    held = renormalized[group]
                     tone = tone_of(cycle, stage1 + 1)
-                    held_members(group, members, tone, "group %s stage 2 in %d" % (group, stage1 + 1))
                     if group == "KO":
                         read_chain("pzero", (stage1 + 1) // interval, tone, "packer stage 2")
                         read_chain("ishift", (stage1 + 1) // interval, tone, "packer stage 2")
-                        if tone is not None:
-                            if held is None or held[0] != tone:
-                                self.error("packer stage 2 of tone %d has no stage 1 of that tone" % tone)
-                            elif held[1]:
-                                finished.append((tone, cycle + 3))
+                        if tone is not None and (held is None or held[0] != tone):
+                            self.error("packer stage 2 of tone %d has no stage 1 of that tone" % tone)
                     elif held is not None and held[0] is not None:
                         exponent = [x for g, _, x in graph.GROUPS if g == group][0]
-                        for name in members + [exponent]:
-                            writes[name] = (held[0], name)
+                        writes[exponent] = (held[0], exponent)
+
+                # each unit takes its member while stage 1 and the capture still hold the member's tone
+                for index, member in enumerate(members):
+                    round_cycle = tables["RND_CYCLE"][base + index]
+                    if round_cycle % interval != phase:
+                        continue
+                    tone = tone_of(cycle, round_cycle)
+                    if tone is None:
+                        continue
+                    where = "unit %d of %s in %d" % (tables["RND_UNIT"][base + index], group, round_cycle)
+                    good = held_members(group, members, tone, where, only=member)
+                    if held is None or held[0] != tone:
+                        self.error("%s rounds %s of tone %d without that tone's stage 1" % (where, member, tone))
+                        good = False
+                    elif not held[1]:
+                        good = False
+                    if good:
+                        writes[member] = (tone, member)
+                        rounded.setdefault((group, tone), set()).add(member)
+                if group == "KO":
+                    last_round = max(tables["RND_CYCLE"][base + index] for index in range(len(members)))
+                    tone = tone_of(cycle, last_round) if last_round % interval == phase else None
+                    if tone is not None and rounded.get((group, tone)) == set(members):
+                        finished.append((tone, cycle + 3))
 
             # normalizer
             if norm_cycle % interval == phase:

@@ -66,13 +66,34 @@ def test_many_tones_in_flight(tables):
 
 
 def test_shortened_chain_fails(package, tables):
-    # the copy of dd lives longest and is read at its last position, as in the overwritten read register
+    # the first value that lives past a phase-0 edge loses its last position
     _, table = tables
-    value = graph.VALUES.index("cd")
-    assert table["VAL_LAST"][value] > table["VAL_FIRST"][value]
+    value = next(index for index in range(len(graph.VALUES))
+                 if table["VAL_LAST"][index] > table["VAL_FIRST"][index])
+    name = graph.VALUES[value]
     edit_table(package, "VAL_LAST", value, lambda last: last - 1)
     errors = checker.check_package(package)
-    assert any("reads cd at position" in error for error in errors), errors
+    assert any("reads %s at position" % name in error for error in errors), errors
+
+
+def test_round_before_stage1_fails(package, tables):
+    # a unit that rounds a member in its group's stage 1 cycle sees the previous tone's exponent
+    _, table = tables
+    slot = group_index("K2") * 16
+    stage1 = table["GRP_C1"][group_index("K2")]
+    edit_table(package, "RND_CYCLE", slot, lambda cycle: stage1)
+    errors = checker.check_package(package)
+    assert any("is rounded in %d" % stage1 in error for error in errors), errors
+    assert any("without that tone's stage 1" in error for error in errors), errors
+
+
+def test_unit_taken_twice_fails(package, tables):
+    # two members of K1 on its one unit in one phase
+    _, table = tables
+    slot = group_index("K1") * 16
+    edit_table(package, "RND_CYCLE", slot + 1, lambda cycle: table["RND_CYCLE"][slot])
+    errors = checker.check_package(package)
+    assert any("takes two members in phase" in error for error in errors), errors
 
 
 def test_every_shortened_chain_fails(package, tables):

@@ -17,23 +17,23 @@ GROUP_NAMES = {0: "K1", 1: "K2", 2: "K3", 3: "KN"}
 
 # Arithmetic stages, by the registers that end them. Each is one cycle of logic between the bank read
 # register and the packer's output registers. A stage's figure is its worst path into any register
-# of its rank, so a register there that only copies a value on (the group exponent in stage 2) does
-# not lower it.
+# of its rank, so a register there that only copies a value on (the group exponent in the rounding stage)
+# does not lower it.
 ARITHMETIC = [
     ("input normalizer", r"u_operand_mux\.u_input_norm\.(nrr|shift)\["),
     ("lane {0} stage 1", r"u_mul_tree\.g_lane\[(\d+)\]\.pair_(sum|carry)\["),
     ("lane {0} stage 2", r"u_mul_tree\.g_lane\[(\d+)\]\.(accumulator\[|length\[|g_newton\.x1\[)"),
     ("{group} capture", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.g_capture\[\d+\]\.(window_q|sticky_q|bit_length_q)"),
-    ("{group} stage 1", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.(exp_early\[|g_several\.member_top_q\[)"),
-    ("{group} stage 2", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.(mant|exp)\["),
+    ("{group} stage 1", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.exp_early\["),
+    ("{group} rounding", r"u_mul_tree\.g_group\[(\d+)\]\.u_renorm\.(g_member\[\d+\]\.mant_q|exp)\["),
     ("reciprocal normalizer stage 1", r"u_recip\.(magnitude_q\[|length_q\[|sign_q|rexp_q\[)"),
     ("reciprocal normalizer stage 2", r"u_recip\.(m\[|x0\[|epn\[|psign|pzero)"),
     ("newton glue z0", r"u_recip\.z0\["),
     ("newton glue z1", r"u_recip\.z1\["),
     ("newton glue rs", r"u_recip\.rs\["),
     ("packer capture", r"u_packer\.u_renorm\.g_capture\[\d+\]\.(window_q|sticky_q|bit_length_q)"),
-    ("packer stage 1", r"u_packer\.u_renorm\.(exp_early\[|g_several\.member_top_q\[)"),
-    ("packer stage 2", r"u_packer\.(u_renorm\.mant\[|exponent_q\[|singular)"),
+    ("packer stage 1", r"u_packer\.u_renorm\.exp_early\["),
+    ("packer rounding", r"u_packer\.(u_renorm\.g_member\[\d+\]\.mant_q\[|exponent_q\[|singular)"),
 ]
 
 # Plain transfers, reported but not judged. The store chains move a stored value one position at each
@@ -44,6 +44,7 @@ TRANSFERS = [
     ("operand select decode", r"u_operand_mux\.g_lane\[\d+\]\.g_side\[\d+\]\.g_source\[\d+\]\.g_used\.select_q"),
     ("lane control", r"u_mul_tree\.g_lane\[\d+\]\.(first|subtract)"),
     ("phase decode", r"phase_hot\["),
+    ("held exponents", r"(u_mul_tree\.g_group\[\d+\]\.g_k\w+\.e\d_held|u_packer\.exp_p?n_held)\["),
     ("stage valid flags", r"(u_mul_tree\.g_group\[\d+\]\.u_renorm\.stage2|u_recip\.norm_stage2|u_packer\.(u_renorm\.)?stage2)$"),
 ]
 
@@ -135,7 +136,7 @@ def main():
     groups = {found.group(1) for found in (re.match(r"renormalizer (\w+) ", label) for label in stages) if found}
     expected += ["lane %s stage %d" % (lane, stage) for lane in sorted(lanes) for stage in (1, 2)]
     expected += ["renormalizer %s %s" % (group, step) for group in sorted(groups)
-                 for step in ("capture", "stage 1", "stage 2")]
+                 for step in ("capture", "stage 1", "rounding")]
     missing = [label for label in expected if label not in stages]
     if not lanes or not groups:
         missing.append("lanes or renormalizers")
