@@ -6,6 +6,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
+SYNTHESIZE_UNITS = $(GATESYN) tools/synth_units.tcl
 LAYOUT = $(LAYPNR) -exit
 SIMULATE = $(POPPY) sim
 SIMULATE_THREADS = --threads $(THREADS) --build-threads $(THREADS)
