@@ -159,3 +159,4 @@ signoff: gds timing
 	  $(MAKE) checks checks-bad || status=1; exit $$status
 
 include mk/views.mk
+include mk/units.mk
