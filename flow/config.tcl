@@ -22,6 +22,15 @@ set keepout_margin 1.92
 set utilization_max 0.60
 set macro_halo 10.0
 
+# outline rule, which a trial outline follows before a freeze
+set outline_utilization 0.53
+set die_aspect 1.5
+set core_margin 10.08
+set keepout_width_share 0.30
+set keepout_height_share 0.35
+set channel_s_share 0.36
+set channel_s_min 180.0
+
 # pins
 set west_pins {s_axis_*}
 set east_pins {eq_*}

@@ -17,20 +17,55 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# the frozen outline, and the utilization that this netlist gives over the core less the keep-out
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $place_site]] ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# A trial outline follows the outline rule for this netlist. It is used before a freeze to size the
+# die, and its figures become the frozen outline below.
+set trial [info exists ::env(FLOW_OUTLINE_TRIAL)]
+if {$trial} {
+  proc placeable_area {height} {
+    set width [expr {$::die_aspect * $height}]
+    set core [expr {($width - 2 * $::core_margin) * ($height - 2 * $::core_margin)}]
+    set keepout [expr {($::keepout_width_share * $width - $::core_margin) * ($::keepout_height_share * $height - $::core_margin)}]
+    return [expr {$core - $keepout}]
+  }
+  set needed [expr {($cell_area + $macro_area) / $outline_utilization}]
+  set low 100.0
+  set high 10000.0
+  while {$high - $low > 0.01} {
+    set middle [expr {($low + $high) / 2}]
+    if {[placeable_area $middle] < $needed} { set low $middle } else { set high $middle }
+  }
+  set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+  set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+  set core_height [expr {ceil(($high - 2 * $margin_y) / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set core_width [expr {ceil(($die_aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_size [list $die_width $die_height]
+  set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  set keepout_box [list [snap [expr {(1 - $keepout_width_share) * $die_width}] $site_width] 0.0 \
+    $die_width [snap [expr {$keepout_height_share * $die_height}] $row_height]]
+}
+
+# the outline, and the utilization that this netlist gives over the core less the keep-out
 lassign $die_size die_width die_height
 lassign $core_box core_lx core_ly core_ux core_uy
 lassign $keepout_box keepout_lx keepout_ly keepout_ux keepout_uy
 initialize_floorplan -site $place_site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
-foreach lib [[ord::get_db] getLibs] {
-  if {[set site [$lib findSite $place_site]] ne "NULL"} break
-}
 set core_height [expr {$core_uy - $core_ly}]
 set placeable [expr {($core_ux - $core_lx) * $core_height - ($core_ux - $keepout_lx) * ($keepout_uy - $core_ly)}]
 set utilization [expr {($cell_area + $macro_area) / $placeable}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, %.1f%% of the core less the keep-out" \
   $cell_area $macro_area $die_width $die_height [expr {100 * $utilization}]]
-if {$utilization > $utilization_max} {
+if {!$trial && $utilization > $utilization_max} {
   error [format "floorplan: the netlist fills %.1f%% of the frozen core less the keep-out, over %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
 }
@@ -75,6 +110,10 @@ set macro_gap [expr {2 * $macro_halo}]
 
 # rows of macros from the top: input pair around channel N, output pair around channel S
 set free_height [expr {$core_height - 2 * $input_height - 2 * $output_height - $back_gap}]
+if {$trial} {
+  set channel_s [snap [expr {max($channel_s_share * $free_height, $channel_s_min)}] $row_height]
+  set channel_n [expr {$free_height - $channel_s}]
+}
 if {abs($channel_n + $channel_s - $free_height) > 0.005} {
   error [format "floorplan: channels of %.2f and %.2f um do not fill the %.2f um between the macro rows" \
     $channel_n $channel_s $free_height]
@@ -83,7 +122,6 @@ set input_top_y [expr {$core_uy - $input_height}]
 set input_bottom_y [expr {$input_top_y - $channel_n - $input_height}]
 set output_top_y [expr {$input_bottom_y - $back_gap - $output_height}]
 set output_bottom_y $core_ly
-set site_width [microns [$site getWidth]]
 set input_second_x [expr {round(($core_lx + $input_width + $macro_gap) / $site_width) * $site_width}]
 set output_second_x [expr {round(($core_lx + $output_width + $macro_gap) / $site_width) * $site_width}]
 
@@ -103,6 +141,9 @@ foreach {inst x y orientation} $macro_places {
 
 set output_east [microns [[[lindex $output_banks 1] getBBox] xMax]]
 set placed_corridor [expr {$keepout_lx - $output_east}]
+if {$trial} {
+  set corridor $placed_corridor
+}
 if {abs($placed_corridor - $corridor) > 0.005 || $placed_corridor < $corridor_min} {
   error [format "floorplan: corridor %.2f um, frozen at %.2f um and at least %.1f um" \
     $placed_corridor $corridor $corridor_min]
