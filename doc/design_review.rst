@@ -153,3 +153,40 @@ the end.
        SRAM clock pin is 0.73 to 0.86 ns early on the routed database (run 08, and again at sign-off in
        runs 09 and 10).
      - clock script (``make check-clocks``) on the routed database
+   * - DR-12
+     - A lane's normalization (leading-bit search and 40-bit shift) is about 3 to 4 ns, under the 4.17 ns
+       floor, and a residual shift and round without the group maximum, or in a group of one member, is
+       shorter still.
+     - high
+     - The normalization stays between the lane's output registers and the capture registers, one aligner a
+       lane, where the capture's wires to every group bring it over the floor. Stage 1 keeps the group
+       maximum. Each shift-and-round unit does member select, distance, shift, round and saturation in one
+       stage. One-member groups stay folded into larger ones.
+     - stage-figure script (``make check-stages``) on the placed trial at the slow corner
+   * - DR-13
+     - A short member in a long group (members 2^25 and 1,000) rounds to 2 once, but to 1,000 or more with
+       an exact left shift and to 0 with a shift by the difference of bit lengths. Packer results of 16 to 18
+       bits fail the same way (65,535 and 3 must give 16,383 and 1).
+     - high
+     - The lane keeps every sum aligned to its own leading bit (19-bit window and sticky bit), so the unit's
+       shift is the distance below the group's top bit, never negative, and a short member is rounded like
+       any other. The model's two-step path uses ``d = (E - R) - max(bl - 17, 0)``, written once with the
+       widths as parameters.
+     - ``model/test_rounding.py`` (two-step equal to one-step); 25 edge tones with short members in long
+       groups, bit-exact through the bench (``test=edge``)
+   * - DR-14
+     - At a die near 2,230 um the input pair reaches past the keep-out's west edge, so the corridor's nets
+       must turn east in the band between the keep-out's top and the input pair.
+     - medium
+     - Channel S is at least 180 um high, the band is judged with the corridor on the trial's global route,
+       and the BIST bus enters channel S from the west.
+     - global route of the placed trial on the new outline, congestion map, floorplan check
+   * - DR-15
+     - Uniform random 40-bit sums almost never reach the cases where two-step and one-step rounding part
+       (a short sum, 2.4e-7; an exact tie at a 21-bit shift, 4.8e-7; a saturating round-up, 3.8e-6).
+     - low
+     - Full-width sums are drawn by bit length with both signs, forced ties, all-ones mantissas, negative
+       powers of two, saturating round-ups, zero and mixed groups, beside an exhaustive check at small widths;
+       the test counts each case class and fails if one is not reached.
+     - ``model/test_rounding.py``, seen to fail on a copy without the lane's sticky bit and on one that
+       shifts by the difference of bit lengths

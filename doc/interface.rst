@@ -4,7 +4,7 @@ MINV interface
 This document gives what is seen at MINV's ports and at the registers behind them, fully enough to verify
 the block from. Cycle numbers count rising edges of ``clk``. "Sampled at edge e" means the port register
 takes the value at edge e, and "from edge e" means the output changes just after edge e. The schedule
-constants ``II`` (issue interval, 22 at the six multipliers of this build) and ``LATENCY`` (71) come from the schedule package
+constants ``II`` (issue interval, 22 at the six multipliers of this build) and ``LATENCY`` (73) come from the schedule package
 ``rtl/minv_schedule_pkg.sv``.
 
 Ports

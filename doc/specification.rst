@@ -272,7 +272,7 @@ banks' data at the end of cycle 1 and holds it in cycles 2 to ``II + 1``. The in
 cycle 2, and the normalized read register holds the scaled values in cycles 3 to ``II + 2``. The second output word is at the
 output banks' port A in cycle ``LATENCY``, and the first in cycle ``LATENCY - 1``.
 
-``II = ceil(128 / MULTIPLIERS)``. ``MULTIPLIERS`` is 6 (section Size), so ``II`` is 22 and ``LATENCY`` 71.
+``II = ceil(128 / MULTIPLIERS)``. ``MULTIPLIERS`` is 6 (section Size), so ``II`` is 22 and ``LATENCY`` 73.
 ``LATENCY`` is a constant of the schedule package,
 at most 80, the same for every tone.
 
@@ -286,6 +286,9 @@ A lane takes one product a cycle. A sum of ``k`` terms occupies one lane for ``k
 * Cycle ``t + 1`` (stage 2): the pair is added, with its sign, to the accumulator, or replaces it on a sum's
   first term. The bit length ``bl`` of the new sum is formed too.
 * The finished sum and its ``bl`` are in the lane's output registers in cycle ``t_last + 2``.
+* The lane normalizes the finished sum once, for every capture that takes it: its aligner gives the 19 bits
+  from bit ``bl`` down (the sum shifted left, exactly, where ``bl`` is under 18) and a sticky bit for the
+  bits below them.
 
 Operands are 18-bit. A normalized read register value is sign-extended from 16 bits. Operand sources are
 the normalized read register (cycles 3 to ``II + 2`` only), any store value, and the reciprocal unit's values
@@ -294,17 +297,57 @@ the normalized read register (cycles 3 to ``II + 2`` only), any store value, and
 Renormalizer
 ~~~~~~~~~~~~
 
-Each group has its own renormalizer.
+Each group has its own renormalizer, with a few shift-and-round units that take its members in turn.
 
-* A member is captured at the end of the cycle in which it is in a lane's output registers, or for a copy,
-  at the end of a cycle in which the normalized read register holds it.
+* A member is captured at the end of the cycle in which it is in a lane's output registers, as the lane's
+  19-bit window, sticky bit and ``bl``. A copy is aligned the same way from the normalized read register, at
+  the end of a cycle in which the register holds it.
 * Cycle ``c``, after the last capture (stage 1): the raw exponents are formed from the group exponents of
-  earlier levels, and the group exponent ``E`` from the maximum.
-* Cycle ``c + 1`` (stage 2): every member is shifted, rounded and saturated.
-* The mantissas and ``E`` are in the store from cycle ``c + 2``.
+  earlier levels, and the group exponent ``E`` from the maximum. The store taps of those group exponents
+  are held from here for the units.
+* Cycle ``r`` of each member, from ``c + 1`` on (rounding): one of the group's units selects the member's
+  window, shifts it right by the distance of its leading bit below ``E``'s top bit, rounds to nearest even
+  with the window's lower bits and the sticky bit, and saturates. The mantissa is in the store from
+  ``r + 1``, and ``E`` from ``c + 2``.
+
+The window is aligned to the member's own leading bit, so the distance is never negative and a short member
+of a long group is rounded like any other. This gives exactly the one-step rounding of section Group
+renormalization, since the 19-bit window and the sticky bit keep every bit that a shift of one or more can
+round on. The model's second path, ``d = (E - R) - max(bl - 17, 0)`` on an 18-bit normalization with round
+and sticky bits, is checked equal to the one-step rounding by ``model/test_rounding.py``.
+
+.. list-table:: Shift-and-round units
+   :header-rows: 1
+
+   * - group
+     - members
+     - units
+     - rounding cycles
+   * - K1
+     - 13
+     - 1
+     - 14 to 27
+   * - K2
+     - 5
+     - 1
+     - 28 to 32
+   * - K3
+     - 9
+     - 1
+     - 38 to 46
+   * - KN
+     - 16
+     - 2
+     - 51 to 58
+   * - KO (packer)
+     - 16
+     - 2
+     - 63 to 70
 
 The members' capture registers are reloaded by the next tone one interval after the first capture, so the
-schedule keeps each group's captures within ``II - 2`` cycles of each other.
+schedule keeps each group's captures within ``II - 2`` cycles of each other, and rounds every member before
+its capture register is reloaded and within ``II - 1`` cycles of stage 1. A unit takes at most one member
+in a cycle.
 
 Store
 ~~~~~
@@ -332,8 +375,11 @@ lane's output registers.
 Packer timing
 ~~~~~~~~~~~~~
 
-The packer is the group renormalizer of KO with 15-bit results. Its stage 1 is in cycle ``c`` and stage 2 in
-``c + 1``, word 0 is at the output banks in cycle ``c + 3`` and word 1 in ``c + 4 = LATENCY``.
+The packer is the group renormalizer of KO with 15-bit results. It takes the top 16 bits of the lane's
+window and ORs the rest into the sticky bit. Its stage 1 is in cycle ``c``, the output exponent is formed in
+``c + 1``, and its two units round the sixteen results by cycle ``r_last``. Word 0 is at the output banks in
+cycle ``r_last + 2`` and word 1 in ``r_last + 3 = LATENCY``. A singular tone's mantissas are forced to zero
+as the words leave the packer.
 
 Scheduler
 ~~~~~~~~~
@@ -343,9 +389,11 @@ The schedule is a modulo schedule of the tone's dataflow graph over ``II`` cycle
 Initialization-Accelerated CPU-GPU Hybrid Combinatorial Scheduling" (section Preliminary, Scheduling and
 Problem statement): nodes are the operations, copies and renormalizer stages, edges their data dependencies
 with the unit latencies above, the latency bound is 80 cycles, the resources are the lanes, each taken by
-one product in each phase, and the cost is the inter-stage register traffic of the store. It writes
+one product in each phase, and each group's shift-and-round units, each taking one member a cycle, and the
+cost is the inter-stage register traffic of the store. It writes
 ``rtl/minv_schedule_pkg.sv``, and checks its own result: every operand is read while its register holds
-the same tone's value, every lane phase has at most one product, and the capture windows hold.
+the same tone's value, every lane phase has at most one product, every unit phase at most one member, and
+the capture windows hold.
 
 Memories
 --------

@@ -52,6 +52,14 @@ def interval_for(multipliers):
     return math.ceil(128 / multipliers)
 
 
+def round_units(multipliers):
+    """units of each group; a shorter interval leaves K1's thirteen members too few turns on one unit"""
+    units = dict(ROUND_UNITS)
+    if interval_for(multipliers) < 22:
+        units["K1"] = 2
+    return units
+
+
 def read_window(interval):
     """Cycles in which the normalized read register holds the tone."""
     return 3, interval + 2
@@ -70,7 +78,7 @@ class Problem:
 
     def __init__(self, multipliers, units=None):
         self.multipliers = multipliers
-        self.units = dict(units or ROUND_UNITS)
+        self.units = dict(units or round_units(multipliers))
         self.interval = interval_for(multipliers)
         self.ops = [(name, terms) for name, _, terms in graph.OPS]
         self.op_index = {name: index for index, (name, _) in enumerate(self.ops)}
@@ -720,7 +728,7 @@ def main():
         raise SystemExit("ortools %s is needed, %s is installed" % (ORTOOLS_VERSION, ortools.__version__))
 
     command = "python3 sched/minv_sched.py " + " ".join(sys.argv[1:])
-    units = dict(ROUND_UNITS)
+    units = round_units(arguments.multipliers)
     for item in filter(None, arguments.units.split(",")):
         group, count = item.split("=")
         if group not in units or int(count) < 1:
