@@ -7,16 +7,17 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # floorplan
-# The outline was frozen at RTL freeze, from 53% of the core less the keep-out at an aspect of 1.5.
-# It is an input from then on, so a new netlist changes the utilization, never the die or the pins.
+# The outline was frozen at revision 2's RTL freeze, from its trial outline: 53% of the core less the
+# keep-out at an aspect of 1.5. It is an input from then on, so a new netlist changes the utilization,
+# never the die or the pins.
 set place_site CoreSite
-set die_size {2444.16 1629.18}
-set core_box {10.08 11.34 2434.08 1617.84}
-set keepout_box {1710.72 0.00 2444.16 570.78}
-set channel_n 568.10
-set channel_s 321.30
+set die_size {2341.92 1561.14}
+set core_box {10.08 11.34 2331.84 1549.80}
+set keepout_box {1639.20 0.00 2341.92 548.10}
+set channel_n 526.52
+set channel_s 294.84
 set back_gap 40.0
-set corridor 309.47
+set corridor 237.95
 set corridor_min 150.0
 set keepout_margin 1.92
 set utilization_max 0.60
