@@ -69,3 +69,8 @@ $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/in/ref.v
 	$(file >$(EQUIV_DIR)/job.yaml,$(call equiv_job,'in/ref.v'$(comma) 'in/ref.v.boxes','in/net.v'$(comma) 'in/ref.v.boxes',true,in/stages))
 	$(call run_equiv,$(EQUIV_DIR))
 	touch $@
+
+# every bench run in the four-state simulator
+.PHONY: bench-four-state
+bench-four-state:
+	tools/four_state_bench.sh $(BUILD)/four_state
