@@ -115,12 +115,11 @@ the end.
        renormalizers need one variable shift and round for each of their 59 members, about 430 cells a
        member, and the first synthesis gives 57,251 cells at eight multipliers and 51,786 at six.
      - high
-     - Open. The multiplier count is set by the sizing rule (six, nearest the planned count), and the
-       specification now plans the measured size, about 64,000 placed cells. Sharing a few
-       shift-and-round units between the members of a group over an interval would remove most of the
-       excess, at some latency. It changes the schedule's renormalizer model, needs its own review, and is
-       the next work after release 1.0.
-     - synthesis and placed trials in ``runs/``
+     - Fixed in revision 2 for the renormalizers: seven shared shift-and-round units take the members in
+       turn (DR-12 to DR-15), synthesis falls from 51,363 to 37,930 cells at six multipliers and the
+       placed trial from 58,528 to 45,436 cells, at a latency of 73 cycles. Open for the placed size, about
+       45,000 cells at placement, of which a fifth are repair buffers (``runs/10-revision-2.rst``).
+     - synthesis and placed trials in ``runs/`` (runs 14 to 16)
    * - R3-2
      - A single-member group (K2b) has no maximum to find and a fixed shift, and the Newton glue for
        ``x1`` is a clamp alone, so these stages are shorter than half the period: 3.87, 3.96 and 4.14 ns
@@ -162,7 +161,8 @@ the end.
        lane, where the capture's wires to every group bring it over the floor. Stage 1 keeps the group
        maximum. Each shift-and-round unit does member select, distance, shift, round and saturation in one
        stage. One-member groups stay folded into larger ones.
-     - stage-figure script (``make check-stages``) on the placed trial at the slow corner
+     - stage-figure script (``make check-stages``) on the placed trial's clock-tree database at the slow
+       corner: every arithmetic stage 5.43 to 6.89 ns (run 16)
    * - DR-13
      - A short member in a long group (members 2^25 and 1,000) rounds to 2 once, but to 1,000 or more with
        an exact left shift and to 0 with a shift by the difference of bit lengths. Packer results of 16 to 18
@@ -180,7 +180,9 @@ the end.
      - medium
      - Channel S is at least 180 um high, the band is judged with the corridor on the trial's global route,
        and the BIST bus enters channel S from the west.
-     - global route of the placed trial on the new outline, congestion map, floorplan check
+     - global route of the placed trial on the new outline (no edge over its raw capacity, run 16),
+       ``doc/images/minv_rev2_congestion.png``, floorplan check. At the frozen die of 2,341.92 um the input
+       pair ends 39.7 um short of the keep-out, so the corridor also continues north.
    * - DR-15
      - Uniform random 40-bit sums almost never reach the cases where two-step and one-step rounding part
        (a short sum, 2.4e-7; an exact tie at a 21-bit shift, 4.8e-7; a saturating round-up, 3.8e-6).

@@ -474,8 +474,10 @@ later RTL changes need a reason from a report, a review or a failing test. From 
 core, keep-out, channels and corridor are inputs of the flow (``flow/config.tcl``), so a new netlist moves
 no macro, pin or grid stripe. The floorplan then reports the utilization that the netlist gives and stops
 above 60%. The sign-off command's ``utilisation_pct`` counts the whole core and is recorded beside it.
+Revision 2's RTL was frozen at commit 2d75039 with the outline below, which replaces release 1.0's
+(2,444.16 x 1,629.18 um). Before a freeze, ``FLOW_OUTLINE_TRIAL=1`` sizes a trial outline by the same rule.
 
-.. list-table:: Derived sizes at RTL freeze (six multipliers)
+.. list-table:: Derived sizes at revision 2's RTL freeze (six multipliers)
    :header-rows: 1
 
    * - quantity
@@ -485,28 +487,28 @@ above 60%. The sign-off command's ``utilisation_pct`` counts the whole core and 
      - 975,323 um2
      - 4 x 784.48 x 118.78 plus 4 x 685.49 x 219.77
    * - cell area, scan netlist
-     - 874,811 um2
+     - 715,706 um2
      - the floorplan's scan swap
    * - placeable area
-     - 3,490,800 um2
-     - (975,323 + 874,811) / 0.53
+     - 3,190,600 um2
+     - (975,323 + 715,706) / 0.53
    * - core
-     - 2,424.00 x 1,606.50 um
+     - 2,321.76 x 1,538.46 um
      - placeable area over (1 - 0.30 x 0.35), at 1.5 to 1, on the site grid
    * - die
-     - 2,444.16 x 1,629.18 um
+     - 2,341.92 x 1,561.14 um
      - core plus a margin of 10.08 um
    * - keep-out
-     - 733.44 x 570.78 um, from x = 1,710.72 um
+     - 702.72 x 548.10 um, from x = 1,639.20 um
      - 30% of the width by 35% of the height, south-east corner
    * - channel N (input pair)
-     - 568.10 um
+     - 526.52 um
      - the datapath, between the input pair's pin edges
    * - channel S (output pair)
-     - 321.30 um
-     - write and read registers of the output banks
+     - 294.84 um
+     - write and read registers of the output banks; 36% of the free height, at least 180 um
    * - corridor to channel S
-     - 309.47 um
+     - 237.95 um
      - the output pair's east end (1,371 um of macros) to the keep-out
    * - gap between the pairs' backs
      - 40 um
@@ -519,6 +521,11 @@ R0 and OB2 and OB3 in MX, because two output banks side by side (1,371 um) fit o
 by query from the die size, never rotated, with a 10 um halo. Over the macros only Metal5 is free, and it runs
 east to west, so every net between channel S and the rest passes through the corridor. The keep-out has a
 placement blockage and a routing blockage on every layer, and no grid shape enters it.
+
+The input pair (1,569 um of macros) ends 39.7 um short of the keep-out's west edge, so the corridor's nets can
+also continue north past input banks 2 and 3, besides turning east in the band between the keep-out's top and
+the input pair. The trial's global route on this outline has no edge over its raw capacity in the corridor,
+the band or anywhere else; its busiest spot is at input bank 3's east end.
 
 Pins are placed by edge: the stream on the west, the equalizer port on the east, and the clock, reset, BIST,
 status and test ports on the north above the east region. The power grid has Metal1 rails, Metal5 stripes
@@ -533,16 +540,19 @@ Size
 ----
 
 The multiplier count is set by the sizing rule of the plan: from 6 to 10, the count whose placed design comes
-nearest 33,000 cells. The first synthesis gave 51,786 cells at six multipliers and 57,251 at eight, because
-the group renormalizers, not the lanes, take most of the area (59 members, about 430 cells each). Six
-multipliers are therefore used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the
-schedule's latency is 71 cycles.
+nearest 33,000 cells. Revision 2's trials placed 45,436 cells at six multipliers and 51,282 at eight, each on
+an outline at 53% of its own netlist. Six is the lowest count that the limits allow and lies nearest, so six
+multipliers are used: ``II`` is 22 cycles, a 114-tone packet takes 2,508 cycles (20.9 us), and the schedule's
+latency is 73 cycles.
 
-The planned size is the measured one at six multipliers: about 64,000 placed cells (64,026 in the sign-off
-runs), twice the first estimate of 33,000. That estimate counted the multipliers as the main cost and left
-out the renormalizers' shift and round for each member. Synthesis of the frozen RTL gives 51,355 cells, and
-scan, the clock tree, repair and the clone step add the rest. Shift-and-round units shared over an interval
-would bring the size down, and are an open finding of the design review (R3-1).
+Release 1.0 placed about 64,000 cells, because every renormalizer member had a shift and round of its own
+(about 430 cells a member). Revision 2 shares seven shift-and-round units among the 59 members and the
+packer's results, and synthesizes to 37,930 cells against 51,363. The planned size is corrected to the
+measured one: about 45,000 cells at placement and about 50,000 after the clock tree, hold repair and global
+route, half again the first estimate of 33,000. That estimate left out the renormalizers and the cells that
+layout adds. Repair buffers are a fifth of the placed cells (8,816), most of them on the ``scan_en`` net, on
+the tie cells' nets of the unreset flops and on the BIST bus; the clock tree adds about 2,800 and hold repair
+about 1,400.
 
 Verification
 ------------

@@ -151,3 +151,47 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 1,003,915
      - ``09-release.rst``
+   * - 13
+     - 
+     - model: two-step rounding against one-step rounding, and the edge tones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``10-revision-2.rst``
+   * - 14
+     - 6
+     - revision 2 synthesis, shared shift-and-round units (7), commit 0e18ab6
+     - 37,930
+     - (+0.02 est.)
+     -
+     -
+     -
+     -
+     - 622,474
+     - ``10-revision-2.rst``
+   * - 15
+     - 8
+     - revision 2 placed trial on its own outline (2,392.80 x 1,595.16 um)
+     - 51,282
+     - +0.54
+     - 0.00
+     - 
+     -
+     -
+     -
+     - ``10-revision-2.rst``
+   * - 16
+     - 6
+     - revision 2 placed trial; its outline frozen (commit 2d75039); clock tree and global route
+     - 45,436 placed, 50,310 routed
+     - +0.36
+     - 0.00
+     - +0.03
+     - none over raw capacity (285 edges over adjusted)
+     -
+     -
+     - ``10-revision-2.rst``

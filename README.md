@@ -5,7 +5,8 @@ regularized covariance (a Hermitian 4x4 matrix as sixteen Q1.15 values) from the
 128-bit AXI4-Stream, inverts it on six 18x18 multiply-accumulate lanes that run a fixed modulo schedule, and
 leaves the sixteen results in block floating point in output banks that the equalizer reads by tone index.
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
-outline of 2,444.16 x 1,629.18 um with a PLL keep-out in the south-east corner.
+outline with a PLL keep-out in the south-east corner: 2,444.16 x 1,629.18 um in release 1.0, and
+2,341.92 x 1,561.14 um in revision 2, which main now carries.
 
 ![routed layout](doc/images/minv_routed.png)
 
@@ -21,7 +22,31 @@ rebuilt, levels, faults` (run 12, `runs/09-release.rst`). Only a run of that com
 PASS is signed off. Every figure below comes from run 11 (commit 78636cf) and was repeated by run 12 at commit
 7046333 on a byte-identical routed layout.
 
-## Targets and measured results
+## Revision 2 on main
+
+Main carries revision 2, the area recovery, through placement; it is not signed off, and release 1.0 stays
+the signed-off release, buildable from its commit. Each lane now normalizes its sums once, and seven shared
+shift-and-round units round the 59 renormalizer members and the packer's results in turn, with every
+tone's results bit for bit those of release 1.0 (the model's two-step rounding is checked equal to the
+one-step rounding, and 25 edge tones reach the cases where they could part). Figures of revision 2, from
+`runs/10-revision-2.rst`:
+
+| quantity | release 1.0 | revision 2 | run, commit |
+|---|---|---|---|
+| synthesized cells, six multipliers | 51,363 | 37,930 | 14, 0e18ab6 |
+| placed cells (placement and clone step) | 58,528 | 45,436 | 16, 2d75039 |
+| LATENCY | 71 cycles | 73 cycles | 14 |
+| outline | 2,444.16 x 1,629.18 um | 2,341.92 x 1,561.14 um, frozen at RTL freeze | 16, 2d75039 |
+| worst setup, global route, slow corner | | +0.36 ns | 16 |
+| arithmetic stages, clock-tree database | | 5.43 to 6.89 ns | 16, `make check-stages` |
+| global route overflow | | no edge over its raw capacity | 16 |
+
+Every bench run passes in both simulators, the mutant and coverage bars hold, the placed netlist is proven
+equal to the RTL, and `signoff run --early` passes. Open for revision 2: repair buffers are a fifth of the
+placed cells (most on `scan_en`, on the tie cells' nets and on the BIST bus), the clock tree and hold
+repair add about 4,000 more, and detailed routing, the ECO, sign-off and release 2.0 follow.
+
+## Release 1.0: targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,19 +76,19 @@ The bench (ten runs, about 1 s in all) checks every tone bit for bit against the
 rules, BIST and resets against the interface; it runs in the sign-off's two-state simulator and in the
 team's four-state one.
 
-## What is closed
+## What is closed in release 1.0
 
 The closure work is in `runs/`: the frozen outline as an input of the flow, the rows set back from the
 keep-out after the routed GDS showed cell wells in it, the SRAM clock branch that can now speed up a late
 macro, the DRC with the kit's extra rules, the worst paths of every mode (`runs/08-closure.rst`), and the
 hand-off views checked as the chip reads them (`runs/07-views.rst`).
 
-## What is open
+## What is open in release 1.0
 
-- The size. The block places 64,175 cells, about twice the first estimate of 33,000, because each of the 59
-  members of the group renormalizers has a shift and round of its own (about 430 cells a member), which the
-  estimate left out. The specification now plans the measured size. Shift-and-round units shared over an
-  interval would remove most of the excess (design review R3-1, open, the next work after this release).
+- The size. Release 1.0 places 64,175 cells, about twice the first estimate of 33,000, because each of the
+  59 members of the group renormalizers has a shift and round of its own (about 430 cells a member).
+  Revision 2 on main shares seven units among them (above); its placed size, about 45,000 cells, is still
+  over the estimate (design review R3-1).
 - Mutants 20 and 21 survive. Neither changes a port in any cycle (`doc/specification.rst`, Verification).
 - The density rules were not run, because the flow places no metal fill. A release of over 10,000 cells
   leaves the kit's extra DRC rules out, so they ran in a configuration of their own
