@@ -135,6 +135,9 @@ names.
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
     make signoff           # all of it, the sign-off command, and the project's own checks
     make views             # hand-off views with their manifest
+    make synth-units       # synthesis by unit (MULTIPLIERS=6 or 8)
+    make bench-four-state  # every bench run in the four-state simulator
+    FLOW_OUTLINE_TRIAL=1 make placed   # a trial outline by the outline rule, in its own BUILD
     bash .ci/run           # what CI runs
 
 `build/` is never committed.
