@@ -14,11 +14,13 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
 
-.PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate \
-  checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad
+.PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes \
+  checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
+  placed-classes-bad
 
 checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
-checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad
+checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
+  placed-classes-bad
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -29,6 +31,19 @@ report_to = > $(CHECKS_DIR)/$(1).txt; status=$$?; cat $(CHECKS_DIR)/$(1).txt; ex
 # a bad input must fail its check with the given line, not crash
 expect_failure = > $(CHECKS_DIR)/$(1).txt; status=$$?; cat $(CHECKS_DIR)/$(1).txt; \
   test $$status -eq 1 && grep -q '$(2)' $(CHECKS_DIR)/$(1).txt && echo "$(1): fails, as it must"
+
+# placed cells by class, at each layout stage that is built
+CLASS_STAGES := 4_place 5_placed 6_cts final
+placed-classes: $(LAYOUT_DIR)/5_placed.odb | $(CHECKS_DIR)
+	$(PYTHON) scripts/placed_classes.py $(foreach stage,$(CLASS_STAGES),\
+	  $(if $(wildcard $(LAYOUT_DIR)/$(stage).def),--def $(LAYOUT_DIR)/$(stage).def)) $(call report_to,placed_classes)
+
+# a layout whose component list ends early
+placed-classes-bad: | $(CHECKS_DIR)
+	printf 'VERSION 5.8 ;\nDESIGN minv ;\nCOMPONENTS 2 ;\n- a sg13g2_inv_1 + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n' \
+	  > $(CHECKS_DIR)/placed_classes_bad.def
+	$(PYTHON) scripts/placed_classes.py --def $(CHECKS_DIR)/placed_classes_bad.def \
+	  $(call expect_failure,placed_classes_bad,^FAIL .*COMPONENTS declares 2 entries$(comma) 1 found$$)
 
 # stage figures, slow corner
 check-stages: $(CHECK_DB) | $(CHECKS_DIR)
