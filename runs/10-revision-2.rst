@@ -139,8 +139,7 @@ where the synthesized netlist had 1,622 buffers. Traced to their root drivers on
 unreset flops' ``RESET_B`` high (the netlist has one tie cell of each kind); about 1,100 more carry the BIST
 registers to four macros each. The rest is ordinary repair. The clock tree then adds 2,798 cells and hold
 repair 980 at the clock tree and 1,417 after global route (1,113 of release 1.0's hold chains end on scan
-data pins, hops between flops on different leaves). Recovering these at their cause is open (section
-Open below).
+data pins, hops between flops on different leaves). Run 17 below recovers part of them at their cause.
 
 Placed trial on the frozen outline (run 16)
 -------------------------------------------
@@ -184,9 +183,34 @@ above the keep-out. The band and the corridor carry no overflow. The placed pict
 ``doc/images/minv_rev2_placed.png``. Both were drawn by ``scripts/layout_picture.py`` (``make pictures``) from
 run 16's placement.
 
+Recovery at the cause, tried (run 17, not adopted)
+--------------------------------------------------
+
+On run 16's netlist and outline the flow was changed at the causes found above, and run through the ECO:
+tie loads got their own tie cells by place, at most 8 loads each within 100 um (the kit's fanout limit,
+which sign-off holds on every net, clocks included); ``scan_en`` got a tree planned by place at fanout 8
+and kept from the repairs; and the chains were stitched again in the built clock tree's order, so that a hop
+stays on one leaf net. Placed cells, before and after::
+
+                           placement   clock tree   after the ECO
+    release 1.0 flow          45,436       49,293          51,888
+    changed flow              44,958       48,247          49,645
+
+The 1,245 repair cells on ``scan_en`` became a 999-buffer tree (a fanout of 8 needs about 1,000), the 1,168
+on the tie nets went to none for 877 more tie cells, and the hold cells on scan data pins fell from 1,341
+to 12 after the ECO. ``signoff run --only slack,electrical`` passed on that layout (setup +0.317 ns, hold
++0.112 ns). Two things keep it out of this revision. The run above timed ``scan_en`` over four periods
+(a multicycle path from the port, which changes only with the 40 ns shift clock and is constant in every
+sign-off mode) and that exception has no proof or bench assertion yet; timed over one period, the same
+flow reached global route at -0.32 ns (lane bit-length copies, and ``scan_en`` into a clock gate's test
+enable). And the equivalence pairing of flop copies must accept a copy that takes the same constant from
+another tie cell; a tie-aware pairing proved the placed netlist equivalent, but is not in this revision
+either. About 1,400 repair cells on the BIST bus come from distance (one register drives the same pin of
+four macros about 800 um apart) and about 480 on the operand selects from the fanout limit.
+
 Open
 ----
 
-* Repair buffers, tie cells, clock tree and hold cells as above; the placed size is about 45,000 cells at
-  placement and 50,000 after global route.
+* The placed size: about 45,000 cells at placement and 50,000 after global route, against the plan's
+  33,000. Repair buffers are a fifth of it; run 17's recovery waits on the two items above.
 * Detailed routing, the ECO and sign-off of revision 2 follow in the closure job.

@@ -195,3 +195,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      -
      -
      - ``10-revision-2.rst``
+   * - 17
+     - 6
+     - run 16's netlist and outline with tie cells by place, a planned ``scan_en`` tree and chains in clock-tree order, to the ECO; not adopted
+     - 49,645 (51,888 with the release 1.0 flow)
+     - +0.317 (sign-off ``slack``)
+     - 0.00
+     - +0.112
+     -
+     -
+     -
+     - ``10-revision-2.rst``
