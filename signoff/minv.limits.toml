@@ -76,7 +76,7 @@ figure = "packet_gap_cycles"
 value = "bench_packet_cycles - 114 * bench_tone_cycles"
 max = 0
 
-# outline fixed at RTL freeze: 2,444.16 x 1,629.18 um, 53% of the core less the keep-out
+# outline fixed at revision 2's RTL freeze: 2,341.92 x 1,561.14 um, 53% of the core less the keep-out
 [[goal]]
 figure = "die_area_um2"
-max = 3982000
+max = 3656100
