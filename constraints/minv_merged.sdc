@@ -9,4 +9,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] boundary.sdc]
 
+# scan_en toggles only in the scan test, whose clock is 40 ns: func and bist hold it at 0 by case
+# analysis, and shift times every path from it at 40 ns with no exception. Its paths here therefore get
+# four core periods (33.3 ns, shorter than the 40 ns that shift checks) and hold stays at the launch
+# edge, as shift checks it. At one period the flow builds the scan_en tree and the paths behind it
+# for a speed that no mode asks of them.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+
 source [file join [file dirname [info script]] drivers.sdc]
