@@ -36,59 +36,6 @@ proc parity_sinks {net parity} {
   return $leaves
 }
 
-proc load_location {object} {
-  if {[is_iterm $object]} {
-    return [[$object getInst] getLocation]
-  }
-  set box [$object getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
-
-# groups of at most limit loads, by columns and then rows of their places
-proc group_loads {loads limit} {
-  set count [llength $loads]
-  set groups [expr {($count + $limit - 1) / $limit}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set column_size [expr {($count + $columns - 1) / $columns}]
-  set placed [lmap load $loads { concat [load_location [lindex $load 0]] [list $load] }]
-  set result {}
-  set by_x [lsort -integer -index 0 $placed]
-  for {set start 0} {$start < $count} {incr start $column_size} {
-    set column [lsort -integer -index 1 [lrange $by_x $start [expr {$start + $column_size - 1}]]]
-    for {set first 0} {$first < [llength $column]} {incr first $limit} {
-      lappend result [lmap entry [lrange $column $first [expr {$first + $limit - 1}]] { lindex $entry 2 }]
-    }
-  }
-  return $result
-}
-
-proc centre_of {loads} {
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [load_location [lindex $load 0]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-}
-
-# a name not yet taken by an instance or a net: copies can be copied again
-proc free_name {base} {
-  set name $base
-  set count 1
-  while {[[block] findInst $name] ne "NULL" || [[block] findNet $name] ne "NULL"} {
-    set name "${base}_$count"
-    incr count
-  }
-  return $name
-}
-
-proc connect_load {object net} {
-  $object disconnect
-  $object connect $net
-}
-
 # names of the nets of a repeater tree, the root first
 proc tree_nets {net} {
   set names [list [$net getName]]
@@ -160,7 +107,12 @@ proc clone_flop {inst loads limit} {
   foreach flop $copies {
     foreach pin {D CLK RESET_B SCE} {
       if {$pin in $looped} continue
-      [$flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      # a copy joins its original's leaf net of the scan enable tree, which the repairs leave alone
+      set net [[$inst findITerm $pin] getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$flop findITerm $pin] connect $net
+      $net setDoNotTouch $held
     }
   }
   foreach net_name [lreverse $old_nets] {
@@ -236,6 +188,10 @@ repair_design
 repair_timing -setup -skip_gate_cloning
 puts "clone: [clone_pass $stages $load_limit $clone_list] flops copied after repair"
 close $clone_list
+
+# the copies share their originals' leaf nets of the scan enable tree, so the tree is planned again
+remove_tree [port_net scan_en]
+plan_tree [port_net scan_en] $scan_enable_buffers $fanout_max $tree_reach scan_en_tree
 
 stitch_scan_chains
 write_scan_chains $build_dir/scan_chains.txt

@@ -60,6 +60,13 @@ set topmetal1_pitch 75.6
 set place_density 0.60
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl*
   sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+# the kit's fanout limit, which sign-off holds every net to; tie nets and the scan enable tree
+# are planned to it
+set fanout_max 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# a tie net or a leaf net of that tree reaches no further (um), far less than a macro's height, so
+# that none has to cross a macro row
+set tree_reach 100.0
 
 # cloning
 set clone_fanout_max 24

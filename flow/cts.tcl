@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
 load_stage 5_placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
@@ -59,6 +60,11 @@ foreach net $branch_nets {
 }
 repair_clock_nets
 detailed_placement
+
+# the chains again, in the order of the built tree: a hop between two flops of one leaf net sees
+# no skew, so shift needs few hold cells
+stitch_chains [clock_tree_order [[[block] findBTerm clk] getNet]]
+write_scan_chains $build_dir/scan_chains.txt
 
 # port budgets and timing follow the built tree
 set ::clock_tree_built 1

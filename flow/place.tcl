@@ -10,6 +10,11 @@ global_placement -density $place_density
 stitch_scan_chains
 write_scan_chains $build_dir/scan_chains.txt
 
+# tie cells and the scan enable tree, by place; the timed repairs would buffer the netlist's single
+# tie net and plan scan_en afresh
+split_ties $fanout_max $tree_reach
+plan_tree [port_net scan_en] $scan_enable_buffers $fanout_max $tree_reach scan_en_tree
+
 # timing-driven placement with the chains in
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement

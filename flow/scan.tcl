@@ -154,20 +154,21 @@ proc q_net {inst} {
   return $net
 }
 
-# chains by location: a serpentine through strips from north to south, cut into equal runs
-proc stitch_scan_chains {} {
-  disconnect_chains
-  set strip [dbu $::scan_strip_height]
-  set die_top [[[block] getDieArea] yMax]
-  set keyed {}
-  foreach inst [scan_flops] {
-    lassign [$inst getLocation] x y
-    set band [expr {($die_top - $y) / $strip}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along [$inst getName] $inst]
-  }
-  set ordered [lmap key [lsort -command compare_band_along $keyed] { lindex $key 3 }]
+# position along a serpentine through strips from north to south
+proc serpentine_key {x y} {
+  set band [expr {([[[block] getDieArea] yMax] - $y) / [dbu $::scan_strip_height]}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
 
+# chains by location
+proc stitch_scan_chains {} {
+  set keyed [lmap inst [scan_flops] { concat [serpentine_key {*}[$inst getLocation]] [list [$inst getName] $inst] }]
+  stitch_chains [lmap key [lsort -command compare_band_along $keyed] { lindex $key 3 }]
+}
+
+# the flops in the given order, cut into equal runs
+proc stitch_chains {ordered} {
+  disconnect_chains
   set count [llength $ordered]
   set base [expr {$count / $::scan_chains}]
   set extra [expr {$count % $::scan_chains}]
@@ -193,6 +194,44 @@ proc stitch_scan_chains {} {
     lappend ::scan_chain_lists $flops
   }
   puts "scan: $count flops on $::scan_chains chains of $base to [expr {$base + ($extra > 0)}]"
+}
+
+# scan flops in the order of the built clock tree, depth first and the nearest branch first, so
+# that most chain hops join two flops of one leaf net and see no skew
+proc clock_tree_order {net} {
+  set ::tree_order {}
+  set ::tree_position {0 0}
+  visit_clock_net $net
+  set count [llength [scan_flops]]
+  if {[llength $::tree_order] != $count} {
+    error "scan: the clock tree reaches [llength $::tree_order] of $count scan flops"
+  }
+  return $::tree_order
+}
+
+proc visit_clock_net {net} {
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+  while {[llength $sinks]} {
+    lassign $::tree_position from_x from_y
+    set nearest 0
+    set best -1
+    for {set index 0} {$index < [llength $sinks]} {incr index} {
+      lassign [[lindex $sinks $index] getLocation] x y
+      set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set inst [lindex $sinks $nearest]
+    set sinks [lreplace $sinks $nearest $nearest]
+    if {[scan_flop $inst]} {
+      lappend ::tree_order $inst
+      set ::tree_position [$inst getLocation]
+    } elseif {![[$inst getMaster] isBlock] && [output_net $inst] ne "NULL"} {
+      visit_clock_net [output_net $inst]
+    }
+  }
 }
 
 proc compare_band_along {a b} {
@@ -221,4 +260,189 @@ proc write_scan_chains {file} {
     incr chain
   }
   close $out
+}
+
+# places of loads; a macro pin stands where its shape is
+proc load_location {object} {
+  if {[is_iterm $object]} {
+    set inst [$object getInst]
+    if {![[$inst getMaster] isBlock]} {
+      return [$inst getLocation]
+    }
+  }
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# groups of at most limit loads, by columns and then rows of their places
+proc group_loads {loads limit} {
+  set count [llength $loads]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set column_size [expr {($count + $columns - 1) / $columns}]
+  set placed [lmap load $loads { concat [load_location [lindex $load 0]] [list $load] }]
+  set result {}
+  set by_x [lsort -integer -index 0 $placed]
+  for {set start 0} {$start < $count} {incr start $column_size} {
+    set column [lsort -integer -index 1 [lrange $by_x $start [expr {$start + $column_size - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $limit} {
+      lappend result [lmap entry [lrange $column $first [expr {$first + $limit - 1}]] { lindex $entry 2 }]
+    }
+  }
+  return $result
+}
+
+proc centre_of {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [load_location [lindex $load 0]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# groups of at most limit loads along the serpentine, none reaching further than reach (um) from
+# its first load
+proc group_by_reach {loads limit reach} {
+  set keyed [lmap load $loads { concat [serpentine_key {*}[load_location [lindex $load 0]]] [list {} $load] }]
+  set groups {}
+  set group {}
+  foreach key [lsort -command compare_band_along $keyed] {
+    set load [lindex $key 3]
+    if {[llength $group]} {
+      lassign [load_location [lindex $load 0]] x y
+      lassign [load_location [lindex $group 0 0]] first_x first_y
+      if {[llength $group] == $limit || abs($x - $first_x) + abs($y - $first_y) > [dbu $reach]} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# a name not yet taken by an instance or a net: copies can be copied again
+proc free_name {base} {
+  set name $base
+  set count 1
+  while {[[block] findInst $name] ne "NULL" || [[block] findNet $name] ne "NULL"} {
+    set name "${base}_$count"
+    incr count
+  }
+  return $name
+}
+
+proc connect_load {object net} {
+  $object disconnect
+  $object connect $net
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [list $iterm] : [continue]} }]
+}
+
+# a new cell of the given master, placed at a point, whose output drives a new net
+proc place_driver {master name location} {
+  set inst [odb::dbInst_create [block] $master [free_name $name]]
+  set net [odb::dbNet_create [block] [free_name "${name}_net"]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# every tie cell's loads shared out by place among tie cells of their own, at most limit to each
+proc split_ties {limit reach} {
+  set added 0
+  foreach tie [lmap inst [[block] getInsts] { expr {[string match {*_tie*} [[$inst getMaster] getName]] ? $inst : [continue]} }] {
+    set net [output_net $tie]
+    if {$net eq "NULL" || [llength [input_loads $net]] <= $limit} continue
+    foreach group [group_by_reach [input_loads $net] $limit $reach] {
+      set cell [place_driver [$tie getMaster] "[$tie getName]_$added" [centre_of $group]]
+      foreach load $group {
+        connect_load [lindex $load 0] [output_net $cell]
+      }
+      incr added
+    }
+    remove_dangling $net
+  }
+  puts "ties: $added tie cells, at most $limit loads each"
+}
+
+# a buffer tree planned by place from the loads up, at most limit loads a net and the leaf nets
+# within reach; masters are given by level from the leaves, and the tree's nets are held against
+# the repairs, which would plan it afresh
+proc plan_tree {net masters limit reach prefix} {
+  set loads [input_loads $net]
+  set level 0
+  set count 0
+  while {[llength $loads] > $limit} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set inputs {}
+    if {$level} {
+      set groups [group_loads $loads $limit]
+    } else {
+      set groups [group_by_reach $loads $limit $reach]
+    }
+    foreach group $groups {
+      set buffer [place_driver $master "${prefix}_$count" [centre_of $group]]
+      set group_net [output_net $buffer]
+      foreach load $group {
+        connect_load [lindex $load 0] $group_net
+      }
+      $group_net setDoNotTouch 1
+      set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+      $input connect $net
+      lappend inputs [list $input]
+      incr count
+    }
+    set loads $inputs
+    incr level
+  }
+  puts "tree: $count buffers in $level levels under [$net getName]"
+}
+
+# takes out the buffers below a net and hangs their loads on it
+proc remove_tree {net} {
+  set buffers {}
+  set tree_nets {}
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [lmap load [input_loads $current] { lindex $load 0 }] {
+      set inst [$iterm getInst]
+      set out [output_net $inst]
+      if {[string match {*_buf_*} [[$inst getMaster] getName]] && $out ne "NULL"} {
+        lappend buffers $inst
+        lappend tree_nets $out
+        lappend nets $out
+      } elseif {$current ne $net} {
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach tree_net $tree_nets {
+    $tree_net setDoNotTouch 0
+  }
+  foreach leaf $leaves {
+    connect_load $leaf $net
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach tree_net $tree_nets {
+    odb::dbNet_destroy $tree_net
+  }
+  puts "tree: [llength $buffers] buffers taken out under [$net getName]"
 }
