@@ -104,6 +104,43 @@ proc report_clock_offset {} {
   return $offset
 }
 
+# each delay cell on an sram's branch, nearest the macro first, takes the size that brings the macro
+# nearest to target ns ahead of the registers without passing the window's guarded top; an sram that
+# is still late gets the strongest buffers
+proc macro_clock_early {inst} {
+  expr {[mean_clock_arrival clk slow] - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}
+}
+proc branch_driver {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+proc tune_macro_branch {inst target} {
+  set top [expr {[lindex $::macro_clock_offset 1] - $::macro_clock_guard}]
+  set leaf [[[[$inst findITerm [lindex $::macro_clock_pins 0]] getNet] getFirstOutput] getInst]
+  set cell [branch_driver $leaf]
+  while {$cell ne "NULL" && [[$cell getMaster] getName] in $::hold_cells} {
+    set best ""
+    set best_miss 0
+    foreach master $::hold_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      set early [macro_clock_early $inst]
+      set miss [expr {$early > $top ? 10 + $early - $top : abs($early - $target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    set early [macro_clock_early $inst]
+    if {$early >= $target && $early <= $top} break
+    set cell [branch_driver $cell]
+  }
+  strengthen_macro_branch $inst $target
+}
+
 # markers that the router's report lists at the end of a route
 # an sram that its branch clocks later than the planned offset gets the strongest buffer at each
 # stage of the branch, from the macro back to the trunk, until it is early enough; the register

@@ -83,6 +83,10 @@ set macro_clock_offset {0.6 1.0}
 # the tree's steps aim this far inside the planned offset, since the routed tree and the ECO's
 # repairs still move the arrivals by tens of picoseconds
 set macro_clock_guard 0.1
+# the branches aim near the top of that window: the macros' inputs hold for 0.92 to 1.01 ns after
+# their clock at the slow corner, which the offset and a flop's clock-to-output then cover without a
+# delay cell on each input; setup at those inputs keeps more than 5 ns
+set macro_clock_target 0.85
 set cts_delay_cell sg13g2_dlygate4sd3_1
 set cts_delay_cells_max 6
 set hold_margin 0.1

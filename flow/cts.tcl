@@ -85,7 +85,8 @@ foreach inst [[block] getInsts] {
       -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_net_
     estimate_parasitics -placement
   }
-  strengthen_macro_branch $inst [expr {$offset_low + $macro_clock_guard}]
+  # a delay cell can overshoot: the branch then gets faster cells before hold repair reads it
+  tune_macro_branch $inst $macro_clock_target
   incr index
 }
 detailed_placement

@@ -36,33 +36,11 @@ foreach port [[block] getBTerms] {
 
 # srams that the routed tree clocks later than the planned offset get faster delay cells, nearest
 # the macro first; the clock tree step set them by estimated wires
-proc macro_clock_early {inst} {
-  expr {[mean_clock_arrival clk slow] - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}
-}
-proc branch_driver {inst} {
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  return [$driver getInst]
-}
 lassign $macro_clock_offset offset_low offset_high
-set offset_target [expr {$offset_low + $macro_clock_guard}]
-set faster [lreverse $hold_cells]
 foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set leaf [[[[$inst findITerm [lindex $macro_clock_pins 0]] getNet] getFirstOutput] getInst]
-  set cell [branch_driver $leaf]
-  while {$cell ne "NULL" && [[$cell getMaster] getName] in $faster} {
-    set step [lsearch $faster [[$cell getMaster] getName]]
-    while {[macro_clock_early $inst] < $offset_target && $step < [llength $faster] - 1} {
-      incr step
-      $cell swapMaster [[ord::get_db] findMaster [lindex $faster $step]]
-    }
-    if {[macro_clock_early $inst] >= $offset_target} break
-    set cell [branch_driver $cell]
+  if {[[$inst getMaster] isBlock]} {
+    tune_macro_branch $inst $macro_clock_target
   }
-  strengthen_macro_branch $inst $offset_target
 }
 report_clock_offset
 
