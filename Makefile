@@ -144,7 +144,7 @@ equivalence: $(EQUIV_DIR)/verdict
 early: $(LAYOUT_DIR)/5_placed.odb
 	signoff run signoff/minv.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)
 
-ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad
+ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad
 
 ci: ci-flow equivalence early
 

@@ -16,11 +16,11 @@ CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P
 
 .PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes \
   checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad
+  placed-classes-bad check-clones-bad
 
 checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
 checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad
+  placed-classes-bad check-clones-bad
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -44,6 +44,15 @@ placed-classes-bad: | $(CHECKS_DIR)
 	  > $(CHECKS_DIR)/placed_classes_bad.def
 	$(PYTHON) scripts/placed_classes.py --def $(CHECKS_DIR)/placed_classes_bad.def \
 	  $(call expect_failure,placed_classes_bad,^FAIL .*COMPONENTS declares 2 entries$(comma) 1 found$$)
+
+# flop copies: one takes its reset from a tie of the other constant and one its data from another
+# flop's input, and both must fail; a third takes the same constant from another tie cell and passes
+check-clones-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/pair_clones.py --netlist tests/cases/clones_bad/minv.v --clones tests/cases/clones_bad/clones.txt \
+	  --out $(CHECKS_DIR)/clones_bad.v > $(CHECKS_DIR)/clones_bad.txt; status=$$?; cat $(CHECKS_DIR)/clones_bad.txt; \
+	  test $$status -eq 1 && grep -qx 'FAIL flop_clone1: pin RESET_B on low_b against high_a' $(CHECKS_DIR)/clones_bad.txt && \
+	  grep -qx 'FAIL flop_clone2: pin D on d_other against d' $(CHECKS_DIR)/clones_bad.txt && \
+	  ! grep -q 'flop_clone3' $(CHECKS_DIR)/clones_bad.txt && echo "clones_bad: fails on the two bad copies, as it must"
 
 # stage figures, slow corner
 check-stages: $(CHECK_DB) | $(CHECKS_DIR)

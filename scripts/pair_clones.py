@@ -51,6 +51,15 @@ class Netlist:
             net = pins["A"]
         return net, parity
 
+    def constant(self, net):
+        """1 or 0 for a net that a tie cell drives behind repeaters, else None."""
+        start, parity = self.root(net)
+        if start in self.driver:
+            master = self.cells[self.driver[start][0]][0]
+            if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+                return int(master == "sg13g2_tiehi") ^ parity
+        return None
+
     def loops_to(self, net, flop):
         """The parity of a path of repeaters from the flop's own output to net, or None."""
         start, parity = self.root(net)
@@ -71,6 +80,9 @@ def compare(netlist, original, copy):
             continue
         net, copy_net = pins.get(pin, ""), copy_pins.get(pin, "")
         if netlist.root(net) == netlist.root(copy_net):
+            continue
+        # tie cells are shared out by place, so a copy may take the same constant from another
+        if netlist.constant(net) is not None and netlist.constant(net) == netlist.constant(copy_net):
             continue
         own = netlist.loops_to(net, original)
         if own is not None and own == netlist.loops_to(copy_net, copy):
