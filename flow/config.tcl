@@ -105,4 +105,7 @@ set setup_margin 0.05
 
 # eco
 set eco_setup_margin 0.35
+# the ECO's repairs leave this much (percent) under the capacitance and slew limits, since the nets
+# that they touch are routed again after them (one driver came back at 300.8 fF of 300)
+set eco_electrical_margin 5
 set port_buffer sg13g2_buf_2

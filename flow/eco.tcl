@@ -44,7 +44,7 @@ foreach inst [[block] getInsts] {
 }
 report_clock_offset
 
-repair_design
+repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
 global_route -end_incremental
