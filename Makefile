@@ -144,7 +144,10 @@ equivalence: $(EQUIV_DIR)/verdict
 early: $(LAYOUT_DIR)/5_placed.odb
 	signoff run signoff/minv.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)
 
-ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad
+# CI stops at placement, so the scan shift runs on the placed netlist and its chains
+ci-flow: CHECK_NETLIST = $(LAYOUT_DIR)/5_placed.v
+ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout check-fanout-bad \
+  check-scan check-scan-bad
 
 ci: ci-flow equivalence early
 
