@@ -9,7 +9,7 @@ VIEW_INPUTS := $(VIEW_DB) flow/views.tcl flow/parasitics.tcl $(FLOW_LIBRARY) $(S
 VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt
 
-.PHONY: check-lef check-lef-bad
+.PHONY: check-lef check-lef-bad scan-enable-slack model-boundary
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -69,3 +69,24 @@ check-lef: $(VIEWS_DIR)/minv.lef | $(CHECKS_DIR)
 check-lef-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/check_lef.py --lef tests/cases/lef_bad/minv.lef --floorplan tests/cases/lef_bad/floorplan.txt \
 	  $(call expect_failure,lef_bad,^FAIL 5 of 6 checks: keep-out$(comma) obstructions$(comma) pins$(comma) supply pins$(comma) top metal$$)
+
+# worst setup and hold from scan_en in shift, on a sign-off run's parasitics
+SIGNOFF_OUT ?= build/signoff/minv
+scan-enable-slack: $(LAYOUT_DIR)/9_eco.odb | $(CHECKS_DIR)
+	for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
+	  FLOW_CORNER=$$corner FLOW_SPEF=$(abspath $$spef) FLOW_REPORT=$(abspath $(CHECKS_DIR))/scan_enable_$$corner.txt \
+	    $(LAYOUT) flow/scan_enable.tcl > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_enable_$$corner.log; exit 1; }; \
+	  cat $(CHECKS_DIR)/scan_enable_$$corner.txt; \
+	done
+
+# boundary paths as a chip reads them from each timing model, beside the routed ones that the views'
+# sessions wrote (views_boundary_CORNER.txt in the layout folder)
+model-boundary: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/minv_$(corner).lib)
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS_DIR)) $(LAYOUT) flow/model_boundary.tcl \
+	    > $(VIEWS_DIR)/model_boundary_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_boundary_$$corner.log; exit 1; }; \
+	  grep -h arrival $(LAYOUT_DIR)/views_boundary_$$corner.txt | sed "s/^/$$corner routed /"; \
+	  grep -h need $(LAYOUT_DIR)/views_boundary_$$corner.txt | sed "s/^/$$corner routed /"; \
+	  sed "s/^/$$corner /" $(VIEWS_DIR)/model_boundary_$$corner.txt; \
+	done
