@@ -117,9 +117,13 @@ the end.
      - high
      - Fixed in revision 2 for the renormalizers: seven shared shift-and-round units take the members in
        turn (DR-12 to DR-15), synthesis falls from 51,363 to 37,930 cells at six multipliers and the
-       placed trial from 58,528 to 45,436 cells, at a latency of 73 cycles. Open for the placed size, about
-       45,000 cells at placement, of which a fifth are repair buffers (``runs/10-revision-2.rst``).
-     - synthesis and placed trials in ``runs/`` (runs 14 to 16)
+       placed trial from 58,528 to 45,436 cells, at a latency of 73 cycles. The flow's repair cells were
+       then recovered at their causes (tie cells by place, a planned ``scan_en`` tree, chains in clock-tree
+       order, SRAM branches sized at the tree step): release 2.0 places 44,958 cells and 49,443 after the
+       ECO, against 51,888 with release 1.0's flow (``runs/11-revision-2-closure.rst``). Open against the
+       plan's first 33,000: the layout's clock tree (2,857), hold cells (1,575) and repair buffers (7,545)
+       come on top of 35,443 logic cells.
+     - synthesis and placed trials in ``runs/`` (runs 14 to 16); release 2.0 (runs 26 and 27)
    * - R3-2
      - A single-member group (K2b) has no maximum to find and a fixed shift, and the Newton glue for
        ``x1`` is a clamp alone, so these stages are shorter than half the period: 3.87, 3.96 and 4.14 ns
@@ -192,3 +196,30 @@ the end.
        the test counts each case class and fails if one is not reached.
      - ``model/test_rounding.py``, seen to fail on a copy without the lane's sticky bit and on one that
        shifts by the difference of bit lengths
+   * - DR-16
+     - ``shift`` held ``scan_en`` at 1 by case analysis and ``func`` and ``bist`` at 0, so no sign-off mode timed
+       a path from ``scan_en``: a tree too slow for the scan test would have passed, and run 17's
+       four-period bound on ``scan_en`` in the layout constraints had nothing to check it.
+     - medium
+     - ``shift`` leaves ``scan_en`` free, so shift, capture and every path from ``scan_en`` are timed at 40 ns
+       with no exception; the merged layout constraints keep four periods (33.3 ns), with the proof beside
+       them and in the specification.
+     - sign-off ``shift`` of run 26: worst setup +29.389 ns, a ``scan_en`` path; ``make scan-enable-slack``
+       (hold +0.589 ns at the fast corner)
+   * - DR-17
+     - The clock tree step put one 0.8 ns delay cell ahead of an SRAM's leaf and overshot: input bank 0 stood
+       0.23 to 0.30 ns early, not 0.6 to 1.0 ns, when the tree step's hold repair ran, and those repairs
+       stayed after the ECO had moved the branch back.
+     - low
+     - Each delay cell on a branch takes the size that brings the macro nearest 0.85 ns early without passing
+       0.9 ns, at the tree step and at the ECO.
+     - ``make check-clocks`` on run 26 (0.712 to 0.967 ns at the slow corner); runs 22 to 25 in
+       ``runs/11-revision-2-closure.rst``
+   * - DR-18
+     - Copies of the BIST bus registers at each macro remove the repeater trees that the macros' 0.595 ns
+       input slew limit asks for, but leave the macros' input hold (0.92 to 1.01 ns at the slow corner)
+       uncovered: 1,847 hold cells at the tree step against 820, 169 placed cells more after the ECO.
+     - low
+     - Not adopted; the bus keeps one register a bit and its repeater trees, which give the delay that the
+       hold asks for. One register per bank in the RTL would meet the same hold, so the RTL is unchanged.
+     - runs 20, 21 and 23 in ``runs/11-revision-2-closure.rst``

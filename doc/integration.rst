@@ -22,7 +22,7 @@ came from. ``make check-lef`` holds the abstract to the rules of this document.
      - the kit's cells and SRAMs merged in
    * - abstract
      - ``minv.lef``
-     - CLASS BLOCK, 2,444.16 x 1,629.18 um; Metal1 to Metal5 obstructed over the core, wires kept within 10 um of the edge at the pins; nothing in the keep-out and nothing on TopMetal2
+     - CLASS BLOCK, 2,341.92 x 1,561.14 um; Metal1 to Metal5 obstructed over the core, wires kept within 10 um of the edge at the pins; nothing in the keep-out and nothing on TopMetal2
    * - netlist
      - ``minv.v``
      - flat, with scan chains, clock tree and fill
@@ -44,14 +44,15 @@ came from. ``make check-lef`` holds the abstract to the rules of this document.
 
 The timing models hold the block's 5% derates in their setup and hold checks, but their clock-to-output arcs
 are nominal. The chip must apply its own cell derate to the block's arcs. It then reads the boundary within
-2.3 ps of flat timing (``runs/07-views.rst``). Without it, late arcs read about 5% short and early arcs 5%
+3.1 ps of the routed boundary at every corner (release 2.0's layout, ``runs/11-revision-2-closure.rst``;
+release 1.0's read it within 2.3 ps, ``runs/07-views.rst``). Without it, late arcs read about 5% short and early arcs 5%
 long.
 
 Placement and keep-out
 ----------------------
 
-The block is a rectangle of 2,444.16 x 1,629.18 um with its origin at the south-west corner. The south-east
-corner from x = 1,710.72 um and up to y = 570.78 um is a keep-out for the baseband's ADC clock PLL: the block
+The block is a rectangle of 2,341.92 x 1,561.14 um with its origin at the south-west corner. The south-east
+corner from x = 1,639.20 um and up to y = 548.10 um is a keep-out for the baseband's ADC clock PLL: the block
 has no cell, wire or grid shape there, and its abstract has no obstruction there. The chip places the PLL in
 that corner and may route over it on its own layers. The block must not be rotated or mirrored, because its
 pins are placed by edge.
@@ -77,16 +78,16 @@ signals and its clock on Metal2 to Metal5 only.
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes (2.2 um on a 75.6 um pitch, VDD and VSS alternating, 32 of
-each), which the chip's TopMetal2 grid must strap. TopMetal2 belongs to the chip, and the block has no shape
+The block's supply pins are its TopMetal1 stripes (2.2 um on a 75.6 um pitch, VDD and VSS alternating, 30 of
+VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belongs to the chip, and the block has no shape
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
-so the chip joins the supply pins from its straps through TopVia2. Power in the sustained workload is 62.0 mW
-at the typical corner, 22.3 mW of it in the SRAMs (run 11).
+so the chip joins the supply pins from its straps through TopVia2. Power in the sustained workload is 62.2 mW
+at the typical corner, 22.3 mW of it in the SRAMs (run 26).
 
-The sign-off figure of 0.107% (1.28 mV, run 11) feeds each rail over its 32 TopMetal1 pin shapes, as the
+The sign-off figure of 0.112% (1.35 mV, run 26) feeds each rail over its TopMetal1 pin shapes, as the
 sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin densely. A coarser chip
 grid feeds each pin only where a strap crosses it. ``make ir-feed`` runs the sign-off's drop analysis with horizontal TopMetal2 straps at three
-pitches, and with the pins fed at their north and south ends alone, on the layout of run 11:
+pitches, and with the pins fed at their north and south ends alone, on the layout of run 26:
 
 .. list-table:: Static drop inside the block, worst of VDD and VSS
    :header-rows: 1
@@ -95,20 +96,20 @@ pitches, and with the pins fed at their north and south ends alone, on the layou
      - points per net
      - drop
    * - every TopMetal1 pin along its length (sign-off)
-     - 32 pins
-     - 0.107% (1.28 mV)
+     - 30 and 31 pins
+     - 0.112% (1.35 mV)
    * - TopMetal2 straps at a 100 um pitch
-     - 452
-     - 0.109% (1.31 mV)
+     - 435 and 451
+     - 0.116% (1.40 mV)
    * - straps at a 200 um pitch
-     - 226
-     - 0.118% (1.41 mV)
+     - 213 and 221
+     - 0.114% (1.36 mV)
    * - straps at a 400 um pitch
-     - 118
-     - 0.149% (1.79 mV)
+     - 111 and 115
+     - 0.140% (1.68 mV)
    * - the north and south ends of each pin only
-     - 64
-     - 0.349% (4.19 mV)
+     - 60 and 62
+     - 0.367% (4.40 mV)
 
 Even the ends-only feed leaves the chip most of the 3% limit. The straps are taken as ideal sources, and their own resistance and the straps' offset are
 left to the chip's analysis.
@@ -118,7 +119,7 @@ Clock and timing
 
 ``clk`` is one clock of 8.333 ns in ``func`` and ``bist`` and 40 ns in ``shift``, closed against an
 ``sg13g2_buf_8`` driving it. The block's insertion delay, from ``clk`` to the registers' clock pins midway
-between early and late arrival, was measured by ``make check-clocks`` on the layout of run 11:
+between early and late arrival, was measured by ``make check-clocks`` on the layout of run 26:
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -128,19 +129,19 @@ between early and late arrival, was measured by ``make check-clocks`` on the lay
      - spread
      - SRAM clock pins, min / max
    * - slow (1.08 V, 125 C)
-     - 1.545 / 1.782 / 1.942
-     - 0.396
-     - 0.795 / 1.046
+     - 1.761 / 1.905 / 2.033
+     - 0.272
+     - 0.938 / 1.193
    * - typical (1.2 V, 25 C)
-     - 0.945 / 1.103 / 1.233
-     - 0.288
-     - 0.495 / 0.695
+     - 1.092 / 1.176 / 1.293
+     - 0.200
+     - 0.572 / 0.754
    * - fast (1.32 V, -40 C)
-     - 0.603 / 0.711 / 0.829
-     - 0.226
-     - 0.323 / 0.485
+     - 0.685 / 0.753 / 0.884
+     - 0.199
+     - 0.361 / 0.500
 
-The SRAMs' clock pins are clocked early on purpose, 0.737 to 0.987 ns before the registers' mean at the
+The SRAMs' clock pins are clocked early on purpose, 0.712 to 0.967 ns before the registers' mean at the
 slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
 registers:
 
@@ -164,12 +165,14 @@ registers:
      - 4.2
 
 ``rst_n`` is asynchronous; the block synchronizes it. ``test_mode`` and ``scan_en`` are static in ``func``
-and ``bist`` and must be low there.
+and ``bist`` and must be low there. ``scan_en`` changes only in the scan test on the 40 ns tester clock: the
+layout gave its paths four core periods, and ``shift`` signs them off at 40 ns with no exception, so the chip
+must not switch ``scan_en`` while ``clk`` runs at 8.333 ns.
 
 Test
 ----
 
-Scan is full, on eight chains of 903 or 904 flops, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high.
+Scan is full, on eight chains of 829 or 830 flops, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high.
 Every register group with a load enable sits behind an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
 The BIST controller drives the SRAMs through the ``bist_*`` bus on the core clock. It enters BIST with the
 stream idle, since tones in flight and a packet being loaded are dropped. If edge e samples the change of

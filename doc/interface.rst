@@ -354,7 +354,8 @@ Test ports
 ``scan_en`` and ``test_mode`` drive the scan flops, the clock gates' test enables and the reset bypass
 directly, without port registers. ``scan_in[k]`` feeds the first flop of chain k and ``scan_out[k]`` comes from
 its last. In the RTL the scan chains do not exist yet and ``scan_out`` is zero. In ``func`` and ``bist``
-modes ``scan_en`` and ``test_mode`` are low.
+modes ``scan_en`` and ``test_mode`` are low. In ``shift`` ``test_mode`` is high, and ``scan_en`` is high to shift
+and low to capture, on the tester's clock of 40 ns; it changes in no other mode.
 
 Throughput figures
 ------------------

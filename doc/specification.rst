@@ -449,21 +449,34 @@ and the fast corner, both with 5% derates early and late on cells and nets.
      - 1
      - 8.333
    * - ``shift``
-     - 1
+     - free: 1 to shift, 0 to capture
      - 1
      - 0
      - 40
 
+``shift`` is the scan test at the tester's clock: ``scan_en`` is left free there, so shift, capture and every
+path from ``scan_en`` itself are timed at 40 ns with no exception. ``func`` and ``bist`` hold it at 0. Synthesis
+and layout time all three modes at once with the merged constraints at 8.333 ns, where ``scan_en`` is free
+and its paths get four periods (33.3 ns) with hold at the launch edge. That bound holds because ``scan_en``
+changes only in the scan test, whose clock is 40 ns, and sign-off's ``shift`` mode checks every such path
+against those 40 ns with nothing relaxed; the per-mode constraints that sign-off reads carry no exception on
+``scan_en``. Timed over one period instead, the layout built the ``scan_en`` tree and the paths behind it for a
+speed that no mode asks of them, and missed global route by 0.32 ns (``runs/11-revision-2-closure.rst``).
+
 Every register group with a load enable sits behind ``minv_clock_gate`` (``sg13g2_slgcp_1``), whose test
-enable is ``scan_en``. Scan is full, on eight chains balanced within one flop, stitched by placement. The
-reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
+enable is ``scan_en``. Scan is full, on eight chains balanced within one flop, stitched by place after
+placement and again in the built clock tree's order after the tree, so that most hops join flops of one leaf
+net. The reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
 
 The macros' clock pins are on the same tree as the registers and are clocked early. The 2P bank's read
 path sets the offset: DOUT is 6.64 ns after its clock at a typical load, 6.97 ns with the 5% derate, so
 with 0.25 ns of uncertainty and about 0.15 ns of register setup a clock at the mean arrival leaves 0.96 ns
 for the DOUT wire. An offset of 0.6 to 1.0 ns gives 1.6 to 2.0 ns, and also covers most of the macros'
 input hold (0.92 to 1.01 ns at the slow corner with a 0.19 ns clock slew, 0.34 ns at the fast one). Every
-macro input keeps more than 5 ns of setup slack with the offset.
+macro input keeps more than 5 ns of setup slack with the offset. The layout aims each branch at 0.85 ns,
+near the top of the window, so that the offset and a flop's clock-to-output cover the inputs' hold with
+few delay cells; each delay cell on a branch takes the size that lands nearest that aim without passing
+0.9 ns, at the clock tree step and again at the ECO.
 
 Floorplan
 ---------
@@ -548,11 +561,14 @@ latency is 73 cycles.
 Release 1.0 placed about 64,000 cells, because every renormalizer member had a shift and round of its own
 (about 430 cells a member). Revision 2 shares seven shift-and-round units among the 59 members and the
 packer's results, and synthesizes to 37,930 cells against 51,363. The planned size is corrected to the
-measured one: about 45,000 cells at placement and about 50,000 after the clock tree, hold repair and global
-route, half again the first estimate of 33,000. That estimate left out the renormalizers and the cells that
-layout adds. Repair buffers are a fifth of the placed cells (8,816), most of them on the ``scan_en`` net, on
-the tie cells' nets of the unreset flops and on the BIST bus; the clock tree adds about 2,800 and hold repair
-about 1,400.
+measured one of release 2.0 (run 26): 44,958 cells at placement, 48,152 after the clock tree and 49,443 after
+the ECO, half again the first estimate of 33,000. That estimate left out the renormalizers and the cells that
+layout adds. Of the 49,443, 35,443 are logic (6,408 flops and 180 clock gates among them), 7,545 repair
+buffers (999 of them the planned ``scan_en`` tree), 2,857 the clock tree, 1,575 hold cells, 1,547 tie cells,
+415 flop copies and their inverters, and 61 antenna diodes. The repair cells were taken back at their causes:
+tie cells placed by their loads, the ``scan_en`` tree planned by place and kept from the repairs, the chains
+stitched again in the built tree's order and the SRAM branches sized at the tree step. The release 1.0 flow
+gives 51,888 cells on the same netlist and outline (``runs/11-revision-2-closure.rst``).
 
 Verification
 ------------
