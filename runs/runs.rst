@@ -206,3 +206,102 @@ standard-cell area without the macros (975,323 um2 in every run).
      -
      -
      - ``10-revision-2.rst``
+   * - 18
+     - 6
+     - run 17's flow adopted: tie cells by place, planned ``scan_en`` tree, chains in clock-tree order, ``scan_en`` at four periods in the merged constraints and timed at 40 ns in ``shift``; to the GDS and a whole sign-off
+     - 44,958 placed, 49,645 after the ECO
+     - +0.317 (sign-off)
+     - 0.00
+     - +0.112 (sign-off)
+     -
+     - 0
+     - 837,870
+     - ``11-revision-2-closure.rst``
+   * - 19
+     - 6
+     - as run 18 with ``scan_en`` over one period, to global route
+     - 44,932 placed, 48,614 routed
+     - -0.32 (global route)
+     - -2.23
+     - +0.05
+     - 
+     - 
+     - 
+     - ``11-revision-2-closure.rst``
+   * - 20
+     - 6
+     - as run 18 with a copy of each BIST bus register at each macro that it drives; not adopted
+     - 44,738 placed, 49,814 after the ECO
+     - +0.27
+     - 0.00
+     - +0.13
+     - 
+     - 0
+     - 
+     - ``11-revision-2-closure.rst``
+   * - 21
+     - 6
+     - run 20 with the SRAM branches' delay cells tuned at the tree step; not adopted
+     - 50,210 after the ECO
+     - +0.29
+     - 0.00
+     - +0.09
+     - 
+     - 0
+     - 
+     - ``11-revision-2-closure.rst``
+   * - 22
+     - 6
+     - run 18 with the delay cells tuned at the tree step toward 0.7 ns
+     - 49,645 after the ECO
+     - +0.36
+     - 0.00
+     - +0.14
+     - 
+     - 0
+     - 
+     - ``11-revision-2-closure.rst``
+   * - 23
+     - 6
+     - run 21 aiming the branches at 0.85 ns; not adopted
+     - 50,719 after the ECO
+     - +0.36
+     - 0.00
+     - +0.10
+     - 
+     - 0
+     - 
+     - ``11-revision-2-closure.rst``
+   * - 24
+     - 6
+     - run 22 aiming the branches at 0.85 ns; four SRAM clock pins over 1.0 ns early
+     - 49,237 after the ECO
+     - +0.35
+     - 0.00
+     - +0.14
+     - 
+     - 0
+     - 
+     - ``11-revision-2-closure.rst``
+   * - 25
+     - 6
+     - each delay cell sized nearest 0.85 ns without passing 0.9 ns; a whole sign-off
+     - 48,152 after the tree, 49,442 after the ECO
+     - +0.200 (sign-off)
+     - 0.00
+     - +0.090 (sign-off)
+     - none over raw capacity
+     - 0
+     - 836,630
+     - ``11-revision-2-closure.rst``
+   * - 26
+     - 6
+     - the ECO's repairs 5% under the capacitance and slew limits; a whole sign-off, all checks but the record pass
+     - 49,443 after the ECO
+     - +0.231 (sign-off)
+     - 0.00
+     - +0.089 (sign-off)
+     - none over raw capacity (935 edges over adjusted)
+     - 0
+     - 836,680
+     - ``11-revision-2-closure.rst``
