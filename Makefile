@@ -144,10 +144,12 @@ equivalence: $(EQUIV_DIR)/verdict
 early: $(LAYOUT_DIR)/5_placed.odb
 	signoff run signoff/minv.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)
 
-# CI stops at placement, so the scan shift runs on the placed netlist and its chains
-ci-flow: CHECK_NETLIST = $(LAYOUT_DIR)/5_placed.v
+# CI stops at placement, so the scan shift runs on the placed netlist, in a make of its own so that its
+# database is the placed one too. The chain list is the last built stage's (the clock tree stitches the
+# chains again), so on a build past placement the order check fails it, as it must.
 ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout check-fanout-bad \
-  check-scan check-scan-bad
+  check-scan-bad check-scan-order-bad
+	$(MAKE) check-scan CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
 
 ci: ci-flow equivalence early
 

@@ -16,11 +16,11 @@ CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P
 
 .PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes \
   checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad check-clones-bad
+  placed-classes-bad check-clones-bad check-scan-order-bad
 
 checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
 checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad check-clones-bad
+  placed-classes-bad check-clones-bad check-scan-order-bad
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -98,6 +98,13 @@ check-latency-bad: | $(CHECKS_DIR)
 check-scan: $(CHECK_NETLIST:.v=.odb) | $(CHECKS_DIR)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  --simulate "$(CHECK_SIMULATE)" --out $(CHECKS_DIR)/scan $(call report_to,scan)
+
+# chain 0 of the list names its two flops in the other order than the netlist stitches them, with the
+# right count, so that only the order check can fail it (on the netlist of check-scan-bad)
+check-scan-order-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_shift.py --order-only --netlist tests/cases/netlist_bad/minv.v \
+	  --chains tests/cases/chains_order_bad/scan_chains.txt --simulate none --out $(CHECKS_DIR)/scan_order_bad \
+	  $(call expect_failure,scan_order_bad,^FAIL 1 chains listed out of netlist order: 0$$)
 
 # chain 5 of the list has three flops, the netlist's chain 5 two
 check-scan-bad: | $(CHECKS_DIR)

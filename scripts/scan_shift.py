@@ -13,8 +13,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 BENCH = os.path.join(HERE, "..", "tests", "scan", "minv_scan_tb.sv")
 
 
-def read_chains(path):
-    """[(chain, length)] of a chain list, each header's count checked against its flops."""
+def read_chains(path, orders=None):
+    """[(chain, length)] of a chain list, each header's count checked against its flops; orders, when
+    given, takes each chain's flops in their listed order."""
     chains = []
     flops = []
     with open(path) as text:
@@ -28,6 +29,8 @@ def read_chains(path):
             elif line.startswith("  ") and line.strip() and chains:
                 chains[-1][2] += 1
                 flops.append(line.strip())
+                if orders is not None:
+                    orders.setdefault(chains[-1][0], []).append(line.strip())
             elif line.strip():
                 raise ValueError("%s:%d: unparsed line" % (path, number))
     if len(chains) != CHAINS:
@@ -38,6 +41,68 @@ def read_chains(path):
     if len(set(flops)) != len(flops):
         raise ValueError("%s: a flop stands on two chains" % path)
     return [(chain, length) for chain, length, _ in chains]
+
+
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
+
+
+def netlist_chains(path):
+    """{chain: [flops]} as the netlist stitches them: from scan_in[k] through repeaters to a scan data
+    pin, from that flop's Q to the next, until scan_out[k]."""
+    with open(path) as source:
+        text = source.read()
+    loads = {}
+    outputs = {}
+    for master, name, body in INSTANCE.findall(text):
+        if master in ("module", "input", "output", "wire"):
+            continue
+        name = name.lstrip("\\")
+        for pin, net in PIN.findall(body):
+            net = net.strip()
+            if pin in ("Q", "X", "Y"):
+                outputs[(name, pin)] = net
+            elif not net.startswith("{"):
+                loads.setdefault(net, []).append((name, master, pin))
+    for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
+        loads.setdefault(net, []).append((port, "assign", "A"))
+        outputs[(port, "X")] = port
+
+    def next_stop(net, chain):
+        """The flop whose scan data the net reaches through repeaters, or the chain's scan output."""
+        nets = [net]
+        found = []
+        seen = set()
+        while nets:
+            current = nets.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == "scan_out[%d]" % chain:
+                found.append(("end", None))
+            for name, master, pin in loads.get(current, []):
+                if pin == "SCD":
+                    found.append(("flop", name))
+                elif REPEATER.match(master) or master == "assign":
+                    out = outputs.get((name, "X")) or outputs.get((name, "Y"))
+                    if out:
+                        nets.append(out)
+        if len(found) != 1:
+            raise ValueError("chain %d: %s reaches %d scan inputs or ends" % (chain, net, len(found)))
+        return found[0]
+
+    chains = {}
+    for chain in range(CHAINS):
+        order = []
+        kind, name = next_stop("scan_in[%d]" % chain, chain)
+        while kind == "flop":
+            if name in order or len(order) > 100000:
+                raise ValueError("chain %d: loops at %s" % (chain, name))
+            order.append(name)
+            kind, name = next_stop(outputs.get((name, "Q"), ""), chain)
+        chains[chain] = order
+    return chains
 
 
 def gate_files(netlist, bench):
@@ -78,12 +143,27 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--simulate", required=True, help="command that compiles and runs a simulation")
     parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--order-only", action="store_true", help="compare the list with the netlist only")
     arguments = parser.parse_args()
 
+    listed = {}
     try:
-        chains = read_chains(arguments.chains)
+        chains = read_chains(arguments.chains, listed)
+        stitched = netlist_chains(arguments.netlist)
     except (ValueError, OSError) as error:
         sys.exit("FAIL %s" % error)
+    unequal = [chain for chain, _ in chains if listed.get(chain, []) != stitched.get(chain)]
+    for chain in unequal:
+        print("scan: chain %d lists %d flops, the netlist stitches %d; they part at position %d" % (
+            chain, len(listed.get(chain, [])), len(stitched[chain]),
+            next((i for i, (a, b) in enumerate(zip(listed.get(chain, []), stitched[chain])) if a != b),
+                 min(len(listed.get(chain, [])), len(stitched[chain])))))
+    if unequal:
+        print("FAIL %d chains listed out of netlist order: %s" % (len(unequal), " ".join(map(str, unequal))))
+    if arguments.order_only:
+        if not unequal:
+            print("PASS %d chains listed in netlist order" % CHAINS)
+        return 1 if unequal else 0
 
     plusargs = ["+chain%d=%d" % chain for chain in chains]
     status, lines, log = simulate(arguments.simulate, plusargs, arguments.netlist, BENCH, arguments.out, "scan_shift")
@@ -95,11 +175,14 @@ def main():
     if bad:
         print("FAIL %d chains do not shift, see %s" % (len(bad), log))
         return 1
+    if unequal:
+        return 1
     if status != 0 or len(results) != CHAINS:
         print("FAIL the simulation ended with status %d and %d of %d chain results, see %s"
               % (status, len(results), CHAINS, log))
         return 1
-    print("PASS %d chains of %s flops shift at 40 ns" % (CHAINS, "/".join(str(length) for _, length in chains)))
+    print("PASS %d chains of %s flops shift at 40 ns, listed in netlist order"
+          % (CHAINS, "/".join(str(length) for _, length in chains)))
     return 0
 
 
