@@ -223,3 +223,12 @@ the end.
      - Not adopted; the bus keeps one register a bit and its repeater trees, which give the delay that the
        hold asks for. One register per bank in the RTL would meet the same hold, so the RTL is unchanged.
      - runs 20, 21 and 23 in ``runs/11-revision-2-closure.rst``
+   * - DR-19
+     - The scan check shifted each chain through and compared its length only, so a chain list in another
+       order than the netlist's stitching passed (the placed netlist against the list that the clock tree
+       step wrote after restitching, found when CI ran the scan check on the placed netlist).
+     - medium
+     - ``scripts/scan_shift.py`` traces every chain in the netlist from ``scan_in`` to ``scan_out`` and fails a
+       list that differs from it.
+     - ``make check-scan-order-bad`` (chain 0's flops listed the other way round, must fail); ``make
+       check-scan`` on the release layout passes

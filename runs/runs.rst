@@ -305,3 +305,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 836,680
      - ``11-revision-2-closure.rst``
+   * - 27
+     - 6
+     - release 2.0: commit f72b16b from a fresh clone, ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS, 30 passed, both)
+     - 49,443 after the ECO
+     - +0.231 (sign-off)
+     - 0.00
+     - +0.089 (sign-off)
+     - none over raw capacity
+     - 0
+     - 836,680
+     - ``12-release-2.rst``

@@ -15,16 +15,18 @@ chains stitched again in the built clock tree's order, and SRAM clock branches s
 
 ![routed layout of release 2.0](doc/images/minv_rev2_routed.png)
 
-*The routed layout of release 2.0 (run 26, rebuilt byte for byte by the release run 27), drawn from its GDS
+*The routed layout of release 2.0 (run 26; the release run 27 rebuilt its GDS, equal but for the dates), drawn from the GDS
 by `make routed-picture`: the input banks (IB) face the datapath channel in the north, the output banks (OB)
 face channel S west of the keep-out, and the east region above the keep-out holds the reciprocal, packer,
 read port and BIST bus.*
 
-**Release 2.0** is signed off: from a clean checkout, `make signoff` rebuilds every stage to the GDS and
-the sign-off command (`signoff`, installed on the machine) gives **SIGNOFF PASS**, with the project's own
-checks passing, and `signoff run signoff/minv.toml --release` on the same build passes. The release record
-(`runs/12-release-2.rst`) names the commit, the run and the time taken. Only a run of that command that ends
-in SIGNOFF PASS is signed off. The figures below come from run 26, whose layout the release run rebuilt.
+**Release 2.0 is commit f72b16b.** From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
+**SIGNOFF PASS** (30 passed) in 11 min 58 s, with the project's own checks passing; `make views` wrote the
+hand-off views, and `signoff run signoff/minv.toml --release` on the same build gave `SIGNOFF PASS minv: 30
+passed; not applicable: frozen, rebuilt, levels, faults` (run 27, `runs/12-release-2.rst`). Only a run of
+that command that ends in SIGNOFF PASS is signed off. The figures below come from run 26, whose routed
+database run 27 rebuilt byte for byte.
 
 ## Release 2.0: targets and measured results
 
