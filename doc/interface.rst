@@ -322,8 +322,8 @@ in cycles ``e + 1`` and ``e + 2``, the macros' BIST_EN pins change at edge ``e +
 cycle ``e + 3``. The BIST controller therefore keeps ``bist_men`` low at the edge that samples the change and
 at the two edges after it; a request in that window is dropped. While ``bist_en`` is high the stream input,
 sequencer, pipeline, writer and read port are held in their reset state, with ``s_axis_tready`` low and
-``eq_rdata`` zero. When it falls they start again as after a reset. The banks' contents are undefined after
-BIST.
+``eq_rdata`` zero. When it falls they start again as after a reset. The banks keep what the BIST session
+left in them.
 
 Where requests meet
 -------------------

@@ -423,6 +423,37 @@ other. The input banks' single port is shared, and the tone read always has it, 
 are tied to 1. Every DOUT pin goes straight into a register placed at its macro, because DOUT is slow at the
 slow corner (5.15 ns for the 1P bank and 6.64 ns for the 2P bank at a typical load).
 
+Output bank reads
+~~~~~~~~~~~~~~~~~
+
+Port B of an output bank reads only when its word may have changed, because a read costs 36.0 pJ at the
+typical corner and the equalizer holds each address for many cycles. Each bank keeps the word that port B
+last read in its address register, which loads only with a read, and a stale flag. In every cycle it
+compares the applied word, the read port's ``{read_half, read_addr}``, with that word, and its own port A
+registers (the write enable and address that the macro takes at the next edge) with it too. Port B reads at
+the next edge, with MEN and REN both high, when the applied word differs, when port A writes the held word
+at that edge, or when the stale flag is set. Otherwise MEN and REN are both low and the read data register
+keeps its word. The flag is set by every reset, and so after BIST, since the read port is held in reset
+there, and by a needed read that falls in the BIST switch's window of low enables.
+
+The half is part of the applied word, so a packet that joins the list under a held ``eq_addr`` gets a read.
+The write is taken from the bank's own port A registers and not from the sequencer's write register, which is
+a cycle ahead of them. A write at the same macro edge as a read therefore makes a second read at the next
+edge, and a write one edge after a read is compared against the address register, which still holds that
+word. Every sample of ``eq_rdata`` then equals what a read in every cycle would give. The word at a held
+address changes only through port A, every such write is followed by a read that lands after it, and the
+only sample that differs is the one that the interface leaves undefined, a read at the edge of its write.
+Every outcome of the interface's table of where requests meet is unchanged.
+
+The read data register loads only in the cycle after a read of its bank, a functional read or a BIST read of
+port B, and ``eq_rdata`` loads each bank's slice in the cycle after that. The kit's behavioural model holds
+B_DOUT while the port is disabled, but its Liberty gives B_DOUT an arc from B_CLK at every edge with no
+condition and the datasheet does not state a hold, so the design relies on its own register.
+
+The decision runs from the read port's address register, not from the pins, so the equalizer address budget
+(3.8 ns in) is unchanged. The address register and the read enable at the macro are loaded by it and drive
+the macro's pins directly, as before.
+
 Clocks, modes and resets
 ------------------------
 
@@ -464,7 +495,14 @@ against those 40 ns with nothing relaxed; the per-mode constraints that sign-off
 speed that no mode asks of them, and missed global route by 0.32 ns (``runs/11-revision-2-closure.rst``).
 
 Every register group with a load enable sits behind ``minv_clock_gate`` (``sg13g2_slgcp_1``), whose test
-enable is ``scan_en``. Scan is full, on eight chains balanced within one flop, stitched by place after
+enable is ``scan_en``. Registers whose data stand still most of the time are gated by their load condition:
+the stream data register by a transfer, the output banks' port B address by a read, their read data by a
+functional or BIST read of port B, ``eq_rdata`` by the cycle after a read, the input and output banks' port
+A address by a request, and the BIST bus by the sampled ``bist_en``, the switch's window of low enables and
+the settling cycle after it. That last enable opens from the edge after ``bist_en`` is first sampled high,
+before the first legal request at edge ``e + 3``, and stays open through the read returns of a request just
+before the exit. The register that samples ``bist_en`` and the switch registers stay on the free clock,
+since a gate that they open could never open. Scan is full, on eight chains balanced within one flop, stitched by place after
 placement and again in the built clock tree's order after the tree, so that most hops join flops of one leaf
 net. The reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
 

@@ -82,6 +82,7 @@ module minv
   logic eq_read_half;
   logic [7:0] eq_read_addr;
   logic [127:0] eq_read_data;
+  logic [3:0] eq_read_fresh;
   logic list_error;
 
   logic in_force_low;
@@ -103,6 +104,7 @@ module minv
   logic [31:0] out_bist_din;
   logic [31:0] out_bist_bm;
   logic out_bist_capture_a;
+  logic out_bist_capture_b;
   logic [127:0] out_bist_data_a;
 
   logic tone_read;
@@ -234,6 +236,7 @@ module minv
     .read_half(eq_read_half),
     .read_addr(eq_read_addr),
     .read_data(eq_read_data),
+    .read_fresh(eq_read_fresh),
     .force_low(out_force_low),
     .bist_en(out_bist_en),
     .bist_men_a(out_bist_men_a),
@@ -244,6 +247,7 @@ module minv
     .bist_din(out_bist_din),
     .bist_bm(out_bist_bm),
     .bist_capture_a(out_bist_capture_a),
+    .bist_capture_b(out_bist_capture_b),
     .bist_data_a(out_bist_data_a),
     .word1_write(word1_write),
     .word1_tone(word1_tone),
@@ -259,6 +263,7 @@ module minv
     .read_half(eq_read_half),
     .read_addr(eq_read_addr),
     .read_data(eq_read_data),
+    .read_fresh(eq_read_fresh),
     .join_valid(join_valid),
     .join_half(join_half),
     .join_last_tone(join_last_tone),
@@ -300,6 +305,7 @@ module minv
     .out_din(out_bist_din),
     .out_bm(out_bist_bm),
     .out_capture_a(out_bist_capture_a),
+    .out_capture_b(out_bist_capture_b),
     .out_data_a(out_bist_data_a),
     .out_data_b(eq_read_data)
   );

@@ -37,11 +37,14 @@ module minv_bist (
   output logic [31:0] out_din,
   output logic [31:0] out_bm,
   output logic out_capture_a,
+  output logic out_capture_b,
   input  logic [127:0] out_data_a,
   input  logic [127:0] out_data_b
 );
 
   logic en_q;
+  logic bus_open;
+  logic bus_clk;
   logic [2:0] sel_q;
   logic port_q;
   logic [8:0] addr_q;
@@ -71,22 +74,39 @@ module minv_bist (
   logic dout_clk;
   logic [63:0] dout_next;
 
-  // north port registers
+  // north port registers. The bist_en register and the switch registers stay on the free clock,
+  // since they open the bus gate; the bus loads from the edge after bist_en is first sampled high
+  // until the read returns after the exit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en_q <= 1'b0;
+    end else begin
+      en_q <= bist_en;
+    end
+  end
+
+  assign bus_open = en_q | in_force_low | in_settling | out_force_low | out_settling | ~rst_n;
+
+  minv_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(bus_open),
+    .test_enable(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
       ren_q <= 1'b0;
     end else begin
-      en_q <= bist_en;
       men_q <= bist_men;
       wen_q <= bist_wen;
       ren_q <= bist_ren;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     sel_q <= bist_sel;
     port_q <= bist_port;
     addr_q <= bist_addr;
@@ -178,6 +198,7 @@ module minv_bist (
       read3 <= 1'b0;
       in_capture <= 1'b0;
       out_capture_a <= 1'b0;
+      out_capture_b <= 1'b0;
       source <= 12'd0;
     end else begin
       read1 <= ren_q & (in_request | out_request);
@@ -185,13 +206,14 @@ module minv_bist (
       read3 <= read2;
       in_capture <= read1 & ~read1_sel[2];
       out_capture_a <= read1 & read1_sel[2] & ~read1_port;
+      out_capture_b <= read1 & read1_sel[2] & read1_port;
       source[3:0] <= {4{read2 & ~read2_sel[2]}} & (4'd1 << read2_sel[1:0]);
       source[7:4] <= {4{read2 & read2_sel[2] & ~read2_port}} & (4'd1 << read2_sel[1:0]);
       source[11:8] <= {4{read2 & read2_sel[2] & read2_port}} & (4'd1 << read2_sel[1:0]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     read1_sel <= sel_q;
     read1_port <= port_q;
     read2_sel <= read1_sel;

@@ -44,6 +44,7 @@ module minv_in_banks (
     logic men_q;
     logic wen_q;
     logic ren_q;
+    logic addr_clk;
     logic [7:0] addr_q;
     logic din_clk;
     logic [63:0] din_q;
@@ -67,7 +68,14 @@ module minv_in_banks (
       end
     end
 
-    always_ff @(posedge clk) begin
+    minv_clock_gate u_addr_gate (
+      .clk(clk),
+      .enable(read_slot ? read_valid : write_here),
+      .test_enable(scan_en),
+      .gated_clk(addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
       addr_q <= read_slot ? {read_half, read_tone} : {write_half, write_tone};
     end
 

@@ -12,6 +12,7 @@ module minv_out_banks (
   input  logic read_half,
   input  logic [7:0] read_addr,
   output logic [127:0] read_data,
+  output logic [3:0] read_fresh,
 
   input  logic force_low,
 
@@ -24,6 +25,7 @@ module minv_out_banks (
   input  logic [31:0] bist_din,
   input  logic [31:0] bist_bm,
   input  logic bist_capture_a,
+  input  logic bist_capture_b,
   output logic [127:0] bist_data_a,
 
   output logic word1_write,
@@ -41,26 +43,30 @@ module minv_out_banks (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic a_men_q;
-    logic [8:0] a_addr_q;
     logic a_din_clk;
+    logic [8:0] a_addr_q;
     logic [31:0] a_din_q;
-    logic b_men_q;
+    logic [8:0] read_word;
+    logic written;
+    logic read_needed;
+    logic b_addr_clk;
+    logic b_read_q;
     logic [8:0] b_addr_q;
+    logic b_stale_q;
+    logic b_loaded_q;
+    logic b_fresh_q;
+    logic b_dout_clk;
     logic [31:0] b_dout_q;
     logic a_dout_clk;
     logic [31:0] a_dout_q;
 
-    // port A write register at the macro
+    // port A write registers at the macro
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         a_men_q <= 1'b0;
       end else begin
         a_men_q <= write_valid & ~force_low;
       end
-    end
-
-    always_ff @(posedge clk) begin
-      a_addr_q <= {write_half, write_tone, write_word};
     end
 
     minv_clock_gate u_din_gate (
@@ -71,24 +77,51 @@ module minv_out_banks (
     );
 
     always_ff @(posedge a_din_clk) begin
+      a_addr_q <= {write_half, write_tone, write_word};
       a_din_q <= write_word ? out_words[128 + 32*bank +: 32] : out_words[32*bank +: 32];
     end
 
-    // port B reads every cycle for the equalizer
+    // Port B reads only when the applied word differs from the one it last read, or that word
+    // was written since. The write is taken from this bank's own port A registers, so a write at
+    // the same macro edge as a read forces the next read too.
+    assign read_word = {read_half, read_addr};
+    assign written = a_men_q & (a_addr_q == b_addr_q);
+    assign read_needed = b_stale_q | written | (read_word != b_addr_q);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        b_men_q <= 1'b0;
+        b_read_q <= 1'b0;
+        b_stale_q <= 1'b1;
+        b_loaded_q <= 1'b0;
+        b_fresh_q <= 1'b0;
       end else begin
-        b_men_q <= ~force_low;
+        b_read_q <= read_needed & ~force_low;
+        b_stale_q <= read_needed & force_low;
+        b_loaded_q <= b_read_q;
+        b_fresh_q <= b_loaded_q;
       end
     end
 
-    always_ff @(posedge clk) begin
-      b_addr_q <= {read_half, read_addr};
+    minv_clock_gate u_b_addr_gate (
+      .clk(clk),
+      .enable(read_needed),
+      .test_enable(scan_en),
+      .gated_clk(b_addr_clk)
+    );
+
+    always_ff @(posedge b_addr_clk) begin
+      b_addr_q <= read_word;
     end
 
-    // DOUT capture registers, straight from the pins
-    always_ff @(posedge clk) begin
+    // read data register, loaded after a functional read or a BIST read of port B
+    minv_clock_gate u_b_dout_gate (
+      .clk(clk),
+      .enable(b_loaded_q | bist_capture_b),
+      .test_enable(scan_en),
+      .gated_clk(b_dout_clk)
+    );
+
+    always_ff @(posedge b_dout_clk) begin
       b_dout_q <= b_dout[bank];
     end
 
@@ -106,9 +139,10 @@ module minv_out_banks (
     assign a_men[bank] = a_men_q;
     assign a_addr[bank] = a_addr_q;
     assign a_din[bank] = a_din_q;
-    assign b_men[bank] = b_men_q;
+    assign b_men[bank] = b_read_q;
     assign b_addr[bank] = b_addr_q;
     assign read_data[32*bank +: 32] = b_dout_q;
+    assign read_fresh[bank] = b_fresh_q;
     assign bist_data_a[32*bank +: 32] = a_dout_q;
   end
 
@@ -123,7 +157,7 @@ module minv_out_banks (
     .a_dout(a_dout[0]),
     .b_men(b_men[0]),
     .b_wen(1'b0),
-    .b_ren(1'b1),
+    .b_ren(b_men[0]),
     .b_addr(b_addr[0]),
     .b_din(32'd0),
     .b_bm(32'd0),
@@ -151,7 +185,7 @@ module minv_out_banks (
     .a_dout(a_dout[1]),
     .b_men(b_men[1]),
     .b_wen(1'b0),
-    .b_ren(1'b1),
+    .b_ren(b_men[1]),
     .b_addr(b_addr[1]),
     .b_din(32'd0),
     .b_bm(32'd0),
@@ -179,7 +213,7 @@ module minv_out_banks (
     .a_dout(a_dout[2]),
     .b_men(b_men[2]),
     .b_wen(1'b0),
-    .b_ren(1'b1),
+    .b_ren(b_men[2]),
     .b_addr(b_addr[2]),
     .b_din(32'd0),
     .b_bm(32'd0),
@@ -207,7 +241,7 @@ module minv_out_banks (
     .a_dout(a_dout[3]),
     .b_men(b_men[3]),
     .b_wen(1'b0),
-    .b_ren(1'b1),
+    .b_ren(b_men[3]),
     .b_addr(b_addr[3]),
     .b_din(32'd0),
     .b_bm(32'd0),

@@ -9,6 +9,7 @@ module minv_read_port (
   output logic read_half,
   output logic [7:0] read_addr,
   input  logic [127:0] read_data,
+  input  logic [3:0] read_fresh,
 
   input  logic join_valid,
   input  logic join_half,
@@ -43,11 +44,24 @@ module minv_read_port (
     addr_q <= eq_addr;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      eq_rdata <= '0;
-    end else begin
-      eq_rdata <= read_data;
+  // each bank's word loads the cycle after its read register. The gates also open in reset,
+  // because a simulation that starts in reset sees no falling edge of rst_n.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_data
+    logic data_clk;
+
+    minv_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_fresh[bank] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        eq_rdata[32*bank +: 32] <= '0;
+      end else begin
+        eq_rdata[32*bank +: 32] <= read_data[32*bank +: 32];
+      end
     end
   end
 

@@ -84,11 +84,11 @@ module minv_stream_in (
   logic [1:0] full_set;
   logic [1:0] full_clear;
 
-  // west port registers. Data loads only while s_axis_tready is high, so a beat
-  // that cannot be taken at once waits here for the loader.
+  // west port registers. Data loads only on a transfer, so a beat that cannot be
+  // taken at once waits here for the loader.
   minv_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(s_axis_tready),
+    .enable(s_axis_tready & s_axis_tvalid),
     .test_enable(scan_en),
     .gated_clk(beat_clk)
   );
