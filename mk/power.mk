@@ -1,0 +1,25 @@
+# power by class from a sign-off run's per-instance report
+SIGNOFF_OUT ?= build/signoff/minv
+POWER_DIR = $(SIGNOFF_OUT)/power
+POWER_NETLIST ?= $(LAYOUT_DIR)/9_eco.v
+POWER_CLONES ?= $(LAYOUT_DIR)/clones.txt
+POWER_BAD := tests/cases/power_bad
+
+.PHONY: power-classes check-power-classes-bad
+
+power-classes: $(POWER_DIR)/classes.txt
+	@awk 'NF == 0 { blank++ } blank < 2' $<
+
+$(POWER_DIR)/classes.txt $(POWER_DIR)/classes.rst $(POWER_DIR)/classes.tsv &: $(POWER_DIR)/instances.tsv \
+  $(SIGNOFF_OUT)/report.json $(POWER_NETLIST) $(POWER_CLONES) scripts/power_classes.py
+	$(PYTHON) scripts/power_classes.py --instances $(POWER_DIR)/instances.tsv --netlist $(POWER_NETLIST) \
+	  --clones $(POWER_CLONES) --report $(SIGNOFF_OUT)/report.json --rst $(POWER_DIR)/classes.rst \
+	  --tsv $(POWER_DIR)/classes.tsv > $(POWER_DIR)/classes.txt
+
+# a cut of the release 2.0 report in which line 12 ends early and line 40 has a switching power of NaN
+check-power-classes-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/power_classes.py --instances $(POWER_BAD)/instances.tsv --netlist $(POWER_BAD)/minv.v \
+	  --clones $(POWER_BAD)/clones.txt > $(CHECKS_DIR)/power_bad.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/power_bad.txt; \
+	  test $$status -eq 1 && grep -q 'instances.tsv: line 12: 3 fields, 6 expected$$' $(CHECKS_DIR)/power_bad.txt && \
+	  grep -q "instances.tsv: line 40: switching_w 'NaN' is not a number$$" $(CHECKS_DIR)/power_bad.txt && \
+	  echo "power_bad: fails on both lines, as it must"
