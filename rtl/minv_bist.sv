@@ -144,7 +144,7 @@ module minv_bist (
   assign in_request = en_q & men_q & ~sel_q[2] & ~in_force_low & ~in_settling;
   assign out_request = en_q & men_q & sel_q[2] & ~out_force_low & ~out_settling;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_men <= 4'd0;
       in_wen <= 1'b0;
@@ -191,7 +191,7 @@ module minv_bist (
   end
 
   // read return, DOUT captured at edge e + 3 and bist_dout loaded at e + 4
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       read1 <= 1'b0;
       read2 <= 1'b0;
