@@ -139,6 +139,31 @@ proc tune_macro_branch {inst target} {
     set cell [branch_driver $cell]
   }
   strengthen_macro_branch $inst $target
+  weaken_macro_branch $inst $target $top
+}
+
+# an sram that its branch still clocks earlier than the window's top gets a smaller leaf buffer,
+# the size that lands nearest the aim without passing the top
+proc weaken_macro_branch {inst target top} {
+  if {[macro_clock_early $inst] <= $top} {
+    return
+  }
+  set leaf [[[[$inst findITerm [lindex $::macro_clock_pins 0]] getNet] getFirstOutput] getInst]
+  set before [[$leaf getMaster] getName]
+  set best $before
+  set best_miss ""
+  foreach master [list $::cts_root_buffer {*}$::cts_buffers] {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    set early [macro_clock_early $inst]
+    set miss [expr {$early > $top ? 10 + $early - $top : abs($early - $target)}]
+    if {$best_miss eq "" || $miss < $best_miss} {
+      set best $master
+      set best_miss $miss
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $best]
+  puts [format "clock: %s from %s to %s for %s, %.3f ns early" [$leaf getName] $before $best \
+    [$inst getName] [macro_clock_early $inst]]
 }
 
 # markers that the router's report lists at the end of a route

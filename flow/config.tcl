@@ -77,7 +77,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_macro_buffer sg13g2_buf_8
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# leaves gather up to 8 sinks within 120 um: within 60 um the registers spread along the macros and
+# the lanes left 3.4 sinks a leaf, and the tree had 3,151 cells against 1,937
+set cts_cluster_diameter 120
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_offset {0.6 1.0}
 # the tree's steps aim this far inside the planned offset, since the routed tree and the ECO's

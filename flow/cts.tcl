@@ -74,20 +74,24 @@ estimate_parasitics -placement
 # srams nearer the clock pin than the planned offset allows get delay cells ahead of their leaf
 lassign $macro_clock_offset offset_low offset_high
 set register_mean [mean_clock_arrival clk slow]
-set index 0
-foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set leaf [[block] findInst clk_macros_leaf$index]
-  for {set step 0} {$step < $cts_delay_cells_max} {incr step} {
-    set early [expr {$register_mean - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}]
-    if {$early <= $offset_high - $macro_clock_guard} break
-    insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins [$leaf getName]/A] \
-      -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_net_
-    estimate_parasitics -placement
+# every delay cell takes load off the shared trunk and speeds up the other branches, so a second
+# pass sees the trunk as the first one left it
+for {set pass 0} {$pass < 2} {incr pass} {
+  set index 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set leaf [[block] findInst clk_macros_leaf$index]
+    for {set step 0} {$step < $cts_delay_cells_max} {incr step} {
+      set early [expr {$register_mean - [tcl::mathfunc::min {*}[macro_clock_arrivals $inst]]}]
+      if {$early <= $offset_high - $macro_clock_guard} break
+      insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins [$leaf getName]/A] \
+        -buffer_name clk_macros_delay${index}_ -net_name clk_macros_delay${index}_net_
+      estimate_parasitics -placement
+    }
+    # a delay cell can overshoot: the branch then gets faster cells before hold repair reads it
+    tune_macro_branch $inst $macro_clock_target
+    incr index
   }
-  # a delay cell can overshoot: the branch then gets faster cells before hold repair reads it
-  tune_macro_branch $inst $macro_clock_target
-  incr index
 }
 detailed_placement
 estimate_parasitics -placement
