@@ -166,3 +166,4 @@ signoff: gds timing
 include mk/views.mk
 include mk/units.mk
 include mk/power.mk
+include mk/read_bench.mk
