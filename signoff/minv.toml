@@ -52,3 +52,43 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # them out, so they run in a configuration of their own (minv_drc_extra.toml, runs/08-closure.rst)
 [decks]
 extra_rules = false
+
+# the project's own bench of the read port and the BIST bus; it counts for coverage and mutants
+[[extra_bench]]
+top = "minv_read_tb"
+files = ["tests/power/minv_read_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hold_write +seed=1", "+test=hold_write +seed=2", "+test=half_change", "+test=reset_hold",
+  "+test=bist_hold", "+test=bist_switch", "+test=bist_first", "+test=bist_portb", "+test=idle",
+  "+test=every_cycle"]
+
+# faults of the read rule and the gated BIST bus, each caught by the project's own bench
+[[fault]]
+patch = "tests/faults/read_register_without_bist.patch"
+command = "make bench-read"
+says = "FAIL test=bist_portb"
+
+[[fault]]
+patch = "tests/faults/bist_enable_gated.patch"
+command = "make bench-read"
+says = "FAIL test=bist_first"
+
+[[fault]]
+patch = "tests/faults/bus_opens_late.patch"
+command = "make bench-read"
+says = "FAIL test=bist_first"
+
+[[fault]]
+patch = "tests/faults/write_mark_from_sequencer.patch"
+command = "make bench-read"
+says = "FAIL test=hold_write"
+
+[[fault]]
+patch = "tests/faults/write_mark_cleared_by_read.patch"
+command = "make bench-read"
+says = "FAIL test=hold_write"
+
+# sustained workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 50
