@@ -46,6 +46,30 @@ report_clock_offset
 
 repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning
+
+# a buffer at every output whose net holds more than one buffer driving it: a flop that also feeds
+# logic or the next flop of its chain, or a hold cell, would meet the port, and sign-off wants a
+# buffer there. The cells move to a net of their own and the buffer drives the port's net.
+foreach port [[block] getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set name [string map {[ _ ] _} [$port getName]]
+  set inner [odb::dbNet_create [block] ${name}_unbuffered]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${name}_buffer]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  lassign [[$port getBBox] ll] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/9_eco_drc.rpt -droute_end_iter $route_iterations \
