@@ -232,3 +232,51 @@ the end.
        list that differs from it.
      - ``make check-scan-order-bad`` (chain 0's flops listed the other way round, must fail); ``make
        check-scan`` on the release layout passes
+   * - DR-20
+     - The output banks' read registers are also the return of a BIST read of port B. Gated by the
+       functional read alone, they stay closed in BIST, where the read port is held in reset, so from edge
+       ``e + 4`` ``bist_dout`` shows the last equalizer word and port B of every output bank fails its BIST.
+     - high
+     - The read registers load after a functional read or a BIST read of port B (``out_capture_b``, built as
+       the port A return is).
+     - read-port bench ``test=bist_portb``, ``test=bist_first`` and ``test=bist_switch``; the locked bench's
+       ``test=bist``; the sign-off fault ``read_register_without_bist``
+   * - DR-21
+     - The register that samples ``bist_en`` is one of the BIST bus registers: gated by the sampled enable, the
+       window of low enables and the settling cycle, all 0 in ``func``, its clock never runs and BIST never
+       starts. Gated by the request window instead, the bus first loads at ``e + 4`` and the first legal
+       request, sampled at ``e + 3``, is lost.
+     - high
+     - The ``bist_en`` register and the switch registers stay on the free clock; the rest of the bus is gated
+       by the sampled enable, the window and the settling cycle together, open from ``e + 1``.
+     - read-port bench ``test=bist_first`` (first request at ``e + 3``); the sign-off faults
+       ``bist_enable_gated`` and ``bus_opens_late``
+   * - DR-22
+     - The sequencer's write register is a cycle ahead of port A at the macro. A read decision that watches
+       it sees a write to the held word in the cycle before the write, reads at the same macro edge as the
+       write (undefined data) and skips the reads after it, so ``eq_rdata`` keeps the old word while the
+       equalizer holds that address.
+     - medium
+     - Each bank compares its own port A enable and address registers with the word that port B last read,
+       in the cycle before the macro edge, so a write at the same edge as a read forces a second read; the
+       compare is combinational, so no mark is cleared by that read.
+     - read-port bench ``test=hold_write`` (holds from nine cycles before to five after each write, two
+       seeds); the sign-off faults ``write_mark_from_sequencer`` and ``write_mark_cleared_by_read``
+   * - DR-23
+     - The read-port bench found edges that the interface does not give: the served half for samples one
+       cycle before and at a packet's join, when ``eq_rdata`` falls to zero after BIST entry and when the
+       functional hold ends after exit, ``eq_rdata`` for samples taken in reset, and which tone writes still
+       happen in the cycles of a reset or a BIST entry.
+     - low
+     - Not changed in the interface: both benches leave those samples unjudged, and the design's outputs
+       there are the same as release 2.0's.
+     - read-port bench (the samples it leaves out are listed in its model)
+   * - DR-24
+     - Delay cells on one SRAM clock branch take load off the shared trunk and speed up the branches set
+       before them, and a branch without a delay cell could not be slowed: with leaves of up to 120 um the
+       routed tree clocked input bank 0 1.17 ns early, past the planned 0.6 to 1.0 ns.
+     - low
+     - The tree step sets the branches in two passes, and a branch still earlier than 0.9 ns takes a
+       smaller leaf buffer, at the tree step and at the ECO.
+     - ``make check-clocks`` (0.662 to 0.869 ns on run 32)
+

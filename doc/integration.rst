@@ -43,9 +43,10 @@ came from. ``make check-lef`` holds the abstract to the rules of this document.
      - every flop copied by the clone step, with its copies
 
 The timing models hold the block's 5% derates in their setup and hold checks, but their clock-to-output arcs
-are nominal. The chip must apply its own cell derate to the block's arcs. It then reads the boundary within
-3.1 ps of the routed boundary at every corner (release 2.0's layout, ``runs/11-revision-2-closure.rst``;
-release 1.0's read it within 2.3 ps, ``runs/07-views.rst``). Without it, late arcs read about 5% short and early arcs 5%
+are nominal. The chip must apply its own cell derate to the block's arcs. It then read the boundary within
+3.1 ps of the routed boundary at every corner on release 2.0's layout (``runs/11-revision-2-closure.rst``;
+release 1.0's within 2.3 ps, ``runs/07-views.rst``); that comparison was not repeated on release 3.0's
+layout. Without it, late arcs read about 5% short and early arcs 5%
 long.
 
 Placement and keep-out
@@ -81,13 +82,21 @@ Power
 The block's supply pins are its TopMetal1 stripes (2.2 um on a 75.6 um pitch, VDD and VSS alternating, 30 of
 VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belongs to the chip, and the block has no shape
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
-so the chip joins the supply pins from its straps through TopVia2. Power in the sustained workload is 62.2 mW
-at the typical corner, 22.3 mW of it in the SRAMs (run 26).
+so the chip joins the supply pins from its straps through TopVia2.
 
-The sign-off figure of 0.112% (1.35 mV, run 26) feeds each rail over its TopMetal1 pin shapes, as the
+Power in the sustained workload is 41.7 mW at the typical corner, 5.2 mW of it in the SRAMs (run 34). It
+depends on how the equalizer reads. Each output bank's port B reads only when the applied word (output half
+and address) changes, when port A writes the held word, and after a reset or BIST, and holds its read
+register otherwise, so an equalizer that reads each word once and holds its address costs about two reads
+an interval. One that gives a new address in every cycle makes every bank read in every cycle, and the
+block then draws 61.8 mW. Idle, with the clock running and no traffic, it draws 36.5 mW, since the datapath
+runs its schedule whether or not a tone is in flight; a chip that gates ``clk`` while the block is idle saves
+it.
+
+The sign-off figure of 0.102% (1.23 mV, run 34) feeds each rail over its TopMetal1 pin shapes, as the
 sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin densely. A coarser chip
 grid feeds each pin only where a strap crosses it. ``make ir-feed`` runs the sign-off's drop analysis with horizontal TopMetal2 straps at three
-pitches, and with the pins fed at their north and south ends alone, on the layout of run 26:
+pitches, and with the pins fed at their north and south ends alone, on the layout of run 34:
 
 .. list-table:: Static drop inside the block, worst of VDD and VSS
    :header-rows: 1
@@ -97,19 +106,19 @@ pitches, and with the pins fed at their north and south ends alone, on the layou
      - drop
    * - every TopMetal1 pin along its length (sign-off)
      - 30 and 31 pins
-     - 0.112% (1.35 mV)
+     - 0.102% (1.23 mV)
    * - TopMetal2 straps at a 100 um pitch
      - 435 and 451
-     - 0.116% (1.40 mV)
+     - 0.103% (1.23 mV)
    * - straps at a 200 um pitch
      - 213 and 221
-     - 0.114% (1.36 mV)
+     - 0.112% (1.34 mV)
    * - straps at a 400 um pitch
      - 111 and 115
-     - 0.140% (1.68 mV)
+     - 0.113% (1.36 mV)
    * - the north and south ends of each pin only
      - 60 and 62
-     - 0.367% (4.40 mV)
+     - 0.317% (3.80 mV)
 
 Even the ends-only feed leaves the chip most of the 3% limit. The straps are taken as ideal sources, and their own resistance and the straps' offset are
 left to the chip's analysis.
@@ -119,7 +128,7 @@ Clock and timing
 
 ``clk`` is one clock of 8.333 ns in ``func`` and ``bist`` and 40 ns in ``shift``, closed against an
 ``sg13g2_buf_8`` driving it. The block's insertion delay, from ``clk`` to the registers' clock pins midway
-between early and late arrival, was measured by ``make check-clocks`` on the layout of run 26:
+between early and late arrival, was measured by ``make check-clocks`` on the layout of run 34:
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -129,19 +138,19 @@ between early and late arrival, was measured by ``make check-clocks`` on the lay
      - spread
      - SRAM clock pins, min / max
    * - slow (1.08 V, 125 C)
-     - 1.761 / 1.905 / 2.033
-     - 0.272
-     - 0.938 / 1.193
+     - 1.696 / 1.833 / 1.997
+     - 0.301
+     - 0.947 / 1.170
    * - typical (1.2 V, 25 C)
-     - 1.092 / 1.176 / 1.293
-     - 0.200
-     - 0.572 / 0.754
+     - 1.046 / 1.137 / 1.277
+     - 0.231
+     - 0.609 / 0.744
    * - fast (1.32 V, -40 C)
-     - 0.685 / 0.753 / 0.884
-     - 0.199
-     - 0.361 / 0.500
+     - 0.679 / 0.744 / 0.859
+     - 0.180
+     - 0.398 / 0.498
 
-The SRAMs' clock pins are clocked early on purpose, 0.712 to 0.967 ns before the registers' mean at the
+The SRAMs' clock pins are clocked early on purpose, 0.662 to 0.885 ns before the registers' mean at the
 slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
 registers:
 
@@ -172,14 +181,15 @@ must not switch ``scan_en`` while ``clk`` runs at 8.333 ns.
 Test
 ----
 
-Scan is full, on eight chains of 829 or 830 flops, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high.
+Scan is full, on eight chains of 831 or 832 flops, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high.
 Every register group with a load enable sits behind an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
 The BIST controller drives the SRAMs through the ``bist_*`` bus on the core clock. It enters BIST with the
 stream idle, since tones in flight and a packet being loaded are dropped. If edge e samples the change of
 ``bist_en``, it keeps ``bist_men`` low at edges e, e + 1 and e + 2, and gives the first request at edge
 e + 3. Requests in that window are dropped. While ``bist_en`` is high the functional logic is held in reset,
 with ``s_axis_tready`` low and ``eq_rdata`` zero. The same window applies when ``bist_en`` falls. The block
-then starts as after a reset with the banks' contents undefined, so the chip treats the read port as empty.
+then starts as after a reset, with the read port's list empty and the banks holding what the BIST session
+left in them.
 
 System rules
 ------------

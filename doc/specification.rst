@@ -608,6 +608,76 @@ tie cells placed by their loads, the ``scan_en`` tree planned by place and kept 
 stitched again in the built tree's order and the SRAM branches sized at the tree step. The release 1.0 flow
 gives 51,888 cells on the same netlist and outline (``runs/11-revision-2-closure.rst``).
 
+Revision 3 adds 17 clock gates and the read decision, and synthesizes to 38,159 cells. It places 45,425
+cells after the copy step, 47,562 after the clock tree and 49,905 after the ECO (run 34): 35,503 logic
+(6,421 flops and 197 clock gates among them), 9,060 repair buffers (1,024 of them the ``scan_en`` tree and
+310 at the ports), 1,785 the clock tree, 1,536 hold cells, 1,552 tie cells, 426 flop copies and their
+inverters, and 43 antenna diodes. The clock tree's leaves now gather up to 8 sinks within 120 um, which
+took it from 3,151 cells to 1,785 (``runs/13-revision-3.rst``).
+
+Power
+-----
+
+On the sustained workload at the typical corner (1.2 V, 25 C), the sign-off's power of the routed layout is
+41.7 mW, against 62.2 mW for release 2.0 (the sign-off holds it to 50 mW). The gain is in the output banks, which read port B only for a
+new word, and in the registers and clock branches that stand still between loads.
+
+.. list-table:: Power by class, sustained workload, typical corner (mW)
+   :header-rows: 1
+
+   * - class
+     - release 2.0 (run 28)
+     - revision 3 (run 34)
+   * - output banks
+     - 19.35
+     - 2.24
+   * - input banks
+     - 2.94
+     - 2.94
+   * - gated flops
+     - 6.06
+     - 5.94
+   * - free flops
+     - 12.72
+     - 10.04
+   * - clock tree
+     - 7.02
+     - 5.92
+   * - clock gates
+     - 0.43
+     - 0.47
+   * - repair buffers
+     - 4.48
+     - 5.31
+   * - hold cells
+     - 0.15
+     - 0.13
+   * - other logic
+     - 9.05
+     - 8.71
+   * - total
+     - 62.20
+     - 41.71
+
+The figure depends on the equalizer's read pattern. The sustained workload reads each tone's two words
+once and then holds the address, so port B reads about twice an interval. An equalizer that gives a new
+address in every cycle makes port B read in every cycle, and the block then draws 61.8 mW (the read-port
+bench's ``test=every_cycle``, output banks 19.50 mW). Idle, with the clock running and no traffic after a
+packet, it draws 36.5 mW (``test=idle``): the SRAMs and the gated registers fall to almost nothing, but the
+lanes, the operand selects and the phase register run their schedule on the last operands, so the free
+registers (10.2 mW), the clock tree (5.7 mW) and the datapath logic (9.1 mW) stay as they are under load.
+``make power-modes`` measures both with the sign-off's power check in a configuration of the project's own.
+
+The lanes' sums, carries, accumulators and lengths (about 870 flops, 8 uW each) load in almost every cycle
+and are left on the free clock. The operand selects (205 flops) are one-hot per lane input and change in
+most phases, and the one-hot phase register (115 flops with its copies) advances in every cycle, so gating
+either would cost more cells than it saves. No repair buffer is on a data net that toggles in every
+cycle; the repair buffers' 5.3 mW is spread over the lanes' and renormalizers' logic at 0.1 to 0.5 toggles
+a cycle. In release 2.0's clock tree, 748 of the 827 cells ahead of any gate served free registers alone
+(4.46 mW), mostly at 3 to 4 sinks a leaf. Leaves of up to 120 um took revision 3's tree from 3,151 to
+1,785 cells and from 6.26 to 5.93 mW. The buffers behind gates run only while their gate is open (0.70 mW in release 2.0), so gates
+placed nearer their loads would save little.
+
 Verification
 ------------
 
@@ -637,7 +707,43 @@ port's timing with the interface. It holds its own model of the read port's pack
    * - ``test=reset``
      - seven resets of the minimum length at different points of a packet, an access in the first cycle after each release
 
-All runs take about 1.2 s of simulation together. Coverage over all runs is above 90% of lines and branches;
+The read-port bench ``tests/power/minv_read_tb.sv`` is the project's own, written from ``interface.rst``
+beside the locked one, and checks ``eq_rdata`` and ``bist_dout`` in every cycle that the interface defines,
+from its own model of the banks, the read port's list and the BIST bus. A sample at edge e of a word
+written in cycle W shows the old word up to edge ``W - 2``, is not judged at ``W - 1`` and ``W``, and shows
+the new word from ``W + 1``. It is an extra bench of the sign-off configuration, so it counts for coverage
+and mutants, and ``make bench-read`` and ``make bench-read-four-state`` run it in both simulators.
+
+.. list-table:: Read-port bench runs
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=hold_write``, two seeds
+     - holds a word from nine cycles before its write to five after, and from each edge around it, on both words of a tone, over five packets into both halves
+   * - ``test=half_change``
+     - a packet joins the list while ``eq_addr`` is held, and the list advances at an address 0 that is then held
+   * - ``test=reset_hold``
+     - reset asserted and released during a held address
+   * - ``test=bist_hold``
+     - ``bist_en`` raised and lowered during a held address, then the word that BIST wrote and a packet's word
+   * - ``test=bist_switch``
+     - requests at every edge around entry and exit, reads just before the exit returned after it
+   * - ``test=bist_first``
+     - the first request at edge ``e + 3`` after entry, on an input bank and both ports of an output bank
+   * - ``test=bist_portb``
+     - write and read of port A and B of every output bank and of every input bank, ``bist_dout`` held between reads
+   * - ``test=idle``
+     - one packet, then 3,000 cycles with the clock running and no traffic; prints the idle window for power
+   * - ``test=every_cycle``
+     - back-to-back 114-tone packets with a new equalizer address in every cycle; prints a two-packet window for power
+
+The sign-off's fault check plants five faults of the read rule and the gated BIST bus in copies of the
+design (``tests/faults``), and the bench must fail on each: the read registers loaded without the BIST read
+of port B, the ``bist_en`` register behind the bus gate, the bus gate opening with the request window, the
+write mark taken from the sequencer's write register, and a write mark that the next read edge clears.
+
+All runs of the locked bench take about 1.2 s of simulation together. Coverage over all runs is above 90% of lines and branches;
 the only branches never taken are the ``test_mode`` bypass in ``minv_reset_sync``, which the scan shift
 simulation drives, and the clamp of ``x1``, which never acts because ``x1`` before it is at most 131070 for
 every ``m`` and its seed.
