@@ -316,3 +316,69 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 836,680
      - ``12-release-2.rst``
+   * - 28
+     - 6
+     - release 2.0 (main at a1ae42b) rebuilt from an empty build folder: ``make signoff``, SIGNOFF PASS, 30 passed; 62.2 mW
+     - 49,443 after the ECO
+     - +0.231 (sign-off)
+     - 0.00
+     - +0.089 (sign-off)
+     - none over raw capacity (935 edges over adjusted)
+     - 0
+     - 836,680
+     - ``13-revision-3.rst``
+   * - 29
+     - 6
+     - revision 3 RTL (port B reads when needed, quiet registers gated), routed to the GDS; 41.7 mW
+     - 50,617 after the ECO
+     - +0.37
+     - 0.00
+     - +0.12
+     - none over raw capacity
+     - router: 0 markers
+     - -
+     - ``13-revision-3.rst``
+   * - 30
+     - 6
+     - run 29 with clock tree leaves within 120 um; 41.4 mW
+     - 48,694 after the ECO
+     - +0.38
+     - 0.00
+     - +0.14
+     - none over raw capacity (781 edges over adjusted)
+     - router: 0 markers
+     - -
+     - ``13-revision-3.rst``
+   * - 31
+     - 6
+     - run 29 with leaves within 200 um; 41.5 mW, not adopted
+     - 49,227 after the ECO
+     - +0.23
+     - 0.00
+     - +0.14
+     - none over raw capacity (785 edges over adjusted)
+     - router: 0 markers
+     - -
+     - ``13-revision-3.rst``
+   * - 32
+     - 6
+     - BIST second stage and read return gated, leaves within 120 um, SRAM branches in two passes; 41.7 mW; sign-off (run 33) failed electrical (30 unbuffered outputs) and record
+     - 49,872 after the ECO
+     - +0.43
+     - 0.00
+     - +0.13
+     - none over raw capacity (3,441 edges over adjusted)
+     - 0
+     - 854,570
+     - ``13-revision-3.rst``
+   * - 34
+     - 6
+     - a buffer at every output port; SIGNOFF PASS, 30 passed, ``runs/signoff.csv`` recorded; 41.7 mW
+     - 49,905 after the ECO
+     - +0.407 (sign-off)
+     - 0.00
+     - +0.140 (sign-off)
+     - none over raw capacity (3,441 edges over adjusted)
+     - 0
+     - 854,870
+     - ``13-revision-3.rst``
