@@ -382,3 +382,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 854,870
      - ``13-revision-3.rst``
+   * - 35
+     - 6
+     - release 3.0: commit 2cb76a6 from a fresh clone, ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS, 31 passed, both)
+     - 49,905 after the ECO
+     - +0.407 (sign-off)
+     - 0.00
+     - +0.140 (sign-off)
+     - none over raw capacity
+     - 0 (and 0 with the extra rules on run 34's database)
+     - 854,870
+     - ``14-release-3.rst``

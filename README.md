@@ -21,20 +21,23 @@ against release 2.0's 62.2 mW.
 face the datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the
 east region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-**Revision 3 is signed off on run 34.** On the routed layout of the committed flow, the sign-off command
-(`signoff`, installed on the machine) gave **SIGNOFF PASS** (30 passed) and recorded `runs/signoff.csv`, with
-the project's own checks passing. Only a run of that command that ends in SIGNOFF PASS is signed off. The
-figures below come from run 34.
+**Release 3.0 is commit 2cb76a6.** From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
+**SIGNOFF PASS** (31 passed) in 14 min 33 s, with the project's own checks passing; `make views` wrote the
+hand-off views, and `signoff run signoff/minv.toml --release` on the same build gave `SIGNOFF PASS minv: 31
+passed; not applicable: frozen, rebuilt, levels` (run 35, `runs/14-release-3.rst`). Only a run of that
+command that ends in SIGNOFF PASS is signed off. The figures below come from run 34, whose routed database
+run 35 rebuilt byte for byte.
 
 ## Revision 3: targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.407 ns, TNS 0 (func and bist) | 34 |
-| hold, slow and fast, 0.05 ns | no negative slack | +0.140 ns (fast) | 34 |
+| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.407 ns, TNS 0 (func and bist) | 34, 35 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.140 ns (fast) | 34, 35 |
 | scan test (`shift`) | 40 ns, `scan_en` timed with no exception | setup +28.736 ns (a `scan_en` path); every chain shifts | 34, `make check-scan` |
 | port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`, `constrained`); a buffer at every port | 34 |
-| power, sustained workload, typical corner | at most 50 mW | 41.7 mW (62.2 mW in release 2.0) | 34 (`power`, `goals`) |
+| power, sustained workload, typical corner | at most 50 mW | 41.7 mW (62.2 mW in release 2.0) | 34, 35 (`power`, `goals`) |
 | power, other workloads | measured | idle 36.5 mW, a new equalizer address in every cycle 61.8 mW | 34, `make power-modes` |
 | multipliers | 6 to 10, nearest 33,000 placed cells | 6 (the lowest count) | 15, 16 |
 | placed cells | about 45,000 at placement, 50,000 after the ECO (first estimate 33,000) | 45,425 placed, 49,905 after the ECO | 34 |
@@ -48,7 +51,7 @@ figures below come from run 34.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5 | 34 (`routing`) |
 | static IR drop | 3% per rail | 0.102% fed over every TopMetal1 pin, 0.317% from the pins' ends alone | 34, `make ir-feed` |
 | SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.662 to 0.885 ns | 34, `make check-clocks` |
-| DRC, LVS | no marker | 0 markers with the main rules, LVS passed (extra rules not run on this layout) | 34 |
+| DRC, LVS | no marker | 0 markers with the main and the extra rules, LVS passed | 34, 35 |
 | coverage | | 100% of lines, 98.8% of branches | 34 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 34 |
 | faults of the read rule and the BIST gate | each caught by a test | 5 of 5 fail the read-port bench | 34 (`faults`) |
@@ -96,9 +99,10 @@ worst paths of every mode.
   ECO's 0.35 ns margin.
 - The registers' clock arrivals spread over 0.301 ns at the slow corner (release 2.0: 0.272 ns), from the
   larger leaves; sign-off passes with it.
-- The kit's extra DRC rules and the density rules were not run on revision 3's layout; the extra rules run
-  in a configuration of their own (`signoff/minv_drc_extra.toml`) and found nothing on release 2.0's layout.
-  The timing models were not compared with the routed boundary again (`make model-boundary`).
+- The density rules were not run, because the flow places no metal fill. A release of over 10,000 cells
+  leaves the kit's extra DRC rules out, so they ran in a configuration of their own
+  (`signoff/minv_drc_extra.toml`), with no marker on the release layout. The timing models were not
+  compared with the routed boundary again (`make model-boundary`).
 - The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18), and mutants 20 and 21
   survive; neither changes a port in any cycle (`doc/specification.rst`, Verification).
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
