@@ -43,10 +43,13 @@ came from. ``make check-lef`` holds the abstract to the rules of this document.
      - every flop copied by the clone step, with its copies
 
 The timing models hold the block's 5% derates in their setup and hold checks, but their clock-to-output arcs
-are nominal. The chip must apply its own cell derate to the block's arcs. It then read the boundary within
-3.1 ps of the routed boundary at every corner on release 2.0's layout (``runs/11-revision-2-closure.rst``;
-release 1.0's within 2.3 ps, ``runs/07-views.rst``); that comparison was not repeated on release 3.0's
-layout. Without it, late arcs read about 5% short and early arcs 5%
+are nominal. The chip must apply its own cell derate to the block's arcs. With it, the output arrivals
+of release 3.0's models read the routed boundary within 2.1 ps at every corner (``make model-boundary``,
+``runs/14-release-3.rst``). The setup and hold that ``s_axis_tdata`` needs read 0.25 ns and 0.05 ns smaller in
+the models than on the routed block at every corner, exactly the block's setup and hold uncertainty, where
+release 2.0's models matched the routed figures; the stream register now sits behind a clock gate that
+``s_axis_tvalid`` enables, and the cause is not traced. The chip should hold ``s_axis_*`` to the routed
+figures, which the port budgets of this document already cover. Without it, late arcs read about 5% short and early arcs 5%
 long.
 
 Placement and keep-out

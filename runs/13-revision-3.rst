@@ -333,6 +333,7 @@ Not run or left open
 
 - The density rules were not run (the flow places no metal fill). The kit's extra DRC rules ran on run 34's
   layout in ``signoff/minv_drc_extra.toml``: 862 rules, 0 markers, 1,446 s (``runs/14-release-3.rst``).
-- ``make model-boundary`` and the with/without-drivers model comparison were not run again.
+- The with/without-drivers model comparison was not run again; ``make model-boundary`` is in
+  ``runs/14-release-3.rst`` (design review DR-25).
 - Idle power (36.5 mW): the datapath has no gate for an empty pipeline.
 - The ECO's setup repair adds 700 buffers when the detailed route lands under its 0.35 ns margin.

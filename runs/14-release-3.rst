@@ -64,5 +64,57 @@ density rules were not run, since the flow places no metal fill.
      - 30
      - 31 (faults added)
 
-Not run for the release: the density rules, the timing models' comparison with the routed boundary
-(``make model-boundary``) and the with/without-drivers model comparison.
+``make model-boundary`` read the timing models of run 34's database (the release database) in a top that
+holds only the block, beside the routed boundary that the views' sessions wrote (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - path
+     - routed, chip boundary
+     - Liberty
+     - Liberty, 5% derate
+   * - slow
+     - ``eq_rdata[0]`` late / early
+     - 3.5686 / 3.0690
+     - 3.3999 / 3.2303
+     - 3.5699 / 3.0688
+   * - slow
+     - ``s_axis_tready`` late / early
+     - 3.1670 / 2.7592
+     - 3.0182 / 2.9044
+     - 3.1691 / 2.7592
+   * - slow
+     - ``s_axis_tdata[0]`` setup / hold need
+     - -0.2011 / 0.8568
+     - -0.4511 / 0.8068
+     - -0.4511 / 0.8068
+   * - typ
+     - ``eq_rdata[0]`` late / early
+     - 2.1736 / 1.8511
+     - 2.0695 / 1.9479
+     - 2.1730 / 1.8505
+   * - typ
+     - ``s_axis_tdata[0]`` setup / hold need
+     - -0.0350 / 0.5574
+     - -0.2850 / 0.5074
+     - -0.2850 / 0.5074
+   * - fast
+     - ``eq_rdata[0]`` late / early
+     - 1.3797 / 1.1957
+     - 1.3136 / 1.2577
+     - 1.3793 / 1.1948
+   * - fast
+     - ``s_axis_tdata[0]`` setup / hold need
+     - 0.0532 / 0.3783
+     - -0.1968 / 0.3283
+     - -0.1968 / 0.3283
+
+With the chip's 5% derate the output arrivals read the routed boundary within 2.1 ps. The input needs read
+0.25 ns (setup) and 0.05 ns (hold) smaller in the models at every corner, exactly the clock uncertainty,
+where release 2.0's matched to 0.1 ps; the stream register is now behind a clock gate enabled from
+``s_axis_tvalid``. The cause is not traced (design review DR-25), and the integration notes tell the chip to
+hold the stream inputs to the routed figures.
+
+Not run for the release: the density rules and the with/without-drivers model comparison.

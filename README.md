@@ -101,8 +101,9 @@ worst paths of every mode.
   larger leaves; sign-off passes with it.
 - The density rules were not run, because the flow places no metal fill. A release of over 10,000 cells
   leaves the kit's extra DRC rules out, so they ran in a configuration of their own
-  (`signoff/minv_drc_extra.toml`), with no marker on the release layout. The timing models were not
-  compared with the routed boundary again (`make model-boundary`).
+  (`signoff/minv_drc_extra.toml`), with no marker on the release layout. The timing models read the
+  routed output arrivals within 2.1 ps with the chip's derate, but give the stream inputs' setup and hold
+  needs 0.25 and 0.05 ns smaller than the routed block, the clock uncertainty (design review DR-25).
 - The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18), and mutants 20 and 21
   survive; neither changes a port in any cycle (`doc/specification.rst`, Verification).
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
