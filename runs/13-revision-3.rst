@@ -130,6 +130,11 @@ short line and one value that is not a number (``instances.tsv: line 12: 3 field
 What each change answered
 -------------------------
 
+Revision 3's RTL froze at commit 0eea8d8 (runs 32 to 35 carry it unchanged): the read rule and the gated
+registers of commit 2fcc3aa, and the BIST bus's second stage and read return behind the bus gate. The
+outline, ``LATENCY`` 73 and the schedule are those of release 2.0. Each change answers a figure of the
+per-instance report, as follows.
+
 The output banks were 19.35 mW of release 2.0's 62.2: port B was enabled in every cycle with ``b_ren``
 tied high, 36.0 pJ a read (the kit's typical Liberty, ``B_MEN & !B_WEN & B_REN`` on ``B_CLK``), 4.84 mW a
 bank. Port B now reads only for a new applied word, a write by the bank's own port A to the held word, or
