@@ -78,6 +78,7 @@ module minv
   logic done_valid;
   logic done_last;
   logic pipe_busy;
+  logic [(LATENCY + 1) / INTERVAL:0] stage_valid;
 
   logic eq_read_half;
   logic [7:0] eq_read_addr;
@@ -181,7 +182,8 @@ module minv
     .join_last_tone(join_last_tone),
     .done_valid(done_valid),
     .done_last(done_last),
-    .pipe_busy(pipe_busy)
+    .pipe_busy(pipe_busy),
+    .stage_valid(stage_valid)
   );
 
   minv_in_banks u_input_banks (
@@ -218,6 +220,8 @@ module minv
     .rst_n(func_rst_n),
     .scan_en(scan_en),
     .phase(phase),
+    .read_valid(read_valid),
+    .stage_valid(stage_valid),
     .brr(brr),
     .bias(bias),
     .out_words(out_words),

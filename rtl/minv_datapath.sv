@@ -5,6 +5,8 @@ module minv_datapath
   input  logic rst_n,
   input  logic scan_en,
   input  logic [$clog2(INTERVAL)-1:0] phase,
+  input  logic read_valid,
+  input  logic [(LATENCY + 1) / INTERVAL:0] stage_valid,
   input  logic [255:0] brr,
   input  logic [7:0] bias,
   output logic [255:0] out_words,
@@ -12,6 +14,8 @@ module minv_datapath
 );
 
   localparam int PHASE_BITS = $clog2(INTERVAL);
+  localparam int STAGES = (LATENCY + 1) / INTERVAL + 1;
+  localparam int CYCLES = STAGES * INTERVAL;
   localparam int NORM_POSITION = NORM_CYCLE / INTERVAL;
   localparam int PACK_STAGE1 = int'(GRP_C1[G_KO*8 +: 8]);
   localparam int PACK_POSITION = PACK_STAGE1 / INTERVAL;
@@ -33,6 +37,20 @@ module minv_datapath
     phase_hot <= phase_following;
   end
 
+  // The schedule loads a register only for a tone in flight, so the datapath stands still in idle.
+  // The lanes and their selects stay open from the cycle before a tone's bank read through its last
+  // stage, and a load in cycle c of a tone waits for the valid bit of the stage that holds cycle c.
+  logic lanes_open;
+  logic [INTERVAL-1:0] lane_phase;
+  logic [CYCLES-1:0] tone_cycle;
+
+  assign lanes_open = read_valid | (|stage_valid);
+  assign lane_phase = phase_hot & {INTERVAL{lanes_open}};
+
+  for (genvar c = 0; c < CYCLES; c++) begin : g_tone_cycle
+    assign tone_cycle[c] = phase_hot[c % INTERVAL] & stage_valid[c / INTERVAL];
+  end
+
   // normalized read register and operands
   logic [255:0] nrr;
   logic [3:0] input_shift;
@@ -45,7 +63,9 @@ module minv_datapath
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .phase_hot(phase_hot),
+    .lanes_open(lanes_open),
+    .lane_phase(lane_phase),
+    .tone_cycle(tone_cycle),
     .brr(brr),
     .value_tap(value_tap),
     .nrr(nrr),
@@ -67,6 +87,9 @@ module minv_datapath
     .rst_n(rst_n),
     .scan_en(scan_en),
     .phase_hot(phase_hot),
+    .lanes_open(lanes_open),
+    .lane_phase(lane_phase),
+    .tone_cycle(tone_cycle),
     .operand_a(operand_a),
     .operand_b(operand_b),
     .nrr(nrr),
@@ -102,7 +125,7 @@ module minv_datapath
   for (genvar k = 0; k < 3; k++) begin : g_glue
     localparam int PRODUCT = int'(GLUE_PRODUCT[k*8 +: 8]);
 
-    assign glue_en[k] = phase_hot[int'(GLUE_CYCLE[PRODUCT*8 +: 8]) % INTERVAL];
+    assign glue_en[k] = tone_cycle[int'(GLUE_CYCLE[PRODUCT*8 +: 8])];
   end
 
   always_comb begin
@@ -116,7 +139,7 @@ module minv_datapath
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .norm_en(phase_hot[NORM_CYCLE % INTERVAL]),
+    .norm_en(tone_cycle[NORM_CYCLE]),
     .p_raw(lane_sum[NORM_LANE]),
     .p_rexp(product_exp),
     .m(recip_m),
@@ -157,7 +180,7 @@ module minv_datapath
   minv_store u_store (
     .clk(clk),
     .scan_en(scan_en),
-    .step(phase_hot[INTERVAL-1]),
+    .tone_cycle(tone_cycle),
     .value_in(value_in),
     .exponent_in(exponent_in),
     .value_tap(value_tap),
@@ -175,7 +198,7 @@ module minv_datapath
     localparam int LANE = int'(CAP_LANE[ENTRY*8 +: 8]);
 
     // the packer keeps the top 16 bits of the lane's window, the rest goes into its sticky bit
-    assign pack_en[j] = phase_hot[int'(CAP_CYCLE[ENTRY*8 +: 8]) % INTERVAL];
+    assign pack_en[j] = tone_cycle[int'(CAP_CYCLE[ENTRY*8 +: 8])];
     assign pack_window[j] = lane_window[LANE][18:3];
     assign pack_sticky[j] = lane_sticky[LANE] | (|lane_window[LANE][2:0]);
     assign pack_bl[j] = lane_length[LANE];
@@ -185,12 +208,12 @@ module minv_datapath
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .phase_hot(phase_hot),
+    .tone_cycle(tone_cycle),
     .cap_en(pack_en),
     .cap_window(pack_window),
     .cap_sticky(pack_sticky),
     .cap_bl(pack_bl),
-    .stage1(phase_hot[PACK_STAGE1 % INTERVAL]),
+    .stage1(tone_cycle[PACK_STAGE1]),
     .exp_n(exponent_tap[PACK_POSITION][X_EN]),
     .exp_pn(exponent_tap[PACK_POSITION][X_EPN]),
     .bias(bias),

@@ -1,10 +1,15 @@
 module minv_mul_tree
   import minv_schedule_pkg::*;
-(
+#(
+  parameter int CYCLES = ((LATENCY + 1) / INTERVAL + 1) * INTERVAL
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic [INTERVAL-1:0] phase_hot,
+  input  logic lanes_open,
+  input  logic [INTERVAL-1:0] lane_phase,
+  input  logic [CYCLES-1:0] tone_cycle,
   input  logic [MULTIPLIERS-1:0][17:0] operand_a,
   input  logic [MULTIPLIERS-1:0][17:0] operand_b,
   input  logic [255:0] nrr,
@@ -22,7 +27,7 @@ module minv_mul_tree
   localparam logic [9:0] PRODUCT_EXP = 10'(-30);
   localparam int COPY = 255;
   localparam int X1_LANE = int'(GLUE_LANE[8 +: 8]);
-  localparam int X1_PHASE = (int'(GLUE_CYCLE[8 +: 8]) + INTERVAL - 1) % INTERVAL;
+  localparam int X1_CYCLE = int'(GLUE_CYCLE[8 +: 8]) - 1;
 
   // the four groups before the packer, members contiguous in value order
   localparam int GROUPS = 4;
@@ -87,6 +92,14 @@ module minv_mul_tree
     logic [39:0] pair_carry;
     logic first;
     logic subtract;
+    logic lane_clk;
+
+    minv_clock_gate u_lane_gate (
+      .clk(clk),
+      .enable(lanes_open),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
 
     // stage 1
     minv_booth_mul u_multiplier (
@@ -97,12 +110,12 @@ module minv_mul_tree
     );
 
     // a subtracted term leaves stage 1 inverted, so stage 2 only adds the two ones
-    assign next_subtract = |(phase_hot & LANE_SUB[lane*INTERVAL +: INTERVAL]);
+    assign next_subtract = |(lane_phase & LANE_SUB[lane*INTERVAL +: INTERVAL]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       pair_sum <= product_sum ^ {40{next_subtract}};
       pair_carry <= product_carry ^ {40{next_subtract}};
-      first <= |(phase_hot & LANE_FIRST[lane*INTERVAL +: INTERVAL]);
+      first <= |(lane_phase & LANE_FIRST[lane*INTERVAL +: INTERVAL]);
       subtract <= next_subtract;
     end
 
@@ -121,7 +134,7 @@ module minv_mul_tree
     assign merged_carry = {majority[38:0], subtract};
     assign total = merged_sum + merged_carry + 40'(subtract);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       accumulator <= total;
       length <= bit_length(total);
     end
@@ -148,7 +161,7 @@ module minv_mul_tree
 
       minv_clock_gate u_gate (
         .clk(clk),
-        .enable(phase_hot[X1_PHASE]),
+        .enable(tone_cycle[X1_CYCLE]),
         .test_enable(scan_en),
         .gated_clk(x1_clk)
       );
@@ -192,7 +205,7 @@ module minv_mul_tree
       localparam int LANE = int'(CAP_LANE[ENTRY*8 +: 8]);
       localparam int VALUE = BASE + j;
 
-      assign cap_en[j] = phase_hot[CYCLE % INTERVAL];
+      assign cap_en[j] = tone_cycle[CYCLE];
 
       if (LANE == COPY) begin : g_copy
         localparam int SOURCE = int'(CAP_BRR[ENTRY*8 +: 8]);
@@ -236,7 +249,7 @@ module minv_mul_tree
 
       minv_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(phase_hot[STAGE1 % INTERVAL]),
+        .enable(tone_cycle[STAGE1]),
         .test_enable(scan_en),
         .gated_clk(hold_clk)
       );
@@ -256,7 +269,7 @@ module minv_mul_tree
 
       minv_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(phase_hot[STAGE1 % INTERVAL]),
+        .enable(tone_cycle[STAGE1]),
         .test_enable(scan_en),
         .gated_clk(hold_clk)
       );
@@ -278,7 +291,7 @@ module minv_mul_tree
 
       minv_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(phase_hot[STAGE1 % INTERVAL]),
+        .enable(tone_cycle[STAGE1]),
         .test_enable(scan_en),
         .gated_clk(hold_clk)
       );
@@ -304,12 +317,12 @@ module minv_mul_tree
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .phase_hot(phase_hot),
+      .tone_cycle(tone_cycle),
       .cap_en(cap_en),
       .cap_window(cap_window),
       .cap_sticky(cap_sticky),
       .cap_bl(cap_bl),
-      .stage1(phase_hot[STAGE1 % INTERVAL]),
+      .stage1(tone_cycle[STAGE1]),
       .kind_exp(kind_exp),
       .kind_held(kind_held),
       .exp_early(),

@@ -1,10 +1,14 @@
 module minv_operand_mux
   import minv_schedule_pkg::*;
-(
+#(
+  parameter int CYCLES = ((LATENCY + 1) / INTERVAL + 1) * INTERVAL
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [INTERVAL-1:0] phase_hot,
+  input  logic lanes_open,
+  input  logic [INTERVAL-1:0] lane_phase,
+  input  logic [CYCLES-1:0] tone_cycle,
   input  logic [255:0] brr,
   input  logic [POSITIONS-1:0][NVALUES-1:0][17:0] value_tap,
   output logic [255:0] nrr,
@@ -13,7 +17,7 @@ module minv_operand_mux
   output logic [MULTIPLIERS-1:0][17:0] operand_b
 );
 
-  localparam int NORMALIZE_PHASE = 2;
+  localparam int NORMALIZE_CYCLE = 2;
 
   // a source is a read register value (key 0 to 15) or a store value at one chain position
   // (key 256 * position + 16 + value); -1 marks an idle slot
@@ -66,7 +70,7 @@ module minv_operand_mux
   minv_input_norm u_input_norm (
     .clk(clk),
     .scan_en(scan_en),
-    .load(phase_hot[NORMALIZE_PHASE]),
+    .load(tone_cycle[NORMALIZE_CYCLE]),
     .brr(brr),
     .nrr(nrr),
     .shift(input_shift)
@@ -74,6 +78,14 @@ module minv_operand_mux
 
   for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
     logic [1:0][17:0] operand;
+    logic select_clk;
+
+    minv_clock_gate u_select_gate (
+      .clk(clk),
+      .enable(lanes_open),
+      .test_enable(scan_en),
+      .gated_clk(select_clk)
+    );
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       logic [INTERVAL-1:0] select;
@@ -95,8 +107,8 @@ module minv_operand_mux
           end
 
           // stage control, one cycle ahead of the read
-          always_ff @(posedge clk) begin
-            select_q <= |(phase_hot & LOAD);
+          always_ff @(posedge select_clk) begin
+            select_q <= |(lane_phase & LOAD);
           end
 
           assign select[p] = select_q;

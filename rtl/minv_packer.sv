@@ -1,10 +1,12 @@
 module minv_packer
   import minv_schedule_pkg::*;
-(
+#(
+  parameter int CYCLES = ((LATENCY + 1) / INTERVAL + 1) * INTERVAL
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [INTERVAL-1:0] phase_hot,
+  input  logic [CYCLES-1:0] tone_cycle,
   input  logic [15:0] cap_en,
   input  logic [15:0][15:0] cap_window,
   input  logic [15:0] cap_sticky,
@@ -52,7 +54,7 @@ module minv_packer
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .phase_hot(phase_hot),
+    .tone_cycle(tone_cycle),
     .cap_en(cap_en),
     .cap_window(cap_window),
     .cap_sticky(cap_sticky),

@@ -1,6 +1,7 @@
 module minv_renorm
   import minv_schedule_pkg::*;
 #(
+  parameter int CYCLES = ((LATENCY + 1) / INTERVAL + 1) * INTERVAL,
   parameter int GROUP = 0,
   parameter int MEMBERS = 4,
   parameter int OUT_W = 18,
@@ -10,7 +11,7 @@ module minv_renorm
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [INTERVAL-1:0] phase_hot,
+  input  logic [CYCLES-1:0] tone_cycle,
   input  logic [MEMBERS-1:0] cap_en,
   input  logic [MEMBERS-1:0][OUT_W:0] cap_window,
   input  logic [MEMBERS-1:0] cap_sticky,
@@ -34,8 +35,8 @@ module minv_renorm
     return int'(KIND[member*4 +: 4]);
   endfunction
 
-  function automatic int round_phase(int member);
-    return int'(RND_CYCLE[(GROUP*MAXMEMBERS+member)*8 +: 8]) % INTERVAL;
+  function automatic int round_cycle(int member);
+    return int'(RND_CYCLE[(GROUP*MAXMEMBERS+member)*8 +: 8]);
   endfunction
 
   function automatic int unit_of(int member);
@@ -185,7 +186,7 @@ module minv_renorm
       pick_length = '0;
       pick_reach = '0;
       for (int j = 0; j < MEMBERS; j++) begin
-        if (unit_of(j) == u && phase_hot[round_phase(j)]) begin
+        if (unit_of(j) == u && tone_cycle[round_cycle(j)]) begin
           pick_window = pick_window | window[j];
           pick_sticky = pick_sticky | window_sticky[j];
           pick_length = pick_length | bit_length[j];
@@ -226,7 +227,7 @@ module minv_renorm
 
     minv_clock_gate u_gate (
       .clk(clk),
-      .enable(phase_hot[round_phase(j)]),
+      .enable(tone_cycle[round_cycle(j)]),
       .test_enable(scan_en),
       .gated_clk(round_clk)
     );

@@ -33,7 +33,8 @@ module minv_sequencer
 
   output logic done_valid,
   output logic done_last,
-  output logic pipe_busy
+  output logic pipe_busy,
+  output logic [(LATENCY + 1) / INTERVAL:0] stage_valid
 );
 
   localparam int PHASE_BITS = $clog2(INTERVAL);
@@ -63,7 +64,6 @@ module minv_sequencer
   logic tone_is_last;
 
   logic step_clk;
-  logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0][6:0] stage_tone;
   logic [STAGES-1:0] stage_half;
   logic [STAGES-1:0][7:0] stage_bias;

@@ -1,9 +1,11 @@
 module minv_store
   import minv_schedule_pkg::*;
-(
+#(
+  parameter int CYCLES = ((LATENCY + 1) / INTERVAL + 1) * INTERVAL
+) (
   input  logic clk,
   input  logic scan_en,
-  input  logic step,
+  input  logic [CYCLES-1:0] tone_cycle,
   input  logic [NVALUES-1:0][17:0] value_in,
   input  logic [NEXPONENTS-1:0][9:0] exponent_in,
   output logic [POSITIONS-1:0][NVALUES-1:0][17:0] value_tap,
@@ -21,6 +23,18 @@ module minv_store
     return 10;
   endfunction
 
+  // A chain steps at the last phase of an interval and moves the values of every tone between its
+  // first and last positions, so it steps when any of them is in flight.
+  function automatic logic chain_step(logic [CYCLES-1:0] cycles,
+                                      int first, int last);
+    logic step;
+    step = 1'b0;
+    for (int k = first; k < last; k++) begin
+      step = step | cycles[k * INTERVAL + INTERVAL - 1];
+    end
+    return step;
+  endfunction
+
   // mantissa chains
   for (genvar v = 0; v < NVALUES; v++) begin : g_value
     localparam int FIRST = int'(VAL_FIRST[v*8 +: 8]);
@@ -32,7 +46,7 @@ module minv_store
 
       minv_clock_gate u_gate (
         .clk(clk),
-        .enable(step),
+        .enable(chain_step(tone_cycle, FIRST, LAST)),
         .test_enable(scan_en),
         .gated_clk(chain_clk)
       );
@@ -70,7 +84,7 @@ module minv_store
 
       minv_clock_gate u_gate (
         .clk(clk),
-        .enable(step),
+        .enable(chain_step(tone_cycle, FIRST, LAST)),
         .test_enable(scan_en),
         .gated_clk(chain_clk)
       );
