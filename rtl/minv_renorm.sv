@@ -12,6 +12,7 @@ module minv_renorm
   input  logic rst_n,
   input  logic scan_en,
   input  logic [CYCLES-1:0] tone_cycle,
+  input  logic lanes_open,
   input  logic [MEMBERS-1:0] cap_en,
   input  logic [MEMBERS-1:0][OUT_W:0] cap_window,
   input  logic [MEMBERS-1:0] cap_sticky,
@@ -162,6 +163,28 @@ module minv_renorm
     assign kind_reach[k] = {exp_early[9], exp_early} + TOP_BIT - {kind_held[k][9], kind_held[k]};
   end
 
+  // Each member's round is decoded a cycle ahead, which keeps the stage valid bits off the units'
+  // paths. The picks load with the lanes, so they are all low in idle.
+  logic pick_clk;
+  logic [MEMBERS-1:0] pick;
+
+  minv_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(lanes_open),
+    .test_enable(scan_en),
+    .gated_clk(pick_clk)
+  );
+
+  for (genvar j = 0; j < MEMBERS; j++) begin : g_pick
+    always_ff @(posedge pick_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick[j] <= 1'b0;
+      end else begin
+        pick[j] <= tone_cycle[round_cycle(j) - 1];
+      end
+    end
+  end
+
   // shift-and-round units, each taking the members of its phases in turn
   logic [UNITS-1:0][OUT_W-1:0] rounded;
 
@@ -186,7 +209,7 @@ module minv_renorm
       pick_length = '0;
       pick_reach = '0;
       for (int j = 0; j < MEMBERS; j++) begin
-        if (unit_of(j) == u && tone_cycle[round_cycle(j)]) begin
+        if (unit_of(j) == u && pick[j]) begin
           pick_window = pick_window | window[j];
           pick_sticky = pick_sticky | window_sticky[j];
           pick_length = pick_length | bit_length[j];
@@ -227,7 +250,7 @@ module minv_renorm
 
     minv_clock_gate u_gate (
       .clk(clk),
-      .enable(tone_cycle[round_cycle(j)]),
+      .enable(pick[j]),
       .test_enable(scan_en),
       .gated_clk(round_clk)
     );
