@@ -26,38 +26,77 @@ if {$mode ne "func"} {
   exit
 }
 
-# timing model and parasitics of the functional mode
+# timing model and parasitics of the functional mode. The model's port checks and clock-to-output arcs
+# carry no clock uncertainty, whatever the constraints give. Its minimum period keeps the block's own,
+# because a chip's timer adds none to that check.
 write_timing_model -library_name minv_$corner $views/minv_$corner.lib
 file rename -force ${stem}_$corner.spef $views/minv_$corner.spef
 
-# boundary paths as the chip sees them, to hold the model against
-set report [open $build_dir/views_boundary_$corner.txt w]
-foreach port {eq_rdata[0] s_axis_tready} {
-  foreach delay {max min} {
-    set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
-    puts $report [format "%s %s arrival %.4f" $port $delay [get_property $path arrival]]
+# routed boundary for either edge at each port: what an input needs before (setup) and after (hold) the
+# edge at clk, and an output's late and early arrival
+proc boundary_times {period} {
+  set times {}
+  foreach port [all_inputs -no_clocks] {
+    foreach edge {rise fall} {
+      foreach check {setup hold} delay {max min} {
+        set path [find_timing_paths -${edge}_from $port -path_delay $delay]
+        set need none
+        if {$path ne ""} {
+          set port_arrival [get_property [lindex [get_property $path points] 0] arrival]
+          set slack [get_property $path slack]
+          if {$check eq "setup"} {
+            set need [format %.4f [expr {$period - $slack - $port_arrival}]]
+          } else {
+            set need [format %.4f [expr {$port_arrival - $slack}]]
+          }
+        }
+        dict set times "[get_full_name $port] $edge $check" $need
+      }
+    }
   }
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach check {late early} delay {max min} {
+        set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+        set arrival none
+        if {$path ne ""} {
+          set arrival [format %.4f [get_property $path arrival]]
+        }
+        dict set times "[get_full_name $port] $edge $check" $arrival
+      }
+    }
+  }
+  return $times
 }
 
-# what an input needs before (setup) and after (hold) the clock edge at clk, with the uncertainty
-set port s_axis_tdata[0]
-foreach delay {max min} {
-  set path [find_timing_paths -from [get_ports $port] -path_delay $delay]
-  set port_arrival [get_property [lindex [get_property $path points] 0] arrival]
-  set slack [get_property $path slack]
-  if {$delay eq "max"} {
-    set need [expr {$clock_period - $slack - $port_arrival}]
-  } else {
-    set need [expr {$port_arrival - $slack}]
-  }
-  puts $report [format "%s %s need %.4f" $port $delay $need]
-}
+# The model times rst_n as a setup check of the synchronizer at clk, and a Liberty arc cannot carry the
+# wire bound that ignores the clock latency, so the bound is taken back to time the same check.
+unset_path_exceptions -setup -from [get_ports rst_n]
+
+set period [get_property [get_clocks clk] period]
+set routed [boundary_times $period]
 with_output_to_variable paths {
-  report_checks -to [get_ports {eq_rdata[0]}] -path_delay min_max -format full_clock_expanded -digits 4
-  report_checks -to [get_ports s_axis_tready] -path_delay min_max -format full_clock_expanded -digits 4
-  report_checks -from [get_ports {s_axis_tdata[0]}] -path_delay min_max -format full_clock_expanded -digits 4
+  foreach port {s_axis_tdata[0] s_axis_tvalid eq_addr[0] bist_addr[0] scan_in[0] rst_n} {
+    report_checks -from [get_ports $port] -path_delay min_max -format full_clock_expanded -digits 4
+  }
+  foreach port {eq_rdata[0] s_axis_tready bist_dout[0]} {
+    report_checks -to [get_ports $port] -path_delay min_max -format full_clock_expanded -digits 4
+  }
 }
+set report [open $build_dir/views_paths_$corner.txt w]
 puts $report $paths
+close $report
+
+# the same without the uncertainty, which is what the model must give
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set bare [boundary_times $period]
+
+set report [open $build_dir/views_boundary_$corner.tsv w]
+puts $report "port\tedge\tcheck\trouted\tless_uncertainty"
+dict for {key time} $routed {
+  puts $report [join [list {*}$key $time [dict get $bare $key]] \t]
+}
 close $report
 
 # abstract and netlist

@@ -18,14 +18,14 @@ $(VIEWS_DIR):
 view_session = FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEWS=$(abspath $(VIEWS_DIR)) FLOW_THREADS=$(VIEW_THREADS) \
   $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_$(1)_$(2).log; exit 1; }
 
-# the functional mode gives the timing models and parasitics, and its slow session also writes the
-# abstract, whose keep-out is then cleared, the netlist and the functional constraints
-$(VIEWS_DIR)/minv_slow.lib $(VIEWS_DIR)/minv_slow.spef $(VIEWS_DIR)/minv.lef $(VIEWS_DIR)/minv.v \
-  $(VIEWS_DIR)/minv_func.sdc &: $(VIEW_INPUTS) flow/clear_keepout.py | $(VIEWS_DIR)
+# the functional mode gives the timing models, parasitics and routed boundary, and its slow session also
+# writes the abstract, whose keep-out is then cleared, the netlist and the functional constraints
+$(VIEWS_DIR)/minv_slow.lib $(VIEWS_DIR)/minv_slow.spef $(LAYOUT_DIR)/views_boundary_slow.tsv $(VIEWS_DIR)/minv.lef \
+  $(VIEWS_DIR)/minv.v $(VIEWS_DIR)/minv_func.sdc &: $(VIEW_INPUTS) flow/clear_keepout.py | $(VIEWS_DIR)
 	$(call view_session,func,slow)
 	$(PYTHON) flow/clear_keepout.py --lef $(VIEWS_DIR)/minv.lef --floorplan $(LAYOUT_DIR)/floorplan.txt
 
-$(VIEWS_DIR)/minv_%.lib $(VIEWS_DIR)/minv_%.spef: $(VIEW_INPUTS) | $(VIEWS_DIR)
+$(VIEWS_DIR)/minv_%.lib $(VIEWS_DIR)/minv_%.spef $(LAYOUT_DIR)/views_boundary_%.tsv: $(VIEW_INPUTS) | $(VIEWS_DIR)
 	$(call view_session,func,$*)
 
 $(VIEWS_DIR)/minv_bist.sdc $(VIEWS_DIR)/minv_shift.sdc: $(VIEWS_DIR)/minv_%.sdc: $(VIEW_INPUTS) | $(VIEWS_DIR)
