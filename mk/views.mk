@@ -44,6 +44,7 @@ $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	  echo "database  $(abspath $(VIEW_DB)) $$(sha256sum $(VIEW_DB) | cut -d' ' -f1)"; \
 	  echo "written   $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "Timing models and constraints leave out the port drivers of constraints/drivers.sdc."; \
+	  echo "Timing models leave the clock uncertainty at every port to the chip."; \
 	  echo; \
 	  printf '%-16s %-12s %-7s %-6s %s\n' file view corner mode sha256; \
 	  $(call view_entry,minv.gds,layout,-,-); \
@@ -80,13 +81,15 @@ scan-enable-slack: $(LAYOUT_DIR)/9_eco.odb | $(CHECKS_DIR)
 	  cat $(CHECKS_DIR)/scan_enable_$$corner.txt; \
 	done
 
-# boundary paths as a chip reads them from each timing model, beside the routed ones that the views'
-# sessions wrote (views_boundary_CORNER.txt in the layout folder)
-model-boundary: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/minv_$(corner).lib)
-	for corner in $(VIEW_CORNERS); do \
-	  FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS_DIR)) $(LAYOUT) flow/model_boundary.tcl \
-	    > $(VIEWS_DIR)/model_boundary_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_boundary_$$corner.log; exit 1; }; \
-	  grep -h arrival $(LAYOUT_DIR)/views_boundary_$$corner.txt | sed "s/^/$$corner routed /"; \
-	  grep -h need $(LAYOUT_DIR)/views_boundary_$$corner.txt | sed "s/^/$$corner routed /"; \
-	  sed "s/^/$$corner /" $(VIEWS_DIR)/model_boundary_$$corner.txt; \
-	done
+# each timing model as a chip reads it, held to the routed boundary less the clock uncertainty that its
+# views session wrote; every corner is read before the target fails. $(1) model, $(2) routed, $(3) report
+model_boundary = rm -f $(CHECKS_DIR)/$(3).txt; FLOW_MODEL=$(abspath $(1)) FLOW_ROUTED=$(abspath $(2)) FLOW_REPORT=$(abspath $(CHECKS_DIR))/$(3) \
+  $(LAYOUT) flow/model_boundary.tcl > $(CHECKS_DIR)/$(3).log 2>&1; status=$$?; \
+  echo "== $(3)"; cat $(CHECKS_DIR)/$(3).txt || { tail -20 $(CHECKS_DIR)/$(3).log; status=2; }
+
+model-boundary: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/minv_$(corner).lib $(LAYOUT_DIR)/views_boundary_$(corner).tsv) \
+  flow/model_boundary.tcl | $(CHECKS_DIR)
+	failed=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call model_boundary,$(VIEWS_DIR)/minv_$(corner).lib,$(LAYOUT_DIR)/views_boundary_$(corner).tsv,model_boundary_$(corner)); \
+	  test $$status -eq 0 || failed=1;) \
+	exit $$failed
