@@ -9,7 +9,7 @@ VIEW_INPUTS := $(VIEW_DB) flow/views.tcl flow/parasitics.tcl $(FLOW_LIBRARY) $(S
 VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt
 
-.PHONY: check-lef check-lef-bad scan-enable-slack model-boundary
+.PHONY: check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -93,3 +93,10 @@ model-boundary: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/minv_$(corner).lib
 	$(foreach corner,$(VIEW_CORNERS),$(call model_boundary,$(VIEWS_DIR)/minv_$(corner).lib,$(LAYOUT_DIR)/views_boundary_$(corner).tsv,model_boundary_$(corner)); \
 	  test $$status -eq 0 || failed=1;) \
 	exit $$failed
+
+# a cut of the slow model in which s_axis_tdata[1]'s setup arc carries the 0.25 ns setup uncertainty and
+# s_axis_tvalid's hold arc the 0.05 ns hold uncertainty (tests/cases/model_boundary_bad/cut_case.py)
+model-boundary-bad: flow/model_boundary.tcl | $(CHECKS_DIR)
+	$(call model_boundary,tests/cases/model_boundary_bad/minv_slow.lib,tests/cases/model_boundary_bad/views_boundary_slow.tsv,model_boundary_bad); \
+	test $$status -eq 1 && grep -q '^FAIL model boundary of .*: 4 of 36 checks beyond 0.010 ns or missing$$' \
+	  $(CHECKS_DIR)/model_boundary_bad.txt && echo "model_boundary_bad: fails, as it must"
