@@ -28,7 +28,7 @@ came from. ``make check-lef`` holds the abstract to the rules of this document.
      - flat, with scan chains, clock tree and fill
    * - timing
      - ``minv_slow.lib``, ``minv_typ.lib``, ``minv_fast.lib``
-     - functional mode, one corner a session, without port drivers and without OCV on the delay arcs
+     - functional mode, one corner a session, without port drivers, without OCV on the delay arcs and without clock uncertainty at the ports
    * - parasitics
      - ``minv_slow.spef``, ``minv_typ.spef``, ``minv_fast.spef``
      - capacitance scaled by 1.12 and 0.88 from the kit's nominal rules, as sign-off does
@@ -42,15 +42,19 @@ came from. ``make check-lef`` holds the abstract to the rules of this document.
      - ``clones.txt``
      - every flop copied by the clone step, with its copies
 
-The timing models hold the block's 5% derates in their setup and hold checks, but their clock-to-output arcs
-are nominal. The chip must apply its own cell derate to the block's arcs. With it, the output arrivals
-of release 3.0's models read the routed boundary within 2.1 ps at every corner (``make model-boundary``,
-``runs/14-release-3.rst``). The setup and hold that ``s_axis_tdata`` needs read 0.25 ns and 0.05 ns smaller in
-the models than on the routed block at every corner, exactly the block's setup and hold uncertainty, where
-release 2.0's models matched the routed figures; the stream register now sits behind a clock gate that
-``s_axis_tvalid`` enables, and the cause is not traced. The chip should hold ``s_axis_*`` to the routed
-figures, which the port budgets of this document already cover. Without it, late arcs read about 5% short and early arcs 5%
-long.
+The timing models carry no clock uncertainty at any port. Each setup and hold check is what the input needs
+at the block's pin, with the block's 5% derates, and each clock-to-output arc is a nominal arrival, which
+carries no uncertainty in any case. The chip applies its own setup and hold uncertainty to the block's ports
+as to its other registers, and its own cell derate to the block's arcs. The minimum period of each model
+keeps the block's own setup uncertainty of 0.25 ns, because a chip's timer adds none to that check.
+``rst_n`` has a setup arc only, the check of the first synchronizer stage at ``clk``, and the bound on its wire
+inside the block is closed by the block. ``bist_en``, ``scan_en`` and ``test_mode`` have no arcs, since they are
+constant in the functional mode.
+
+``make model-boundary`` reads each model as a chip's timer does, in a top that holds only the block with a 5%
+cell derate, and holds every check of every port to the routed block less the uncertainty within 0.010 ns.
+On release 3.0's models every input reads the routed figure within 0.1 ps and every output within 6.1 ps
+(``runs/15-timing-models.rst``). Without the derate, late arcs read about 5% short and early arcs 5% long.
 
 Placement and keep-out
 ----------------------
