@@ -5,8 +5,8 @@ set model $::env(FLOW_MODEL)
 set routed_file $::env(FLOW_ROUTED)
 set report $::env(FLOW_REPORT)
 set period 8.333
-# Output arrivals come from load tables whose points bracket the 20 fF load, and their interpolation
-# leaves up to a few ps. The smallest fault to be found is the 50 ps hold uncertainty.
+# Output arrivals come from tables that the timer interpolates, where the routed figure comes from the
+# wire itself, which leaves a few ps. The smallest fault to be found is the 50 ps hold uncertainty.
 set tolerance 0.010
 read_liberty $model
 
