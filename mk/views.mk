@@ -9,7 +9,7 @@ VIEW_INPUTS := $(VIEW_DB) flow/views.tcl flow/parasitics.tcl $(FLOW_LIBRARY) $(S
 VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt
 
-.PHONY: check-lef check-lef-bad scan-enable-slack model-boundary
+.PHONY: check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -18,14 +18,14 @@ $(VIEWS_DIR):
 view_session = FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEWS=$(abspath $(VIEWS_DIR)) FLOW_THREADS=$(VIEW_THREADS) \
   $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_$(1)_$(2).log; exit 1; }
 
-# the functional mode gives the timing models and parasitics, and its slow session also writes the
-# abstract, whose keep-out is then cleared, the netlist and the functional constraints
-$(VIEWS_DIR)/minv_slow.lib $(VIEWS_DIR)/minv_slow.spef $(VIEWS_DIR)/minv.lef $(VIEWS_DIR)/minv.v \
-  $(VIEWS_DIR)/minv_func.sdc &: $(VIEW_INPUTS) flow/clear_keepout.py | $(VIEWS_DIR)
+# the functional mode gives the timing models, parasitics and routed boundary, and its slow session also
+# writes the abstract, whose keep-out is then cleared, the netlist and the functional constraints
+$(VIEWS_DIR)/minv_slow.lib $(VIEWS_DIR)/minv_slow.spef $(LAYOUT_DIR)/views_boundary_slow.tsv $(VIEWS_DIR)/minv.lef \
+  $(VIEWS_DIR)/minv.v $(VIEWS_DIR)/minv_func.sdc &: $(VIEW_INPUTS) flow/clear_keepout.py | $(VIEWS_DIR)
 	$(call view_session,func,slow)
 	$(PYTHON) flow/clear_keepout.py --lef $(VIEWS_DIR)/minv.lef --floorplan $(LAYOUT_DIR)/floorplan.txt
 
-$(VIEWS_DIR)/minv_%.lib $(VIEWS_DIR)/minv_%.spef: $(VIEW_INPUTS) | $(VIEWS_DIR)
+$(VIEWS_DIR)/minv_%.lib $(VIEWS_DIR)/minv_%.spef $(LAYOUT_DIR)/views_boundary_%.tsv: $(VIEW_INPUTS) | $(VIEWS_DIR)
 	$(call view_session,func,$*)
 
 $(VIEWS_DIR)/minv_bist.sdc $(VIEWS_DIR)/minv_shift.sdc: $(VIEWS_DIR)/minv_%.sdc: $(VIEW_INPUTS) | $(VIEWS_DIR)
@@ -44,6 +44,7 @@ $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	  echo "database  $(abspath $(VIEW_DB)) $$(sha256sum $(VIEW_DB) | cut -d' ' -f1)"; \
 	  echo "written   $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "Timing models and constraints leave out the port drivers of constraints/drivers.sdc."; \
+	  echo "Timing models leave the clock uncertainty at every port to the chip."; \
 	  echo; \
 	  printf '%-16s %-12s %-7s %-6s %s\n' file view corner mode sha256; \
 	  $(call view_entry,minv.gds,layout,-,-); \
@@ -80,13 +81,22 @@ scan-enable-slack: $(LAYOUT_DIR)/9_eco.odb | $(CHECKS_DIR)
 	  cat $(CHECKS_DIR)/scan_enable_$$corner.txt; \
 	done
 
-# boundary paths as a chip reads them from each timing model, beside the routed ones that the views'
-# sessions wrote (views_boundary_CORNER.txt in the layout folder)
-model-boundary: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/minv_$(corner).lib)
-	for corner in $(VIEW_CORNERS); do \
-	  FLOW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS_DIR)) $(LAYOUT) flow/model_boundary.tcl \
-	    > $(VIEWS_DIR)/model_boundary_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_boundary_$$corner.log; exit 1; }; \
-	  grep -h arrival $(LAYOUT_DIR)/views_boundary_$$corner.txt | sed "s/^/$$corner routed /"; \
-	  grep -h need $(LAYOUT_DIR)/views_boundary_$$corner.txt | sed "s/^/$$corner routed /"; \
-	  sed "s/^/$$corner /" $(VIEWS_DIR)/model_boundary_$$corner.txt; \
-	done
+# each timing model as a chip reads it, held to the routed boundary less the clock uncertainty that its
+# views session wrote; every corner is read before the target fails. $(1) model, $(2) routed, $(3) report
+model_boundary = rm -f $(CHECKS_DIR)/$(3).txt; FLOW_MODEL=$(abspath $(1)) FLOW_ROUTED=$(abspath $(2)) FLOW_REPORT=$(abspath $(CHECKS_DIR))/$(3) \
+  $(LAYOUT) flow/model_boundary.tcl > $(CHECKS_DIR)/$(3).log 2>&1; status=$$?; \
+  echo "== $(3)"; cat $(CHECKS_DIR)/$(3).txt || { tail -20 $(CHECKS_DIR)/$(3).log; status=2; }
+
+model-boundary: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/minv_$(corner).lib $(LAYOUT_DIR)/views_boundary_$(corner).tsv) \
+  flow/model_boundary.tcl | $(CHECKS_DIR)
+	failed=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call model_boundary,$(VIEWS_DIR)/minv_$(corner).lib,$(LAYOUT_DIR)/views_boundary_$(corner).tsv,model_boundary_$(corner)); \
+	  test $$status -eq 0 || failed=1;) \
+	exit $$failed
+
+# a cut of the slow model in which s_axis_tdata[1]'s setup arc carries the 0.25 ns setup uncertainty and
+# s_axis_tvalid's hold arc the 0.05 ns hold uncertainty (tests/cases/model_boundary_bad/cut_case.py)
+model-boundary-bad: flow/model_boundary.tcl | $(CHECKS_DIR)
+	$(call model_boundary,tests/cases/model_boundary_bad/minv_slow.lib,tests/cases/model_boundary_bad/views_boundary_slow.tsv,model_boundary_bad); \
+	test $$status -eq 1 && grep -q '^FAIL model boundary of .*: 4 of 36 checks beyond 0.010 ns or missing$$' \
+	  $(CHECKS_DIR)/model_boundary_bad.txt && echo "model_boundary_bad: fails, as it must"
