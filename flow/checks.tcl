@@ -56,9 +56,9 @@ proc check_supplies {} {
 proc write_timing_report {name} {
   set file $::build_dir/${name}_timing.txt
   with_output_to_variable summary {
-    report_worst_slack -max
+    report_worst_slack -max -digits 3
     report_tns
-    report_worst_slack -min
+    report_worst_slack -min -digits 3
     report_design_area
   }
   with_output_to_variable ends { report_checks -path_delay max -group_path_count 20 -format end }

@@ -106,7 +106,10 @@ set route_top_layer Metal5
 set setup_margin 0.05
 
 # eco
-set eco_setup_margin 0.35
+# The repair's view of the slack, before the touched nets are routed again, and the sign-off's of the
+# routed block differ by far less than this (runs/16-revision-4.rst); the rest keeps the repair
+# from chasing paths that sign-off already meets.
+set eco_setup_margin 0.10
 # the ECO's repairs leave this much (percent) under the capacitance and slew limits, since the nets
 # that they touch are routed again after them (one driver came back at 300.8 fF of 300)
 set eco_electrical_margin 5

@@ -46,6 +46,7 @@ report_clock_offset
 
 repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning
+write_timing_report 9_eco_repaired
 
 # a buffer at every output whose net holds more than one buffer driving it: a flop that also feeds
 # logic or the next flop of its chain, or a hold cell, would meet the port, and sign-off wants a
