@@ -37,13 +37,14 @@ ARITHMETIC = [
 ]
 
 # Plain transfers, reported but not judged. The store chains move a stored value one position at each
-# phase-0 edge, and the select, lane control and valid flags decode the phase counter. None of them
+# phase-0 edge, and the select, lane control, round picks and valid flags decode the phase counter. None of them
 # computes, and the schedule gives them no cycle of their own, so a short path there wastes no latency.
 TRANSFERS = [
     ("store chains", r"u_store\.g_(value|exponent)\[\d+\]\.g_chain\.chain"),
     ("operand select decode", r"u_operand_mux\.g_lane\[\d+\]\.g_side\[\d+\]\.g_source\[\d+\]\.g_used\.select_q"),
     ("lane control", r"u_mul_tree\.g_lane\[\d+\]\.(first|subtract)"),
     ("phase decode", r"phase_hot\["),
+    ("round picks", r"(u_mul_tree\.g_group\[\d+\]\.|u_packer\.)u_renorm\.pick\["),
     ("held exponents", r"(u_mul_tree\.g_group\[\d+\]\.g_k\w+\.e\d_held|u_packer\.exp_p?n_held)\["),
     ("stage valid flags", r"(u_mul_tree\.g_group\[\d+\]\.u_renorm\.stage2|u_recip\.norm_stage2|u_packer\.(u_renorm\.)?stage2)$"),
 ]
