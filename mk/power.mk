@@ -34,3 +34,11 @@ power-modes:
 	signoff run signoff/minv_power_modes.toml --only power -D run=every_cycle -D window=every \
 	  --out $(POWER_MODES_DIR)/every_cycle
 	$(MAKE) power-classes SIGNOFF_OUT=$(POWER_MODES_DIR)/every_cycle
+
+# clock gates by place: registers behind each, the tree between, and how far they lie from the gate
+GATE_STAGE ?= 9_eco
+.PHONY: gate-placement
+gate-placement: $(LAYOUT_DIR)/$(GATE_STAGE).odb | $(CHECKS_DIR)
+	FLOW_STAGE=$(GATE_STAGE) FLOW_REPORT=$(abspath $(CHECKS_DIR))/gate_placement.txt $(LAYOUT) flow/gate_placement.tcl \
+	  > $(CHECKS_DIR)/gate_placement.log 2>&1 || { tail -20 $(CHECKS_DIR)/gate_placement.log; exit 1; }
+	cat $(CHECKS_DIR)/gate_placement.txt
