@@ -16,11 +16,11 @@ CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P
 
 .PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes \
   checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad
+  placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
 
 checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
 checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad
+  placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
 
 $(CHECKS_DIR):
 	mkdir -p $@
