@@ -280,11 +280,13 @@ the end.
        smaller leaf buffer, at the tree step and at the ECO.
      - ``make check-clocks`` (0.662 to 0.869 ns on run 32)
    * - DR-25
-     - Release 3.0's timing models give ``s_axis_tdata`` a setup and hold need 0.25 ns and 0.05 ns smaller than
-       the routed block's at every corner, exactly the clock uncertainty, where release 2.0's matched; a chip
-       that trusted the models alone would give the stream inputs that much less margin.
+     - Release 3.0's timing models seemed to give ``s_axis_tdata`` a setup and hold need 0.25 ns and 0.05 ns
+       smaller than the routed block's at every corner, exactly the clock uncertainty; a chip that trusted the
+       models alone would give the stream inputs that much less margin.
      - low
-     - Not fixed: the cause (the stream register behind a gate enabled from ``s_axis_tvalid`` is the change
-       between the releases) is not traced. The integration notes tell the chip to hold ``s_axis_*`` to the
-       routed figures and the port budgets.
-     - ``make model-boundary`` on release 3.0's views (``runs/14-release-3.rst``)
+     - Traced: the models carry no clock uncertainty at any port in either release, and the routed figure
+       that release 3.0's record compared them with still held it (releases 1.0 and 2.0 took it off by hand).
+       The models stay as written; ``make model-boundary`` now holds every input and output of the models to
+       the routed block less the uncertainty and fails beyond 0.010 ns, and the integration notes say that
+       the chip applies its own uncertainty.
+     - ``make model-boundary`` and ``make model-boundary-bad`` (``runs/15-timing-models.rst``)
