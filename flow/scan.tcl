@@ -386,11 +386,15 @@ proc plan_tree {net masters limit reach prefix} {
   set loads [input_loads $net]
   set level 0
   set count 0
-  while {[llength $loads] > $limit} {
-    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+  # The strongest buffers drive half as many: their loads lie across the die, and eight of them
+  # put 0.9 pF on one net, 2.9 ns of slew at sign-off.
+  set strongest [expr {[llength $masters] - 1}]
+  while {[llength $loads] > ($level >= $strongest ? $limit / 2 : $limit)} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, $strongest)}]]]
+    set group_limit [expr {$level >= $strongest ? $limit / 2 : $limit}]
     set inputs {}
     if {$level} {
-      set groups [group_loads $loads $limit]
+      set groups [group_loads $loads $group_limit]
     } else {
       set groups [group_by_reach $loads $limit $reach]
     }
