@@ -119,16 +119,50 @@ reset tree, so the internal reset asserts and releases on clock edges. If ``rst_
 edge ``a``, ``s_axis_tready`` is low from edge ``a + 2`` (the synchronizer's output clears its register
 through its data input, on a timed path), and the internal reset asserts at edge ``a + 3``. If ``rst_n`` is
 first sampled high at edge ``b``, the internal reset releases at edge ``b + 3``, and ``s_axis_tready`` can be
-high from edge ``b + 4``. While the
-internal reset is asserted, ``eq_rdata`` is zero, ``bist_dout`` is zero and every status output is low.
+high from edge ``b + 4``. While the internal reset is asserted, ``bist_dout`` is zero and every status output
+is low.
+
+``eq_rdata`` is zero from edge ``a + 3`` until the first read after the release returns. ``eq_addr``
+sampled at edge ``a - 2`` or earlier is served as usual, samples from edge ``a - 1`` to edge ``b + 2`` give
+zero, and the sample at edge ``b + 3`` is the first that is served again, on ``eq_rdata`` from edge
+``b + 7``. The read port's packet list is empty after a reset, so that sample and the ones after it go to
+output half 0 until a packet is written.
 
 The minimum reset length is four clock cycles of ``rst_n`` low. That covers the two synchronizer stages,
 and clears every control register, every valid bit in the pipeline and the read port's packet list in one
-edge of the asserted tree. A beat accepted at edge ``a + 2`` or earlier and not yet processed is lost, and so
-is every tone in flight.
+edge of the asserted tree. A beat accepted at edge ``a + 2`` or earlier and not yet processed is lost.
 
-A reset leaves the banks' contents as they are. Tones written before the reset can still be read, but the
-read port's packet list is empty after it, so reads go to output half 0 until a packet is written.
+Tones in flight are cut at the edge R at which the functional logic enters reset, which is ``a + 3`` for a
+reset and ``e + 1`` for a BIST entry at edge e (BIST). Port A makes every write of cycle ``R - 1`` or
+earlier and none after it, and no ``status_tone_done`` pulse is given from edge R on. A tone read in cycle
+s therefore ends as follows.
+
+.. list-table:: Tones in flight at edge R
+   :header-rows: 1
+
+   * - read cycle s
+     - word 0 (cycle ``s + LATENCY - 1``)
+     - word 1 (cycle ``s + LATENCY``)
+     - ``status_tone_done`` (cycle ``s + LATENCY + 2``)
+   * - ``R - LATENCY - 3`` or earlier
+     - written
+     - written
+     - given
+   * - ``R - LATENCY - 2`` or ``R - LATENCY - 1``
+     - written
+     - written
+     - not given
+   * - ``R - LATENCY``
+     - written
+     - not written
+     - not given
+   * - ``R - LATENCY + 1`` or later
+     - not written
+     - not written
+     - not given
+
+A reset leaves the banks' contents as they are. Every word that port A did not write again keeps its
+earlier contents and can be read after the reset.
 
 With ``test_mode`` high, ``rst_n`` drives the reset tree directly, so that the tester controls it.
 
@@ -270,18 +304,22 @@ Read port
 ``eq_addr`` sampled at edge e gives the addressed word on ``eq_rdata`` from edge ``e + 4`` to edge
 ``e + 5``. The read latency is therefore four cycles, and a new address can be given every cycle.
 
-The read port keeps a list, in write order, of up to four packets that the writer has begun and the
-equalizer has not finished, each with its output half and tone count. A packet joins the list when its
-first word is written. Reads go to the half of the oldest packet in the list. When ``eq_addr`` addresses the
-second word of that packet's last tone, the read port marks it finished, and at the next sample of
-``eq_addr = 0`` it leaves the list, so that read and the ones after it go to the next packet. Idle addresses
-between the last word and 0 do not matter, but an idle equalizer must not address the last word of a
-packet and then 0 again before the next packet is due. With the list empty, reads go to the half of the
-packet that left it last (half 0 after reset). A packet that would join a full list is not listed and
-``status_error`` pulses.
+The read port keeps a list, in write order, of up to four packets that the writer has begun and the equalizer
+has not finished, each with its output half and tone count. A packet joins the list in the cycle W in which
+port A writes its first word (cycle ``LATENCY - 1`` of its first tone). ``eq_addr`` sampled at edge W or later
+finds it listed, and a sample at edge ``W - 1`` or earlier does not. Reads go to the half of the oldest packet
+in the list. When ``eq_addr`` addresses the second word of that packet's last tone, the read port marks it
+finished, and at the next sample of ``eq_addr = 0`` it leaves the list, so that read and the ones after it go
+to the next packet. Idle addresses between the last word and 0 do not matter, but an idle equalizer must not
+address the last word of a packet and then 0 again before the next packet is due. With the list empty, reads
+go to the half of the packet that left it last (half 0 after a reset or a BIST session). So while a finished
+packet is still listed, a step at address 0 sampled at edge W or later goes straight to the joining packet,
+and a step sampled earlier empties the list, so that the samples up to edge ``W - 1`` go to the half of the
+packet that left. A packet that would join a full list is not listed and ``status_error`` pulses.
 
-The equalizer must not read a tone before it is written. A read of the word that port A writes in the same
-cycle returns undefined data. A read of a tone not yet written returns that address's earlier contents.
+The equalizer must not read a tone before it is written. For a word that port A writes in cycle W,
+``eq_addr`` sampled at edge ``W - 2`` or earlier returns the earlier contents, a sample at edge ``W - 1``
+returns undefined data, and a sample at edge W or later returns the new word.
 
 Status
 ------
@@ -320,10 +358,18 @@ requests without a read leave it as it is, whichever macro they select.
 When ``bist_en`` changes (sampled at edge e), every functional and BIST memory enable at the macros is low
 in cycles ``e + 1`` and ``e + 2``, the macros' BIST_EN pins change at edge ``e + 2``, and enables resume in
 cycle ``e + 3``. The BIST controller therefore keeps ``bist_men`` low at the edge that samples the change and
-at the two edges after it; a request in that window is dropped. While ``bist_en`` is high the stream input,
-sequencer, pipeline, writer and read port are held in their reset state, with ``s_axis_tready`` low and
-``eq_rdata`` zero. When it falls they start again as after a reset. The banks keep what the BIST session
-left in them.
+at the two edges after it; a request in that window is dropped.
+
+If ``bist_en`` is first sampled high at edge e and first sampled low again at edge x, the stream input,
+sequencer, pipeline, writer, read port and status outputs are held in reset from edge ``e + 1`` to edge
+``x + 1``, and then start again as after a reset. ``s_axis_tready`` and every status output are low in
+cycles ``e + 1`` to ``x + 1``, and ``s_axis_tready`` can be high from edge ``x + 2``. The tones in flight
+are cut at edge ``e + 1`` (Reset). ``eq_addr`` sampled at edge ``e - 4`` or earlier is served as usual,
+samples from edge ``e - 3`` to edge ``x + 1`` give zero, and the sample at edge ``x + 2`` is the first that
+is served after the session, on ``eq_rdata`` from edge ``x + 6``. It goes to output half 0, and the banks
+keep what the session left in them. The first sample served comes one edge later than after a reset,
+because the read for a sample at edge ``x + 1`` would fall in cycle ``x + 2``, where the enables are held
+low.
 
 Where requests meet
 -------------------
@@ -336,15 +382,17 @@ Where requests meet
    * - tone read against a load write on the input banks
      - the read has the cycle; ``s_axis_tready`` is low one cycle earlier at that phase every interval, so no beat waits
    * - a write of output half h against reads of half h
-     - the equalizer finishes a packet before the writer returns to its half (a system rule); a read of the word written in the same cycle is undefined
+     - the equalizer finishes a packet before the writer returns to its half (a system rule); a sample at edge ``W - 1`` of the word written in cycle W is undefined (Read port)
+   * - a packet's join in cycle W against reads on an empty list or a step at address 0
+     - samples from edge W go to the joining packet, earlier ones to the half served before (Read port)
    * - equalizer read of a tone not yet written
      - returns the earlier contents of that address
    * - configuration packet while a data packet is loading or in flight
      - it takes effect from the next data packet's first beat
    * - ``bist_en`` rising during traffic
-     - tones in flight and the packet loading are dropped; enables follow the BIST sequence above
+     - the packet loading is dropped, the tones in flight keep the port A writes of cycle e and earlier (Reset), and enables follow the BIST sequence above
    * - reset during a packet
-     - the packet and the tones in flight are dropped; the banks keep their contents
+     - the packet loading is dropped, the tones in flight keep the port A writes of cycle ``a + 2`` and earlier (Reset), and the banks keep their contents
    * - two status events in one cycle
      - ``status_tone_done`` and ``status_packet_done`` are high together; errors in one cycle give one pulse
 
