@@ -248,10 +248,7 @@ module minv_read_tb;
   int write_edge [$];
   int write_address [$];
   logic [127:0] write_value [$];
-  bit write_known [$];
   int join_order [$];
-  int optional_from = FAR;
-  int optional_to = -FAR;
 
   function automatic int first_read(int p);
     int start;
@@ -276,7 +273,6 @@ module minv_read_tb;
         write_edge.push_back(word_edge(p, 2 * t + w));
         write_address.push_back(packet_half[p] * 256 + 2 * t + w);
         write_value.push_back(result_word(index, packet_bias[p], w));
-        write_known.push_back(1'b1);
       end
     end
   endfunction
@@ -324,20 +320,19 @@ module minv_read_tb;
     word_before[a] = word_now[a];
     word_before_known[a] = word_now_known[a];
     word_now[a] = write_value[0];
-    word_now_known[a] = write_known[0] ? '1 : '0;
+    word_now_known[a] = '1;
     word_written[a] = write_edge[0];
     void'(write_edge.pop_front());
     void'(write_address.pop_front());
     void'(write_value.pop_front());
-    void'(write_known.pop_front());
   endfunction
 
-  // a sample at edge e of a word written in cycle W: old for e <= W - 2, undefined at W - 1 and W
+  // a sample at edge e of a word written in cycle W: old for e <= W - 2, undefined at W - 1, new from W
   function automatic void lookup(int a, int e, output logic [127:0] value, output logic [127:0] known);
-    if (e >= word_written[a] + 1) begin
+    if (e >= word_written[a]) begin
       value = word_now[a];
       known = word_now_known[a];
-    end else if (e >= word_written[a] - 1) begin
+    end else if (e == word_written[a] - 1) begin
       value = '0;
       known = '0;
     end else begin
@@ -361,38 +356,33 @@ module minv_read_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit ready_low(int c);
-    for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 2 && c <= reset_high[k] + 3) return 1'b1;
-    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 3 && c <= bist_off[k]) return 1'b1;
+  // the functional logic is held in reset from edge on + 1 to edge off + 1 of a BIST session
+  function automatic bit function_held(int c);
+    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 1 && c <= bist_off[k] + 1) return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic bit bist_mode_zero(int c);
-    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 3 && c <= bist_off[k]) return 1'b1;
-    return 1'b0;
+  function automatic bit ready_low(int c);
+    for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 2 && c <= reset_high[k] + 3) return 1'b1;
+    return function_held(c);
   endfunction
 
   function automatic bit accept_forbidden(int e);
     for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 3 && e <= reset_high[k] + 4) return 1'b1;
-    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] + 4 && e <= bist_off[k]) return 1'b1;
+    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] + 2 && e <= bist_off[k] + 2) return 1'b1;
     return 1'b0;
   endfunction
 
-  // The interface gives no data for samples taken in reset and no edge for the end of the functional
-  // hold after BIST, so these outputs are not judged.
-  function automatic bit data_unjudged(int c);
-    if (reset_count == 0 || c < reset_low[0] + 3) return 1'b1;
-    for (int k = 0; k < reset_count; k++) if (c >= reset_high[k] + 4 && c <= reset_high[k] + 7) return 1'b1;
-    for (int k = 0; k < bist_count; k++) begin
-      if (c >= bist_on[k] + 1 && c <= bist_on[k] + 2) return 1'b1;
-      if (c >= bist_off[k] + 1 && c <= bist_off[k] + 8) return 1'b1;
-    end
+  // eq_rdata is zero from the reset edge until the first read after the release has returned
+  function automatic bit read_zero(int c);
+    for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 3 && c <= reset_high[k] + 6) return 1'b1;
+    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 1 && c <= bist_off[k] + 5) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic bit list_cleared(int e);
-    for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 3 && e <= reset_high[k] + 3) return 1'b1;
-    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] - 3 && e <= bist_off[k] + 4) return 1'b1;
+    for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 3 && e <= reset_high[k] + 2) return 1'b1;
+    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] + 1 && e <= bist_off[k] + 1) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -410,27 +400,24 @@ module minv_read_tb;
   int words_judged = 0;
   int samples_open = 0;
 
-  function automatic void read_port_step(int e, int address, output int served, output bit certain);
+  function automatic void read_port_step(int e, int address, output int served);
     int p;
-    bit pending;
     if (list_cleared(e)) begin
       listed.delete();
       head_finished = 1'b0;
       list_half = 0;
       while (join_next < join_order.size() && (packet_lost[join_order[join_next]] ||
-             word_edge(join_order[join_next], 0) <= e - 1))
+             word_edge(join_order[join_next], 0) <= e))
         join_next++;
       served = 0;
-      certain = 1'b0;
       return;
     end
 
-    // joins: a packet is listed from the sample after its first word is written, and the half that a
-    // sample one or two edges earlier gets is open, as for the word itself
+    // a packet is listed from the sample at the edge that starts the cycle of its first word's write
     while (join_next < join_order.size()) begin
       p = join_order[join_next];
       if (!packet_lost[p]) begin
-        if (word_edge(p, 0) > e - 1) break;
+        if (word_edge(p, 0) > e) break;
         if (listed.size() == 4) miss("bench: a fifth packet joins the read port's list");
         else listed.push_back(p);
       end
@@ -441,13 +428,7 @@ module minv_read_tb;
       void'(listed.pop_front());
       head_finished = 1'b0;
     end
-    pending = 1'b0;
-    if (join_next < join_order.size()) begin
-      p = join_order[join_next];
-      pending = !packet_lost[p] && word_edge(p, 0) <= e + 1 && packet_half[p] != list_half;
-    end
     served = listed.size() > 0 ? packet_half[listed[0]] : list_half;
-    certain = !(listed.size() == 0 && pending);
     if (listed.size() > 0 && address == 2 * packet_tones[listed[0]] - 1) head_finished = 1'b1;
   endfunction
 
@@ -455,7 +436,6 @@ module minv_read_tb;
     int e;
     int address;
     int served;
-    bit certain;
     bit judged;
     logic [127:0] value;
     logic [127:0] known;
@@ -463,11 +443,10 @@ module minv_read_tb;
     if (e < 1) return;
     address = int'(sampled_address[e % 64]);
     while (write_edge.size() > 0 && write_edge[0] <= e + 1) apply_first_write();
-    read_port_step(e, address, served, certain);
+    read_port_step(e, address, served);
     judged = 1'b0;
-    if (!data_unjudged(c) && !reset_zero(c) && !bist_mode_zero(c)) begin
+    if (reset_has_acted(c) && !read_zero(c)) begin
       lookup(served * 256 + address, e, value, known);
-      if (!certain) known = '0;
       if (c >= trace_from && c <= trace_to)
         $display("trace %0d: sample %0d address %0d half %0d listed %0d, eq_rdata %h, expected %h known %h", c, e,
                  address, served, listed.size(), eq_rdata, value, known);
@@ -602,7 +581,7 @@ module minv_read_tb;
       end else if (waiting.size() > 0 && (pulse_edge.size() == 0 || pulse_edge[0] > c)) begin
         learn_grid();
         consume_pulse();
-      end else if (!(c >= optional_from && c <= optional_to)) begin
+      end else begin
         miss("status_tone_done with no tone due");
       end
       return;
@@ -626,35 +605,32 @@ module minv_read_tb;
 
   function automatic void check_quiet_outputs(int c);
     if (!reset_has_acted(c)) return;
-    if (reset_zero(c)) begin
-      if (eq_rdata !== '0) miss($sformatf("eq_rdata is %h in reset", eq_rdata));
-      if (bist_dout !== '0) miss($sformatf("bist_dout is %h in reset", bist_dout));
-      if ({status_busy, status_tone_done, status_singular, status_packet_done, status_error} !== 5'b0)
-        miss("status outputs not low in reset");
-    end
+    if (reset_zero(c) && bist_dout !== '0) miss($sformatf("bist_dout is %h in reset", bist_dout));
+    if ((reset_zero(c) || function_held(c)) &&
+        {status_busy, status_tone_done, status_singular, status_packet_done, status_error} !== 5'b0)
+      miss("status outputs not low in reset or BIST");
     if (ready_low(c) && s_axis_tready !== 1'b0) miss($sformatf("s_axis_tready is %b in reset or BIST", s_axis_tready));
-    if (bist_mode_zero(c) && eq_rdata !== '0) miss($sformatf("eq_rdata is %h in BIST mode", eq_rdata));
+    if (read_zero(c) && eq_rdata !== '0) miss($sformatf("eq_rdata is %h in or after reset or BIST", eq_rdata));
   endfunction
 
-  // tones in flight and the packet loading are lost at reset and at BIST entry
-  function automatic void cut(int unknown_from, int drop_from);
+  // The functional reset asserts at edge from. Port A writes of earlier cycles are made, and later writes,
+  // the status pulses from that edge on and the packet loading are lost.
+  function automatic void cut(int from);
     int k;
     k = 0;
     while (k < write_edge.size()) begin
-      if (write_edge[k] >= drop_from) begin
+      if (write_edge[k] >= from) begin
         write_edge.delete(k);
         write_address.delete(k);
         write_value.delete(k);
-        write_known.delete(k);
       end else begin
-        if (write_edge[k] >= unknown_from) write_known[k] = 1'b0;
         k++;
       end
     end
     while (write_edge.size() > 0) apply_first_write();
     k = 0;
     while (k < pulse_edge.size()) begin
-      if (pulse_edge[k] >= unknown_from + 1) begin
+      if (pulse_edge[k] >= from) begin
         pulse_edge.delete(k);
         pulse_packet.delete(k);
         pulse_tone.delete(k);
@@ -663,7 +639,7 @@ module minv_read_tb;
       end
     end
     for (int p = 0; p < packet_total; p++)
-      if (packet_start[p] < 0 || word_edge(p, 0) >= unknown_from) packet_lost[p] = 1'b1;
+      if (packet_start[p] < 0 || word_edge(p, 0) >= from) packet_lost[p] = 1'b1;
     waiting.delete();
     if (beat_head != beat_tail) miss("bench: beats still queued at a reset or BIST entry");
     beat_head = beat_tail;
@@ -698,15 +674,13 @@ module minv_read_tb;
       bist_on[bist_count] = c;
       bist_off[bist_count] = FAR;
       bist_count++;
-      cut(c, c + 5);
-      optional_from = c + 1;
-      optional_to = c + 3;
+      cut(c + 1);
     end else if (bist_en === 1'b0 && bist_sampled) begin
       bist_sampled = 1'b0;
       bist_off[bist_count - 1] = c;
     end
     if (reset_sampled && c == reset_low[reset_count - 1] + 3) begin
-      cut(c - 1, c + 1);
+      cut(c);
       dout_defined = 1'b0;
       for (int k = 0; k < 8; k++) return_edge[k] = -1;
     end
