@@ -477,6 +477,7 @@ module minv_read_tb;
   int bist_writes = 0;
   int bist_dropped = 0;
   int dout_checks = 0;
+  bit dout_strict = 1'b0;
 
   function automatic void bist_access();
     int select;
@@ -506,6 +507,9 @@ module minv_read_tb;
       known = {32'hffff_ffff, word_now_known[address][lane +: 32]};
     end
     if (bist_wen === 1'b1) bist_writes++;
+    if (bist_ren === 1'b1 && dout_strict && known !== '1)
+      miss($sformatf("bench: a BIST read of macro %0d address %0d whose word is not known in full", select,
+                     address));
     if (bist_ren === 1'b1) begin
       return_value[(now + 4) % 8] = value;
       return_known[(now + 4) % 8] = known;
@@ -863,6 +867,17 @@ module minv_read_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n first sampled low at edge low and high again at edge high, with the last two samples served
+  // before it and the first two after it judged
+  task automatic reset_between(int low, int high);
+    must_judge[low - 3] = 1'b1;
+    must_judge[low - 2] = 1'b1;
+    must_judge[high + 3] = 1'b1;
+    must_judge[high + 4] = 1'b1;
+    run_to(low - 1);
+    reset_for(high - low);
+  endtask
+
   // the equalizer reads each word lag cycles after it is written, then steps to 0
   function automatic int trail(int p, int lag, bit close);
     for (int k = 0; k < 2 * packet_tones[p]; k++) plan(word_edge(p, k) + lag, k);
@@ -875,6 +890,31 @@ module minv_read_tb;
     for (int k = 0; k < 2 * packet_tones[p]; k++) plan(e + k, k);
     plan(e + 2 * packet_tones[p], 0);
     return e + 2 * packet_tones[p];
+  endfunction
+
+  // a new address at every edge from edge first to edge last, among the first words words
+  function automatic void roam(int first, int last, int words);
+    int address;
+    int previous;
+    previous = -1;
+    for (int e = first; e <= last; e++) begin
+      address = pick(0, words - 1);
+      if (address == previous) address = (address + 1) % words;
+      plan(e, address);
+      previous = address;
+    end
+  endfunction
+
+  // every word of packet p must differ from the known word that its address holds now
+  function automatic void expect_change(int p);
+    int a;
+    logic [127:0] value;
+    for (int w = 0; w < 2 * packet_tones[p]; w++) begin
+      a = packet_half[p] * 256 + w;
+      value = result_word(tone_index(packet_base[p], w / 2), packet_bias[p], w % 2);
+      if (word_now_known[a] !== '1 || word_now[a] === value)
+        miss($sformatf("bench: word %0d of packet %0d would not show whether it was written", w, p));
+    end
   endfunction
 
   function automatic int random_base();
@@ -1464,6 +1504,262 @@ module minv_read_tb;
     run_for(40);
   endtask
 
+  // The samples from two edges before each join to one edge after it are judged. Kind 0 joins an empty
+  // list, kind 1 steps the list at the first address 0 of the pattern, kind 2 joins behind an unfinished
+  // packet.
+  int join_kind [8] = '{0, 1, 0, 1, 2, 1, 0, 1};
+  int join_around [32] = '{3, 2, 3, 2,  0, 0, 0, 0,  0, 0, 0, 0,  3, 0, 0, 0,
+                           2, 3, 2, 3,  2, 3, 0, 0,  2, 0, 0, 3,  3, 2, 3, 0};
+
+  task automatic run_join_edge();
+    int base;
+    int prime [2];
+    int x [8];
+    int joined;
+    int cursor;
+    cycle_limit = 2000;
+    base = random_base();
+
+    // both halves written, the list left empty at half 1
+    send_config(2, 0, 0);
+    prime[0] = send_packet(2, base);
+    wait_started(prime[0]);
+    void'(trail(prime[0], 5, 1'b1));
+    wait_settled();
+    send_config(2, 5, 1);
+    prime[1] = send_packet(2, base + 2);
+    wait_started(prime[1]);
+    void'(trail(prime[1], 3, 1'b1));
+    wait_settled();
+
+    // one-tone packets, halves alternating from half 0
+    send_config(1, 2, 0);
+    for (int k = 0; k < 8; k++) x[k] = send_packet(1, base + 4 + k);
+    for (int k = 0; k < 8; k++) begin
+      wait_started(x[k]);
+      if (k == 0) cursor = now + 2;
+      joined = word_edge(x[k], 0);
+
+      // the packet before: its first word, then its last word unless it stays unfinished, then a step
+      // to an empty list
+      if (k > 0) begin
+        plan(cursor, 0);
+        cursor++;
+        if (join_kind[k] != 2) begin
+          plan(cursor, 1);
+          cursor++;
+        end
+        if (join_kind[k] == 0) begin
+          plan(cursor, 0);
+          cursor++;
+        end
+      end
+      for (int e = cursor; e < joined - 2; e++) plan(e, 2 + e % 2);
+
+      for (int d = 0; d < 4; d++) begin
+        plan(joined - 2 + d, join_around[4 * k + d]);
+        must_judge[joined - 2 + d] = 1'b1;
+      end
+      cursor = joined + 2;
+      if (join_kind[k] == 2) begin
+        plan(cursor, 1);
+        plan(cursor + 1, 0);
+        cursor += 2;
+      end
+    end
+    plan(cursor, 0);
+    plan(cursor + 1, 1);
+    plan(cursor + 2, 0);
+    wait_settled();
+  endtask
+
+  task automatic run_reset_edge();
+    int base;
+    int p [3];
+    int low;
+    cycle_limit = 2000;
+    base = random_base();
+
+    // half 0 written, then a packet of half 1 read to its end and left listed
+    send_config(4, 0, 0);
+    p[0] = send_packet(4, base);
+    wait_started(p[0]);
+    void'(trail(p[0], 5, 1'b1));
+    wait_settled();
+    send_config(4, 3, 1);
+    p[1] = send_packet(4, base + 4);
+    wait_started(p[1]);
+    void'(trail(p[1], 4, 1'b0));
+    wait_settled();
+
+    // a new address at every edge through a reset of the minimum length
+    low = now + 10;
+    roam(now + 2, low + 4 + 12, 8);
+    reset_between(low, low + 4);
+    run_for(20);
+
+    // one word held through a reset of five cycles, a packet of half 1 listed before it
+    send_config(4, -2, 1);
+    p[2] = send_packet(4, base + 8);
+    wait_started(p[2]);
+    void'(trail(p[2], 5, 1'b0));
+    wait_settled();
+    hold(6);
+    low = now + 8;
+    reset_between(low, low + 5);
+    run_for(20);
+
+    // a new address at every edge through a long reset, half 0 on both sides
+    low = now + 10;
+    roam(now + 2, low + 9 + 12, 8);
+    reset_between(low, low + 9);
+    run_for(20);
+  endtask
+
+  task automatic run_bist_edge();
+    int base;
+    int p [3];
+    int on;
+    cycle_limit = 2000;
+    base = random_base();
+
+    send_config(4, 0, 0);
+    p[0] = send_packet(4, base);
+    wait_started(p[0]);
+    void'(trail(p[0], 5, 1'b1));
+    wait_settled();
+    send_config(4, 3, 1);
+    p[1] = send_packet(4, base + 4);
+    wait_started(p[1]);
+    void'(trail(p[1], 4, 1'b0));
+    wait_settled();
+
+    // A new address at every edge through a session of four edges. A session of three changes no port
+    // but trips the multiplier tree's capture assertion in the four-state simulator, though not in the
+    // two-state one with assertions on.
+    on = now + 10;
+    roam(now + 2, on + 4 + 14, 8);
+    must_judge[on - 5] = 1'b1;
+    must_judge[on - 4] = 1'b1;
+    run_to(on - 1);
+    enter_bist();
+    run_for(1);
+    leave_bist();
+    must_judge[session_end() + 2] = 1'b1;
+    must_judge[session_end() + 3] = 1'b1;
+    run_for(20);
+
+    // one word held through a session that rewrites it and reads half 1 on port B
+    send_config(4, -4, 1);
+    p[2] = send_packet(4, base + 8);
+    wait_started(p[2]);
+    void'(trail(p[2], 5, 1'b0));
+    wait_settled();
+    hold(3);
+    on = now + 8;
+    must_judge[on - 5] = 1'b1;
+    must_judge[on - 4] = 1'b1;
+    run_to(on - 1);
+    enter_bist();
+    for (int bank = 0; bank < 4; bank++) bist_write(4 + bank, 1'b0, 3, pattern(6, bank));
+    for (int bank = 0; bank < 4; bank++) bist_read(4 + bank, 1'b1, 256 + 3);
+    leave_bist();
+    must_judge[session_end() + 2] = 1'b1;
+    must_judge[session_end() + 3] = 1'b1;
+    run_for(20);
+
+    // a new address at every edge through a longer session, half 0 on both sides
+    on = now + 10;
+    roam(now + 2, on + 40, 8);
+    must_judge[on - 5] = 1'b1;
+    must_judge[on - 4] = 1'b1;
+    run_to(on - 1);
+    enter_bist();
+    for (int bank = 0; bank < 4; bank++) bist_read(4 + bank, 1'b1, 5);
+    run_for(12);
+    leave_bist();
+    must_judge[session_end() + 2] = 1'b1;
+    must_judge[session_end() + 3] = 1'b1;
+    run_for(30);
+  endtask
+
+  // A two-tone packet of half 0 is cut by the functional reset at the edge offset cycles after the
+  // cycle of its second tone's first word, and every word of it is read back afterwards.
+  int flight_offsets [6] = '{-1, 0, 1, 2, 3, 4};
+
+  function automatic int flight_packet(int k, int base);
+    int p;
+    send_config(2, k - 3, 0);
+    p = send_packet(2, base + 2 * k + 2);
+    return p;
+  endfunction
+
+  task automatic run_reset_flight();
+    int base;
+    int p;
+    int low;
+    int high;
+    cycle_limit = 3000;
+    base = random_base();
+
+    send_config(2, 0, 0);
+    p = send_packet(2, base);
+    wait_started(p);
+    void'(trail(p, 5, 1'b1));
+    wait_settled();
+
+    for (int k = 0; k < 6; k++) begin
+      p = flight_packet(k, base);
+      while (packet_loaded[p] < 0) tick();
+      expect_change(p);
+      wait_started(p);
+      low = word_edge(p, 2) + flight_offsets[k] - 3;
+      high = low + 4;
+      run_to(low - 1);
+      reset_for(high - low);
+      for (int w = 0; w < 4; w++) begin
+        plan(high + 3 + w, w);
+        must_judge[high + 3 + w] = 1'b1;
+      end
+      run_to(high + 12);
+    end
+  endtask
+
+  task automatic run_bist_flight();
+    int base;
+    int p;
+    int on;
+    cycle_limit = 3000;
+    base = random_base();
+
+    send_config(2, 0, 0);
+    p = send_packet(2, base);
+    wait_started(p);
+    void'(trail(p, 5, 1'b1));
+    wait_settled();
+
+    // the session reads every word on both ports, then the equalizer reads it after the exit
+    dout_strict = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      p = flight_packet(k, base);
+      while (packet_loaded[p] < 0) tick();
+      expect_change(p);
+      wait_started(p);
+      on = word_edge(p, 2) + flight_offsets[k] - 1;
+      run_to(on - 1);
+      enter_bist();
+      for (int w = 0; w < 4; w++)
+        for (int bank = 0; bank < 4; bank++) bist_read(4 + bank, (w + bank) % 2 == 1, w);
+      run_for(3);
+      leave_bist();
+      for (int w = 0; w < 4; w++) begin
+        plan(session_end() + 2 + w, w);
+        must_judge[session_end() + 2 + w] = 1'b1;
+      end
+      run_for(12);
+    end
+  endtask
+
   task automatic run_idle();
     int p;
     int from;
@@ -1586,6 +1882,11 @@ module minv_read_tb;
       "bist_switch": run_bist_switch();
       "bist_first": run_bist_first();
       "bist_portb": run_bist_portb();
+      "join_edge": run_join_edge();
+      "reset_edge": run_reset_edge();
+      "bist_edge": run_bist_edge();
+      "reset_flight": run_reset_flight();
+      "bist_flight": run_bist_flight();
       "idle": run_idle();
       "every_cycle": run_every_cycle();
       default: miss($sformatf("unknown test %0s", test));
