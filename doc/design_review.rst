@@ -268,9 +268,14 @@ the end.
        functional hold ends after exit, ``eq_rdata`` for samples taken in reset, and which tone writes still
        happen in the cycles of a reset or a BIST entry.
      - low
-     - Not changed in the interface: both benches leave those samples unjudged, and the design's outputs
-       there are the same as release 2.0's.
-     - read-port bench (the samples it leaves out are listed in its model)
+     - The interface now gives each outcome from the RTL. A packet is listed from the sample at the edge
+       that starts the cycle of its first word's write. ``eq_rdata`` is zero for samples from ``a - 1`` to
+       ``b + 2`` of a reset and from ``e - 3`` to ``x + 1`` of a BIST session, and the next sample is served.
+       Port A makes every write of the cycles before the functional reset asserts (edge ``a + 3`` or
+       ``e + 1``) and none after, and a sample one edge before a word's write is the only one left
+       undefined (interface, Reset, Read port and BIST).
+     - read-port bench ``test=join_edge``, ``test=reset_edge``, ``test=bist_edge``, ``test=reset_flight``
+       and ``test=bist_flight``, whose model judges those samples in every run
    * - DR-24
      - Delay cells on one SRAM clock branch take load off the shared trunk and speed up the branches set
        before them, and a branch without a delay cell could not be slowed: with leaves of up to 120 um the
