@@ -248,10 +248,7 @@ module minv_read_tb;
   int write_edge [$];
   int write_address [$];
   logic [127:0] write_value [$];
-  bit write_known [$];
   int join_order [$];
-  int optional_from = FAR;
-  int optional_to = -FAR;
 
   function automatic int first_read(int p);
     int start;
@@ -276,7 +273,6 @@ module minv_read_tb;
         write_edge.push_back(word_edge(p, 2 * t + w));
         write_address.push_back(packet_half[p] * 256 + 2 * t + w);
         write_value.push_back(result_word(index, packet_bias[p], w));
-        write_known.push_back(1'b1);
       end
     end
   endfunction
@@ -324,20 +320,19 @@ module minv_read_tb;
     word_before[a] = word_now[a];
     word_before_known[a] = word_now_known[a];
     word_now[a] = write_value[0];
-    word_now_known[a] = write_known[0] ? '1 : '0;
+    word_now_known[a] = '1;
     word_written[a] = write_edge[0];
     void'(write_edge.pop_front());
     void'(write_address.pop_front());
     void'(write_value.pop_front());
-    void'(write_known.pop_front());
   endfunction
 
-  // a sample at edge e of a word written in cycle W: old for e <= W - 2, undefined at W - 1 and W
+  // a sample at edge e of a word written in cycle W: old for e <= W - 2, undefined at W - 1, new from W
   function automatic void lookup(int a, int e, output logic [127:0] value, output logic [127:0] known);
-    if (e >= word_written[a] + 1) begin
+    if (e >= word_written[a]) begin
       value = word_now[a];
       known = word_now_known[a];
-    end else if (e >= word_written[a] - 1) begin
+    end else if (e == word_written[a] - 1) begin
       value = '0;
       known = '0;
     end else begin
@@ -361,38 +356,33 @@ module minv_read_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit ready_low(int c);
-    for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 2 && c <= reset_high[k] + 3) return 1'b1;
-    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 3 && c <= bist_off[k]) return 1'b1;
+  // the functional logic is held in reset from edge on + 1 to edge off + 1 of a BIST session
+  function automatic bit function_held(int c);
+    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 1 && c <= bist_off[k] + 1) return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic bit bist_mode_zero(int c);
-    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 3 && c <= bist_off[k]) return 1'b1;
-    return 1'b0;
+  function automatic bit ready_low(int c);
+    for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 2 && c <= reset_high[k] + 3) return 1'b1;
+    return function_held(c);
   endfunction
 
   function automatic bit accept_forbidden(int e);
     for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 3 && e <= reset_high[k] + 4) return 1'b1;
-    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] + 4 && e <= bist_off[k]) return 1'b1;
+    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] + 2 && e <= bist_off[k] + 2) return 1'b1;
     return 1'b0;
   endfunction
 
-  // The interface gives no data for samples taken in reset and no edge for the end of the functional
-  // hold after BIST, so these outputs are not judged.
-  function automatic bit data_unjudged(int c);
-    if (reset_count == 0 || c < reset_low[0] + 3) return 1'b1;
-    for (int k = 0; k < reset_count; k++) if (c >= reset_high[k] + 4 && c <= reset_high[k] + 7) return 1'b1;
-    for (int k = 0; k < bist_count; k++) begin
-      if (c >= bist_on[k] + 1 && c <= bist_on[k] + 2) return 1'b1;
-      if (c >= bist_off[k] + 1 && c <= bist_off[k] + 8) return 1'b1;
-    end
+  // eq_rdata is zero from the reset edge until the first read after the release has returned
+  function automatic bit read_zero(int c);
+    for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 3 && c <= reset_high[k] + 6) return 1'b1;
+    for (int k = 0; k < bist_count; k++) if (c >= bist_on[k] + 1 && c <= bist_off[k] + 5) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic bit list_cleared(int e);
-    for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 3 && e <= reset_high[k] + 3) return 1'b1;
-    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] - 3 && e <= bist_off[k] + 4) return 1'b1;
+    for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 3 && e <= reset_high[k] + 2) return 1'b1;
+    for (int k = 0; k < bist_count; k++) if (e >= bist_on[k] + 1 && e <= bist_off[k] + 1) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -410,27 +400,24 @@ module minv_read_tb;
   int words_judged = 0;
   int samples_open = 0;
 
-  function automatic void read_port_step(int e, int address, output int served, output bit certain);
+  function automatic void read_port_step(int e, int address, output int served);
     int p;
-    bit pending;
     if (list_cleared(e)) begin
       listed.delete();
       head_finished = 1'b0;
       list_half = 0;
       while (join_next < join_order.size() && (packet_lost[join_order[join_next]] ||
-             word_edge(join_order[join_next], 0) <= e - 1))
+             word_edge(join_order[join_next], 0) <= e))
         join_next++;
       served = 0;
-      certain = 1'b0;
       return;
     end
 
-    // joins: a packet is listed from the sample after its first word is written, and the half that a
-    // sample one or two edges earlier gets is open, as for the word itself
+    // a packet is listed from the sample at the edge that starts the cycle of its first word's write
     while (join_next < join_order.size()) begin
       p = join_order[join_next];
       if (!packet_lost[p]) begin
-        if (word_edge(p, 0) > e - 1) break;
+        if (word_edge(p, 0) > e) break;
         if (listed.size() == 4) miss("bench: a fifth packet joins the read port's list");
         else listed.push_back(p);
       end
@@ -441,13 +428,7 @@ module minv_read_tb;
       void'(listed.pop_front());
       head_finished = 1'b0;
     end
-    pending = 1'b0;
-    if (join_next < join_order.size()) begin
-      p = join_order[join_next];
-      pending = !packet_lost[p] && word_edge(p, 0) <= e + 1 && packet_half[p] != list_half;
-    end
     served = listed.size() > 0 ? packet_half[listed[0]] : list_half;
-    certain = !(listed.size() == 0 && pending);
     if (listed.size() > 0 && address == 2 * packet_tones[listed[0]] - 1) head_finished = 1'b1;
   endfunction
 
@@ -455,7 +436,6 @@ module minv_read_tb;
     int e;
     int address;
     int served;
-    bit certain;
     bit judged;
     logic [127:0] value;
     logic [127:0] known;
@@ -463,11 +443,10 @@ module minv_read_tb;
     if (e < 1) return;
     address = int'(sampled_address[e % 64]);
     while (write_edge.size() > 0 && write_edge[0] <= e + 1) apply_first_write();
-    read_port_step(e, address, served, certain);
+    read_port_step(e, address, served);
     judged = 1'b0;
-    if (!data_unjudged(c) && !reset_zero(c) && !bist_mode_zero(c)) begin
+    if (reset_has_acted(c) && !read_zero(c)) begin
       lookup(served * 256 + address, e, value, known);
-      if (!certain) known = '0;
       if (c >= trace_from && c <= trace_to)
         $display("trace %0d: sample %0d address %0d half %0d listed %0d, eq_rdata %h, expected %h known %h", c, e,
                  address, served, listed.size(), eq_rdata, value, known);
@@ -498,6 +477,7 @@ module minv_read_tb;
   int bist_writes = 0;
   int bist_dropped = 0;
   int dout_checks = 0;
+  bit dout_strict = 1'b0;
 
   function automatic void bist_access();
     int select;
@@ -527,6 +507,9 @@ module minv_read_tb;
       known = {32'hffff_ffff, word_now_known[address][lane +: 32]};
     end
     if (bist_wen === 1'b1) bist_writes++;
+    if (bist_ren === 1'b1 && dout_strict && known !== '1)
+      miss($sformatf("bench: a BIST read of macro %0d address %0d whose word is not known in full", select,
+                     address));
     if (bist_ren === 1'b1) begin
       return_value[(now + 4) % 8] = value;
       return_known[(now + 4) % 8] = known;
@@ -602,7 +585,7 @@ module minv_read_tb;
       end else if (waiting.size() > 0 && (pulse_edge.size() == 0 || pulse_edge[0] > c)) begin
         learn_grid();
         consume_pulse();
-      end else if (!(c >= optional_from && c <= optional_to)) begin
+      end else begin
         miss("status_tone_done with no tone due");
       end
       return;
@@ -626,35 +609,32 @@ module minv_read_tb;
 
   function automatic void check_quiet_outputs(int c);
     if (!reset_has_acted(c)) return;
-    if (reset_zero(c)) begin
-      if (eq_rdata !== '0) miss($sformatf("eq_rdata is %h in reset", eq_rdata));
-      if (bist_dout !== '0) miss($sformatf("bist_dout is %h in reset", bist_dout));
-      if ({status_busy, status_tone_done, status_singular, status_packet_done, status_error} !== 5'b0)
-        miss("status outputs not low in reset");
-    end
+    if (reset_zero(c) && bist_dout !== '0) miss($sformatf("bist_dout is %h in reset", bist_dout));
+    if ((reset_zero(c) || function_held(c)) &&
+        {status_busy, status_tone_done, status_singular, status_packet_done, status_error} !== 5'b0)
+      miss("status outputs not low in reset or BIST");
     if (ready_low(c) && s_axis_tready !== 1'b0) miss($sformatf("s_axis_tready is %b in reset or BIST", s_axis_tready));
-    if (bist_mode_zero(c) && eq_rdata !== '0) miss($sformatf("eq_rdata is %h in BIST mode", eq_rdata));
+    if (read_zero(c) && eq_rdata !== '0) miss($sformatf("eq_rdata is %h in or after reset or BIST", eq_rdata));
   endfunction
 
-  // tones in flight and the packet loading are lost at reset and at BIST entry
-  function automatic void cut(int unknown_from, int drop_from);
+  // The functional reset asserts at edge from. Port A writes of earlier cycles are made, and later writes,
+  // the status pulses from that edge on and the packet loading are lost.
+  function automatic void cut(int from);
     int k;
     k = 0;
     while (k < write_edge.size()) begin
-      if (write_edge[k] >= drop_from) begin
+      if (write_edge[k] >= from) begin
         write_edge.delete(k);
         write_address.delete(k);
         write_value.delete(k);
-        write_known.delete(k);
       end else begin
-        if (write_edge[k] >= unknown_from) write_known[k] = 1'b0;
         k++;
       end
     end
     while (write_edge.size() > 0) apply_first_write();
     k = 0;
     while (k < pulse_edge.size()) begin
-      if (pulse_edge[k] >= unknown_from + 1) begin
+      if (pulse_edge[k] >= from) begin
         pulse_edge.delete(k);
         pulse_packet.delete(k);
         pulse_tone.delete(k);
@@ -663,7 +643,7 @@ module minv_read_tb;
       end
     end
     for (int p = 0; p < packet_total; p++)
-      if (packet_start[p] < 0 || word_edge(p, 0) >= unknown_from) packet_lost[p] = 1'b1;
+      if (packet_start[p] < 0 || word_edge(p, 0) >= from) packet_lost[p] = 1'b1;
     waiting.delete();
     if (beat_head != beat_tail) miss("bench: beats still queued at a reset or BIST entry");
     beat_head = beat_tail;
@@ -698,15 +678,13 @@ module minv_read_tb;
       bist_on[bist_count] = c;
       bist_off[bist_count] = FAR;
       bist_count++;
-      cut(c, c + 5);
-      optional_from = c + 1;
-      optional_to = c + 3;
+      cut(c + 1);
     end else if (bist_en === 1'b0 && bist_sampled) begin
       bist_sampled = 1'b0;
       bist_off[bist_count - 1] = c;
     end
     if (reset_sampled && c == reset_low[reset_count - 1] + 3) begin
-      cut(c - 1, c + 1);
+      cut(c);
       dout_defined = 1'b0;
       for (int k = 0; k < 8; k++) return_edge[k] = -1;
     end
@@ -889,6 +867,17 @@ module minv_read_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n first sampled low at edge low and high again at edge high, with the last two samples served
+  // before it and the first two after it judged
+  task automatic reset_between(int low, int high);
+    must_judge[low - 3] = 1'b1;
+    must_judge[low - 2] = 1'b1;
+    must_judge[high + 3] = 1'b1;
+    must_judge[high + 4] = 1'b1;
+    run_to(low - 1);
+    reset_for(high - low);
+  endtask
+
   // the equalizer reads each word lag cycles after it is written, then steps to 0
   function automatic int trail(int p, int lag, bit close);
     for (int k = 0; k < 2 * packet_tones[p]; k++) plan(word_edge(p, k) + lag, k);
@@ -901,6 +890,31 @@ module minv_read_tb;
     for (int k = 0; k < 2 * packet_tones[p]; k++) plan(e + k, k);
     plan(e + 2 * packet_tones[p], 0);
     return e + 2 * packet_tones[p];
+  endfunction
+
+  // a new address at every edge from edge first to edge last, among the first words words
+  function automatic void roam(int first, int last, int words);
+    int address;
+    int previous;
+    previous = -1;
+    for (int e = first; e <= last; e++) begin
+      address = pick(0, words - 1);
+      if (address == previous) address = (address + 1) % words;
+      plan(e, address);
+      previous = address;
+    end
+  endfunction
+
+  // every word of packet p must differ from the known word that its address holds now
+  function automatic void expect_change(int p);
+    int a;
+    logic [127:0] value;
+    for (int w = 0; w < 2 * packet_tones[p]; w++) begin
+      a = packet_half[p] * 256 + w;
+      value = result_word(tone_index(packet_base[p], w / 2), packet_bias[p], w % 2);
+      if (word_now_known[a] !== '1 || word_now[a] === value)
+        miss($sformatf("bench: word %0d of packet %0d would not show whether it was written", w, p));
+    end
   endfunction
 
   function automatic int random_base();
@@ -1490,6 +1504,262 @@ module minv_read_tb;
     run_for(40);
   endtask
 
+  // The samples from two edges before each join to one edge after it are judged. Kind 0 joins an empty
+  // list, kind 1 steps the list at the first address 0 of the pattern, kind 2 joins behind an unfinished
+  // packet.
+  int join_kind [8] = '{0, 1, 0, 1, 2, 1, 0, 1};
+  int join_around [32] = '{3, 2, 3, 2,  0, 0, 0, 0,  0, 0, 0, 0,  3, 0, 0, 0,
+                           2, 3, 2, 3,  2, 3, 0, 0,  2, 0, 0, 3,  3, 2, 3, 0};
+
+  task automatic run_join_edge();
+    int base;
+    int prime [2];
+    int x [8];
+    int joined;
+    int cursor;
+    cycle_limit = 2000;
+    base = random_base();
+
+    // both halves written, the list left empty at half 1
+    send_config(2, 0, 0);
+    prime[0] = send_packet(2, base);
+    wait_started(prime[0]);
+    void'(trail(prime[0], 5, 1'b1));
+    wait_settled();
+    send_config(2, 5, 1);
+    prime[1] = send_packet(2, base + 2);
+    wait_started(prime[1]);
+    void'(trail(prime[1], 3, 1'b1));
+    wait_settled();
+
+    // one-tone packets, halves alternating from half 0
+    send_config(1, 2, 0);
+    for (int k = 0; k < 8; k++) x[k] = send_packet(1, base + 4 + k);
+    for (int k = 0; k < 8; k++) begin
+      wait_started(x[k]);
+      if (k == 0) cursor = now + 2;
+      joined = word_edge(x[k], 0);
+
+      // the packet before: its first word, then its last word unless it stays unfinished, then a step
+      // to an empty list
+      if (k > 0) begin
+        plan(cursor, 0);
+        cursor++;
+        if (join_kind[k] != 2) begin
+          plan(cursor, 1);
+          cursor++;
+        end
+        if (join_kind[k] == 0) begin
+          plan(cursor, 0);
+          cursor++;
+        end
+      end
+      for (int e = cursor; e < joined - 2; e++) plan(e, 2 + e % 2);
+
+      for (int d = 0; d < 4; d++) begin
+        plan(joined - 2 + d, join_around[4 * k + d]);
+        must_judge[joined - 2 + d] = 1'b1;
+      end
+      cursor = joined + 2;
+      if (join_kind[k] == 2) begin
+        plan(cursor, 1);
+        plan(cursor + 1, 0);
+        cursor += 2;
+      end
+    end
+    plan(cursor, 0);
+    plan(cursor + 1, 1);
+    plan(cursor + 2, 0);
+    wait_settled();
+  endtask
+
+  task automatic run_reset_edge();
+    int base;
+    int p [3];
+    int low;
+    cycle_limit = 2000;
+    base = random_base();
+
+    // half 0 written, then a packet of half 1 read to its end and left listed
+    send_config(4, 0, 0);
+    p[0] = send_packet(4, base);
+    wait_started(p[0]);
+    void'(trail(p[0], 5, 1'b1));
+    wait_settled();
+    send_config(4, 3, 1);
+    p[1] = send_packet(4, base + 4);
+    wait_started(p[1]);
+    void'(trail(p[1], 4, 1'b0));
+    wait_settled();
+
+    // a new address at every edge through a reset of the minimum length
+    low = now + 10;
+    roam(now + 2, low + 4 + 12, 8);
+    reset_between(low, low + 4);
+    run_for(20);
+
+    // one word held through a reset of five cycles, a packet of half 1 listed before it
+    send_config(4, -2, 1);
+    p[2] = send_packet(4, base + 8);
+    wait_started(p[2]);
+    void'(trail(p[2], 5, 1'b0));
+    wait_settled();
+    hold(6);
+    low = now + 8;
+    reset_between(low, low + 5);
+    run_for(20);
+
+    // a new address at every edge through a long reset, half 0 on both sides
+    low = now + 10;
+    roam(now + 2, low + 9 + 12, 8);
+    reset_between(low, low + 9);
+    run_for(20);
+  endtask
+
+  task automatic run_bist_edge();
+    int base;
+    int p [3];
+    int on;
+    cycle_limit = 2000;
+    base = random_base();
+
+    send_config(4, 0, 0);
+    p[0] = send_packet(4, base);
+    wait_started(p[0]);
+    void'(trail(p[0], 5, 1'b1));
+    wait_settled();
+    send_config(4, 3, 1);
+    p[1] = send_packet(4, base + 4);
+    wait_started(p[1]);
+    void'(trail(p[1], 4, 1'b0));
+    wait_settled();
+
+    // A new address at every edge through a session of four edges. A session of three changes no port
+    // but trips the multiplier tree's capture assertion in the four-state simulator, though not in the
+    // two-state one with assertions on.
+    on = now + 10;
+    roam(now + 2, on + 4 + 14, 8);
+    must_judge[on - 5] = 1'b1;
+    must_judge[on - 4] = 1'b1;
+    run_to(on - 1);
+    enter_bist();
+    run_for(1);
+    leave_bist();
+    must_judge[session_end() + 2] = 1'b1;
+    must_judge[session_end() + 3] = 1'b1;
+    run_for(20);
+
+    // one word held through a session that rewrites it and reads half 1 on port B
+    send_config(4, -4, 1);
+    p[2] = send_packet(4, base + 8);
+    wait_started(p[2]);
+    void'(trail(p[2], 5, 1'b0));
+    wait_settled();
+    hold(3);
+    on = now + 8;
+    must_judge[on - 5] = 1'b1;
+    must_judge[on - 4] = 1'b1;
+    run_to(on - 1);
+    enter_bist();
+    for (int bank = 0; bank < 4; bank++) bist_write(4 + bank, 1'b0, 3, pattern(6, bank));
+    for (int bank = 0; bank < 4; bank++) bist_read(4 + bank, 1'b1, 256 + 3);
+    leave_bist();
+    must_judge[session_end() + 2] = 1'b1;
+    must_judge[session_end() + 3] = 1'b1;
+    run_for(20);
+
+    // a new address at every edge through a longer session, half 0 on both sides
+    on = now + 10;
+    roam(now + 2, on + 40, 8);
+    must_judge[on - 5] = 1'b1;
+    must_judge[on - 4] = 1'b1;
+    run_to(on - 1);
+    enter_bist();
+    for (int bank = 0; bank < 4; bank++) bist_read(4 + bank, 1'b1, 5);
+    run_for(12);
+    leave_bist();
+    must_judge[session_end() + 2] = 1'b1;
+    must_judge[session_end() + 3] = 1'b1;
+    run_for(30);
+  endtask
+
+  // A two-tone packet of half 0 is cut by the functional reset at the edge offset cycles after the
+  // cycle of its second tone's first word, and every word of it is read back afterwards.
+  int flight_offsets [6] = '{-1, 0, 1, 2, 3, 4};
+
+  function automatic int flight_packet(int k, int base);
+    int p;
+    send_config(2, k - 3, 0);
+    p = send_packet(2, base + 2 * k + 2);
+    return p;
+  endfunction
+
+  task automatic run_reset_flight();
+    int base;
+    int p;
+    int low;
+    int high;
+    cycle_limit = 3000;
+    base = random_base();
+
+    send_config(2, 0, 0);
+    p = send_packet(2, base);
+    wait_started(p);
+    void'(trail(p, 5, 1'b1));
+    wait_settled();
+
+    for (int k = 0; k < 6; k++) begin
+      p = flight_packet(k, base);
+      while (packet_loaded[p] < 0) tick();
+      expect_change(p);
+      wait_started(p);
+      low = word_edge(p, 2) + flight_offsets[k] - 3;
+      high = low + 4;
+      run_to(low - 1);
+      reset_for(high - low);
+      for (int w = 0; w < 4; w++) begin
+        plan(high + 3 + w, w);
+        must_judge[high + 3 + w] = 1'b1;
+      end
+      run_to(high + 12);
+    end
+  endtask
+
+  task automatic run_bist_flight();
+    int base;
+    int p;
+    int on;
+    cycle_limit = 3000;
+    base = random_base();
+
+    send_config(2, 0, 0);
+    p = send_packet(2, base);
+    wait_started(p);
+    void'(trail(p, 5, 1'b1));
+    wait_settled();
+
+    // the session reads every word on both ports, then the equalizer reads it after the exit
+    dout_strict = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      p = flight_packet(k, base);
+      while (packet_loaded[p] < 0) tick();
+      expect_change(p);
+      wait_started(p);
+      on = word_edge(p, 2) + flight_offsets[k] - 1;
+      run_to(on - 1);
+      enter_bist();
+      for (int w = 0; w < 4; w++)
+        for (int bank = 0; bank < 4; bank++) bist_read(4 + bank, (w + bank) % 2 == 1, w);
+      run_for(3);
+      leave_bist();
+      for (int w = 0; w < 4; w++) begin
+        plan(session_end() + 2 + w, w);
+        must_judge[session_end() + 2 + w] = 1'b1;
+      end
+      run_for(12);
+    end
+  endtask
+
   task automatic run_idle();
     int p;
     int from;
@@ -1612,6 +1882,11 @@ module minv_read_tb;
       "bist_switch": run_bist_switch();
       "bist_first": run_bist_first();
       "bist_portb": run_bist_portb();
+      "join_edge": run_join_edge();
+      "reset_edge": run_reset_edge();
+      "bist_edge": run_bist_edge();
+      "reset_flight": run_reset_flight();
+      "bist_flight": run_bist_flight();
       "idle": run_idle();
       "every_cycle": run_every_cycle();
       default: miss($sformatf("unknown test %0s", test));
