@@ -40,16 +40,17 @@ module minv_datapath
   // The schedule loads a register only for a tone in flight, so the datapath stands still in idle.
   // The lanes and their selects stay open from the cycle before a tone's bank read through its last
   // stage, and a load in cycle c of a tone waits for the valid bit of the stage that holds cycle c.
-  // Every gate is also open in reset, so that a flop's copies load its value before the first tone.
+  // Every gate is also open in reset, so that the layout's copies of a flop load its value before
+  // the first tone.
   logic lanes_open;
   logic [INTERVAL-1:0] lane_phase;
   logic [CYCLES-1:0] tone_cycle;
 
-  assign lanes_open = read_valid | (|stage_valid) | ~rst_n;
+  assign lanes_open = read_valid | (|stage_valid);
   assign lane_phase = phase_hot & {INTERVAL{lanes_open}};
 
   for (genvar c = 0; c < CYCLES; c++) begin : g_tone_cycle
-    assign tone_cycle[c] = (phase_hot[c % INTERVAL] & stage_valid[c / INTERVAL]) | ~rst_n;
+    assign tone_cycle[c] = phase_hot[c % INTERVAL] & stage_valid[c / INTERVAL];
   end
 
   // normalized read register and operands
@@ -180,6 +181,7 @@ module minv_datapath
 
   minv_store u_store (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .tone_cycle(tone_cycle),
     .value_in(value_in),

@@ -96,7 +96,7 @@ module minv_mul_tree
 
     minv_clock_gate u_lane_gate (
       .clk(clk),
-      .enable(lanes_open),
+      .enable(lanes_open | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(lane_clk)
     );
@@ -161,7 +161,7 @@ module minv_mul_tree
 
       minv_clock_gate u_gate (
         .clk(clk),
-        .enable(tone_cycle[X1_CYCLE]),
+        .enable(tone_cycle[X1_CYCLE] | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(x1_clk)
       );
@@ -249,7 +249,7 @@ module minv_mul_tree
 
       minv_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(tone_cycle[STAGE1]),
+        .enable(tone_cycle[STAGE1] | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(hold_clk)
       );
@@ -269,7 +269,7 @@ module minv_mul_tree
 
       minv_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(tone_cycle[STAGE1]),
+        .enable(tone_cycle[STAGE1] | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(hold_clk)
       );
@@ -291,7 +291,7 @@ module minv_mul_tree
 
       minv_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(tone_cycle[STAGE1]),
+        .enable(tone_cycle[STAGE1] | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(hold_clk)
       );

@@ -70,7 +70,7 @@ module minv_operand_mux
   minv_input_norm u_input_norm (
     .clk(clk),
     .scan_en(scan_en),
-    .load(tone_cycle[NORMALIZE_CYCLE]),
+    .load(tone_cycle[NORMALIZE_CYCLE] | ~rst_n),
     .brr(brr),
     .nrr(nrr),
     .shift(input_shift)
@@ -82,7 +82,7 @@ module minv_operand_mux
 
     minv_clock_gate u_select_gate (
       .clk(clk),
-      .enable(lanes_open),
+      .enable(lanes_open | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(select_clk)
     );

@@ -34,7 +34,7 @@ module minv_packer
   // results carry EN + Er, with Er = -16 - EPn; the units take copies of the taps held since stage 1
   minv_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(stage1),
+    .enable(stage1 | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
@@ -102,7 +102,7 @@ module minv_packer
 
   minv_clock_gate u_stage2_gate (
     .clk(clk),
-    .enable(stage2),
+    .enable(stage2 | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(stage2_clk)
   );

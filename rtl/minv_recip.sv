@@ -45,7 +45,7 @@ module minv_recip
 
   minv_clock_gate u_norm_gate (
     .clk(clk),
-    .enable(norm_en),
+    .enable(norm_en | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(norm_clk)
   );
@@ -109,7 +109,7 @@ module minv_recip
 
   minv_clock_gate u_result_gate (
     .clk(clk),
-    .enable(norm_stage2),
+    .enable(norm_stage2 | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
@@ -139,7 +139,7 @@ module minv_recip
   for (genvar k = 0; k < 3; k++) begin : g_glue_gate
     minv_clock_gate u_gate (
       .clk(clk),
-      .enable(glue_en[k]),
+      .enable(glue_en[k] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(glue_clk[k])
     );

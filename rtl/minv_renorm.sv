@@ -58,7 +58,7 @@ module minv_renorm
 
     minv_clock_gate u_gate (
       .clk(clk),
-      .enable(cap_en[j]),
+      .enable(cap_en[j] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(capture_clk)
     );
@@ -123,7 +123,7 @@ module minv_renorm
 
   minv_clock_gate u_stage1_gate (
     .clk(clk),
-    .enable(stage1),
+    .enable(stage1 | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(stage1_clk)
   );
@@ -145,7 +145,7 @@ module minv_renorm
 
   minv_clock_gate u_stage2_gate (
     .clk(clk),
-    .enable(stage2),
+    .enable(stage2 | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(stage2_clk)
   );
@@ -170,7 +170,7 @@ module minv_renorm
 
   minv_clock_gate u_pick_gate (
     .clk(clk),
-    .enable(lanes_open),
+    .enable(lanes_open | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(pick_clk)
   );
@@ -250,7 +250,7 @@ module minv_renorm
 
     minv_clock_gate u_gate (
       .clk(clk),
-      .enable(pick[j]),
+      .enable(pick[j] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(round_clk)
     );

@@ -4,6 +4,7 @@ module minv_store
   parameter int CYCLES = ((LATENCY + 1) / INTERVAL + 1) * INTERVAL
 ) (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic [CYCLES-1:0] tone_cycle,
   input  logic [NVALUES-1:0][17:0] value_in,
@@ -46,7 +47,7 @@ module minv_store
 
       minv_clock_gate u_gate (
         .clk(clk),
-        .enable(chain_step(tone_cycle, FIRST, LAST)),
+        .enable(chain_step(tone_cycle, FIRST, LAST) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(chain_clk)
       );
@@ -84,7 +85,7 @@ module minv_store
 
       minv_clock_gate u_gate (
         .clk(clk),
-        .enable(chain_step(tone_cycle, FIRST, LAST)),
+        .enable(chain_step(tone_cycle, FIRST, LAST) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(chain_clk)
       );
