@@ -1634,16 +1634,14 @@ module minv_read_tb;
     void'(trail(p[1], 4, 1'b0));
     wait_settled();
 
-    // A new address at every edge through a session of four edges. A session of three changes no port
-    // but trips the multiplier tree's capture assertion in the four-state simulator, though not in the
-    // two-state one with assertions on.
+    // a new address at every edge through the shortest session, of three edges
     on = now + 10;
     roam(now + 2, on + 4 + 14, 8);
     must_judge[on - 5] = 1'b1;
     must_judge[on - 4] = 1'b1;
     run_to(on - 1);
     enter_bist();
-    run_for(1);
+    run_for(0);
     leave_bist();
     must_judge[session_end() + 2] = 1'b1;
     must_judge[session_end() + 3] = 1'b1;
