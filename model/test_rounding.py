@@ -191,7 +191,7 @@ def tone_differences(tones):
 
 def test_vector_tones():
     tones = list(vector_tones())
-    assert len(tones) == 743
+    assert len(tones) == 791
     failures = list(tone_differences(tones))
     assert not failures, failures[:3]
 
