@@ -167,3 +167,4 @@ include mk/views.mk
 include mk/units.mk
 include mk/power.mk
 include mk/read_bench.mk
+include mk/idle_bench.mk

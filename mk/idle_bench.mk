@@ -1,0 +1,40 @@
+# the project's own bench of the gated datapath around idle
+IDLE_BENCH_DIR := $(BUILD)/idle_bench
+IDLE_BENCH_TOP := minv_idle_tb
+IDLE_BENCH_LIST := tests/idle/bench.f
+IDLE_BENCH_SOURCES := tests/idle/minv_idle_tb.sv tests/idle/minv_idle_deposit.sv
+IDLE_BENCH_BINARY := $(IDLE_BENCH_DIR)/obj/$(IDLE_BENCH_TOP)
+IDLE_BENCH_PERIOD_NS := 8.333
+
+# one run a word, its plusargs joined by commas as the sign-off names runs
+IDLE_BENCH_RUNS := test=wake,seed=1 test=wake,seed=2 test=wake,seed=3 test=phases test=last_tone \
+  test=reset_mid,seed=1 test=reset_mid,seed=2 test=first_after
+
+.PHONY: bench-idle bench-idle-four-state
+
+$(IDLE_BENCH_BINARY): $(RTL_FILES) $(IDLE_BENCH_SOURCES) $(IDLE_BENCH_LIST)
+	mkdir -p $(IDLE_BENCH_DIR) && verilator --binary --timing -Wno-fatal -j 4 --top-module $(IDLE_BENCH_TOP) \
+	  -f $(IDLE_BENCH_LIST) --Mdir $(IDLE_BENCH_DIR)/obj -o $(IDLE_BENCH_TOP) > $(IDLE_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(IDLE_BENCH_DIR)/build.log; exit 1; }
+
+# A run passes on exit 0 with BENCH PASS as its last line before the simulator's closing report.
+bench-idle: $(IDLE_BENCH_BINARY)
+	@failed=0; all_start=$$(date +%s%N); \
+	for run in $(IDLE_BENCH_RUNS); do \
+	  log=$(IDLE_BENCH_DIR)/$$(echo $$run | tr ',=' '-_').log; start=$$(date +%s%N); \
+	  $(IDLE_BENCH_BINARY) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(IDLE_BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	    ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    printf 'PASS %-24s %6d ms\n' $$run $$milliseconds; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL %-24s %6d ms  %s\n' $$run $$milliseconds "$$(grep -m1 'ERROR\|BENCH FAIL\|%Error' $$log)"; \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(IDLE_BENCH_RUNS)) runs failed, $$(( ($$(date +%s%N) - all_start) / 1000000 )) ms together"; \
+	test $$failed -eq 0
+
+bench-idle-four-state:
+	tools/read_bench_four_state.sh $(IDLE_BENCH_DIR)/four_state $(IDLE_BENCH_LIST) $(IDLE_BENCH_TOP) \
+	  $(IDLE_BENCH_PERIOD_NS) $(IDLE_BENCH_RUNS)
