@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the project's read-port bench in the four-state simulator, four runs at a time
+# the project's own benches beside the locked one, in the four-state simulator, four runs at a time
 # usage: tools/read_bench_four_state.sh OUT_DIR FILE_LIST TOP PERIOD_NS RUN...
 # paths are from the repository's root; a run is its plusargs joined by commas (test=idle,seed=1)
 set -u
