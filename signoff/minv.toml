@@ -88,6 +88,37 @@ patch = "tests/faults/write_mark_cleared_by_read.patch"
 command = "make bench-read"
 says = "FAIL test=hold_write"
 
+# The project's own bench of the gated datapath around idle; it counts for coverage and mutants. The
+# mutant runs flatten the design, where the wake runs' deposits find no register, so the entry builds
+# the bench without tests/idle/minv_idle_deposit.sv and leaves the wake runs to make bench-idle.
+[[extra_bench]]
+top = "minv_idle_tb"
+files = ["tests/idle/minv_idle_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=phases", "+test=last_tone", "+test=reset_mid +seed=1", "+test=reset_mid +seed=2",
+  "+test=first_after"]
+
+# faults of the revision 4 gates' timing, each caught by the idle bench
+[[fault]]
+patch = "tests/faults/lanes_open_in_cycle_3.patch"
+command = "make bench-idle"
+says = "FAIL test=wake,seed=1"
+
+[[fault]]
+patch = "tests/faults/lanes_close_after_stage_2.patch"
+command = "make bench-idle"
+says = "FAIL test=last_tone"
+
+[[fault]]
+patch = "tests/faults/chain_steps_for_entering_tone.patch"
+command = "make bench-idle"
+says = "FAIL test=last_tone"
+
+[[fault]]
+patch = "tests/faults/packer_stage_1_wrong_stage.patch"
+command = "make bench-idle"
+says = "FAIL test=last_tone"
+
 # sustained workload at the typical corner
 [[goal]]
 figure = "power_mw"
