@@ -715,10 +715,20 @@ module minv_idle_tb;
     else $display("first beat after %s at edge b + %0d", what, first_accept - b);
   endtask
 
-  // the interface gives no edge for the end of BIST mode, so the first beat is judged against s_axis_tready
-  task automatic check_first_after_bist(string what);
+  // After bist_en is sampled low at edge f, the switch holds every memory enable low in cycles f + 1 and
+  // f + 2, and the enables resume in cycle f + 3, so the first beat goes in at edge f + 3, or one edge
+  // later at the reserved phase.
+  task automatic check_first_after_bist(string what, int p);
+    int f;
+    int expected;
     wait_first_accept(what);
-    $display("first beat after %s at edge f + %0d", what, first_accept - bist_off[bist_count - 1]);
+    f = bist_off[bist_count - 1];
+    wait_started(p);
+    expected = f + 3 + (wrap(f + 3 - grid_edge, II) == RESERVED ? 1 : 0);
+    if (first_accept != expected)
+      miss($sformatf("the first beat after %s went in at edge f + %0d, expected f + %0d", what, first_accept - f,
+                     expected - f));
+    else $display("first beat after %s at edge f + %0d", what, first_accept - f);
   endtask
 
   // runs
@@ -898,7 +908,7 @@ module minv_idle_tb;
     leave_bist();
     send_config(2, 4, 1);
     p[2] = send_packet(2, random_base(2));
-    check_first_after_bist("BIST exit");
+    check_first_after_bist("BIST exit", p[2]);
     wait_settled();
     run_for(30);
 
@@ -913,7 +923,7 @@ module minv_idle_tb;
     run_for(5);
     leave_bist();
     p[4] = send_packet(114, random_base(114));
-    check_first_after_bist("BIST exit");
+    check_first_after_bist("BIST exit", p[4]);
     wait_settled();
     run_for(20);
   endtask
