@@ -15,7 +15,8 @@ from minv_model import tone
 CHAIN_SEED = 4421
 CHAIN_TONES = 48
 
-# the first pair is the review's case: a tone shifted by 3 behind a full-scale one
+# a tone shifted by 3 behind a full-scale one, whose exponent comes out 3 low where the packer takes
+# the earlier tone's shift
 FIRST_SHIFTS = [0, 3]
 
 
