@@ -168,3 +168,4 @@ include mk/units.mk
 include mk/power.mk
 include mk/read_bench.mk
 include mk/gates.mk
+include mk/idle_bench.mk
