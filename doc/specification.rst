@@ -352,7 +352,8 @@ in a cycle.
 Store
 ~~~~~
 
-Every stored value, mantissa or exponent, is a chain of registers that steps at every phase-0 edge. A value
+Every stored value, mantissa or exponent, is a chain of registers that steps at a phase-0 edge while a
+tone that it moves is in flight (section Loads in flight). A value
 written at the end of cycle ``t`` enters chain position ``floor((t + 1) / II)``, and a read in cycle ``t``
 takes position ``floor(t / II)``. A value's chain runs from the position at which it is written to the
 position of its last read, so a value that lives beyond the next phase-0 edge costs one more register. The
@@ -394,6 +395,58 @@ cost is the inter-stage register traffic of the store. It writes
 ``rtl/minv_schedule_pkg.sv``, and checks its own result: every operand is read while its register holds
 the same tone's value, every lane phase has at most one product, every unit phase at most one member, and
 the capture windows hold.
+
+Loads in flight
+~~~~~~~~~~~~~~~
+
+A tone is in flight from the cycle before its bank read (``tau = -1``, in which ``read_valid`` is high)
+through ``tau = 87``. The sequencer's stage valid bits follow it: ``stage_valid[k]`` is high in its cycles
+``22k`` to ``22k + 21`` for ``k`` = 0 to 3 and shifts at every phase-0 edge. The datapath loads a
+register only for a tone in flight, so with no tone in flight every register of the schedule holds its
+value and the multipliers' inputs stand still.
+
+.. list-table:: Clock gates of the datapath and their enables
+   :header-rows: 1
+
+   * - registers
+     - gate
+     - enable in cycle ``c``
+   * - lanes: ``pair_sum``, ``pair_carry``, ``first``, ``subtract``, ``accumulator``, ``length``
+     - one a lane
+     - ``read_valid`` or any stage valid bit (``lanes_open``)
+   * - operand selects ``select_q``
+     - none, on the free clock
+     - loaded in every cycle with the phase decode, which is zero unless ``lanes_open``
+   * - round picks ``pick`` of every renormalizer and the packer
+     - one a group
+     - ``lanes_open``
+   * - normalized read register, captures, stage 1 and its held exponents, normalizer, glue, ``x1``,
+       packer stage 1
+     - as before, one a load
+     - the load's phase and the valid bit of the stage that holds cycle ``c`` (``tone_cycle[c]``)
+   * - rounded mantissas
+     - one a member
+     - its pick, which is ``tone_cycle`` of its cycle decoded a cycle ahead
+   * - group exponents, normalizer results, packer exponent and singular flag
+     - one a stage
+     - the registered stage 1 enable
+   * - store chains
+     - one a chain
+     - a phase-0 edge and the valid bit of any stage that the chain moves, positions ``first`` to
+       ``last - 1`` (a chain's edge moves the values of two tones at once)
+
+Every gate of the datapath is also open in reset, so that the layout's copies of a register (section
+Size) load the same value as their original before the first tone. The schedule tables give each gate's
+window, and ``make check-gates`` derives them: the lanes load first at the end of cycle 2 (the selects of
+the first lane slot), last at the end of cycle 60, and are last read in cycle 61 (the packer's captures).
+The lanes' gate is open three cycles before the first load and 27 cycles after the last, margin that no
+port shows. The same check replays tones through registers that start with another tone's value and shows
+that no tone reads a register that its own schedule has not written since its first read, so a register's
+content at wake-up, the last tone's, never reaches a result.
+
+A decode that is registered ahead of its use (the operand selects, the lanes' ``first`` and ``subtract``,
+the round picks) loads with the lanes, from ``tau = -1``, so at a tone's first use it holds what it would
+hold with a free clock.
 
 Memories
 --------

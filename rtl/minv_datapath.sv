@@ -38,8 +38,9 @@ module minv_datapath
   end
 
   // The schedule loads a register only for a tone in flight, so the datapath stands still in idle.
-  // The lanes and their selects stay open from the cycle before a tone's bank read through its last
-  // stage, and a load in cycle c of a tone waits for the valid bit of the stage that holds cycle c.
+  // The lanes stay open, and their selects decode, from the cycle before a tone's bank read through
+  // its last stage, and a load in cycle c of a tone waits for the valid bit of the stage that holds
+  // cycle c.
   // Every gate is also open in reset, so that the layout's copies of a flop load its value before
   // the first tone.
   logic lanes_open;
@@ -65,7 +66,6 @@ module minv_datapath
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .lanes_open(lanes_open),
     .lane_phase(lane_phase),
     .tone_cycle(tone_cycle),
     .brr(brr),

@@ -6,7 +6,6 @@ module minv_operand_mux
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic lanes_open,
   input  logic [INTERVAL-1:0] lane_phase,
   input  logic [CYCLES-1:0] tone_cycle,
   input  logic [255:0] brr,
@@ -78,14 +77,6 @@ module minv_operand_mux
 
   for (genvar lane = 0; lane < MULTIPLIERS; lane++) begin : g_lane
     logic [1:0][17:0] operand;
-    logic select_clk;
-
-    minv_clock_gate u_select_gate (
-      .clk(clk),
-      .enable(lanes_open | ~rst_n),
-      .test_enable(scan_en),
-      .gated_clk(select_clk)
-    );
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       logic [INTERVAL-1:0] select;
@@ -106,8 +97,10 @@ module minv_operand_mux
             assign data = value_tap[KEY/256][KEY%256-16];
           end
 
-          // stage control, one cycle ahead of the read
-          always_ff @(posedge select_clk) begin
+          // Stage control, one cycle ahead of the read. The selects stay on the free clock, since they
+          // lie spread over the channel and a gated tree to them cost more under load than their idle
+          // clock; with no tone in flight they hold zero, so the operands stand still.
+          always_ff @(posedge clk) begin
             select_q <= |(lane_phase & LOAD);
           end
 
