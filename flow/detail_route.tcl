@@ -20,7 +20,8 @@ check_supplies
 # the database is written ahead of extraction, which drops the router's patches
 save_stage 8_detail_route
 write_verilog $build_dir/8_detail_route.v
+source $flow_dir/cut_resistance.tcl
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $platform_dir/lef/sg13g2_tech.lef -for_timing
 check_constraints
 write_timing_report 8_detail_route

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] cut_resistance.tcl]
+
 # the kit's extraction rules are nominal; its other rule sets spread the capacitance by 12% either way
 set capacitance_scales {slow 1.12 typ 1.0 fast 0.88}
 
@@ -17,7 +19,7 @@ proc scale_spef {file scale} {
 # extracts the routed wires once and gives each loaded corner its own scaled copy
 proc read_corner_parasitics {stem} {
   set_extraction_rules_file $::platform_dir/IHP_rcx_patterns.rules
-  extract_parasitics
+  extract_routed $::platform_dir/lef/sg13g2_tech.lef
   write_spef $stem.spef
   foreach corner $::flow_corners {
     file copy -force $stem.spef ${stem}_$corner.spef

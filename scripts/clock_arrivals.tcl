@@ -19,8 +19,9 @@ source $platform_dir/setRC.tcl
 # the kit's extraction rules are nominal; the capacitance is scaled for the corner, as the flow
 # and sign-off scale it
 if {$::env(CHECK_PARASITICS) eq "extract"} {
+  source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
   set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-  extract_parasitics
+  extract_routed $platform_dir/lef/sg13g2_tech.lef
   write_spef $::env(CHECK_OUT).spef
   set spef [open $::env(CHECK_OUT).spef]
   set text [read $spef]

@@ -18,8 +18,9 @@ source $platform_dir/setRC.tcl
 
 # extraction takes the kit's nominal rules, whose smaller capacitance can only shorten a stage
 if {$::env(CHECK_PARASITICS) eq "extract"} {
+  source [file join [file dirname [info script]] .. flow cut_resistance.tcl]
   set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-  extract_parasitics
+  extract_routed $platform_dir/lef/sg13g2_tech.lef
   write_spef $::env(CHECK_OUT).spef
   read_spef $::env(CHECK_OUT).spef
   with_output_to_variable annotation { report_parasitic_annotation }
