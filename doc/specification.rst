@@ -418,8 +418,8 @@ value and the multipliers' inputs stand still.
      - none, on the free clock
      - loaded in every cycle with the phase decode, which is zero unless ``lanes_open``
    * - round picks ``pick`` of every renormalizer and the packer
-     - one a group
-     - ``lanes_open``
+     - none, on the free clock
+     - loaded in every cycle with ``tone_cycle`` of the cycle ahead, which is zero with no tone in flight
    * - normalized read register, captures, stage 1 and its held exponents, normalizer, glue, ``x1``,
        packer stage 1
      - as before, one a load

@@ -212,7 +212,6 @@ module minv_datapath
     .rst_n(rst_n),
     .scan_en(scan_en),
     .tone_cycle(tone_cycle),
-    .lanes_open(lanes_open),
     .cap_en(pack_en),
     .cap_window(pack_window),
     .cap_sticky(pack_sticky),

@@ -318,7 +318,6 @@ module minv_mul_tree
       .rst_n(rst_n),
       .scan_en(scan_en),
       .tone_cycle(tone_cycle),
-      .lanes_open(lanes_open),
       .cap_en(cap_en),
       .cap_window(cap_window),
       .cap_sticky(cap_sticky),

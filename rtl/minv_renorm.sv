@@ -12,7 +12,6 @@ module minv_renorm
   input  logic rst_n,
   input  logic scan_en,
   input  logic [CYCLES-1:0] tone_cycle,
-  input  logic lanes_open,
   input  logic [MEMBERS-1:0] cap_en,
   input  logic [MEMBERS-1:0][OUT_W:0] cap_window,
   input  logic [MEMBERS-1:0] cap_sticky,
@@ -164,19 +163,11 @@ module minv_renorm
   end
 
   // Each member's round is decoded a cycle ahead, which keeps the stage valid bits off the units'
-  // paths. The picks load with the lanes, so they are all low in idle.
-  logic pick_clk;
+  // paths. The picks are low with no tone in flight, so the pick muxes stand still.
   logic [MEMBERS-1:0] pick;
 
-  minv_clock_gate u_pick_gate (
-    .clk(clk),
-    .enable(lanes_open | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(pick_clk)
-  );
-
   for (genvar j = 0; j < MEMBERS; j++) begin : g_pick
-    always_ff @(posedge pick_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pick[j] <= 1'b0;
       end else begin
