@@ -106,10 +106,9 @@ set route_top_layer Metal5
 set setup_margin 0.05
 
 # eco
-# The repair's view of the slack, before the touched nets are routed again, and the sign-off's of the
-# routed block differ by far less than this (runs/16-revision-4.rst); the rest keeps the repair
-# from chasing paths that sign-off already meets.
-set eco_setup_margin 0.10
+# On run 38 the repair left +0.100 ns, the rerouted block +0.082 ns in the ECO's timing and +0.083 ns
+# in sign-off's (runs/16-revision-4.rst): the margin covers that 0.018 ns more than twice.
+set eco_setup_margin 0.05
 # the ECO's repairs leave this much (percent) under the capacitance and slew limits, since the nets
 # that they touch are routed again after them (one driver came back at 300.8 fF of 300)
 set eco_electrical_margin 5

@@ -44,7 +44,19 @@ foreach inst [[block] getInsts] {
 }
 report_clock_offset
 
+# The planned scan enable tree is repaired here too: its upper nets cross macro rows, and on the routed
+# wires two of them ramped to 3.3 ns at the slow corner. Its nets are held again after the repair.
+set scan_enable_nets [lsearch -all -inline -glob [lmap net [[block] getNets] { $net getName }] scan_en_tree_*]
+foreach name $scan_enable_nets {
+  [[block] findNet $name] setDoNotTouch 0
+}
 repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
+foreach name $scan_enable_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning
 write_timing_report 9_eco_repaired
 
