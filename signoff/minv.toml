@@ -123,4 +123,4 @@ says = "FAIL test=last_tone"
 # sustained workload at the typical corner
 [[goal]]
 figure = "power_mw"
-max = 50
+max = 42.5
