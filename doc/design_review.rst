@@ -295,3 +295,43 @@ the end.
        the routed block less the uncertainty and fails beyond 0.010 ns, and the integration notes say that
        the chip applies its own uncertainty.
      - ``make model-boundary`` and ``make model-boundary-bad`` (``runs/15-timing-models.rst``)
+   * - DR-26
+     - Each store chain steps at the phase-0 edge and moves two tones' values at once, so a chain gate
+       qualified by the entering tone alone loses the last tone before idle its input shift or ``e1`` at
+       cycle 43 (the packer reads the tone before's shift at cycle 63), and one qualified by stage 1 alone
+       loses the first tone after idle its value at cycle 21.
+     - high
+     - A chain steps when the valid bit of any stage that it moves is set, positions ``first`` to
+       ``last - 1`` (specification, Loads in flight).
+     - idle bench ``test=last_tone`` (one-tone packets and a last tone before idle, input shift and ``e1``
+       different from the tone before, asserted by the vector generator); ``make check-gates``; the
+       sign-off fault ``chain_steps_for_entering_tone``
+   * - DR-27
+     - A lanes' gate opened a cycle late (cycle 0) or closed an interval early (after the third stage)
+       still loads every lane register that any tone reads, so no port changes and a fault entry for either
+       would fail on the correct design.
+     - medium
+     - The windows come from the schedule tables (``make check-gates``: first load at the end of cycle 2,
+       last at the end of cycle 60, last read in cycle 61); opening at cycle -1 and holding through cycle 87
+       is margin. The planted faults lie just outside the window: opened in cycle 3, closed after the
+       second stage; and a phase gate qualified by the wrong stage.
+     - the sign-off faults ``lanes_open_in_cycle_3``, ``lanes_close_after_stage_2`` and
+       ``packer_stage_1_wrong_stage``, each failing the idle bench
+   * - DR-28
+     - Random values deposited into the one-hot operand selects in idle set two bits of a group, and the
+       design's one-hot assertion fails at the next edge, before any packet.
+     - low
+     - Random values go into the gated data registers; each lane input's group of selects, and each unit's
+       round picks, get zero or a single one.
+     - idle bench ``test=wake`` (three seeds, assertions on; two selects high in one group was seen to trip
+       the assertion). It runs in ``make bench-idle``, in CI and in the faults' command, not in the
+       sign-off's extra bench, since the mutants check builds the design flat and the deposits have no
+       hierarchy to write into.
+   * - DR-29
+     - Tones are read only in phase 0, so a bench cannot place a first read in another phase.
+     - low
+     - The hazard is a packet's last beat in each phase of the grid after several idle lengths. One of the
+       22 phases can never take a beat: ``s_axis_tready`` is low at the edge before every read slot, so that
+       beat goes in one edge later, and the wait for the grid takes every value from 3 to 24 but 23.
+     - idle bench ``test=phases`` (idles of 14, 45 and 170 cycles; counts every phase and wait reached, and
+       checks that the reserved phase and a 23-cycle wait never occur)
