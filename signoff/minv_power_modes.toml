@@ -2,7 +2,8 @@
 # (run with its own --out): the block idle after a packet (-D run=idle -D window=idle) and the
 # equalizer giving a new address in every cycle (-D run=every_cycle -D window=every). Everything
 # but the design's bench and [power] is as in minv.toml, which the lock keeps from being overridden.
-name = "minv"
+# a variant of minv for each workload, so that rows of signoff/pending can name one of them
+name = "minv-$run"
 include = "signoff/minv.limits.toml"
 design = "signoff/minv_read_bench.json"
 
