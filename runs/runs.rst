@@ -393,3 +393,80 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0 (and 0 with the extra rules on run 34's database)
      - 854,870
      - ``14-release-3.rst``
+   * - 36
+     - 6
+     - revision 4 RTL (c761bae, 6e94273), ECO margin 0.10 ns; sign-off failed ``electrical`` and ``rtl``; 42.1 mW, idle 5.3 mW
+     - 49,413 after the ECO
+     - passed (sign-off)
+     - 0.00
+     - passed (sign-off)
+     - none over raw capacity (2,062 edges over adjusted)
+     - 0
+     - -
+     - ``16-revision-4.rst``
+   * - 36b
+     - 6
+     - run 36 with the clock gates moved to their registers' median before the tree; not adopted
+     - 47,524 at the tree
+     - +0.161 (global route)
+     - 0.00
+     - -0.064 (global route)
+     - -
+     - -
+     - -
+     - ``16-revision-4.rst``
+   * - 37
+     - 6
+     - gates open in reset, scan enable tree's top at four loads; sign-off failed ``slack``, ``electrical``, ``record``; 43.2 mW
+     - 50,205 after the ECO
+     - -0.009 (sign-off)
+     - -0.009
+     - +0.141 (sign-off)
+     - none over raw capacity
+     - 0
+     - -
+     - ``16-revision-4.rst``
+   * - 38
+     - 6
+     - extraction with the kit's cut resistances, operand selects free; ``electrical`` failed; 42.7 mW
+     - 50,136 after the ECO
+     - +0.083 (sign-off)
+     - 0.00
+     - +0.146 (sign-off)
+     - none over raw capacity
+     - 0
+     - -
+     - ``16-revision-4.rst``
+   * - 39
+     - 6
+     - round picks free (RTL freeze a6c3db8), ECO margin 0.05 ns, scan enable tree repaired at the ECO; 41.9 mW, idle 7.7 mW
+     - 49,360 after the ECO
+     - +0.244 (sign-off)
+     - 0.00
+     - +0.143 (sign-off)
+     - none over raw capacity (1,667 edges over adjusted)
+     - 0
+     - 851,600
+     - ``16-revision-4.rst``
+   * - 40
+     - 6
+     - ``make signoff`` on run 39's build: SIGNOFF FAIL on ``record`` alone (``excepted_endpoints``); own checks pass
+     - 49,360 after the ECO
+     - +0.244 (sign-off)
+     - 0.00
+     - +0.143 (sign-off)
+     - none over raw capacity
+     - 0
+     - 851,600
+     - ``16-revision-4.rst``
+   * - 41
+     - 6
+     - ``signoff run --record`` on the same build; ``runs/signoff.csv`` recorded
+     - 49,360 after the ECO
+     - +0.244 (sign-off)
+     - 0.00
+     - +0.143 (sign-off)
+     - none over raw capacity
+     - 0
+     - 851,600
+     - ``16-revision-4.rst``
