@@ -53,7 +53,8 @@ constant in the functional mode.
 
 ``make model-boundary`` reads each model as a chip's timer does, in a top that holds only the block with a 5%
 cell derate, and holds every check of every port to the routed block less the uncertainty within 0.010 ns.
-On release 3.0's models every input reads the routed figure within 0.1 ps and every output within 6.1 ps
+On revision 4's models (run 39) every input reads the routed figure less the uncertainty within 0.1 ps and
+every output within 5.3 ps at every corner; release 3.0's read within 0.1 and 6.1 ps
 (``runs/15-timing-models.rst``). Without the derate, late arcs read about 5% short and early arcs 5% long.
 
 Placement and keep-out
@@ -91,14 +92,22 @@ VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belong
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
 so the chip joins the supply pins from its straps through TopVia2.
 
-Power in the sustained workload is 41.7 mW at the typical corner, 5.2 mW of it in the SRAMs (run 34). It
-depends on how the equalizer reads. Each output bank's port B reads only when the applied word (output half
-and address) changes, when port A writes the held word, and after a reset or BIST, and holds its read
-register otherwise, so an equalizer that reads each word once and holds its address costs about two reads
-an interval. One that gives a new address in every cycle makes every bank read in every cycle, and the
-block then draws 61.8 mW. Idle, with the clock running and no traffic, it draws 36.5 mW, since the datapath
-runs its schedule whether or not a tone is in flight; a chip that gates ``clk`` while the block is idle saves
-it.
+Power in the sustained workload is 41.9 mW at the typical corner, 5.2 mW of it in the SRAMs, and 7.7 mW
+idle, with the clock running and no traffic after a packet (run 39). The idle figure sets the block's
+average power in service, since it inverts one channel estimate a packet and waits for the rest. The
+datapath loads a register only while a tone is in flight, from the cycle before the tone's bank read to
+its last stage, 89 cycles: the lanes sit behind one clock gate a lane, every gate that the schedule opens
+by phase is qualified by the tone's stage valid bit, and the operand selects and round picks decode zero
+outside that window. What remains idle is the clock tree ahead of the gates (3.2 mW), the free flops (2.7
+mW: the phase register, the selects and picks, the stream input, the read port, the sequencer, status and
+reset), the gates and the SRAMs with both enables low. Every gate is also open while the block is in
+reset. A chip that gates ``clk`` while the block is idle saves most of the rest.
+
+The sustained figure depends on how the equalizer reads. Each output bank's port B reads only when the
+applied word (output half and address) changes, when port A writes the held word, and after a reset or
+BIST, and holds its read register otherwise, so an equalizer that reads each word once and holds its
+address costs about two reads an interval. One that gives a new address in every cycle makes every bank
+read in every cycle, and the block then draws 62.3 mW.
 
 The sign-off figure of 0.102% (1.23 mV, run 34) feeds each rail over its TopMetal1 pin shapes, as the
 sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin densely. A coarser chip
@@ -135,7 +144,7 @@ Clock and timing
 
 ``clk`` is one clock of 8.333 ns in ``func`` and ``bist`` and 40 ns in ``shift``, closed against an
 ``sg13g2_buf_8`` driving it. The block's insertion delay, from ``clk`` to the registers' clock pins midway
-between early and late arrival, was measured by ``make check-clocks`` on the layout of run 34:
+between early and late arrival, was measured by ``make check-clocks`` on the layout of run 39:
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -145,20 +154,20 @@ between early and late arrival, was measured by ``make check-clocks`` on the lay
      - spread
      - SRAM clock pins, min / max
    * - slow (1.08 V, 125 C)
-     - 1.696 / 1.833 / 1.997
-     - 0.301
-     - 0.947 / 1.170
+     - 1.709 / 1.824 / 2.276
+     - 0.566
+     - 0.970 / 1.176
    * - typical (1.2 V, 25 C)
-     - 1.046 / 1.137 / 1.277
-     - 0.231
-     - 0.609 / 0.744
+     - 1.073 / 1.152 / 1.526
+     - 0.453
+     - 0.630 / 0.763
    * - fast (1.32 V, -40 C)
-     - 0.679 / 0.744 / 0.859
-     - 0.180
-     - 0.398 / 0.498
+     - 0.705 / 0.762 / 1.072
+     - 0.367
+     - 0.425 / 0.563
 
-The SRAMs' clock pins are clocked early on purpose, 0.662 to 0.885 ns before the registers' mean at the
-slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
+The latest registers are the BIST bus's behind their gate. The SRAMs' clock pins are clocked early on
+purpose, 0.648 to 0.854 ns before the registers' mean at the slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
 registers:
 
 .. list-table::

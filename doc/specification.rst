@@ -668,68 +668,89 @@ cells after the copy step, 47,562 after the clock tree and 49,905 after the ECO 
 inverters, and 43 antenna diodes. The clock tree's leaves now gather up to 8 sinks within 120 um, which
 took it from 3,151 cells to 1,785 (``runs/13-revision-3.rst``).
 
+Revision 4 adds six lane gates and the qualified enables, and synthesizes to 38,448 cells. It places 45,696
+cells after the copy step, 47,948 after the clock tree and 49,360 after the ECO (run 39): 35,883 logic
+(6,480 flops and 203 clock gates among them), 8,286 repair buffers (1,031 of them the ``scan_en`` tree and
+306 at the ports), 1,820 the clock tree, 1,396 hold cells, 1,510 tie cells, 390 flop copies and their
+inverters, and 75 antenna diodes (``runs/16-revision-4.rst``).
+
 Power
 -----
 
-On the sustained workload at the typical corner (1.2 V, 25 C), the sign-off's power of the routed layout is
-41.7 mW, against 62.2 mW for release 2.0 (the sign-off holds it to 50 mW). The gain is in the output banks, which read port B only for a
-new word, and in the registers and clock branches that stand still between loads.
+At the typical corner (1.2 V, 25 C) the sign-off's power of the routed layout is 41.9 mW on the sustained
+workload and 7.7 mW idle, with the clock running and no traffic after a packet (run 39; release 3.0 drew
+41.7 and 36.5 mW). The sign-off holds the sustained figure to 42.5 mW, and ``make power-modes`` holds the
+idle figure to 10 mW with the sign-off's power check in a configuration of the project's own
+(``signoff/minv_power_idle.toml``). In service the block inverts one channel estimate a packet and waits
+for the rest of the time, so the idle figure sets its average power.
 
-.. list-table:: Power by class, sustained workload, typical corner (mW)
+.. list-table:: Power by class, typical corner (mW)
    :header-rows: 1
 
    * - class
-     - release 2.0 (run 28)
-     - revision 3 (run 34)
-   * - output banks
-     - 19.35
-     - 2.24
-   * - input banks
-     - 2.94
-     - 2.94
+     - sustained, release 3.0 (run 34)
+     - sustained, revision 4 (run 39)
+     - idle, release 3.0 (run 34)
+     - idle, revision 4 (run 39)
+   * - SRAMs
+     - 5.18
+     - 5.18
+     - 0.53
+     - 0.53
    * - gated flops
-     - 6.06
      - 5.94
+     - 13.20
+     - 5.02
+     - 0.34
    * - free flops
-     - 12.72
      - 10.04
+     - 2.91
+     - 10.25
+     - 2.68
    * - clock tree
-     - 7.02
      - 5.92
+     - 6.00
+     - 5.72
+     - 3.23
    * - clock gates
-     - 0.43
      - 0.47
+     - 0.52
+     - 0.45
+     - 0.36
    * - repair buffers
-     - 4.48
      - 5.31
+     - 4.73
+     - 5.19
+     - 0.01
    * - hold cells
-     - 0.15
      - 0.13
+     - 0.13
+     - 0.15
+     - 0.14
    * - other logic
-     - 9.05
      - 8.71
+     - 9.21
+     - 9.15
+     - 0.36
    * - total
-     - 62.20
      - 41.71
+     - 41.89
+     - 36.46
+     - 7.67
+
+Under load every gate of the datapath is open in almost every cycle, so the sustained figure is release
+3.0's with the lanes' gates and their trees added. Idle, the datapath's logic and repair buffers fall to
+almost nothing (0.02 and 0.01 mW) and the gated flops to 0.34 mW. What remains is the free flops (the
+operand selects and round picks, which hold zero but are clocked, the phase register, the stream input's
+configuration and beat registers, the read port's address, the sequencer, status and reset synchronizer),
+the clock tree ahead of the gates, the gates themselves and the SRAMs with both enables low. The operand
+selects and round picks are left on the free clock because a gated tree to them cost more under load than
+their clock costs idle (section Loads in flight).
 
 The figure depends on the equalizer's read pattern. The sustained workload reads each tone's two words
 once and then holds the address, so port B reads about twice an interval. An equalizer that gives a new
-address in every cycle makes port B read in every cycle, and the block then draws 61.8 mW (the read-port
-bench's ``test=every_cycle``, output banks 19.50 mW). Idle, with the clock running and no traffic after a
-packet, it draws 36.5 mW (``test=idle``): the SRAMs and the gated registers fall to almost nothing, but the
-lanes, the operand selects and the phase register run their schedule on the last operands, so the free
-registers (10.2 mW), the clock tree (5.7 mW) and the datapath logic (9.1 mW) stay as they are under load.
-``make power-modes`` measures both with the sign-off's power check in a configuration of the project's own.
-
-The lanes' sums, carries, accumulators and lengths (about 870 flops, 8 uW each) load in almost every cycle
-and are left on the free clock. The operand selects (205 flops) are one-hot per lane input and change in
-most phases, and the one-hot phase register (115 flops with its copies) advances in every cycle, so gating
-either would cost more cells than it saves. No repair buffer is on a data net that toggles in every
-cycle; the repair buffers' 5.3 mW is spread over the lanes' and renormalizers' logic at 0.1 to 0.5 toggles
-a cycle. In release 2.0's clock tree, 748 of the 827 cells ahead of any gate served free registers alone
-(4.46 mW), mostly at 3 to 4 sinks a leaf. Leaves of up to 120 um took revision 3's tree from 3,151 to
-1,785 cells and from 6.26 to 5.93 mW. The buffers behind gates run only while their gate is open (0.70 mW in release 2.0), so gates
-placed nearer their loads would save little.
+address in every cycle makes port B read in every cycle, and the block then draws 62.3 mW (the read-port
+bench's ``test=every_cycle``).
 
 Verification
 ------------
@@ -763,8 +784,8 @@ port's timing with the interface. It holds its own model of the read port's pack
 The read-port bench ``tests/power/minv_read_tb.sv`` is the project's own, written from ``interface.rst``
 beside the locked one, and checks ``eq_rdata`` and ``bist_dout`` in every cycle that the interface defines,
 from its own model of the banks, the read port's list and the BIST bus. A sample at edge e of a word
-written in cycle W shows the old word up to edge ``W - 2``, is not judged at ``W - 1`` and ``W``, and shows
-the new word from ``W + 1``. It is an extra bench of the sign-off configuration, so it counts for coverage
+written in cycle W shows the old word up to edge ``W - 2``, is not judged at ``W - 1``, the only sample that
+the interface leaves free, and shows the new word from ``W``. It is an extra bench of the sign-off configuration, so it counts for coverage
 and mutants, and ``make bench-read`` and ``make bench-read-four-state`` run it in both simulators.
 
 .. list-table:: Read-port bench runs
@@ -790,11 +811,50 @@ and mutants, and ``make bench-read`` and ``make bench-read-four-state`` run it i
      - one packet, then 3,000 cycles with the clock running and no traffic; prints the idle window for power
    * - ``test=every_cycle``
      - back-to-back 114-tone packets with a new equalizer address in every cycle; prints a two-packet window for power
+   * - ``test=join_edge``
+     - two edges before to one after each of eight joins, with a finished packet still listed and without
+   * - ``test=reset_edge``
+     - a new address at every edge, and a held one, through resets of 4, 5 and 9 cycles
+   * - ``test=bist_edge``
+     - the same through BIST sessions, the shortest of three edges among them
+   * - ``test=reset_flight``, ``test=bist_flight``
+     - a two-tone packet cut by a reset or a BIST entry at six offsets around its second tone's writes, then every word read back
 
-The sign-off's fault check plants five faults of the read rule and the gated BIST bus in copies of the
-design (``tests/faults``), and the bench must fail on each: the read registers loaded without the BIST read
-of port B, the ``bist_en`` register behind the bus gate, the bus gate opening with the request window, the
-write mark taken from the sequencer's write register, and a write mark that the next read edge clears.
+The idle bench ``tests/idle/minv_idle_tb.sv`` is the project's own too, and judges the gates of section
+Loads in flight at the ports: every tone's status strobe and first read cycle, and both output words read
+back through ``eq_addr``, bit for bit against the model. Its wake-up runs deposit random values into every
+gated register of the datapath while idle (``tests/idle/minv_idle_deposit.sv``), and zero or a single one
+into each group of operand selects and round picks, with the design's assertions on. Its vectors
+(``tests/cases/tones_changing.hex``, from ``model/make_idle_vectors.py``) change the input shift and ``e1``
+at every tone. ``make bench-idle`` and ``make bench-idle-four-state`` run it in both simulators; all but the
+wake-up runs are an extra bench of the sign-off configuration (the mutants check builds the design flat, and
+the deposits need its hierarchy).
+
+.. list-table:: Idle bench runs
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=wake``, three seeds
+     - a long idle, random state deposited, a six-tone packet; a second deposit, a one-tone packet
+   * - ``test=phases``
+     - one-tone packets whose last beat is offered in every phase of the grid, after idles of 14, 45 and 170 cycles; counts every phase and wait reached
+   * - ``test=last_tone``
+     - one-tone packets followed by idle, and next packets arriving two, three and four slots late
+   * - ``test=reset_mid``, two seeds
+     - a reset of the minimum length with the lanes open, then a packet at once
+   * - ``test=first_after``
+     - a packet in the first cycle allowed after a reset and after a BIST exit
+
+One of the 22 phases can never take a last beat: ``s_axis_tready`` is low at the edge before every read slot,
+so that beat goes in one edge later, and the wait for the grid takes every value from 3 to 24 cycles but 23.
+
+The sign-off's fault check plants nine faults in copies of the design (``tests/faults``), and a bench must
+fail on each: the read registers loaded without the BIST read of port B, the ``bist_en`` register behind the
+bus gate, the bus gate opening with the request window, the write mark taken from the sequencer's write
+register, a write mark that the next read edge clears (the read-port bench), the lanes' gate opened in
+cycle 3, the lanes' gate closed after the second stage, a store chain stepping for its entering tone alone,
+and the packer's first stage qualified by the stage before its own (the idle bench).
 
 All runs of the locked bench take about 1.2 s of simulation together. Coverage over all runs is above 90% of lines and branches;
 the only branches never taken are the ``test_mode`` bypass in ``minv_reset_sync``, which the scan shift
@@ -810,3 +870,9 @@ and a reset or BIST entry between the two words clears the packer, the status re
 at one edge. Side-by-side runs of the design and each mutant over 30 seeds and 4.4 million cycles, with BIST
 sessions, resets and malformed and singular tones, gave identical ports. A clock gate's test pin is held at
 0 by the sign-off configuration and is set aside.
+
+Revision 4 adds three survivors of the same kind. One steps the store chain of ``T00r`` in every cycle but
+the right one; position 0 still holds that tone's value through the chain's last read in cycle 40, since the
+next tone writes it in its own cycle 19, cycle 41 of the first. One drops the lanes' gate's reset term, which only makes
+the layout's flop copies load their original's value (the RTL has no copies). One loads the normalizer's
+result registers in every cycle, from stage 1 registers that hold until after the results' last read.

@@ -7,109 +7,139 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 3, a power recovery of release 2.0 with the outline, the schedule, the latency and every
-port's behaviour unchanged. Each output bank's port B reads only when the applied word (output half and
-address) changes, when the bank's own port A writes the held word, or after a reset or BIST, instead of in
-every cycle. Registers that stand still between loads (the stream data, `eq_rdata` and the banks' read
-registers, the banks' addresses and the BIST bus) sit behind clock gates, and the clock tree's leaves gather
-up to 8 sinks within 120 um. On the sustained workload the block draws 41.7 mW at the typical corner
-against release 2.0's 62.2 mW.
+This is revision 4, which stops the datapath when no tone is in flight, with the outline, the schedule, the
+latency and every port's behaviour those of release 3.0. The lanes' registers sit behind one clock gate a
+lane, open from the cycle before a tone's bank read through its last stage; every gate that the schedule
+opens by phase is qualified by the valid bit of the tone whose value it moves, and the operand selects and
+round picks decode zero with no tone in flight, so in idle the multipliers' inputs and every register of
+the schedule stand still. Idle, with the clock running and no traffic, the block draws 7.7 mW at the
+typical corner against release 3.0's 36.5 mW, and 41.9 mW on the sustained workload (release 3.0: 41.7
+mW). In service the block waits for most of its time (a 114-tone packet loads in 228 cycles and inverts in
+2,508), so the idle figure sets its average power.
 
-![routed layout of revision 3](doc/images/minv_rev3_routed.png)
+![routed layout of revision 4](doc/images/minv_rev4_routed.png)
 
-*The routed layout of revision 3 (run 34), drawn from the GDS by `make routed-picture`: the input banks (IB)
+*The routed layout of revision 4 (run 39), drawn from the GDS by `make routed-picture`: the input banks (IB)
 face the datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the
 east region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-**Release 3.0 is commit 2cb76a6.** From a clean checkout of that commit with an empty build folder, `make
-signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
-**SIGNOFF PASS** (31 passed) in 14 min 33 s, with the project's own checks passing; `make views` wrote the
-hand-off views, and `signoff run signoff/minv.toml --release` on the same build gave `SIGNOFF PASS minv: 31
-passed; not applicable: frozen, rebuilt, levels` (run 35, `runs/14-release-3.rst`). Only a run of that
-command that ends in SIGNOFF PASS is signed off. The figures below come from run 34, whose routed database
-run 35 rebuilt byte for byte.
+**Release 4.0** is being signed off from this commit; `runs/17-release-4.rst` records the run. Release
+3.0 (commit 2cb76a6) stays the signed-off release until then. Only a run of the sign-off command
+(`signoff`, installed on the machine) that ends in SIGNOFF PASS is signed off. The figures below come from
+run 39, and the sign-off runs 40 and 41 on its build.
 
-## Revision 3: targets and measured results
+## Revision 4: targets and measured results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| power, idle (clock running, no traffic), typical corner | at most 10 mW | 7.67 mW (release 3.0: 36.5 mW) | 39, `make power-modes` (`signoff/minv_power_idle.toml`) |
+| power, sustained workload, typical corner | at most 42.5 mW | 41.89 mW (release 3.0: 41.71 mW) | 39, 40 (`power`, `goals`) |
+| power, a new equalizer address in every cycle | measured | 62.27 mW (release 3.0: 61.76 mW) | 39, `make power-modes` |
+| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.244 ns, TNS 0 (func and bist) | 39, 40 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.143 ns (fast) | 39, 40 |
+| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met; every chain shifts through every new gate in test enable | 40, `make check-scan` |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`, `constrained`); a buffer at every port | 40 |
+| multipliers | 6 to 10, nearest 33,000 placed cells | 6 (the lowest count) | 15, 16 |
+| placed cells | about 45,000 at placement, 50,000 after the ECO (first estimate 33,000) | 45,696 placed, 49,360 after the ECO | 39 |
+| tone interval | at most ceil(128 / multipliers) = 22 | 22 cycles | bench `test=workload` |
+| 114-tone packet | 114 intervals, no gap | 2,508 cycles (20.9 us) | bench `test=workload` |
+| latency, first read to last write | at most 80 cycles, the same for every tone | 73 cycles | `make check-latency` |
+| stages between bank read register and packer | every worst path at least 4.17 ns, about 7 ns at most | 5.97 to 7.09 ns, routed | 40, `make check-stages` |
+| fanout after cloning | at most 24 loads per datapath flop | 24 | 40, `make check-fanout` |
+| gate windows | every schedule load inside its gate's opening | lanes load at the end of cycles 2 to 60, gate open -1 to 87 | `make check-gates` |
+| outline, keep-out, layers | frozen 2,341.92 x 1,561.14 um; keep-out empty; signals Metal1 to Metal5 | exact, empty, Metal2 to Metal5 | `make check-floorplan`, 40 |
+| static IR drop | 3% per rail | met (`ir`) | 40 |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.648 to 0.854 ns | 40, `make check-clocks` |
+| DRC, LVS | no marker | 0 markers with the main rules, LVS passed | 40 |
+| coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | 40 |
+| mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: three new survivors change no port (below) | 40 |
+| faults of the gates' timing | each caught by a test | 9 of 9 (four new) fail the project's benches | 40 (`faults`) |
+
+## Power by class against release 3.0
+
+Typical corner, the sign-off's per-instance report summed by `make power-classes` (mW, cells or flops in
+parentheses):
+
+| class | 3.0 sustained (run 34) | 3.0 idle (run 34) | 4.0 sustained (run 39) | 4.0 idle (run 39) |
+|---|---|---|---|---|
+| SRAMs | 5.18 | 0.53 | 5.18 | 0.53 |
+| gated flops | 5.94 (5,288) | 5.02 (5,288) | 13.20 (6,171) | 0.34 (6,171) |
+| free flops | 10.04 (1,366) | 10.25 (1,366) | 2.91 (510) | 2.68 (510) |
+| clock tree | 5.92 (1,785) | 5.72 (1,785) | 6.00 (1,820) | 3.23 (1,820) |
+| clock gates | 0.47 | 0.45 | 0.52 | 0.36 |
+| repair buffers | 5.31 | 5.19 | 4.73 | 0.01 |
+| hold cells | 0.13 | 0.15 | 0.13 | 0.14 |
+| other logic (datapath) | 8.71 (8.47) | 9.15 (8.89) | 9.21 (8.94) | 0.36 (0.02) |
+| total | 41.71 | 36.46 | 41.89 | 7.67 |
+
+The bench (ten runs, locked) checks every tone bit for bit against the model, and the read-port rules, BIST
+and resets against the interface. The project's own benches check what the locked bench leaves: the
+read-port bench (`tests/power`, fifteen runs) `eq_rdata` and `bist_dout` in every cycle through holds
+across writes, half changes, resets, BIST entry and exit and every interface edge that the interface
+states, and the idle bench (`tests/idle`, eight runs) a packet after idle with random state deposited into
+every gated register, a last beat in every phase of the grid, one-tone packets and last tones whose input
+shift and `e1` differ from the tone before, a reset with the gates open and a packet in the first allowed
+cycle after reset and BIST exit. All run in the sign-off's two-state simulator and in the team's
+four-state one. The routed netlist is proven equal to the RTL by the sign-off's `equiv` and `rtl` checks,
+and the placed netlist by `make equivalence`.
+
+## What is closed in revision 4
+
+`runs/16-revision-4.rst` has the work: power by class on both workloads before and after, the gates and
+their windows, the flop copies and the gates' reset term, the ECO's margin set from three measured timings
+after the flow's extraction was found to take a tenth of the kit's via resistance, the scan enable tree's
+slew, the clock tree read by gate, and the congestion. `runs/15-timing-models.rst` traces the timing
+models' apparent 0.25 and 0.05 ns difference (design review DR-25) to the routed figure it was read
+against; `make model-boundary` now holds every input and output of the models to the routed block less
+the uncertainty, and fails otherwise. `doc/interface.rst` states every edge that the read-port bench left
+unjudged in revision 3 (DR-23), and the bench judges each.
+
+## What is open in revision 4
+
+- Mutants: 27 of 30 and 18 of 20 against revision 3's 28 and 20 (the sign-off's bars, 26 and 14, pass).
+  Survivors 20 and 21 are revision 3's. The three new ones change no port in any cycle: 18 steps the
+  store chain of `T00r` in every cycle but the right one, and position 0 still holds the same value
+  through the chain's last read; 97 drops the lanes' gate's reset term, which matters only to the layout's
+  flop copies, absent in the RTL; 106 loads the normalizer's result registers in every cycle, from inputs
+  that hold until its last read. No port-level test can catch them, and the draw and the design stay as
+  they are.
+- The idle bench's `test=wake` runs (random state deposited into the datapath) are not in the sign-off's
+  extra bench, since the mutants check builds the design flat; they run in `make bench-idle`, in CI and in
+  the faults' command. One of the 22 grid phases can never take a last beat (design review DR-29).
+- The registers' clock arrivals spread over 0.566 ns at the slow corner (release 3.0: 0.301 ns); the
+  latest are the BIST bus registers behind their gate. Sign-off passes with it.
+- The size. 49,360 placed cells after the ECO, half again the plan's first 33,000 (design review R3-1). The
+  locked limits plan 66,000 placed cells, twice the requirements' 33,000; the design meets the locked figure
+  and misses the required one.
+- The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
+  configuration of their own (`signoff/minv_drc_extra.toml`).
+- The idle configuration's goals check also holds the locked goals, whose figures only the main
+  configuration measures; those four items stand open for the `minv-idle` variant in `signoff/pending`,
+  with the reason.
+- The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18).
+- The equivalence check of the netlist after the clone step pairs each copy with its original first
+  (`scripts/pair_clones.py`), which assumes that a copy without reset powers up with its original's value.
+  The sign-off's `equiv` and `rtl` checks pass without that assumption.
+
+## Release 3.0
+
+Release 3.0 is commit 2cb76a6. From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command gave SIGNOFF PASS (31 passed) in 14 min
+33 s, and `signoff run signoff/minv.toml --release` on the same build passed (run 35,
+`runs/14-release-3.rst`). Its routed layout is `doc/images/minv_rev3_routed.png` (run 34).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.407 ns, TNS 0 (func and bist) | 34, 35 |
 | hold, slow and fast, 0.05 ns | no negative slack | +0.140 ns (fast) | 34, 35 |
-| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | setup +28.736 ns (a `scan_en` path); every chain shifts | 34, `make check-scan` |
-| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`, `constrained`); a buffer at every port | 34 |
-| power, sustained workload, typical corner | at most 50 mW | 41.7 mW (62.2 mW in release 2.0) | 34, 35 (`power`, `goals`) |
+| power, sustained workload, typical corner | at most 50 mW | 41.7 mW (62.2 mW in release 2.0) | 34, 35 |
 | power, other workloads | measured | idle 36.5 mW, a new equalizer address in every cycle 61.8 mW | 34, `make power-modes` |
-| multipliers | 6 to 10, nearest 33,000 placed cells | 6 (the lowest count) | 15, 16 |
-| placed cells | about 45,000 at placement, 50,000 after the ECO (first estimate 33,000) | 45,425 placed, 49,905 after the ECO | 34 |
-| tone interval | at most ceil(128 / multipliers) = 22 | 22 cycles | bench `test=workload` |
-| 114-tone packet | 114 intervals, no gap | 2,508 cycles (20.9 us) | bench `test=workload` |
-| latency, first read to last write | at most 80 cycles, the same for every tone | 73 cycles | `make check-latency` |
-| stages between bank read register and packer | every worst path at least 4.17 ns, about 7 ns at most | 5.25 to 6.95 ns, routed | 34, `make check-stages` |
-| fanout after cloning | at most 24 loads per datapath flop | 24 | 34, `make check-fanout` |
-| outline | frozen 2,341.92 x 1,561.14 um, 1.5 : 1 | exact | `make check-floorplan` |
-| keep-out | south-east, 30% x 35%, no cells, no wiring | 702.72 x 548.10 um, empty on every layer and in the abstract | `make check-floorplan`, `make check-lef` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5 | 34 (`routing`) |
+| placed cells | about 45,000 at placement, 50,000 after the ECO | 45,425 placed, 49,905 after the ECO | 34 |
+| stages between bank read register and packer | every worst path at least 4.17 ns | 5.25 to 6.95 ns, routed | 34, `make check-stages` |
 | static IR drop | 3% per rail | 0.102% fed over every TopMetal1 pin, 0.317% from the pins' ends alone | 34, `make ir-feed` |
 | SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.662 to 0.885 ns | 34, `make check-clocks` |
 | DRC, LVS | no marker | 0 markers with the main and the extra rules, LVS passed | 34, 35 |
-| coverage | | 100% of lines, 98.8% of branches | 34 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 34 |
-| faults of the read rule and the BIST gate | each caught by a test | 5 of 5 fail the read-port bench | 34 (`faults`) |
-
-## Power by class against release 2.0
-
-Sustained workload, typical corner, the sign-off's per-instance report summed by `make power-classes`:
-
-| class | release 2.0 (run 28) | revision 3 (run 34) |
-|---|---|---|
-| output banks | 19.35 mW | 2.24 mW |
-| input banks | 2.94 mW | 2.94 mW |
-| gated flops | 6.06 mW (4,722) | 5.94 mW (5,288) |
-| free flops | 12.72 mW (1,916) | 10.04 mW (1,366) |
-| clock tree | 7.02 mW (2,857 cells) | 5.92 mW (1,785 cells) |
-| clock gates | 0.43 mW | 0.47 mW |
-| repair buffers | 4.48 mW | 5.31 mW |
-| hold cells | 0.15 mW | 0.13 mW |
-| other logic | 9.05 mW | 8.71 mW |
-| total | 62.20 mW | 41.71 mW |
-
-The bench (ten runs, locked) checks every tone bit for bit against the model, and the read-port rules, BIST
-and resets against the interface. The project's own read-port bench (`tests/power`, ten runs) checks
-`eq_rdata` and `bist_dout` in every cycle through holds across writes, half changes, resets, BIST entry and
-exit, and every port of every bank. Both run in the sign-off's two-state simulator and in the team's
-four-state one (`make bench-four-state`, `make bench-read-four-state`). The routed netlist is proven equal to
-the RTL by the sign-off's `equiv` and `rtl` checks, and the placed netlist by `make equivalence`.
-
-## What is closed in revision 3
-
-`runs/13-revision-3.rst` has the work: power by class before and after, the read rule and the kit's
-`B_DOUT` behaviour, the gated registers and what each saved, the clock tree read by level and the leaf
-setting chosen from two trials, the SRAM branches set in two passes, the output port buffers, the idle and
-every-cycle power, the read-port bench and the five faults that it catches, the sign-off excerpts and the
-worst paths of every mode.
-
-## What is open in revision 3
-
-- Idle power is 36.5 mW: the lanes, the operand selects and the phase register run their schedule with no
-  tone in flight, and no gate stops them (`doc/specification.rst`, Power).
-- The size. 49,905 placed cells after the ECO, half again the plan's first 33,000 (design review R3-1). The
-  locked limits plan 66,000 placed cells, twice the requirements' 33,000; the design meets the locked figure
-  and misses the required one.
-- The ECO's setup repair added 733 buffers (0.65 mW) where the detailed route landed at +0.27 ns, under the
-  ECO's 0.35 ns margin.
-- The registers' clock arrivals spread over 0.301 ns at the slow corner (release 2.0: 0.272 ns), from the
-  larger leaves; sign-off passes with it.
-- The density rules were not run, because the flow places no metal fill. A release of over 10,000 cells
-  leaves the kit's extra DRC rules out, so they ran in a configuration of their own
-  (`signoff/minv_drc_extra.toml`), with no marker on the release layout. The timing models read the
-  routed output arrivals within 2.1 ps with the chip's derate, but give the stream inputs' setup and hold
-  needs 0.25 and 0.05 ns smaller than the routed block, the clock uncertainty (design review DR-25).
-- The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18), and mutants 20 and 21
-  survive; neither changes a port in any cycle (`doc/specification.rst`, Verification).
-- The equivalence check of the netlist after the clone step pairs each copy with its original first
-  (`scripts/pair_clones.py`), which assumes that a copy without reset powers up with its original's value.
-  The sign-off's `equiv` and `rtl` checks pass without that assumption.
-- The interface leaves a few edges open that both benches leave unjudged (design review DR-23).
+| coverage, mutants | 26 of 30, 14 of 20 | 100% of lines, 98.8% of branches; 28 of 30, 20 of 20 | 34 |
 
 ## Release 2.0
 
@@ -171,7 +201,7 @@ Release 1.0's routed layout is `doc/images/minv_routed.png` (run 11).
 netlist, the constraints of `func`, `bist` and `shift` without the port drivers, Liberty and SPEF at the
 slow, typical and fast corners (one corner a session), the clone list and the scan-chain list, with
 `manifest.txt` naming each file and the commit and database it came from. `doc/integration.rst` gives what
-the chip needs beyond the views, with revision 3's figures. None of the views is committed.
+the chip needs beyond the views, with revision 4's figures. None of the views is committed.
 
 ## Layout of the repository
 
@@ -182,7 +212,7 @@ the chip needs beyond the views, with revision 3's figures. None of the views is
 | `sched/` | modulo scheduler and its checker; writes `rtl/minv_schedule_pkg.sv` |
 | `rtl/` | SystemVerilog, one module per file; `minv.sv` is the top |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the scan and four-state benches, and the faults that the sign-off plants (`tests/faults`) |
+| `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the idle bench (`tests/idle`), the scan and four-state benches, and the faults that the sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
@@ -200,7 +230,7 @@ names.
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
     make signoff           # all of it, the sign-off command, and the project's own checks
     make views             # hand-off views with their manifest
-    make model-boundary    # the timing models read as a chip reads them, beside the routed boundary
+    make model-boundary    # every port of the timing models against the routed block less the uncertainty
     make scan-enable-slack SIGNOFF_OUT=build/signoff/minv   # scan_en's worst slack in shift
     make placed-classes    # placed cells by class at each built stage
     make checks checks-bad # the project's own checks and their bad cases
@@ -208,8 +238,11 @@ names.
     make bench-four-state  # every bench run in the four-state simulator
     make bench-read        # the read-port bench in the sign-off's simulator
     make bench-read-four-state   # the read-port bench in the four-state simulator
+    make bench-idle bench-idle-four-state   # the idle bench in both simulators
+    make check-gates       # every gate's window from the schedule tables, and tones replayed from stale registers
+    make gate-placement    # registers, tree cells and spread behind each clock gate
     make power-classes SIGNOFF_OUT=build/signoff/minv   # power by class from a sign-off run
-    make power-modes       # power when idle and with a new equalizer address in every cycle
+    make power-modes       # power when idle (held to its goal) and with a new equalizer address in every cycle
     FLOW_OUTLINE_TRIAL=1 make placed   # a trial outline by the outline rule, in its own BUILD
     bash .ci/run           # what CI runs
 
