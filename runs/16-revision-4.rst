@@ -143,7 +143,7 @@ What each change answered
 -------------------------
 
 Release 3.0's idle report put 10.2 mW in free flops, of which the lanes' sums, carries, accumulators and
-lengths (about 870 with copies, 7.3 mW) and the operand selects (205, 1.27 mW), 8.9 mW in the datapath's
+lengths (883 with copies, 7.4 mW) and the operand selects (205, 1.27 mW), 8.9 mW in the datapath's
 logic and 5.2 mW in repair buffers, all running the schedule on the last operands, and 5.0 mW in gated
 flops whose D pins toggled with it. Revision 4 puts the lanes behind one gate a lane, enabled from
 ``read_valid`` or any stage valid bit, and qualifies every phase-driven gate by the valid bit of the stage
@@ -227,6 +227,101 @@ route: 1,667 gcell edges over the adjusted capacity by 2,041 tracks, none over t
 3.0: 3,441 edges); the congestion map at placement (``doc/images/minv_rev4_congestion.png``) shows the
 same two spots as revision 3, the corridor at the keep-out's north-west corner and input bank 3's east end.
 Detailed route ends with 0 markers.
+
+RTL freeze
+----------
+
+Revision 4's RTL froze at commit a6c3db8 (runs 39 to 41 carry it). Each change answers a figure of release
+3.0's idle report (run 34's layout, 36.46 mW) or of a run of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - figure that it answers
+   * - c761bae
+     - lanes behind one gate a lane; phase gates qualified by their stage; store chains step for the tones
+       they move
+     - free flops 10.25 mW idle (lanes 7.4 mW), datapath logic 8.89 mW, repair buffers 5.19 mW
+   * - 6e94273
+     - round picks decoded a cycle ahead
+     - synthesis estimate 0.11 ns spare with the qualified select on the units' paths (0.24 ns after)
+   * - b980609, b361b9a
+     - every datapath gate open in reset, the term at each gate's enable
+     - run 36's ``rtl`` failure (flop copies apart from their originals until the first tone)
+   * - 0952052
+     - operand selects on the free clock, zero in idle
+     - run 37: the select gates' trees 0.89 mW under load, 43.16 mW against 42.5 mW
+   * - a6c3db8
+     - round picks on the free clock, zero in idle
+     - run 38: the pick gates' trees about 0.4 mW under load, 42.70 mW
+
+Run 39's placed netlist is proven equal to this RTL (``make equivalence``: EQUIVALENT), and the routed one
+by the sign-off's ``equiv`` and ``rtl`` checks (runs 40 and 41).
+
+.. list-table:: Placed cells by class after the ECO (``make placed-classes``)
+   :header-rows: 1
+
+   * - class
+     - release 3.0 (run 34)
+     - revision 4 (run 39)
+   * - logic (flops, clock gates)
+     - 35,503 (6,421, 197)
+     - 35,883 (6,480, 203)
+   * - repair buffers (scan enable tree, port buffers)
+     - 9,060 (1,024, 310)
+     - 8,286 (1,031, 306)
+   * - clock tree
+     - 1,785
+     - 1,820
+   * - hold cells
+     - 1,536
+     - 1,396
+   * - tie cells
+     - 1,552
+     - 1,510
+   * - flop copies and their inverters
+     - 426
+     - 390
+   * - antenna diodes
+     - 43
+     - 75
+   * - placed cells
+     - 49,905
+     - 49,360
+
+Worst paths
+-----------
+
+From run 41's sign-off reports, listed by ``scripts/worst_paths.py`` (path group ``clk``). Setup at the slow
+corner, the same five in ``func`` and ``bist``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - start
+     - end
+   * - +0.244
+     - ``bist_addr[8]`` (port, 4.2 ns budget)
+     - ``u_bist.addr_q[8]``
+   * - +0.298
+     - ``u_input_banks.g_bank[2].brr_q[24]``
+     - ``u_datapath.u_operand_mux.u_input_norm.nrr[233]``
+   * - +0.307
+     - ``u_sequencer.stage_bias[18]``
+     - ``u_datapath.u_packer.exponent_q[7]``
+   * - +0.330
+     - ``u_input_banks.g_bank[2].brr_q[24]``
+     - ``u_datapath.u_operand_mux.u_input_norm.nrr[237]``
+   * - +0.355
+     - ``u_datapath.u_operand_mux.g_lane[3].g_side[0].g_source[18].g_used.select_q``
+     - ``u_datapath.u_mul_tree.g_lane[3].pair_carry[17]``
+
+Hold at the fast corner, the same in every mode: +0.143 ns (the store's ``E3`` chain to KN's held ``e3``),
++0.144 ns (KN's mantissa 7 to mantissa 0, a scan hop), +0.145 ns (the packer's mantissa 10 to mantissa 1, a
+scan hop). ``shift`` setup: +26.202 ns, ``scan_en`` to output bank 0's data gate.
 
 Not run, or open
 ----------------
