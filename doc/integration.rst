@@ -109,10 +109,12 @@ BIST, and holds its read register otherwise, so an equalizer that reads each wor
 address costs about two reads an interval. One that gives a new address in every cycle makes every bank
 read in every cycle, and the block then draws 62.3 mW.
 
-The sign-off figure of 0.102% (1.23 mV, run 34) feeds each rail over its TopMetal1 pin shapes, as the
-sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin densely. A coarser chip
-grid feeds each pin only where a strap crosses it. ``make ir-feed`` runs the sign-off's drop analysis with horizontal TopMetal2 straps at three
-pitches, and with the pins fed at their north and south ends alone, on the layout of run 34:
+The sign-off figure of 0.224% (2.69 mV on VSS, run 39; VDD 0.10%) feeds each rail over its TopMetal1 pin
+shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin
+densely. The worst point lies at (1,413, 722) um, where lane 3's clock gate and the root buffer of its tree
+sit among repair buffers; release 3.0's worst VSS point was 1.12 mV. A coarser chip grid feeds each pin only
+where a strap crosses it. ``make ir-feed`` runs the sign-off's drop analysis with horizontal TopMetal2
+straps at three pitches, and with the pins fed at their north and south ends alone, on the layout of run 39:
 
 .. list-table:: Static drop inside the block, worst of VDD and VSS
    :header-rows: 1
@@ -122,19 +124,19 @@ pitches, and with the pins fed at their north and south ends alone, on the layou
      - drop
    * - every TopMetal1 pin along its length (sign-off)
      - 30 and 31 pins
-     - 0.102% (1.23 mV)
+     - 0.224% (2.69 mV)
    * - TopMetal2 straps at a 100 um pitch
      - 435 and 451
-     - 0.103% (1.23 mV)
+     - 0.227% (2.72 mV)
    * - straps at a 200 um pitch
      - 213 and 221
-     - 0.112% (1.34 mV)
+     - 0.226% (2.71 mV)
    * - straps at a 400 um pitch
      - 111 and 115
-     - 0.113% (1.36 mV)
+     - 0.246% (2.95 mV)
    * - the north and south ends of each pin only
      - 60 and 62
-     - 0.317% (3.80 mV)
+     - 0.407% (4.89 mV)
 
 Even the ends-only feed leaves the chip most of the 3% limit. The straps are taken as ideal sources, and their own resistance and the straps' offset are
 left to the chip's analysis.

@@ -323,6 +323,14 @@ Hold at the fast corner, the same in every mode: +0.143 ns (the store's ``E3`` c
 +0.144 ns (KN's mantissa 7 to mantissa 0, a scan hop), +0.145 ns (the packer's mantissa 10 to mantissa 1, a
 scan hop). ``shift`` setup: +26.202 ns, ``scan_en`` to output bank 0's data gate.
 
+Static drop
+-----------
+
+The sign-off's drop is 0.224% (VSS, 2.69 mV; VDD 0.10%), against release 3.0's 0.102%. The average is the
+same (0.20 mV); the worst VSS point lies at (1,413, 722) um, where lane 3's clock gate and the root buffer
+of its tree sit among repair buffers. ``make ir-feed`` on run 39: 0.227%, 0.226% and 0.246% with TopMetal2
+straps at 100, 200 and 400 um, 0.407% fed from the pins' ends alone, all far inside the 3% limit.
+
 Not run, or open
 ----------------
 

@@ -48,7 +48,7 @@ run 39, and the sign-off runs 40 and 41 on its build.
 | fanout after cloning | at most 24 loads per datapath flop | 24 | 40, `make check-fanout` |
 | gate windows | every schedule load inside its gate's opening | lanes load at the end of cycles 2 to 60, gate open -1 to 87 | `make check-gates` |
 | outline, keep-out, layers | frozen 2,341.92 x 1,561.14 um; keep-out empty; signals Metal1 to Metal5 | exact, empty, Metal2 to Metal5 | `make check-floorplan`, 40 |
-| static IR drop | 3% per rail | met (`ir`) | 40 |
+| static IR drop | 3% per rail | 0.224% fed over every TopMetal1 pin (release 3.0: 0.102%), 0.407% from the pins' ends alone | 39, 41, `make ir-feed` |
 | SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.648 to 0.854 ns | 40, `make check-clocks` |
 | DRC, LVS | no marker | 0 markers with the main rules, LVS passed | 40 |
 | coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | 40 |
