@@ -334,7 +334,8 @@ straps at 100, 200 and 400 um, 0.407% fed from the pins' ends alone, all far ins
 Not run, or open
 ----------------
 
-The deck's extra DRC rules and the density rules are not part of these runs (see the release record).
+The kit's extra DRC rules ran on run 39's layout in ``signoff/minv_drc_extra.toml``: 862 rules, 0
+markers, 2,020 s. The density rules were not run (the flow places no metal fill).
 The idle bench's ``test=wake`` runs, which deposit random state into the datapath's registers, stand in
 ``make bench-idle``, CI and the faults' command, but not in the sign-off's extra bench: the mutants check
 builds the design flat, and the deposits have no hierarchy to write into.

@@ -470,3 +470,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 851,600
      - ``16-revision-4.rst``
+   * - 42
+     - 6
+     - release 4.0: commit 95ae6eb from a fresh clone, ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS, 31 passed, both)
+     - 49,360 after the ECO
+     - +0.244 (sign-off)
+     - 0.00
+     - +0.143 (sign-off)
+     - none over raw capacity
+     - 0 (and 0 with the extra rules on run 39's database)
+     - 851,600
+     - ``17-release-4.rst``

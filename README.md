@@ -23,10 +23,13 @@ mW). In service the block waits for most of its time (a 114-tone packet loads in
 face the datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the
 east region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-**Release 4.0** is being signed off from this commit; `runs/17-release-4.rst` records the run. Release
-3.0 (commit 2cb76a6) stays the signed-off release until then. Only a run of the sign-off command
-(`signoff`, installed on the machine) that ends in SIGNOFF PASS is signed off. The figures below come from
-run 39, and the sign-off runs 40 and 41 on its build.
+**Release 4.0 is commit 95ae6eb.** From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
+**SIGNOFF PASS** (31 passed) in 20 min 46 s, with the project's own checks passing and every bad case
+failing as it must; `make views` wrote the hand-off views, and `signoff run signoff/minv.toml --release` on
+the same build gave `SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels` (run 42,
+`runs/17-release-4.rst`). Only a run of that command that ends in SIGNOFF PASS is signed off. The figures
+below come from run 39, whose routed database run 42 rebuilt byte for byte.
 
 ## Revision 4: targets and measured results
 
@@ -50,7 +53,7 @@ run 39, and the sign-off runs 40 and 41 on its build.
 | outline, keep-out, layers | frozen 2,341.92 x 1,561.14 um; keep-out empty; signals Metal1 to Metal5 | exact, empty, Metal2 to Metal5 | `make check-floorplan`, 40 |
 | static IR drop | 3% per rail | 0.224% fed over every TopMetal1 pin (release 3.0: 0.102%), 0.407% from the pins' ends alone | 39, 41, `make ir-feed` |
 | SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.648 to 0.854 ns | 40, `make check-clocks` |
-| DRC, LVS | no marker | 0 markers with the main rules, LVS passed | 40 |
+| DRC, LVS | no marker | 0 markers with the main and the extra rules (862 rules, `signoff/minv_drc_extra.toml`), LVS passed | 39, 40 |
 | coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | 40 |
 | mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: three new survivors change no port (below) | 40 |
 | faults of the gates' timing | each caught by a test | 9 of 9 (four new) fail the project's benches | 40 (`faults`) |
