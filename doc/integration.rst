@@ -9,7 +9,8 @@ Views
 
 ``make views`` writes every view from the signed-off database into ``build/flow/views/``, with
 ``manifest.txt``, which gives each file's view, corner, mode and hash, the commit and the database that it
-came from. ``make check-lef`` holds the abstract to the rules of this document.
+came from. Release 4.0's views come from commit 95ae6eb and the routed database ``9_eco.odb`` of sha256
+fcc1a659 (run 42). ``make check-lef`` holds the abstract to the rules of this document.
 
 .. list-table::
    :header-rows: 1
