@@ -194,7 +194,10 @@ resistances (``flow/cut_resistance.tcl``, which fails on a LEF without them); es
 platform's. Run 38's three timings: the repair's own +0.100 ns, +0.082 ns after the reroute, +0.083 ns in
 sign-off. The margin is set to 0.05 ns, more than twice the 0.018 ns that the reroute moved it. Run 39's
 ECO placed 49,360 cells against release 3.0's 49,905 and leaves +0.244 ns in sign-off (+0.244 ns in the
-ECO's own timing), at a cell area of 851,600 um2 against 854,870 um2.
+ECO's own timing), at a cell area of 851,600 um2 against 854,870 um2. Between the tree step and the end of the
+ECO, release 3.0 added 1,409 repair buffers (900 rebuffers of the setup repair, 310 port buffers) and 872
+hold cells; run 39 adds 616 (no rebuffer, 306 port buffers, 230 fanout and 80 slew repairs, the scan
+enable tree's among them) and 721 hold cells, so the setup repair's buffers are recovered.
 
 Electrical: scan enable tree
 ----------------------------
