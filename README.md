@@ -116,9 +116,11 @@ unjudged in revision 3 (DR-23), and the bench judges each.
   and misses the required one.
 - The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
   configuration of their own (`signoff/minv_drc_extra.toml`).
-- The idle configuration's goals check also holds the locked goals, whose figures only the main
-  configuration measures; those four items stand open for the `minv-idle` variant in `signoff/pending`,
-  with the reason.
+- The sign-off command can't judge a goal in the idle configuration alone: its goals check also holds the
+  locked goals, whose bench and size figures only the main configuration measures, and errors on them
+  there. Those four items stand open for the `minv-idle` variant in `signoff/pending`, in rows whose reason
+  starts with 'tool:'. The idle goal's own item (`power_mw` at most 10) passes in the same run, and the main
+  configuration judges the four locked goals; no check of the project's own is needed beside them.
 - The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18).
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
   (`scripts/pair_clones.py`), which assumes that a copy without reset powers up with its original's value.
