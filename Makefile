@@ -71,14 +71,15 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/9_eco.odb
 $(LAYOUT_DIR)/minv.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
 	$(PYTHON) flow/merge_gds.py --def $< --out $@
 
-# routed timing: each mode at each corner in a session of its own, on extracted wires
-TIMING_MODES := func bist shift
+# routed timing: each grade's modes at each corner in a session of its own, on extracted wires;
+# shift has one period for both grades
+TIMING_RUNS := $(foreach mode,func bist shift,120_$(mode)) $(foreach mode,func bist,130_$(mode))
 TIMING_CORNERS := slow typ fast
-TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(LAYOUT_DIR)/timing/$(mode)_$(corner).txt))
-$(LAYOUT_DIR)/timing/%.txt: $(LAYOUT_DIR)/9_eco.odb flow/timing.tcl flow/parasitics.tcl
+TIMING_REPORTS := $(foreach run,$(TIMING_RUNS),$(foreach corner,$(TIMING_CORNERS),$(LAYOUT_DIR)/timing/$(run)_$(corner).txt))
+$(LAYOUT_DIR)/timing/%.txt: $(LAYOUT_DIR)/9_eco.odb flow/timing.tcl flow/parasitics.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
-	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_STAGE=9_eco \
-	  $(LAYOUT) flow/timing.tcl > $(LAYOUT_DIR)/timing/$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/timing/$*.log; exit 1; }
+	FLOW_GRADE=$(word 1,$(subst _, ,$*)) FLOW_MODE=$(word 2,$(subst _, ,$*)) FLOW_CORNER=$(word 3,$(subst _, ,$*)) \
+	  FLOW_STAGE=9_eco $(LAYOUT) flow/timing.tcl > $(LAYOUT_DIR)/timing/$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/timing/$*.log; exit 1; }
 	@grep -h '^worst\|^tns' $@ | sed 's/^/$*: /'
 
 $(LAYOUT_DIR)/congestion.rpt: $(LAYOUT_DIR)/5_placed.odb flow/congestion.tcl

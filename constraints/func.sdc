@@ -1,4 +1,3 @@
-set clock_period 8.333
 source [file join [file dirname [info script]] clock.sdc]
 
 # functional mode: the scan flops take their data inputs

@@ -1,6 +1,7 @@
 # synthesis and layout time the three modes at once: the functional clock with scan_en and
-# bist_en left free, so that shift and bist paths get setup and hold repair too
-set clock_period 8.333
+# bist_en left free, so that shift and bist paths get setup and hold repair too. The layout is built
+# for the 130 MHz grade and signed off at both.
+source [file join [file dirname [info script]] grade_130.sdc]
 source [file join [file dirname [info script]] clock.sdc]
 
 # test_mode is static in every mode, and its only paths (through the reset bypass) are bounded
@@ -11,7 +12,7 @@ source [file join [file dirname [info script]] boundary.sdc]
 
 # scan_en toggles only in the scan test, whose clock is 40 ns: func and bist hold it at 0 by case
 # analysis, and shift times every path from it at 40 ns with no exception. Its paths here therefore get
-# four core periods (33.3 ns, shorter than the 40 ns that shift checks) and hold stays at the launch
+# four core periods (30.8 ns, shorter than the 40 ns that shift checks) and hold stays at the launch
 # edge, as shift checks it. At one period the flow builds the scan_en tree and the paths behind it
 # for a speed that no mode asks of them.
 set_multicycle_path -setup 4 -from [get_ports scan_en]

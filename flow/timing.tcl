@@ -1,15 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/parasitics.tcl
 
-# one mode at one corner (FLOW_MODE, FLOW_CORNER) on the extracted wires of a routed stage
+# one mode of one speed grade at one corner (FLOW_MODE, FLOW_GRADE, FLOW_CORNER) on the extracted wires
+# of a routed stage; shift has one period for both grades
 set mode $::env(FLOW_MODE)
+set grade $::env(FLOW_GRADE)
 set stage $::env(FLOW_STAGE)
 set ::clock_tree_built 1
 read_db $build_dir/$stage.odb
-read_sdc [file join $flow_dir .. constraints minv_$mode.sdc]
-read_corner_parasitics $build_dir/timing/${stage}_$mode
+set constraints [expr {$grade eq "120" || $mode eq "shift" ? "minv_$mode" : "minv${grade}_$mode"}]
+read_sdc [file join $flow_dir .. constraints $constraints.sdc]
+read_corner_parasitics $build_dir/timing/${stage}_${grade}_$mode
 
-set file $build_dir/timing/${mode}_[lindex $flow_corners 0].txt
+set file $build_dir/timing/${grade}_${mode}_[lindex $flow_corners 0].txt
 with_output_to_variable summary {
   report_worst_slack -max
   report_tns

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/parasitics.tcl
 
-# hand-off views, one mode (FLOW_MODE) at one corner (FLOW_CORNER) a session
+# hand-off views, one mode (FLOW_MODE) of one speed grade (FLOW_GRADE) at one corner (FLOW_CORNER) a
+# session
 set mode $::env(FLOW_MODE)
+set grade $::env(FLOW_GRADE)
 set corner [lindex $flow_corners 0]
 set views $::env(FLOW_VIEWS)
 file mkdir $views
@@ -11,16 +13,18 @@ read_db $build_dir/9_eco.odb
 
 # the chip's own cells and clock tree drive the ports, so the views read the mode without the
 # drivers that sign-off assumes
+source [file join $flow_dir .. constraints grade_$grade.sdc]
 read_sdc [file join $flow_dir .. constraints $mode.sdc]
-set stem $build_dir/views_${mode}_$corner
+set stem $build_dir/views_${grade}_${mode}_$corner
 read_corner_parasitics $stem
 file delete $stem.spef
 
-# constraints of every mode, from the slow corner
+# constraints of every mode and grade, from the slow corner
+set constraints [expr {$grade eq "120" ? "minv_$mode" : "minv${grade}_$mode"}]
 if {$corner eq "slow"} {
-  write_sdc $views/minv_$mode.sdc
+  write_sdc $views/$constraints.sdc
 }
-if {$mode ne "func"} {
+if {$mode ne "func" || $grade ne "120"} {
   file delete ${stem}_$corner.spef
   puts "views: $mode constraints written to $views"
   exit

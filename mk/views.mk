@@ -6,7 +6,9 @@ VIEW_MODES := func bist shift
 VIEW_THREADS := 4
 VIEW_DB := $(LAYOUT_DIR)/9_eco.odb
 VIEW_INPUTS := $(VIEW_DB) flow/views.tcl flow/parasitics.tcl $(FLOW_LIBRARY) $(SDC_FILES)
+VIEW_GRADE_MODES := func bist
 VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode).sdc) \
+  $(foreach mode,$(VIEW_GRADE_MODES),minv130_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt
 
 .PHONY: check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
@@ -14,9 +16,10 @@ VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode)
 $(VIEWS_DIR):
 	mkdir -p $@
 
-# one mode at one corner a session: $(1) mode, $(2) corner
-view_session = FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEWS=$(abspath $(VIEWS_DIR)) FLOW_THREADS=$(VIEW_THREADS) \
-  $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$(1)_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/views_$(1)_$(2).log; exit 1; }
+# one mode at one corner a session: $(1) mode, $(2) corner, $(3) speed grade (120 unless given)
+view_session = FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_GRADE=$(or $(3),120) FLOW_VIEWS=$(abspath $(VIEWS_DIR)) \
+  FLOW_THREADS=$(VIEW_THREADS) $(LAYOUT) flow/views.tcl > $(LAYOUT_DIR)/views_$(or $(3),120)_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(LAYOUT_DIR)/views_$(or $(3),120)_$(1)_$(2).log; exit 1; }
 
 # the functional mode gives the timing models, parasitics and routed boundary, and its slow session also
 # writes the abstract, whose keep-out is then cleared, the netlist and the functional constraints
@@ -30,6 +33,9 @@ $(VIEWS_DIR)/minv_%.lib $(VIEWS_DIR)/minv_%.spef $(LAYOUT_DIR)/views_boundary_%.
 
 $(VIEWS_DIR)/minv_bist.sdc $(VIEWS_DIR)/minv_shift.sdc: $(VIEWS_DIR)/minv_%.sdc: $(VIEW_INPUTS) | $(VIEWS_DIR)
 	$(call view_session,$*,slow)
+
+$(VIEWS_DIR)/minv130_func.sdc $(VIEWS_DIR)/minv130_bist.sdc: $(VIEWS_DIR)/minv130_%.sdc: $(VIEW_INPUTS) | $(VIEWS_DIR)
+	$(call view_session,$*,slow,130)
 
 $(VIEWS_DIR)/minv.gds: $(LAYOUT_DIR)/minv.gds | $(VIEWS_DIR)
 	cp $< $@
@@ -51,6 +57,7 @@ $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	  $(call view_entry,minv.lef,abstract,-,-); \
 	  $(call view_entry,minv.v,netlist,-,-); \
 	  $(foreach mode,$(VIEW_MODES),$(call view_entry,minv_$(mode).sdc,constraints,-,$(mode));) \
+	  $(foreach mode,$(VIEW_GRADE_MODES),$(call view_entry,minv130_$(mode).sdc,constraints,-,$(mode));) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call view_entry,minv_$(corner).lib,timing,$(corner),func); \
 	    $(call view_entry,minv_$(corner).spef,parasitics,$(corner),-);) \
 	  $(call view_entry,clones.txt,clone list,-,-); \

@@ -1,0 +1,1 @@
+set clock_period 8.333

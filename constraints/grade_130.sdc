@@ -1,0 +1,1 @@
+set clock_period 7.692
