@@ -64,7 +64,7 @@ module minv
   logic read_half;
   logic [6:0] read_tone;
   logic [255:0] brr;
-  logic [7:0] bias;
+  logic [7:0] bias_ahead;
   logic [255:0] out_words;
   logic out_singular;
 
@@ -172,7 +172,7 @@ module minv
     .read_valid(read_valid),
     .read_half(read_half),
     .read_tone(read_tone),
-    .bias(bias),
+    .bias_ahead(bias_ahead),
     .write_valid(out_write_valid),
     .write_word(out_write_word),
     .write_half(out_write_half),
@@ -223,7 +223,7 @@ module minv
     .read_valid(read_valid),
     .stage_valid(stage_valid),
     .brr(brr),
-    .bias(bias),
+    .bias_ahead(bias_ahead),
     .out_words(out_words),
     .out_singular(out_singular)
   );

@@ -8,7 +8,7 @@ module minv_datapath
   input  logic read_valid,
   input  logic [(LATENCY + 1) / INTERVAL:0] stage_valid,
   input  logic [255:0] brr,
-  input  logic [7:0] bias,
+  input  logic [7:0] bias_ahead,
   output logic [255:0] out_words,
   output logic out_singular
 );
@@ -219,7 +219,7 @@ module minv_datapath
     .stage1(tone_cycle[PACK_STAGE1]),
     .exp_n(exponent_tap[PACK_POSITION][X_EN]),
     .exp_pn(exponent_tap[PACK_POSITION][X_EPN]),
-    .bias(bias),
+    .bias_ahead(bias_ahead),
     .ishift(exponent_tap[PACK_LATE_POSITION][X_ISHIFT][3:0]),
     .pzero(exponent_tap[PACK_LATE_POSITION][X_PZERO][0]),
     .words(out_words),

@@ -14,7 +14,7 @@ module minv_packer
   input  logic stage1,
   input  logic [9:0] exp_n,
   input  logic [9:0] exp_pn,
-  input  logic [7:0] bias,
+  input  logic [7:0] bias_ahead,
   input  logic [3:0] ishift,
   input  logic pzero,
   output logic [255:0] words,
@@ -66,6 +66,24 @@ module minv_packer
     .mant(mantissas),
     .exp(unused_exp)
   );
+
+  // The bias loads with the sequencer's stage step for the tone that the packer serves next: the step
+  // edge after its last cycle in the stage ahead.
+  localparam int BIAS_LOAD = (int'(GRP_C1[G_KO*8 +: 8]) + 1) / INTERVAL * INTERVAL - 1;
+
+  logic bias_clk;
+  logic [7:0] bias;
+
+  minv_clock_gate u_bias_gate (
+    .clk(clk),
+    .enable(tone_cycle[BIAS_LOAD] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(bias_clk)
+  );
+
+  always_ff @(posedge bias_clk) begin
+    bias <= bias_ahead;
+  end
 
   // input scaling undone, bias added, saturated to eight bits
   logic signed [11:0] biased;

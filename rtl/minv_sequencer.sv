@@ -20,7 +20,7 @@ module minv_sequencer
   output logic read_half,
   output logic [6:0] read_tone,
 
-  output logic [7:0] bias,
+  output logic [7:0] bias_ahead,
 
   output logic write_valid,
   output logic write_word,
@@ -66,7 +66,7 @@ module minv_sequencer
   logic step_clk;
   logic [STAGES-1:0][6:0] stage_tone;
   logic [STAGES-1:0] stage_half;
-  logic [STAGES-1:0][7:0] stage_bias;
+  logic [BIAS_STAGE-1:0][7:0] stage_bias;
   logic [STAGES-1:0] stage_last;
   logic [STAGES-1:0][6:0] stage_last_tone;
 
@@ -129,15 +129,16 @@ module minv_sequencer
   always_ff @(posedge step_clk) begin
     stage_tone <= {stage_tone[STAGES-2:0], tone};
     stage_half <= {stage_half[STAGES-2:0], snap_out_half[read_half]};
-    stage_bias <= {stage_bias[STAGES-2:0], snap_bias[read_half]};
+    stage_bias <= {stage_bias[BIAS_STAGE-2:0], snap_bias[read_half]};
     stage_last <= {stage_last[STAGES-2:0], tone_is_last};
     stage_last_tone <= {stage_last_tone[STAGES-2:0], snap_last_tone[read_half]};
   end
 
   assign pipe_busy = |stage_valid;
 
-  // exponent bias for the packer
-  assign bias = stage_bias[BIAS_STAGE];
+  // The packer holds the exponent bias in a register of its own, loaded at the same step edge from the
+  // stage ahead, so that the bias reaches its adder from beside it.
+  assign bias_ahead = stage_bias[BIAS_STAGE-1];
 
   // output bank writes, word 0 at the banks in cycle LATENCY - 1 and word 1 in LATENCY
   assign word0_now = (phase == WORD0_PHASE) & stage_valid[WORD0_STAGE];
