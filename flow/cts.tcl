@@ -100,7 +100,7 @@ if {$offset < $offset_low || $offset > $offset_high} {
   puts [format "clock: the srams' offset %.3f ns lies outside the planned %.1f to %.1f ns" $offset $offset_low $offset_high]
 }
 
-repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -skip_last_gasp
 detailed_placement
 global_connect
 

@@ -6,6 +6,8 @@ CHECK_PARASITICS ?= extract
 # a layout stage's netlist, written with its database
 CHECK_NETLIST ?= $(LAYOUT_DIR)/9_eco.v
 CHECK_SDC := constraints/minv_func.sdc
+# the layout is built for the 130 MHz grade; stage figures are tabled at both
+STAGE_GRADES := 120 130
 CHECK_LAYOUT = $(LAYOUT)
 # the tool layer's thread option of the simulator, where it gives one
 CHECK_SIMULATE = $(SIMULATE) $(SIMULATE_THREADS)
@@ -54,11 +56,13 @@ check-clones-bad: | $(CHECKS_DIR)
 	  grep -qx 'FAIL flop_clone2: pin D on d_other against d' $(CHECKS_DIR)/clones_bad.txt && \
 	  ! grep -q 'flop_clone3' $(CHECKS_DIR)/clones_bad.txt && echo "clones_bad: fails on the two bad copies, as it must"
 
-# stage figures, slow corner
+# stage figures, slow corner, with each grade's constraints
 check-stages: $(CHECK_DB) | $(CHECKS_DIR)
-	$(PYTHON) scripts/check_stages.py --db $(CHECK_DB) --sdc $(CHECK_SDC) --layout "$(CHECK_LAYOUT)" \
-	  --parasitics $(CHECK_PARASITICS) --threads $(CHECK_THREADS) --paths $(CHECKS_DIR)/stage_paths.tsv \
-	  $(call report_to,stages)
+	status=0; for grade in $(STAGE_GRADES); do \
+	  $(PYTHON) scripts/check_stages.py --db $(CHECK_DB) --sdc $$(test $$grade = 120 && echo constraints/minv_func.sdc || echo constraints/minv$${grade}_func.sdc) \
+	    --grade $$grade --layout "$(CHECK_LAYOUT)" --parasitics $(CHECK_PARASITICS) --threads $(CHECK_THREADS) \
+	    --paths $(CHECKS_DIR)/stage_paths_$$grade.tsv > $(CHECKS_DIR)/stages_$$grade.txt || status=1; \
+	  cat $(CHECKS_DIR)/stages_$$grade.txt; done; exit $$status
 
 # lane 0's second stage is 3.8 ns
 check-stages-bad: | $(CHECKS_DIR)

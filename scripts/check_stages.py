@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Worst path of every datapath stage at the slow corner, against half the clock period."""
+"""Worst path of every datapath stage at the slow corner, against half the 120 MHz period, and each lane's
+two stages together against what the 130 MHz grade allows."""
 
 import argparse
 import os
@@ -8,9 +9,12 @@ import shlex
 import subprocess
 import sys
 
-PERIOD = 8.333
-FLOOR = PERIOD / 2
-PLANNED_CEILING = 7.0
+# the floor holds at both grades, since the 120 MHz sign-off of the same layout owes it; a stage's ceiling
+# and a lane's pair follow the grade
+FLOOR_PERIOD = 8.333
+FLOOR = FLOOR_PERIOD / 2
+CEILINGS = {"120": 7.0, "130": 6.8}
+PAIR_BOUND = 13.6
 
 # renormalizer groups of the multiplier tree, by generate index
 GROUP_NAMES = {0: "K1", 1: "K2", 2: "K3", 3: "KN"}
@@ -37,7 +41,8 @@ ARITHMETIC = [
 ]
 
 # Plain transfers, reported but not judged. The store chains move a stored value one position at each
-# phase-0 edge, and the select, lane control, round picks and valid flags decode the phase counter. None of them
+# phase-0 edge, the select, lane control, round picks and valid flags decode the phase counter, and the
+# packer's bias copies the sequencer's stage ahead. None of them
 # computes, and the schedule gives them no cycle of their own, so a short path there wastes no latency.
 TRANSFERS = [
     ("store chains", r"u_store\.g_(value|exponent)\[\d+\]\.g_chain\.chain"),
@@ -46,6 +51,7 @@ TRANSFERS = [
     ("phase decode", r"phase_hot\["),
     ("round picks", r"(u_mul_tree\.g_group\[\d+\]\.|u_packer\.)u_renorm\.pick\["),
     ("held exponents", r"(u_mul_tree\.g_group\[\d+\]\.g_k\w+\.e\d_held|u_packer\.exp_p?n_held)\["),
+    ("packer bias", r"u_packer\.bias\["),
     ("stage valid flags", r"(u_mul_tree\.g_group\[\d+\]\.u_renorm\.stage2|u_recip\.norm_stage2|u_packer\.(u_renorm\.)?stage2)$"),
 ]
 
@@ -110,6 +116,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--paths", required=True, help="path list: written by the timing run, or read with --no-run")
     parser.add_argument("--no-run", action="store_true", help="judge an existing path list")
+    parser.add_argument("--grade", choices=sorted(CEILINGS), default="120", help="speed grade of the constraints")
     arguments = parser.parse_args()
 
     if not arguments.no_run:
@@ -143,7 +150,9 @@ def main():
         missing.append("lanes or renormalizers")
 
     short = []
-    print("slow corner, floor %.2f ns (half of %.3f ns), planned ceiling about %.1f ns" % (FLOOR, PERIOD, PLANNED_CEILING))
+    ceiling = CEILINGS[arguments.grade]
+    print("slow corner, %s MHz constraints: floor %.2f ns (half of %.3f ns), planned ceiling about %.1f ns"
+          % (arguments.grade, FLOOR, FLOOR_PERIOD, ceiling))
     print("%-32s %-10s %5s %8s %7s  %-4s %s" % ("stage", "kind", "ends", "worst ns", "slack", "", "start register -> end register"))
     for label in sorted(stages, key=lambda label: stages[label]["place"]):
         entry = stages[label]
@@ -152,11 +161,23 @@ def main():
         if entry["kind"] == "arithmetic" and delay < FLOOR:
             mark = "LOW"
             short.append(label)
-        elif entry["kind"] == "arithmetic" and delay > PLANNED_CEILING:
+        elif entry["kind"] == "arithmetic" and delay > ceiling:
             mark = "HIGH"
         print("%-32s %-10s %5d %8.3f %7.3f  %-4s %s -> %s" % (label, entry["kind"], len(entry["ends"]), delay, slack, mark,
                                                               register_name(start), register_name(end)))
     print("LOW: under the floor, which fails. HIGH: over the planned ceiling, which is reported only.")
+
+    # logic can move between a lane's two stages, so their sum bounds the grade
+    print()
+    print("%-8s %8s %8s %8s  %s" % ("lane", "stage 1", "stage 2", "sum", "against %.1f ns" % PAIR_BOUND))
+    for lane in sorted(lanes, key=int):
+        first = stages["lane %s stage 1" % lane]["worst"][0] if "lane %s stage 1" % lane in stages else None
+        second = stages["lane %s stage 2" % lane]["worst"][0] if "lane %s stage 2" % lane in stages else None
+        if first is None or second is None:
+            continue
+        total = first + second
+        print("%-8s %8.3f %8.3f %8.3f  %s" % (lane, first, second, total, "HIGH" if total > PAIR_BOUND else ""))
+    print("HIGH: over the bound, which is reported only; the sign-off's setup slack judges the grade.")
     if missing:
         print("FAIL no path into the stages: %s" % ", ".join(missing))
         return 1
