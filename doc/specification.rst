@@ -811,6 +811,8 @@ and mutants, and ``make bench-read`` and ``make bench-read-four-state`` run it i
      - one packet, then 3,000 cycles with the clock running and no traffic; prints the idle window for power
    * - ``test=every_cycle``
      - back-to-back 114-tone packets with a new equalizer address in every cycle; prints a two-packet window for power
+   * - ``test=throughput``
+     - two back-to-back 114-tone packets, each read once; prints ``tone_cycles``, ``packet_cycles`` and ``multipliers`` as ``test=workload`` does, for the idle configurations
    * - ``test=join_edge``
      - two edges before to one after each of eight joins, with a finished packet still listed and without
    * - ``test=reset_edge``

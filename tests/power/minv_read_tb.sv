@@ -1816,6 +1816,61 @@ module minv_read_tb;
     $display("FIGURE every_cycles %0d", to - from);
   endtask
 
+  // Two back-to-back 114-tone packets, measured as the locked bench measures its workload: the longest
+  // interval between consecutive status_tone_done pulses and between consecutive status_packet_done pulses.
+  task automatic run_throughput();
+    int p [2];
+    bit trailed [2];
+    int tone_edge;
+    int packet_edge;
+    int longest_tone;
+    int longest_packet;
+    int tones;
+    int packets;
+    cycle_limit = 6000;
+    send_config(114, 0, 0);
+    for (int k = 0; k < 2; k++) begin
+      p[k] = send_packet(114, random_base() + 114 * k);
+      trailed[k] = 1'b0;
+    end
+
+    tone_edge = -1;
+    packet_edge = -1;
+    longest_tone = 0;
+    longest_packet = 0;
+    tones = 0;
+    packets = 0;
+    while (!settled()) begin
+      tick();
+      for (int k = 0; k < 2; k++) begin
+        if (!trailed[k] && packet_start[p[k]] >= 0) begin
+          void'(trail(p[k], 5, 1'b1));
+          trailed[k] = 1'b1;
+        end
+      end
+      if (status_tone_done === 1'b1) begin
+        if (tone_edge >= 0 && now - tone_edge > longest_tone) longest_tone = now - tone_edge;
+        tone_edge = now;
+        tones++;
+      end
+      if (status_packet_done === 1'b1) begin
+        if (packet_edge >= 0 && now - packet_edge > longest_packet) longest_packet = now - packet_edge;
+        packet_edge = now;
+        packets++;
+      end
+    end
+
+    $display("FIGURE tone_cycles %0d", longest_tone);
+    $display("FIGURE packet_cycles %0d", longest_packet);
+    $display("FIGURE multipliers %0d", minv_schedule_pkg::MULTIPLIERS);
+    if (tones != 228 || packets != 2)
+      miss($sformatf("%0d status_tone_done and %0d status_packet_done pulses for two 114-tone packets", tones,
+                     packets));
+    if (longest_tone != II) miss($sformatf("tone interval %0d cycles, expected %0d", longest_tone, II));
+    if (longest_packet != 114 * II)
+      miss($sformatf("packet interval %0d cycles, expected %0d", longest_packet, 114 * II));
+  endtask
+
   initial begin
     rst_n = 1'b0;
     s_axis_tdata = '0;
@@ -1887,6 +1942,7 @@ module minv_read_tb;
       "bist_flight": run_bist_flight();
       "idle": run_idle();
       "every_cycle": run_every_cycle();
+      "throughput": run_throughput();
       default: miss($sformatf("unknown test %0s", test));
     endcase
     run_for(6);
