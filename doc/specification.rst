@@ -679,10 +679,13 @@ Power
 
 At the typical corner (1.2 V, 25 C) the sign-off's power of the routed layout is 41.9 mW on the sustained
 workload and 7.7 mW idle, with the clock running and no traffic after a packet (run 39; release 3.0 drew
-41.7 and 36.5 mW). The sign-off holds the sustained figure to 42.5 mW, and ``make power-modes`` holds the
-idle figure to 10 mW with the sign-off's power check in a configuration of the project's own
-(``signoff/minv_power_idle.toml``). In service the block inverts one channel estimate a packet and waits
-for the rest of the time, so the idle figure sets its average power.
+41.7 and 36.5 mW). The sign-off holds the sustained figure to 42.5 mW. The idle figure is held to 10 mW
+at both clocks by configurations of the project's own (``signoff/minv_idle.toml`` and
+``signoff/minv130_idle.toml``), which run every check of the sign-off with the power check on the
+read-port bench's ``test=idle`` run and the locked goals measured by its ``test=throughput`` run and the
+placement check. ``make power-modes`` runs their bench, placement, power and goals checks. In service the
+block inverts one channel estimate a packet and waits for the rest of the time, so the idle figure sets its
+average power.
 
 .. list-table:: Power by class, typical corner (mW)
    :header-rows: 1

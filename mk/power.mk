@@ -24,13 +24,16 @@ check-power-classes-bad: | $(CHECKS_DIR)
 	  grep -q "instances.tsv: line 40: switching_w 'NaN' is not a number$$" $(CHECKS_DIR)/power_bad.txt && \
 	  echo "power_bad: fails on both lines, as it must"
 
-# power on the read-port bench's idle run, held to its goal, and on its run with a new equalizer
-# address in every cycle, each in a folder of its own, with their tables by class
+# Power on the read-port bench's idle run at both clocks, and on its run with a new equalizer address in
+# every cycle, each in a folder of its own, with their tables by class. The idle configurations also run
+# bench and placement, whose figures the locked goals hold.
 POWER_MODES_DIR := build/signoff/power_modes
 .PHONY: power-modes
 power-modes:
-	signoff run signoff/minv_power_idle.toml --only power,goals -D run=idle -D window=idle --out $(POWER_MODES_DIR)/idle
+	signoff run signoff/minv_idle.toml --only bench,placement,power,goals --out $(POWER_MODES_DIR)/idle
 	$(MAKE) power-classes SIGNOFF_OUT=$(POWER_MODES_DIR)/idle
+	signoff run signoff/minv130_idle.toml --only bench,placement,power,goals --out $(POWER_MODES_DIR)/idle130
+	$(MAKE) power-classes SIGNOFF_OUT=$(POWER_MODES_DIR)/idle130
 	signoff run signoff/minv_power_modes.toml --only power -D run=every_cycle -D window=every \
 	  --out $(POWER_MODES_DIR)/every_cycle
 	$(MAKE) power-classes SIGNOFF_OUT=$(POWER_MODES_DIR)/every_cycle

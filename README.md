@@ -35,7 +35,7 @@ below come from run 39, whose routed database run 42 rebuilt byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, idle (clock running, no traffic), typical corner | at most 10 mW | 7.67 mW (release 3.0: 36.5 mW) | 39, `make power-modes` (`signoff/minv_power_idle.toml`) |
+| power, idle (clock running, no traffic), typical corner | at most 10 mW | 7.67 mW (release 3.0: 36.5 mW) | 39, `make power-modes` (`signoff/minv_idle.toml`) |
 | power, sustained workload, typical corner | at most 42.5 mW | 41.89 mW (release 3.0: 41.71 mW) | 39, 40 (`power`, `goals`) |
 | power, a new equalizer address in every cycle | measured | 62.27 mW (release 3.0: 61.76 mW) | 39, `make power-modes` |
 | core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.244 ns, TNS 0 (func and bist) | 39, 40 |
@@ -116,11 +116,6 @@ unjudged in revision 3 (DR-23), and the bench judges each.
   and misses the required one.
 - The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
   configuration of their own (`signoff/minv_drc_extra.toml`).
-- The sign-off command can't judge a goal in the idle configuration alone: its goals check also holds the
-  locked goals, whose bench and size figures only the main configuration measures, and errors on them
-  there. Those four items stand open for the `minv-idle` variant in `signoff/pending`, in rows whose reason
-  starts with 'tool:'. The idle goal's own item (`power_mw` at most 10) passes in the same run, and the main
-  configuration judges the four locked goals; no check of the project's own is needed beside them.
 - The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18).
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
   (`scripts/pair_clones.py`), which assumes that a copy without reset powers up with its original's value.
@@ -221,7 +216,7 @@ the chip needs beyond the views, with revision 4's figures. None of the views is
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
-| `signoff/` | sign-off configuration, the extra-rules DRC and power-modes configurations and the locked limits |
+| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the extra-rules DRC and power-modes configurations and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
@@ -247,7 +242,7 @@ names.
     make check-gates       # every gate's window from the schedule tables, and tones replayed from stale registers
     make gate-placement    # registers, tree cells and spread behind each clock gate
     make power-classes SIGNOFF_OUT=build/signoff/minv   # power by class from a sign-off run
-    make power-modes       # power when idle (held to its goal) and with a new equalizer address in every cycle
+    make power-modes       # power when idle at both clocks (held to its goal) and with a new equalizer address in every cycle
     FLOW_OUTLINE_TRIAL=1 make placed   # a trial outline by the outline rule, in its own BUILD
     bash .ci/run           # what CI runs
 
