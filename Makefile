@@ -167,6 +167,13 @@ signoff: gds timing
 include mk/views.mk
 include mk/units.mk
 include mk/power.mk
+
+# clock period of the project's own benches, 8.333 ns for the 120 MHz grade and 7.692 ns for 130 MHz;
+# each period keeps its logs in a folder of its own
+BENCH_PERIOD_NS ?= 8.333
+bench_period_check = awk -v period='$(BENCH_PERIOD_NS)' 'BEGIN { exit !(period ~ /^[0-9]+(\.[0-9]+)?$$/ && period > 0) }' \
+  || { echo "BENCH_PERIOD_NS '$(BENCH_PERIOD_NS)' is not a period in ns"; exit 1; }
+
 include mk/read_bench.mk
 include mk/gates.mk
 include mk/idle_bench.mk

@@ -4,7 +4,7 @@ IDLE_BENCH_TOP := minv_idle_tb
 IDLE_BENCH_LIST := tests/idle/bench.f
 IDLE_BENCH_SOURCES := tests/idle/minv_idle_tb.sv tests/idle/minv_idle_deposit.sv
 IDLE_BENCH_BINARY := $(IDLE_BENCH_DIR)/obj/$(IDLE_BENCH_TOP)
-IDLE_BENCH_PERIOD_NS := 8.333
+IDLE_BENCH_LOGS := $(IDLE_BENCH_DIR)/$(BENCH_PERIOD_NS)ns
 
 # one run a word, its plusargs joined by commas as the sign-off names runs
 IDLE_BENCH_RUNS := test=wake,seed=1 test=wake,seed=2 test=wake,seed=3 test=phases test=last_tone \
@@ -19,10 +19,10 @@ $(IDLE_BENCH_BINARY): $(RTL_FILES) $(IDLE_BENCH_SOURCES) $(IDLE_BENCH_LIST)
 
 # A run passes on exit 0 with BENCH PASS as its last line before the simulator's closing report.
 bench-idle: $(IDLE_BENCH_BINARY)
-	@failed=0; all_start=$$(date +%s%N); \
+	@$(bench_period_check); mkdir -p $(IDLE_BENCH_LOGS); failed=0; all_start=$$(date +%s%N); \
 	for run in $(IDLE_BENCH_RUNS); do \
-	  log=$(IDLE_BENCH_DIR)/$$(echo $$run | tr ',=' '-_').log; start=$$(date +%s%N); \
-	  $(IDLE_BENCH_BINARY) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(IDLE_BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  log=$(IDLE_BENCH_LOGS)/$$(echo $$run | tr ',=' '-_').log; start=$$(date +%s%N); \
+	  $(IDLE_BENCH_BINARY) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	    ! grep -q 'BENCH FAIL\|%Error' $$log; then \
@@ -32,9 +32,10 @@ bench-idle: $(IDLE_BENCH_BINARY)
 	    printf 'FAIL %-24s %6d ms  %s\n' $$run $$milliseconds "$$(grep -m1 'ERROR\|BENCH FAIL\|%Error' $$log)"; \
 	  fi; \
 	done; \
-	echo "$$failed of $(words $(IDLE_BENCH_RUNS)) runs failed, $$(( ($$(date +%s%N) - all_start) / 1000000 )) ms together"; \
+	echo "$$failed of $(words $(IDLE_BENCH_RUNS)) runs failed at $(BENCH_PERIOD_NS) ns, $$(( ($$(date +%s%N) - all_start) / 1000000 )) ms together"; \
 	test $$failed -eq 0
 
 bench-idle-four-state:
-	tools/read_bench_four_state.sh $(IDLE_BENCH_DIR)/four_state $(IDLE_BENCH_LIST) $(IDLE_BENCH_TOP) \
-	  $(IDLE_BENCH_PERIOD_NS) $(IDLE_BENCH_RUNS)
+	@$(bench_period_check)
+	tools/read_bench_four_state.sh $(IDLE_BENCH_LOGS)/four_state $(IDLE_BENCH_LIST) $(IDLE_BENCH_TOP) \
+	  $(BENCH_PERIOD_NS) $(IDLE_BENCH_RUNS)

@@ -4,7 +4,7 @@ READ_BENCH_TOP := minv_read_tb
 READ_BENCH_LIST := tests/power/bench.f
 READ_BENCH_SOURCE := tests/power/minv_read_tb.sv
 READ_BENCH_BINARY := $(READ_BENCH_DIR)/obj/$(READ_BENCH_TOP)
-READ_BENCH_PERIOD_NS := 8.333
+READ_BENCH_LOGS := $(READ_BENCH_DIR)/$(BENCH_PERIOD_NS)ns
 
 # one run a word, its plusargs joined by commas as the sign-off names runs
 READ_BENCH_RUNS := test=hold_write,seed=1 test=hold_write,seed=2 test=half_change test=reset_hold \
@@ -24,10 +24,10 @@ read_bench_build = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -j 4 
 
 # Every run of the list with binary $(1), logs in $(2), then the shell test $(3) on the count of failed
 # runs. A run passes on exit 0 with BENCH PASS as its last line before the simulator's closing report.
-read_bench_runs = failed=0; all_start=$$(date +%s%N); \
+read_bench_runs = $(bench_period_check); mkdir -p $(2); failed=0; all_start=$$(date +%s%N); \
   for run in $(READ_BENCH_RUNS); do \
     log=$(2)/$$(echo $$run | tr ',=' '-_').log; start=$$(date +%s%N); \
-    $(1) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(READ_BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+    $(1) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
     milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
     if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
       ! grep -q 'BENCH FAIL\|%Error' $$log; then \
@@ -37,15 +37,16 @@ read_bench_runs = failed=0; all_start=$$(date +%s%N); \
       printf 'FAIL %-24s %6d ms  %s\n' $$run $$milliseconds "$$(grep -m1 'ERROR\|BENCH FAIL\|%Error' $$log)"; \
     fi; \
   done; \
-  echo "$$failed of $(words $(READ_BENCH_RUNS)) runs failed, $$(( ($$(date +%s%N) - all_start) / 1000000 )) ms together"; \
+  echo "$$failed of $(words $(READ_BENCH_RUNS)) runs failed at $(BENCH_PERIOD_NS) ns, $$(( ($$(date +%s%N) - all_start) / 1000000 )) ms together"; \
   test $$failed $(3)
 
 $(READ_BENCH_BINARY): $(RTL_FILES) $(READ_BENCH_SOURCE) $(READ_BENCH_LIST)
 	$(call read_bench_build,$(READ_BENCH_LIST),$(READ_BENCH_DIR))
 
 bench-read: $(READ_BENCH_BINARY)
-	@$(call read_bench_runs,$(READ_BENCH_BINARY),$(READ_BENCH_DIR),-eq 0)
+	@$(call read_bench_runs,$(READ_BENCH_BINARY),$(READ_BENCH_LOGS),-eq 0)
 
 bench-read-four-state:
-	tools/read_bench_four_state.sh $(READ_BENCH_DIR)/four_state $(READ_BENCH_LIST) $(READ_BENCH_TOP) \
-	  $(READ_BENCH_PERIOD_NS) $(READ_BENCH_RUNS)
+	@$(bench_period_check)
+	tools/read_bench_four_state.sh $(READ_BENCH_LOGS)/four_state $(READ_BENCH_LIST) $(READ_BENCH_TOP) \
+	  $(BENCH_PERIOD_NS) $(READ_BENCH_RUNS)

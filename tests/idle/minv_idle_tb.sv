@@ -948,7 +948,7 @@ module minv_idle_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     draw_state = draw_state ^ (32'(seed) * 32'h2545_f491);
-    $display("test %0s seed %0d: II %0d, LATENCY %0d", test, seed, II, LATENCY);
+    $display("test %0s seed %0d: period %0.3f ns, II %0d, LATENCY %0d", test, seed, period_ns, II, LATENCY);
     read_tones("tests/cases/tones_random.hex");
     random_total = tone_total;
     changing_base = tone_total;
