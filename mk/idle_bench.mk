@@ -8,7 +8,7 @@ IDLE_BENCH_LOGS := $(IDLE_BENCH_DIR)/$(BENCH_PERIOD_NS)ns
 
 # one run a word, its plusargs joined by commas as the sign-off names runs
 IDLE_BENCH_RUNS := test=wake,seed=1 test=wake,seed=2 test=wake,seed=3 test=phases test=last_tone \
-  test=reset_mid,seed=1 test=reset_mid,seed=2 test=first_after
+  test=reset_mid,seed=1 test=reset_mid,seed=2 test=first_after test=config_bias test=config_bank test=config_tones
 
 .PHONY: bench-idle bench-idle-four-state
 

@@ -11,10 +11,11 @@ module minv_idle_tb;
   localparam int BEATS = 2048;
   localparam int EVENTS = 16;
   localparam int REPORTED = 25;
+  localparam int CHAIN = 6;
 
   // the equalizer reads each word this many cycles after its write, late enough for a packet whose grid
   // is learned from its first status strobe
-  localparam int LAG = 5;
+  int read_lag = 5;
 
   // The phase of an edge counts from the edge that begins a read cycle. s_axis_tready is low at the edge
   // before it, in the cycle that the tone read reserves, so no beat goes in there.
@@ -277,14 +278,15 @@ module minv_idle_tb;
   int pulse_packet [$];
   int pulse_tone [$];
   int address_plan [int];
-  int check_line [int];
-  int check_bias [int];
+  int check_packet [int];
+  int check_tone [int];
   int check_word [int];
   int words_judged = 0;
   int tones_seen = 0;
 
   int previous_line = -1;
   bit check_changing = 1'b0;
+  bit revisit_zero = 1'b0;
 
   function automatic void plan(int e, int address);
     if (e <= now + 1) miss($sformatf("bench: address for edge %0d planned at edge %0d", e, now));
@@ -292,17 +294,27 @@ module minv_idle_tb;
     address_plan[e] = address;
   endfunction
 
-  // every word LAG cycles after its write, then address 0, which moves the read port to the next packet
+  function automatic void expect_word(int e, int p, int t, int word);
+    check_packet[e] = p;
+    check_tone[e] = t;
+    check_word[e] = word;
+  endfunction
+
+  // Every word read_lag cycles after its write, then address 0, which moves the read port to the next
+  // packet. With revisit_zero, address 0 is read again after every tone but the last, which leaves the
+  // packet listed, since its last word has not been addressed.
   function automatic void plan_reads(int p);
     int e;
     for (int k = 0; k < 2 * packet_tones[p]; k++) begin
-      e = word_edge(p, k) + LAG;
+      e = word_edge(p, k) + read_lag;
       plan(e, k);
-      check_line[e + 4] = packet_base[p] + k / 2;
-      check_bias[e + 4] = packet_bias[p];
-      check_word[e + 4] = k % 2;
+      expect_word(e + 4, p, k / 2, k % 2);
+      if (revisit_zero && k % 2 == 1 && k < 2 * packet_tones[p] - 1) begin
+        plan(e + 1, 0);
+        expect_word(e + 5, p, 0, 0);
+      end
     end
-    plan(word_edge(p, 2 * packet_tones[p] - 1) + LAG + 1, 0);
+    plan(word_edge(p, 2 * packet_tones[p] - 1) + read_lag + 1, 0);
   endfunction
 
   function automatic int first_read(int p);
@@ -418,10 +430,10 @@ module minv_idle_tb;
     end
     foreach (address_plan[e]) if (e >= from) dropped.push_back(e);
     while (dropped.size() > 0) address_plan.delete(dropped.pop_front());
-    foreach (check_line[e]) if (e >= from) dropped.push_back(e);
+    foreach (check_packet[e]) if (e >= from) dropped.push_back(e);
     while (dropped.size() > 0) begin
-      check_line.delete(dropped[0]);
-      check_bias.delete(dropped[0]);
+      check_packet.delete(dropped[0]);
+      check_tone.delete(dropped[0]);
       check_word.delete(dropped.pop_front());
     end
     for (int p = 0; p < packet_total; p++) if (packet_start[p] < 0) packet_lost[p] = 1'b1;
@@ -504,15 +516,35 @@ module minv_idle_tb;
 
   function automatic void check_read_data(int c);
     logic [127:0] value;
-    if (!check_line.exists(c)) return;
-    value = result_word(check_line[c], check_bias[c], check_word[c]);
+    int p;
+    int line;
+    if (!check_packet.exists(c)) return;
+    p = check_packet[c];
+    line = packet_base[p] + check_tone[c];
+    value = result_word(line, packet_bias[p], check_word[c]);
     if (eq_rdata !== value)
-      miss($sformatf("eq_rdata for tone line %0d word %0d is %h, expected %h", check_line[c], check_word[c],
-                     eq_rdata, value));
+      miss($sformatf("eq_rdata for packet %0d tone %0d word %0d (tone line %0d, bias %0d) is %h, expected %h", p,
+                     check_tone[c], check_word[c], line, packet_bias[p], eq_rdata, value));
     else words_judged++;
-    check_line.delete(c);
-    check_bias.delete(c);
+    check_packet.delete(c);
+    check_tone.delete(c);
     check_word.delete(c);
+  endfunction
+
+  // BIST reads of the output banks, each judged at the edge that gives its data
+  int bist_check_edge [$];
+  logic [31:0] bist_check_value [$];
+  string bist_check_name [$];
+  int bist_words_judged = 0;
+
+  function automatic void check_bist_data(int c);
+    if (bist_check_edge.size() == 0 || bist_check_edge[0] != c) return;
+    if (bist_dout !== {32'd0, bist_check_value[0]})
+      miss($sformatf("bist_dout for %s is %h, expected %h", bist_check_name[0], bist_dout, bist_check_value[0]));
+    else bist_words_judged++;
+    void'(bist_check_edge.pop_front());
+    void'(bist_check_value.pop_front());
+    void'(bist_check_name.pop_front());
   endfunction
 
   function automatic void check_quiet(int c);
@@ -527,6 +559,7 @@ module minv_idle_tb;
     c = now;
     check_status(c);
     check_read_data(c);
+    check_bist_data(c);
     check_quiet(c);
 
     if (rst_n === 1'b0 && !reset_sampled) begin
@@ -600,8 +633,10 @@ module minv_idle_tb;
   function automatic void finish_run();
     if (pulse_edge.size() > 0) miss($sformatf("%0d tones never gave status_tone_done", pulse_edge.size()));
     if (waiting.size() > 0) miss($sformatf("%0d packets never started", waiting.size()));
-    if (check_line.size() > 0) miss($sformatf("%0d words were never read back", check_line.size()));
-    $display("checked: %0d packets, %0d tones, %0d words, %0d edges", packet_total, tones_seen, words_judged, now);
+    if (check_packet.size() > 0) miss($sformatf("%0d words were never read back", check_packet.size()));
+    if (bist_check_edge.size() > 0) miss($sformatf("%0d BIST reads were never judged", bist_check_edge.size()));
+    $display("checked: %0d packets, %0d tones, %0d words, %0d BIST words, %0d edges", packet_total, tones_seen,
+             words_judged, bist_words_judged, now);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -651,7 +686,7 @@ module minv_idle_tb;
 
   function automatic bit settled();
     return pulse_edge.size() == 0 && waiting.size() == 0 && beat_head == beat_tail && loading < 0 &&
-           address_plan.size() == 0 && check_line.size() == 0;
+           address_plan.size() == 0 && check_packet.size() == 0;
   endfunction
 
   task automatic wait_settled();
@@ -928,6 +963,104 @@ module minv_idle_tb;
     run_for(20);
   endtask
 
+  // tones that are not singular, so that every word shows the bias
+  function automatic bit regular_tones(int base, int tones);
+    for (int t = 0; t < tones; t++) if (tone_line[base + t][0]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int regular_base(int tones);
+    int base;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      base = random_base(tones);
+      if (regular_tones(base, tones)) return base;
+    end
+    miss($sformatf("bench: no %0d regular tones found", tones));
+    return 0;
+  endfunction
+
+  // CHAIN data packets, each behind a configuration packet of its own. Every packet after the first must
+  // be read in the slot after its predecessor's last tone, so that the first tone of a new configuration
+  // follows the last tone of the old one through the pipeline.
+  task automatic send_chain(int tones [CHAIN], int biases [CHAIN], int halves [CHAIN], output int p [CHAIN]);
+    for (int k = 0; k < CHAIN; k++) begin
+      send_config(tones[k], biases[k], halves[k]);
+      p[k] = send_packet(tones[k], regular_base(tones[k]));
+    end
+    wait_settled();
+    for (int k = 1; k < CHAIN; k++) begin
+      if (packet_start[p[k]] != last_read(p[k - 1]) + II)
+        miss($sformatf("bench: packet %0d read from cycle %0d, not gap-free after packet %0d, last read in cycle %0d",
+                       p[k], packet_start[p[k]], p[k - 1], last_read(p[k - 1])));
+      if (packet_half[p[k]] != halves[k])
+        miss($sformatf("bench: packet %0d modelled in half %0d, configured for %0d", p[k], packet_half[p[k]],
+                       halves[k]));
+    end
+  endtask
+
+  // Every word of the last packet written into each output half, read through port B of each output bank.
+  task automatic read_back_halves(int p [CHAIN]);
+    int last [2];
+    int line;
+    logic [127:0] value;
+    last = '{-1, -1};
+    for (int k = 0; k < CHAIN; k++) last[packet_half[p[k]]] = p[k];
+    enter_bist();
+    for (int half = 0; half < 2; half++) begin
+      if (last[half] < 0) continue;
+      for (int address = 0; address < 2 * packet_tones[last[half]]; address++) begin
+        line = packet_base[last[half]] + address / 2;
+        value = result_word(line, packet_bias[last[half]], address % 2);
+        for (int bank = 0; bank < 4; bank++) begin
+          bist_sel = 3'(4 + bank);
+          bist_port = 1'b1;
+          bist_addr = {1'(half), 7'(address / 2), 1'(address % 2)};
+          {bist_men, bist_wen, bist_ren} = 3'b101;
+          bist_check_edge.push_back(now + 5);
+          bist_check_value.push_back(value[32*bank +: 32]);
+          bist_check_name.push_back($sformatf("half %0d packet %0d tone %0d word %0d bank %0d", half, last[half],
+                                              address / 2, address % 2, bank));
+          tick();
+        end
+      end
+    end
+    {bist_men, bist_wen, bist_ren} = 3'b000;
+    run_for(6);
+    leave_bist();
+    run_for(6);
+  endtask
+
+  // The bias changes at every packet boundary, the tone count and the output halves' alternation stay.
+  task automatic run_config_bias();
+    int p [CHAIN];
+    cycle_limit = 2000;
+    send_chain('{3, 3, 3, 3, 3, 3}, '{0, 5, -3, 17, -20, 0}, '{0, 1, 0, 1, 0, 1}, p);
+  endtask
+
+  // The bank select repeats a half and changes it, at the same tone count and bias. Each half is read
+  // back through BIST at the end, since a packet written into the wrong half reads back through eq_addr
+  // as if it were right when its list entry names the same wrong half.
+  task automatic run_config_bank();
+    int p [CHAIN];
+    cycle_limit = 2000;
+    send_chain('{3, 3, 3, 3, 3, 3}, '{2, 2, 2, 2, 2, 2}, '{0, 1, 0, 0, 1, 1}, p);
+    read_back_halves(p);
+  endtask
+
+  // The tone count rises and falls at every boundary, at the same bias and the halves' alternation. The
+  // equalizer reads each word 30 cycles after its write, so the next packet has joined the list before
+  // the last tone of a packet is read, and reads address 0 again after every tone but the last. A packet
+  // listed with the old packet's smaller count then leaves the list early, and one listed with a larger
+  // count stays, either way sending reads to the other half. The lag must stay under 42 cycles, because
+  // the writer returns to a half 43 cycles after the last word of a packet that a one-tone packet follows.
+  task automatic run_config_tones();
+    int p [CHAIN];
+    cycle_limit = 2000;
+    read_lag = 30;
+    revisit_zero = 1'b1;
+    send_chain('{2, 3, 1, 3, 2, 4}, '{-2, -2, -2, -2, -2, -2}, '{0, 1, 0, 1, 0, 1}, p);
+  endtask
+
   initial begin
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
@@ -966,6 +1099,9 @@ module minv_idle_tb;
       "last_tone": run_last_tone();
       "reset_mid": run_reset_mid();
       "first_after": run_first_after();
+      "config_bias": run_config_bias();
+      "config_bank": run_config_bank();
+      "config_tones": run_config_tones();
       default: miss($sformatf("unknown test %0s", test));
     endcase
     run_for(6);
