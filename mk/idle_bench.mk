@@ -10,7 +10,13 @@ IDLE_BENCH_LOGS := $(IDLE_BENCH_DIR)/$(BENCH_PERIOD_NS)ns
 IDLE_BENCH_RUNS := test=wake,seed=1 test=wake,seed=2 test=wake,seed=3 test=phases test=last_tone \
   test=reset_mid,seed=1 test=reset_mid,seed=2 test=first_after test=config_bias test=config_bank test=config_tones
 
-.PHONY: bench-idle bench-idle-four-state
+.PHONY: bench-idle bench-idle-four-state bench-idle-plusargs
+
+# the list as the sign-off configurations' plusargs, without the wake runs, whose deposits need the
+# hierarchy that the mutants check flattens
+bench-idle-plusargs:
+	@printf 'plusargs = ['; separator=''; for run in $(filter-out test=wake%,$(IDLE_BENCH_RUNS)); do \
+	  printf '%s"+%s"' "$$separator" "$$(echo $$run | sed 's/,/ +/g')"; separator=', '; done; echo ']'
 
 $(IDLE_BENCH_BINARY): $(RTL_FILES) $(IDLE_BENCH_SOURCES) $(IDLE_BENCH_LIST)
 	mkdir -p $(IDLE_BENCH_DIR) && verilator --binary --timing -Wno-fatal -j 4 --top-module $(IDLE_BENCH_TOP) \
