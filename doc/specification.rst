@@ -832,7 +832,7 @@ gated register of the datapath while idle (``tests/idle/minv_idle_deposit.sv``),
 into each group of operand selects and round picks, with the design's assertions on. Its vectors
 (``tests/cases/tones_changing.hex``, from ``model/make_idle_vectors.py``) change the input shift and ``e1``
 at every tone. ``make bench-idle`` and ``make bench-idle-four-state`` run it in both simulators; all but the
-wake-up runs are an extra bench of the sign-off configuration (the mutants check builds the design flat, and
+wake-up runs are an extra bench of both sign-off configurations (the mutants check builds the design flat, and
 the deposits need its hierarchy).
 
 .. list-table:: Idle bench runs
@@ -850,9 +850,32 @@ the deposits need its hierarchy).
      - a reset of the minimum length with the lanes open, then a packet at once
    * - ``test=first_after``
      - a packet in the first cycle allowed after a reset and after a BIST exit
+   * - ``test=config_bias``
+     - six gap-free packets of three tones, the bias set to 0, 5, -3, 17, -20 and 0 by a configuration packet before each
+   * - ``test=config_bank``
+     - six gap-free packets of three tones into halves 0, 1, 0, 0, 1 and 1, each set by a configuration packet, then both output halves read back through BIST port B
+   * - ``test=config_tones``
+     - six gap-free packets of 2, 3, 1, 3, 2 and 4 tones, each count set by a configuration packet, read 30 cycles after each write with address 0 read again after every tone but a packet's last
 
 One of the 22 phases can never take a last beat: ``s_axis_tready`` is low at the edge before every read slot,
 so that beat goes in one edge later, and the wait for the grid takes every value from 3 to 24 cycles but 23.
+
+The configuration runs change one field at a time, and the bench fails a run in which a packet is not read
+in the slot after its predecessor's last tone. The packer's bias, the output half of the writes and the
+tone count of the read port's list are carried by stage from the packet's configuration snapshot, so any
+such register loaded from the wrong stage gives the new packet's first tone the old packet's value.
+A wrong bias shows in the exponent field of the first word read after the change. A packet written and
+listed in the same wrong half reads back correctly through ``eq_addr``, so ``test=config_bank`` also
+reads the last packet of each half through BIST. A packet listed with the old packet's tone count leaves
+the list at the wrong address 0 or stays in it, which shows only when the next packet has joined the list
+and address 0 is read within a packet, hence the longer lag of ``test=config_tones``. Its lag stays under
+42 cycles, because after a one-tone packet the writer returns to a half 43 cycles after the last word of
+the packet before.
+
+The read-port and idle benches take the clock period from the run (``+period_ns``). The sign-off gives
+them each level's period, and the make targets take ``BENCH_PERIOD_NS`` (8.333 ns, or 7.692 ns for the
+130 MHz grade) and keep each period's logs in a folder of their own. Every time in nanoseconds that a bench
+waits or prints is a number of cycles of that period.
 
 The sign-off's fault check plants nine faults in copies of the design (``tests/faults``), and a bench must
 fail on each: the read registers loaded without the BIST read of port B, the ``bist_en`` register behind the

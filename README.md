@@ -239,6 +239,7 @@ names.
     make bench-read        # the read-port bench in the sign-off's simulator
     make bench-read-four-state   # the read-port bench in the four-state simulator
     make bench-idle bench-idle-four-state   # the idle bench in both simulators
+    make bench-read bench-idle BENCH_PERIOD_NS=7.692   # either bench at the 130 MHz grade's period
     make check-gates       # every gate's window from the schedule tables, and tones replayed from stale registers
     make gate-placement    # registers, tree cells and spread behind each clock gate
     make power-classes SIGNOFF_OUT=build/signoff/minv   # power by class from a sign-off run
