@@ -855,7 +855,7 @@ the deposits need its hierarchy).
    * - ``test=config_bank``
      - six gap-free packets of three tones into halves 0, 1, 0, 0, 1 and 1, each set by a configuration packet, then both output halves read back through BIST port B
    * - ``test=config_tones``
-     - six gap-free packets of 2, 3, 1, 3, 2 and 4 tones, each count set by a configuration packet, read 30 cycles after each write with address 0 read again after every tone but a packet's last
+     - six gap-free packets of 1, 3, 2, 4, 1 and 2 tones, each count set by a configuration packet, read 30 cycles after each write with address 0 read again after every tone but a packet's last
 
 One of the 22 phases can never take a last beat: ``s_axis_tready`` is low at the edge before every read slot,
 so that beat goes in one edge later, and the wait for the grid takes every value from 3 to 24 cycles but 23.

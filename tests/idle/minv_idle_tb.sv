@@ -1058,7 +1058,7 @@ module minv_idle_tb;
     cycle_limit = 2000;
     read_lag = 30;
     revisit_zero = 1'b1;
-    send_chain('{2, 3, 1, 3, 2, 4}, '{-2, -2, -2, -2, -2, -2}, '{0, 1, 0, 1, 0, 1}, p);
+    send_chain('{1, 3, 2, 4, 1, 2}, '{-2, -2, -2, -2, -2, -2}, '{0, 1, 0, 1, 0, 1}, p);
   endtask
 
   initial begin
