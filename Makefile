@@ -23,7 +23,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 include tools/tools.mk
 
 .PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture ir-feed ir-feed-bad check-floorplan check-floorplan-bad \
-  equivalence early ci-flow ci clean-flow FORCE
+  equivalence early early130 ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: placed
@@ -145,6 +145,9 @@ equivalence: $(EQUIV_DIR)/verdict
 early: $(LAYOUT_DIR)/5_placed.odb
 	signoff run signoff/minv.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)
 
+early130: $(LAYOUT_DIR)/5_placed.odb
+	signoff run signoff/minv130.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)130
+
 # CI stops at placement, so the scan shift runs on the placed netlist, in a make of its own so that its
 # database is the placed one too. The chain list is the last built stage's (the clock tree stitches the
 # chains again), so on a build past placement the order check fails it, as it must.
@@ -152,16 +155,18 @@ ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-b
   check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
 	$(MAKE) check-scan CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
 
-ci: ci-flow equivalence early
+ci: ci-flow equivalence early early130
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/equivalence $(BUILD)/pictures
 
 include mk/checks.mk
 
-# every stage to the GDS, the sign-off command in every mode, and the project's own checks
+# every stage to the GDS, the sign-off command at both grades on the sustained and the idle workload,
+# one whole run at a time, and the project's own checks
+SIGNOFF_CONFIGS := minv minv130 minv_idle minv130_idle
 signoff: gds timing
-	status=0; signoff run signoff/minv.toml || status=1; \
+	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	  $(MAKE) checks checks-bad || status=1; exit $$status
 
 include mk/views.mk

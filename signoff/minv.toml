@@ -97,7 +97,7 @@ top = "minv_idle_tb"
 files = ["tests/idle/minv_idle_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=phases", "+test=last_tone", "+test=reset_mid +seed=1", "+test=reset_mid +seed=2",
-  "+test=first_after"]
+  "+test=first_after", "+test=config_bias", "+test=config_bank", "+test=config_tones"]
 
 # faults of the revision 4 gates' timing, each caught by the idle bench
 [[fault]]
@@ -119,6 +119,28 @@ says = "FAIL test=last_tone"
 patch = "tests/faults/packer_stage_1_wrong_stage.patch"
 command = "make bench-idle"
 says = "FAIL test=last_tone"
+
+# faults of the packet boundary, where a register copied along the tone's stages must carry the new
+# packet's configuration from its first tone (bias, output half, tone count), caught by the idle bench
+[[fault]]
+patch = "tests/faults/bias_from_stage_behind.patch"
+command = "make bench-idle"
+says = "FAIL test=config_bias"
+
+[[fault]]
+patch = "tests/faults/half_copy_wrong_stage.patch"
+command = "make bench-idle"
+says = "FAIL test=config_bank"
+
+[[fault]]
+patch = "tests/faults/tone_count_copy_wrong_stage.patch"
+command = "make bench-idle"
+says = "FAIL test=config_tones"
+
+[[fault]]
+patch = "tests/faults/bank_select_ignored.patch"
+command = "make bench-idle"
+says = "FAIL test=config_bank"
 
 # sustained workload at the typical corner
 [[goal]]

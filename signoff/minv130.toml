@@ -72,8 +72,14 @@ top = "minv_idle_tb"
 files = ["tests/idle/minv_idle_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=phases", "+test=last_tone", "+test=reset_mid +seed=1", "+test=reset_mid +seed=2",
-  "+test=first_after"]
+  "+test=first_after", "+test=config_bias", "+test=config_bank", "+test=config_tones"]
 
+
+# the packer's bias register loaded from the wrong stage, caught at this grade's period
+[[fault]]
+patch = "tests/faults/bias_from_stage_behind.patch"
+command = "make bench-idle BENCH_PERIOD_NS=7.692"
+says = "FAIL test=config_bias"
 
 # sustained workload at the typical corner
 [[goal]]

@@ -81,7 +81,7 @@ top = "minv_idle_tb"
 files = ["tests/idle/minv_idle_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=phases", "+test=last_tone", "+test=reset_mid +seed=1", "+test=reset_mid +seed=2",
-  "+test=first_after"]
+  "+test=first_after", "+test=config_bias", "+test=config_bank", "+test=config_tones"]
 
 # idle window of the read-port bench's test=idle
 [power]
