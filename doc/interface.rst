@@ -24,7 +24,7 @@ Every functional, BIST and status port is registered at its edge of the block. T
      - 1
      - in
      - north
-     - core clock, 120 MHz in ``func`` and ``bist``, 25 MHz in ``shift``
+     - core clock, 120 MHz (130 MHz in the faster grade) in ``func`` and ``bist``, 25 MHz in ``shift``
    * - ``rst_n``
      - 1
      - in

@@ -4,8 +4,8 @@ MINV specification
 MINV is the per-tone 4x4 MMSE matrix inverter of the 802.11n 4x4 baseband. For every tone it takes the
 regularized covariance from the channel estimator, a Hermitian 4x4 matrix sent as sixteen real Q1.15
 values, and leaves the sixteen real values of its inverse in block floating point in output banks that the
-equalizer reads by tone index. The block is one flat level, ``minv``, on IHP SG13G2 at 120 MHz, with four
-single-port 256x64 input banks, four two-port 512x32 output banks and about 64,000 placed cells (see Size).
+equalizer reads by tone index. The block is one flat level, ``minv``, on IHP SG13G2 at 120 MHz, and the same
+layout is signed off at 130 MHz as a second speed grade, ``minv130``. It has four single-port 256x64 input banks, four two-port 512x32 output banks and about 64,000 placed cells (see Size).
 
 The port-level behaviour, with every port, timing and corner case, is in ``interface.rst``. The bit-exact
 reference model is ``model/minv_model.py``. Where this document and the model differ, the model is wrong.
@@ -510,8 +510,10 @@ the macro's pins directly, as before.
 Clocks, modes and resets
 ------------------------
 
-There is one clock, ``clk``. It runs at 8.333 ns in ``func`` and ``bist`` and at 40 ns in ``shift``. Setup
-is timed with 0.25 ns of uncertainty at the slow corner (1.08 V, 125 C) and hold with 0.05 ns at the slow
+There is one clock, ``clk``. In ``func`` and ``bist`` it runs at 8.333 ns in the 120 MHz grade (``minv``) and
+at 7.692 ns in the 130 MHz grade (``minv130``), and at 40 ns in ``shift`` in both. The grades share one
+netlist, one layout and one GDS, and differ only in the period that their constraints state
+(``constraints/grade_120.sdc``, ``grade_130.sdc``). Setup is timed with 0.25 ns of uncertainty at the slow corner (1.08 V, 125 C) and hold with 0.05 ns at the slow
 and the fast corner, both with 5% derates early and late on cells and nets.
 
 .. list-table:: Modes
@@ -526,12 +528,12 @@ and the fast corner, both with 5% derates early and late on cells and nets.
      - 0
      - 0
      - 0
-     - 8.333
+     - 8.333 or 7.692
    * - ``bist``
      - 0
      - 0
      - 1
-     - 8.333
+     - 8.333 or 7.692
    * - ``shift``
      - free: 1 to shift, 0 to capture
      - 1
@@ -540,8 +542,8 @@ and the fast corner, both with 5% derates early and late on cells and nets.
 
 ``shift`` is the scan test at the tester's clock: ``scan_en`` is left free there, so shift, capture and every
 path from ``scan_en`` itself are timed at 40 ns with no exception. ``func`` and ``bist`` hold it at 0. Synthesis
-and layout time all three modes at once with the merged constraints at 8.333 ns, where ``scan_en`` is free
-and its paths get four periods (33.3 ns) with hold at the launch edge. That bound holds because ``scan_en``
+and layout time all three modes at once with the merged constraints at the faster grade's 7.692 ns, where
+``scan_en`` is free and its paths get four periods (30.8 ns) with hold at the launch edge. That bound holds because ``scan_en``
 changes only in the scan test, whose clock is 40 ns, and sign-off's ``shift`` mode checks every such path
 against those 40 ns with nothing relaxed; the per-mode constraints that sign-off reads carry no exception on
 ``scan_en``. Timed over one period instead, the layout built the ``scan_en`` tree and the paths behind it for a
@@ -638,7 +640,11 @@ a 75.6 um pitch), which are the block's supply pins. Signals and clocks route on
 
 Port budgets are external delays against the mean clock arrival at the port registers. The inside of each
 budget is a register and a wire: 8.333 - 0.25 - 3.3 = 4.78 ns on the west edge, 4.28 ns for the equalizer
-address, and 3.88 ns for the outputs of the east and north edges.
+address, and 3.88 ns for the outputs of the east and north edges. The budgets stay in nanoseconds at 130 MHz,
+because the delays outside the block do not shrink with its clock, so each inside loses the whole 0.641 ns:
+4.142 ns on the west edge, 3.642 ns for the equalizer address and 3.242 ns for the other outputs. No budget
+is charged or credited with the clock's insertion delay, so the registers of port paths stand by their
+pins on ordinary branches of the tree, inside the registers' arrival window.
 
 Size
 ----
