@@ -16,11 +16,11 @@ CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P
 
 .PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes \
   checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
+  check-clocks-window-bad placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
 
 checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
 checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
+  check-clocks-window-bad placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -85,6 +85,11 @@ check-clocks: $(CHECK_DB) | $(CHECKS_DIR)
 check-clocks-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/check_clocks.py --no-run --out tests/cases/clocks_bad \
 	  $(call expect_failure,clocks_bad,^FAIL 2 sram clock pins outside the planned offset$$)
+
+# four reciprocal registers spread over 0.340 ns at the slow corner, and the srams keep their offset
+check-clocks-window-bad: | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_clocks.py --no-run --out tests/cases/clocks_window_bad \
+	  $(call expect_failure,clocks_window_bad,^FAIL register clock arrivals spread over 0.340 ns$(comma) more than 0.30 ns$$)
 
 check-latency: | $(CHECKS_DIR)
 	$(PYTHON) scripts/check_latency.py --package rtl/minv_schedule_pkg.sv --report sched/schedule.txt \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew at every corner, and the srams' early clock at the slow corner."""
+"""Clock insertion delay and skew at every corner; at the slow corner, the registers' window and the srams' early clock."""
 
 import argparse
 import os
@@ -10,6 +10,8 @@ import sys
 CORNERS = ("slow", "typ", "fast")
 OFFSET_CORNER = "slow"
 OFFSET_RANGE = (0.6, 1.0)
+WINDOW_CORNER = "slow"
+WINDOW_MAX = 0.30
 MACRO_PINS = 24
 
 
@@ -81,6 +83,20 @@ def main():
                                                                   sum(values) / len(values), max(values),
                                                                   max(values) - min(values), offset))
 
+    failed = False
+    registers = corners[WINDOW_CORNER]["register"]
+    earliest = min(registers, key=registers.get)
+    latest = max(registers, key=registers.get)
+    window = registers[latest] - registers[earliest]
+    print()
+    print("register clock pins at the %s corner:" % WINDOW_CORNER)
+    print("  earliest %-48s %6.3f" % (earliest, registers[earliest]))
+    print("  latest   %-48s %6.3f" % (latest, registers[latest]))
+    print("window %.3f ns, limit %.2f ns" % (window, WINDOW_MAX))
+    if window > WINDOW_MAX:
+        print("FAIL register clock arrivals spread over %.3f ns, more than %.2f ns" % (window, WINDOW_MAX))
+        failed = True
+
     low, high = OFFSET_RANGE
     print()
     print("sram clock pins at the %s corner, early against the registers' mean by (ns):" % OFFSET_CORNER)
@@ -95,8 +111,10 @@ def main():
     print("mean offset %.3f ns, planned %.1f to %.1f ns" % (mean_offset, low, high))
     if outside or not low <= mean_offset <= high:
         print("FAIL %d sram clock pins outside the planned offset" % len(outside))
+        failed = True
+    if failed:
         return 1
-    print("PASS every sram clock pin is early by %.1f to %.1f ns" % (low, high))
+    print("PASS registers within %.2f ns, every sram clock pin early by %.1f to %.1f ns" % (WINDOW_MAX, low, high))
     return 0
 
 
