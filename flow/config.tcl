@@ -76,6 +76,9 @@ set clone_inverter sg13g2_inv_2
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_macro_buffer sg13g2_buf_8
+# the srams' input hold grows with their clock's slew (0.85 ns at 8 ps, 1.02 ns at 0.19 ns at the
+# slow corner), so their leaf stays strong
+set cts_macro_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 # leaves gather up to 8 sinks within 120 um: within 60 um the registers spread along the macros and
 # the lanes left 3.4 sinks a leaf, and the tree had 3,151 cells against 1,937

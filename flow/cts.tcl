@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/clock_tree.tcl
 load_stage 5_placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use

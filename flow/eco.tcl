@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/parasitics.tcl
+source $flow_dir/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage 8_detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
