@@ -94,6 +94,13 @@ set macro_clock_guard 0.1
 set macro_clock_target 0.85
 set cts_delay_cell sg13g2_dlygate4sd3_1
 set cts_delay_cells_max 6
+# The routed register tree is evened out by buffer sizes, smallest first, to a band that leaves
+# 0.10 ns of the 0.30 ns window for the ECO's own repairs and rerouting. A size may not slow a
+# buffer's edge past 0.15 ns at the slow corner, the sign-off's limit at the typical one.
+set cts_even_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_even_routed 0.20
+set cts_even_passes 8
+set cts_even_slew 0.15
 set hold_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

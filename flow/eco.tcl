@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/parasitics.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage 8_detail_route
@@ -34,6 +35,12 @@ foreach port [[block] getBTerms] {
       -buffer_name ${name}_buffer -net_name ${name}_buffered
   }
 }
+
+# The clock tree step balances the register tree on estimated wires, which price Metal5 at 0.86e-4
+# pF/um where the extracted clock nets read 1.34e-4, and long trunks run there for over half their
+# length. Branches with long trunks so come out up to 0.2 ns late once routed, different ones from
+# route to route, and they are evened out here on the extracted wires.
+even_register_tree $cts_even_routed $cts_even_passes
 
 # srams that the routed tree clocks later than the planned offset get faster delay cells, nearest
 # the macro first; the clock tree step set them by estimated wires
