@@ -78,6 +78,9 @@ set clone_inverter sg13g2_inv_2
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_macro_buffer sg13g2_buf_8
+# the srams' input hold grows with their clock's slew (0.85 ns at 8 ps, 1.02 ns at 0.19 ns at the
+# slow corner), so their leaf stays strong
+set cts_macro_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 # leaves gather up to 8 sinks within 120 um: within 60 um the registers spread along the macros and
 # the lanes left 3.4 sinks a leaf, and the tree had 3,151 cells against 1,937
@@ -93,6 +96,13 @@ set macro_clock_guard 0.1
 set macro_clock_target 0.85
 set cts_delay_cell sg13g2_dlygate4sd3_1
 set cts_delay_cells_max 6
+# The routed register tree is evened out by buffer sizes, smallest first, to a band that leaves
+# 0.10 ns of the 0.30 ns window for the ECO's own repairs and rerouting. A size may not slow a
+# buffer's edge past 0.15 ns at the slow corner, the sign-off's limit at the typical one.
+set cts_even_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_even_routed 0.20
+set cts_even_passes 8
+set cts_even_slew 0.15
 set hold_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
