@@ -335,3 +335,87 @@ the end.
        beat goes in one edge later, and the wait for the grid takes every value from 3 to 24 but 23.
      - idle bench ``test=phases`` (idles of 14, 45 and 170 cycles; counts every phase and wait reached, and
        checks that the reserved phase and a 23-cycle wait never occur)
+   * - DR-30
+     - Output budgets counted from the mean clock arrival pay none of the 1.8 ns insertion delay, so putting
+       the read data, ``bist_dout`` and status registers on short branches buys nothing and makes a branch
+       about 0.47 ns early at the fast corner: output hold (``-min`` 0, 0.05 ns uncertainty) then fails on
+       each of the 197 outputs, at 120 MHz too, and so does the sign-off's rule on port registers.
+     - high
+     - Budgets stand from the mean arrival with no insertion term (``constraints/boundary.sdc``). The port
+       registers stand by their pins on ordinary branches, inside the registers' 0.30 ns window, which
+       ``make check-clocks`` now holds (0.228 ns on run 54).
+     - the sign-off's ``slack`` (output hold at the fast corner) and ``clocks`` items of ``minv`` and
+       ``minv130`` (runs 55, 56); ``make check-clocks`` and ``check-clocks-window-bad``
+   * - DR-31
+     - With a 0.30 ns window a capture costs about 0.31 ns of setup and clock OCV, so a stage may reach about
+       6.8 ns at 7.692 ns and a lane's two stages 13.6 ns. Release 4.0's lanes sum to 13.30 to 14.11 ns, over
+       that in lanes 3 and 4, and at 135 MHz no lane fits.
+     - high
+     - The grade is 130 MHz. Lanes 3 and 4 reach it by placement: at a density of 0.70 the lanes sum to
+       12.21 to 12.79 ns (run 54). The floor of 4.17 ns holds at both grades.
+     - ``make check-stages`` with each grade's constraints and the lane pairs tabled; the ``minv130``
+       sign-off's setup items
+   * - DR-32
+     - Decoding the operand selects a cycle earlier gains nothing (they already are), and the stage bias
+       comes from the packet's configuration snapshot, not the phase counter; both classes fail at 7.692 ns
+       on release 4.0's layout (-0.286 and -0.334 ns).
+     - medium
+     - The packer holds the bias in its own register, loaded at the sequencer's step edge from the stage
+       ahead; the sequencer's chain ends a stage earlier, so no register is added. The layout built at
+       7.692 ns and 0.70 brings each lane's muxes to it, and the select class then has +0.247 ns with no
+       copy, so no select copy is made.
+     - the 130 MHz table by class before and after (``runs/18-revision-5.rst``); power by class at both
+       clocks (``make power-classes``)
+   * - DR-33
+     - A copy loaded from its own stage's register at the phase-21 edge still holds packet k's value when
+       packet k + 1's first tone reaches it with no gap between them: a new bias gives all sixteen results an
+       exponent 5 too low. The sustained workload keeps one configuration, and revision 4's hazards change
+       the input shift and ``e1``, not the configuration.
+     - medium
+     - The packer's bias register loads at the same edge and from the same source as the register it
+       replaces, behind a gate opened by the tone that it serves next.
+     - idle bench ``test=config_bias``, ``test=config_bank`` and ``test=config_tones`` (six gap-free packets,
+       each behind its own configuration, at 8.333 and 7.692 ns); faults ``bias_from_stage_behind`` (both
+       levels), ``half_copy_wrong_stage``, ``tone_count_copy_wrong_stage`` and ``bank_select_ignored``
+
+Surviving mutants
+-----------------
+
+On revision 5's RTL the sign-off's mutants check leaves the same five survivors as on release 4.0's: 27 of
+30 and 18 of 20 caught, against a target of 28 and 20. None of the five changes a port in any
+cycle, so no test at the ports can catch it, and each stays listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 18
+     - the store chain of ``T00r`` (``u_store.g_value[1]``) steps with ``tone_cycle[21]`` inverted
+     - The chain steps in every cycle but the right one, so its later positions hold other values. Only
+       position 0 is read for that tone, through cycle 40 of its life, and it holds the tone's value until
+       the next tone writes it in that tone's cycle 19, cycle 41 of the first.
+   * - 20
+     - input bank 2's ``A_BIST_REN`` stuck at 1
+     - A BIST write sampled at edge e reaches the macro in cycle e + 1 and, with the read enable high,
+       writes through to the macro's read data at edge e + 2. A read sampled at edge r has its data captured
+       at edge r + 3; a write sampled at r + 1 changes the read data at that same edge, after the capture,
+       and every later capture follows a read of its own, which reloads the read data at its edge r + 2.
+       With ``bist_en`` low the macro ignores its BIST pins.
+   * - 21
+     - ``status_singular``'s flag loads on the second word's write instead of the first
+     - The words are written at the edges ending cycles 72 and 73. The packer's ``singular`` is loaded once
+       an interval and holds across both, so the flag takes the same value, and ``status_singular`` reads it
+       at the done edge, after both. A reset or BIST entry between the two words clears the packer, the
+       flag and the done pipeline at one edge.
+   * - 97
+     - the lanes' gate loses its reset term
+     - The term opens the gate in reset so that the layout's flop copies load their original's value; the
+       RTL has no copies, and no lane register is read after a reset before the tone's first load at the end
+       of its cycle 2 (``make check-gates``).
+   * - 106
+     - the reciprocal's result gate is open in every cycle
+     - The normalizer's result registers then load in every cycle from its stage-1 registers, which hold
+       the tone's values from the result's load until after the results' last read.

@@ -34,8 +34,9 @@ fcc1a659 (run 42). ``make check-lef`` holds the abstract to the rules of this do
      - ``minv_slow.spef``, ``minv_typ.spef``, ``minv_fast.spef``
      - capacitance scaled by 1.12 and 0.88 from the kit's nominal rules, as sign-off does
    * - constraints
-     - ``minv_func.sdc``, ``minv_bist.sdc``, ``minv_shift.sdc``
-     - each mode as the timer writes it back, without the port drivers that the block was closed against
+     - ``minv_func.sdc``, ``minv_bist.sdc``, ``minv130_func.sdc``, ``minv130_bist.sdc``, ``minv_shift.sdc``
+     - each mode of each grade (120 MHz, 130 MHz; ``shift`` is the same for both) as the timer writes it back,
+       without the port drivers that the block was closed against
    * - scan chains
      - ``scan_chains.txt``
      - eight chains, ``scan_in[k]`` to ``scan_out[k]``, every flop in order
@@ -43,7 +44,7 @@ fcc1a659 (run 42). ``make check-lef`` holds the abstract to the rules of this do
      - ``clones.txt``
      - every flop copied by the clone step, with its copies
 
-The timing models carry no clock uncertainty at any port. Each setup and hold check is what the input needs
+One set of timing models serves both grades, since its arcs and checks do not depend on the period. The timing models carry no clock uncertainty at any port. Each setup and hold check is what the input needs
 at the block's pin, with the block's 5% derates, and each clock-to-output arc is a nominal arrival, which
 carries no uncertainty in any case. The chip applies its own setup and hold uncertainty to the block's ports
 as to its other registers, and its own cell derate to the block's arcs. The minimum period of each model
@@ -93,14 +94,15 @@ VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belong
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
 so the chip joins the supply pins from its straps through TopVia2.
 
-Power in the sustained workload is 41.9 mW at the typical corner, 5.2 mW of it in the SRAMs, and 7.7 mW
-idle, with the clock running and no traffic after a packet (run 39). The idle figure sets the block's
+Power in the sustained workload at the typical corner is 40.8 mW at 120 MHz and 44.2 mW at 130 MHz, 5.2
+and 5.6 mW of it in the SRAMs, and 7.8 and 8.4 mW idle, with the clock running and no traffic after a packet
+(runs 55 to 58). The idle figure sets the block's
 average power in service, since it inverts one channel estimate a packet and waits for the rest. The
 datapath loads a register only while a tone is in flight, from the cycle before the tone's bank read to
 its last stage, 89 cycles: the lanes sit behind one clock gate a lane, every gate that the schedule opens
 by phase is qualified by the tone's stage valid bit, and the operand selects and round picks decode zero
-outside that window. What remains idle is the clock tree ahead of the gates (3.2 mW), the free flops (2.7
-mW: the phase register, the selects and picks, the stream input, the read port, the sequencer, status and
+outside that window. What remains idle at 120 MHz is the clock tree ahead of the gates (3.3 mW), the free
+flops (2.7 mW: the phase register, the selects and picks, the stream input, the read port, the sequencer, status and
 reset), the gates and the SRAMs with both enables low. Every gate is also open while the block is in
 reset. A chip that gates ``clk`` while the block is idle saves most of the rest.
 
@@ -108,7 +110,7 @@ The sustained figure depends on how the equalizer reads. Each output bank's port
 applied word (output half and address) changes, when port A writes the held word, and after a reset or
 BIST, and holds its read register otherwise, so an equalizer that reads each word once and holds its
 address costs about two reads an interval. One that gives a new address in every cycle makes every bank
-read in every cycle, and the block then draws 62.3 mW.
+read in every cycle, and the block then draws 61.1 mW at 120 MHz.
 
 The sign-off figure of 0.224% (2.69 mV on VSS, run 39; VDD 0.10%) feeds each rail over its TopMetal1 pin
 shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin
@@ -145,9 +147,13 @@ left to the chip's analysis.
 Clock and timing
 ----------------
 
-``clk`` is one clock of 8.333 ns in ``func`` and ``bist`` and 40 ns in ``shift``, closed against an
-``sg13g2_buf_8`` driving it. The block's insertion delay, from ``clk`` to the registers' clock pins midway
-between early and late arrival, was measured by ``make check-clocks`` on the layout of run 39:
+``clk`` is one clock, closed against an ``sg13g2_buf_8`` driving it. It runs at 40 ns in ``shift`` and, in
+``func`` and ``bist``, at 8.333 ns in the 120 MHz grade or 7.692 ns in the 130 MHz grade. The grades share
+the GDS, netlist, abstract, parasitics and timing models; the chip picks a grade by its clock and reads that
+grade's constraints (``minv_func.sdc`` and ``minv_bist.sdc``, or ``minv130_func.sdc`` and
+``minv130_bist.sdc``; ``minv_shift.sdc`` for both). Nothing else changes with the grade. The block's
+insertion delay, from ``clk`` to the registers' clock pins midway between early and late arrival, was
+measured by ``make check-clocks`` on the layout of run 54:
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -157,21 +163,22 @@ between early and late arrival, was measured by ``make check-clocks`` on the lay
      - spread
      - SRAM clock pins, min / max
    * - slow (1.08 V, 125 C)
-     - 1.709 / 1.824 / 2.276
-     - 0.566
-     - 0.970 / 1.176
+     - 1.704 / 1.800 / 1.932
+     - 0.228
+     - 0.948 / 1.114
    * - typical (1.2 V, 25 C)
-     - 1.073 / 1.152 / 1.526
-     - 0.453
-     - 0.630 / 0.763
+     - 1.056 / 1.129 / 1.233
+     - 0.177
+     - 0.593 / 0.770
    * - fast (1.32 V, -40 C)
-     - 0.705 / 0.762 / 1.072
-     - 0.367
-     - 0.425 / 0.563
+     - 0.679 / 0.743 / 0.846
+     - 0.167
+     - 0.392 / 0.561
 
-The latest registers are the BIST bus's behind their gate. The SRAMs' clock pins are clocked early on
-purpose, 0.648 to 0.854 ns before the registers' mean at the slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
-registers:
+The SRAMs' clock pins are clocked early on purpose, 0.686 to 0.852 ns before the registers' mean at the
+slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
+registers, the same in nanoseconds at both grades, since the delays outside the block do not shrink with
+its clock; inside the block each budget leaves 0.641 ns less at 130 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +202,7 @@ registers:
 ``rst_n`` is asynchronous; the block synchronizes it. ``test_mode`` and ``scan_en`` are static in ``func``
 and ``bist`` and must be low there. ``scan_en`` changes only in the scan test on the 40 ns tester clock: the
 layout gave its paths four core periods, and ``shift`` signs them off at 40 ns with no exception, so the chip
-must not switch ``scan_en`` while ``clk`` runs at 8.333 ns.
+must not switch ``scan_en`` while ``clk`` runs at the core period of either grade.
 
 Test
 ----

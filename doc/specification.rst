@@ -5,7 +5,8 @@ MINV is the per-tone 4x4 MMSE matrix inverter of the 802.11n 4x4 baseband. For e
 regularized covariance from the channel estimator, a Hermitian 4x4 matrix sent as sixteen real Q1.15
 values, and leaves the sixteen real values of its inverse in block floating point in output banks that the
 equalizer reads by tone index. The block is one flat level, ``minv``, on IHP SG13G2 at 120 MHz, and the same
-layout is signed off at 130 MHz as a second speed grade, ``minv130``. It has four single-port 256x64 input banks, four two-port 512x32 output banks and about 64,000 placed cells (see Size).
+layout is signed off at 130 MHz as a second speed grade, ``minv130``. It has four single-port 256x64 input
+banks, four two-port 512x32 output banks and about 49,000 placed cells (see Size).
 
 The port-level behaviour, with every port, timing and corner case, is in ``interface.rst``. The bit-exact
 reference model is ``model/minv_model.py``. Where this document and the model differ, the model is wrong.
@@ -680,12 +681,20 @@ cells after the copy step, 47,948 after the clock tree and 49,360 after the ECO 
 306 at the ports), 1,820 the clock tree, 1,396 hold cells, 1,510 tie cells, 390 flop copies and their
 inverters, and 75 antenna diodes (``runs/16-revision-4.rst``).
 
+Revision 5 moves the bias register into the packer and synthesizes at 7.692 ns to 38,575 cells. Placed at a
+density of 0.70, it has 45,759 cells after the copy step, 47,835 after the clock tree and 49,295 after the
+ECO (run 54): 36,310 logic (6,480 flops and 204 clock gates among them), 7,835 repair buffers (1,023 of them
+the ``scan_en`` tree and 277 at the ports), 1,801 the clock tree, 1,373 hold cells, 1,520 tie cells, 407
+flop copies and their inverters, and 49 antenna diodes (``runs/18-revision-5.rst``).
+
 Power
 -----
 
-At the typical corner (1.2 V, 25 C) the sign-off's power of the routed layout is 41.9 mW on the sustained
-workload and 7.7 mW idle, with the clock running and no traffic after a packet (run 39; release 3.0 drew
-41.7 and 36.5 mW). The sign-off holds the sustained figure to 42.5 mW. The idle figure is held to 10 mW
+At the typical corner (1.2 V, 25 C) the sign-off's power of the routed layout is 40.8 mW on the sustained
+workload at 120 MHz and 44.2 mW at 130 MHz, and 7.8 and 8.4 mW idle, with the clock running and no traffic
+after a packet (runs 55 to 58; release 4.0 drew 41.9 and 7.7 mW at 120 MHz). The sign-off holds the
+sustained figure to 42.5 mW at 120 MHz and to 46 mW at 130 MHz. The table below is revision 4's, by class;
+revision 5's classes at both clocks are in ``runs/18-revision-5.rst``. The idle figure is held to 10 mW
 at both clocks by configurations of the project's own (``signoff/minv_idle.toml`` and
 ``signoff/minv130_idle.toml``), which run every check of the sign-off with the power check on the
 read-port bench's ``test=idle`` run and the locked goals measured by its ``test=throughput`` run and the

@@ -481,3 +481,179 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0 (and 0 with the extra rules on run 39's database)
      - 851,600
      - ``17-release-4.rst``
+   * - 43
+     - 6
+     - release 4.0's routed database (run 39) timed at 7.692 ns
+     - 49,360 after the ECO
+     - -0.397 at 7.692 ns (sign-off)
+     - -7.85
+     - +0.143 (sign-off)
+     - none over raw capacity
+     - 0
+     - 851,600
+     - ``18-revision-5.rst``
+   * - 44
+     - 6
+     - release 4.0's RTL, flow at 7.692 ns, density 0.60, to the GDS
+     - -
+     - +0.068 at 7.692 ns (sign-off); 42.62 mW
+     - 0.00
+     - +0.125 (sign-off)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 45
+     - 6
+     - run 44 with the repairs without their last steps, to the GDS
+     - -
+     - +0.037 (flow); 42.44 mW
+     - 0.00
+     - +0.138 (flow)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 46
+     - 6
+     - run 44 at density 0.70, to the GDS
+     - -
+     - +0.053 (flow); 41.18 mW
+     - 0.00
+     - +0.143 (flow)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 47
+     - 6
+     - RTL freeze 08ce865, density 0.60, to the GDS
+     - -
+     - +0.051 (flow)
+     - 0.00
+     - +0.140 (flow)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 48
+     - 6
+     - RTL freeze with runs 45 and 46; whole ``minv130`` sign-off (record not yet written)
+     - -
+     - +0.092 at 7.692 ns (sign-off); 40.85 mW
+     - 0.00
+     - +0.076 (sign-off)
+     - -
+     - 0
+     - 846,630
+     - ``18-revision-5.rst``
+   * - 49
+     - 6
+     - run 48 at density 0.75
+     - -
+     - +0.061 (flow); 40.84 mW
+     - 0.00
+     - +0.118 (flow)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 50
+     - 6
+     - BIST bus registers fenced by the pins and between their macros; stopped at global route
+     - -
+     - -1.98 (global route, flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``18-revision-5.rst``
+   * - 51
+     - 6
+     - BIST bus registers fenced between their macros only, to the GDS
+     - -
+     - +0.064 (flow)
+     - 0.00
+     - +0.139 (flow)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 52
+     - 6
+     - clock tree variants on run 44's placement, to the GDS each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``18-revision-5.rst``
+   * - 53
+     - 6
+     - SRAM branch sizing and the ECO's register evening on run 44's placement
+     - -
+     - -0.06 (flow)
+     - -
+     - +0.38 (flow)
+     - -
+     - 0
+     - -
+     - ``18-revision-5.rst``
+   * - 54
+     - 6
+     - run 48 with run 53's tree and ECO, to the GDS; the release candidate
+     - 49,295 after the ECO
+     - +0.113 at 7.692 ns, +0.754 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0
+     - 845,109
+     - ``18-revision-5.rst``
+   * - 55
+     - 6
+     - ``signoff run signoff/minv130.toml --record`` on run 54 (SIGNOFF PASS, 30 passed)
+     - 49,295 after the ECO
+     - +0.113 (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0
+     - 845,109
+     - ``18-revision-5.rst``
+   * - 56
+     - 6
+     - ``signoff run signoff/minv.toml --record`` on run 54 (SIGNOFF PASS, 30 passed)
+     - 49,295 after the ECO
+     - +0.754 (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0
+     - 845,109
+     - ``18-revision-5.rst``
+   * - 57
+     - 6
+     - ``signoff run signoff/minv_idle.toml --record`` on run 54 (SIGNOFF PASS, 29 passed)
+     - 49,295 after the ECO
+     - +0.754 (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0
+     - 845,109
+     - ``18-revision-5.rst``
+   * - 58
+     - 6
+     - ``signoff run signoff/minv130_idle.toml --record`` on run 54 (SIGNOFF PASS, 29 passed)
+     - 49,295 after the ECO
+     - +0.113 (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0
+     - 845,109
+     - ``18-revision-5.rst``

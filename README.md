@@ -7,119 +7,120 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 4, which stops the datapath when no tone is in flight, with the outline, the schedule, the
-latency and every port's behaviour those of release 3.0. The lanes' registers sit behind one clock gate a
-lane, open from the cycle before a tone's bank read through its last stage; every gate that the schedule
-opens by phase is qualified by the valid bit of the tone whose value it moves, and the operand selects and
-round picks decode zero with no tone in flight, so in idle the multipliers' inputs and every register of
-the schedule stand still. Idle, with the clock running and no traffic, the block draws 7.7 mW at the
-typical corner against release 3.0's 36.5 mW, and 41.9 mW on the sustained workload (release 3.0: 41.7
-mW). In service the block waits for most of its time (a 114-tone packet loads in 228 cycles and inverts in
-2,508), so the idle figure sets its average power.
+This is revision 5, a 130 MHz speed grade: one netlist and one layout, on release 4.0's outline with the same
+pins, interface, schedule and latency in cycles, signed off at 130 MHz (7.692 ns, level `minv130`) as well
+as at 120 MHz (8.333 ns, level `minv`), so that a chip whose core clock runs 8% faster takes the same GDS. At
+130 MHz a 114-tone packet inverts in 19.3 us instead of 20.9 us. The flow builds the layout with the faster
+grade's constraints, placed denser than release 4.0 (0.70 against 0.60), which shortens the wires enough to
+pay for the faster clock: the sustained workload draws 40.8 mW at 120 MHz (release 4.0: 41.9 mW) and 44.2 mW
+at 130 MHz. The packer holds the exponent bias in its own register beside its adder, and the ECO evens the
+registers' clock branches on the extracted wires, so that their arrivals lie within 0.23 ns at the slow
+corner (release 4.0: 0.57 ns).
 
-![routed layout of revision 4](doc/images/minv_rev4_routed.png)
+![routed layout of revision 5](doc/images/minv_rev5_routed.png)
 
-*The routed layout of revision 4 (run 39), drawn from the GDS by `make routed-picture`: the input banks (IB)
+*The routed layout of revision 5 (run 54), drawn from the GDS by `make routed-picture`: the input banks (IB)
 face the datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the
 east region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-**Release 4.0 is commit 95ae6eb.** From a clean checkout of that commit with an empty build folder, `make
-signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
-**SIGNOFF PASS** (31 passed) in 20 min 46 s, with the project's own checks passing and every bad case
-failing as it must; `make views` wrote the hand-off views, and `signoff run signoff/minv.toml --release` on
-the same build gave `SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels` (run 42,
-`runs/17-release-4.rst`). Only a run of that command that ends in SIGNOFF PASS is signed off. The figures
-below come from run 39, whose routed database run 42 rebuilt byte for byte.
+Release 4.0 (commit 95ae6eb, below) stays the current release until revision 5's release is recorded here.
+Only a run of the sign-off command (`signoff`, installed on the machine) that ends in SIGNOFF PASS is signed
+off.
 
-## Revision 4: targets and measured results
+## Revision 5: targets by grade and measured results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| power, idle (clock running, no traffic), typical corner | at most 10 mW | 7.67 mW (release 3.0: 36.5 mW) | 39, `make power-modes` (`signoff/minv_idle.toml`) |
-| power, sustained workload, typical corner | at most 42.5 mW | 41.89 mW (release 3.0: 41.71 mW) | 39, 40 (`power`, `goals`) |
-| power, a new equalizer address in every cycle | measured | 62.27 mW (release 3.0: 61.76 mW) | 39, `make power-modes` |
-| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.244 ns, TNS 0 (func and bist) | 39, 40 |
-| hold, slow and fast, 0.05 ns | no negative slack | +0.143 ns (fast) | 39, 40 |
-| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met; every chain shifts through every new gate in test enable | 40, `make check-scan` |
-| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met (`sdc`, `slack`, `constrained`); a buffer at every port | 40 |
-| multipliers | 6 to 10, nearest 33,000 placed cells | 6 (the lowest count) | 15, 16 |
-| placed cells | about 45,000 at placement, 50,000 after the ECO (first estimate 33,000) | 45,696 placed, 49,360 after the ECO | 39 |
-| tone interval | at most ceil(128 / multipliers) = 22 | 22 cycles | bench `test=workload` |
-| 114-tone packet | 114 intervals, no gap | 2,508 cycles (20.9 us) | bench `test=workload` |
-| latency, first read to last write | at most 80 cycles, the same for every tone | 73 cycles | `make check-latency` |
-| stages between bank read register and packer | every worst path at least 4.17 ns, about 7 ns at most | 5.97 to 7.09 ns, routed | 40, `make check-stages` |
-| fanout after cloning | at most 24 loads per datapath flop | 24 | 40, `make check-fanout` |
-| gate windows | every schedule load inside its gate's opening | lanes load at the end of cycles 2 to 60, gate open -1 to 87 | `make check-gates` |
-| outline, keep-out, layers | frozen 2,341.92 x 1,561.14 um; keep-out empty; signals Metal1 to Metal5 | exact, empty, Metal2 to Metal5 | `make check-floorplan`, 40 |
-| static IR drop | 3% per rail | 0.224% fed over every TopMetal1 pin (release 3.0: 0.102%), 0.407% from the pins' ends alone | 39, 41, `make ir-feed` |
-| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.648 to 0.854 ns | 40, `make check-clocks` |
-| DRC, LVS | no marker | 0 markers with the main and the extra rules (862 rules, `signoff/minv_drc_extra.toml`), LVS passed | 39, 40 |
-| coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | 40 |
-| mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: three new survivors change no port (below) | 40 |
-| faults of the gates' timing | each caught by a test | 9 of 9 (four new) fail the project's benches | 40 (`faults`) |
+Figures are the sign-off's on run 54's layout (runs 55 to 58 judge it whole at both grades and on both
+workloads). Checks of the layout alone (hold at the fast corner, shift, stages, fanout, DRC, LVS) hold for
+both grades.
 
-## Power by class against release 3.0
-
-Typical corner, the sign-off's per-instance report summed by `make power-classes` (mW, cells or flops in
-parentheses):
-
-| class | 3.0 sustained (run 34) | 3.0 idle (run 34) | 4.0 sustained (run 39) | 4.0 idle (run 39) |
+| target | specification | 120 MHz (`minv`) | 130 MHz (`minv130`) | run |
 |---|---|---|---|---|
-| SRAMs | 5.18 | 0.53 | 5.18 | 0.53 |
-| gated flops | 5.94 (5,288) | 5.02 (5,288) | 13.20 (6,171) | 0.34 (6,171) |
-| free flops | 10.04 (1,366) | 10.25 (1,366) | 2.91 (510) | 2.68 (510) |
-| clock tree | 5.92 (1,785) | 5.72 (1,785) | 6.00 (1,820) | 3.23 (1,820) |
-| clock gates | 0.47 | 0.45 | 0.52 | 0.36 |
-| repair buffers | 5.31 | 5.19 | 4.73 | 0.01 |
-| hold cells | 0.13 | 0.15 | 0.13 | 0.14 |
-| other logic (datapath) | 8.71 (8.47) | 9.15 (8.89) | 9.21 (8.94) | 0.36 (0.02) |
-| total | 41.71 | 36.46 | 41.89 | 7.67 |
+| core clock in `func` and `bist`, slow corner, 5% OCV, 0.25 ns | 8.333 / 7.692 ns | setup +0.754 ns | setup +0.113 ns | 55, 56 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.134 ns (fast) | +0.134 ns (fast) | 55, 56 |
+| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met | met | 55, 56 |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met | met, inside 0.641 ns shorter | 55, 56 |
+| power, sustained workload, typical corner | at most 42.5 / 46 mW | 40.83 mW (release 4.0: 41.89) | 44.23 mW | 54, 55, 56 |
+| power, idle (clock running, no traffic) | at most 10 mW at both clocks | 7.77 mW (release 4.0: 7.67) | 8.41 mW | 57, 58 |
+| power, a new equalizer address in every cycle | measured | 61.07 mW (release 4.0: 62.27) | - | `make power-modes` |
+| stages between bank read register and packer | at least 4.17 ns, at most about 6.8 ns | 5.57 to 6.50 ns, routed (release 4.0: 5.97 to 7.09) | the same | `make check-stages` |
+| a lane's two stages | at most 13.6 ns (130 MHz) | 12.21 to 12.79 ns (release 4.0: 13.30 to 14.11) | the same | `make check-stages` |
+| registers' clock arrivals, slow corner | within 0.30 ns | 0.228 ns (release 4.0: 0.566) | the same | `make check-clocks` |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.686 to 0.852 ns | the same | `make check-clocks` |
+| hold cells | fewer than release 4.0's 1,494 | 1,440 | the same | `make power-classes` |
+| latency, interval, packet | 73 cycles, 22, 2,508 with no gap | 73, 22, 2,508 (20.9 us) | 73, 22, 2,508 (19.3 us) | bench `test=workload` |
+| fanout after cloning | at most 24 loads per datapath flop | 24 | the same | `make check-fanout` |
+| placed cells | about 45,000 at placement, 50,000 after the ECO | 45,759 placed, 49,295 after the ECO | the same | 54 |
+| static IR drop | 3% per rail | 0.091% (1.09 mV) fed over every TopMetal1 pin (release 4.0: 0.224%) | 0.098% (1.18 mV) | 55, 56 |
+| DRC, LVS | no marker | 0 markers with the main rules, LVS passed | the same | 55, 56 |
+| coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 55, 56 |
+| mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: the five survivors change no port (below) | the same | 55, 56 |
+| faults | each caught by a test | 13 of 13 | 1 of 1 (the bias register from the wrong stage) | 55, 56 |
 
 The bench (ten runs, locked) checks every tone bit for bit against the model, and the read-port rules, BIST
 and resets against the interface. The project's own benches check what the locked bench leaves: the
-read-port bench (`tests/power`, fifteen runs) `eq_rdata` and `bist_dout` in every cycle through holds
+read-port bench (`tests/power`, sixteen runs) `eq_rdata` and `bist_dout` in every cycle through holds
 across writes, half changes, resets, BIST entry and exit and every interface edge that the interface
-states, and the idle bench (`tests/idle`, eight runs) a packet after idle with random state deposited into
-every gated register, a last beat in every phase of the grid, one-tone packets and last tones whose input
-shift and `e1` differ from the tone before, a reset with the gates open and a packet in the first allowed
-cycle after reset and BIST exit. All run in the sign-off's two-state simulator and in the team's
-four-state one. The routed netlist is proven equal to the RTL by the sign-off's `equiv` and `rtl` checks,
-and the placed netlist by `make equivalence`.
+states, and the throughput of back-to-back packets for the idle configurations; the idle bench
+(`tests/idle`, eleven runs) a packet after idle with random state deposited into every gated register, a
+last beat in every phase of the grid, one-tone packets and last tones whose input shift and `e1` differ
+from the tone before, a reset with the gates open, a packet in the first allowed cycle after reset and BIST
+exit, and the bias, bank select and tone count changed between gap-free packets. Every bench runs at both
+grades' periods, in the sign-off's two-state simulator and in the team's four-state one. The routed netlist
+is proven equal to the RTL by the sign-off's `equiv` and `rtl` checks, and the placed netlist by `make
+equivalence`.
 
-## What is closed in revision 4
+## What is closed in revision 5
 
-`runs/16-revision-4.rst` has the work: power by class on both workloads before and after, the gates and
-their windows, the flop copies and the gates' reset term, the ECO's margin set from three measured timings
-after the flow's extraction was found to take a tenth of the kit's via resistance, the scan enable tree's
-slew, the clock tree read by gate, and the congestion. `runs/15-timing-models.rst` traces the timing
-models' apparent 0.25 and 0.05 ns difference (design review DR-25) to the routed figure it was read
-against; `make model-boundary` now holds every input and output of the models to the routed block less
-the uncertainty, and fails otherwise. `doc/interface.rst` states every edge that the read-port bench left
-unjudged in revision 3 (DR-23), and the bench judges each.
+`runs/18-revision-5.rst` has the work: release 4.0's layout timed at 7.692 ns and its failing endpoints by
+class, the layout built at 7.692 ns, the density that paid for it in power, the packer's bias register, the
+operand select copies that the 130 MHz layout did not need, the clock tree's late gated branches traced to
+the routed Metal5 capacitance and evened in the ECO, the BIST bus, and power by class at both clocks. The
+idle configurations (`signoff/minv_idle.toml`, `signoff/minv130_idle.toml`) now run every check with the
+power check on the read-port bench's idle run, so release 4.0's four open goal rows are gone. The idle
+bench changes the bias, bank select and tone count between gap-free packets at both periods (design review
+DR-33), and four faults plant a register loaded from the wrong stage at that boundary.
 
-## What is open in revision 4
+## What is open in revision 5
 
-- Mutants: 27 of 30 and 18 of 20 against revision 3's 28 and 20 (the sign-off's bars, 26 and 14, pass).
-  Survivors 20 and 21 are revision 3's. The three new ones change no port in any cycle: 18 steps the
-  store chain of `T00r` in every cycle but the right one, and position 0 still holds the same value
-  through the chain's last read; 97 drops the lanes' gate's reset term, which matters only to the layout's
-  flop copies, absent in the RTL; 106 loads the normalizer's result registers in every cycle, from inputs
-  that hold until its last read. No port-level test can catch them, and the draw and the design stay as
-  they are.
-- The idle bench's `test=wake` runs (random state deposited into the datapath) are not in the sign-off's
-  extra bench, since the mutants check builds the design flat; they run in `make bench-idle`, in CI and in
-  the faults' command. One of the 22 grid phases can never take a last beat (design review DR-29).
-- The registers' clock arrivals spread over 0.566 ns at the slow corner (release 3.0: 0.301 ns); the
-  latest are the BIST bus registers behind their gate. Sign-off passes with it.
-- The size. 49,360 placed cells after the ECO, half again the plan's first 33,000 (design review R3-1). The
+- Mutants: 27 of 30 and 18 of 20, the survivors of release 4.0 (the sign-off's bars, 26 and 14, pass). None
+  of the five changes a port in any cycle; `doc/design_review.rst` (Surviving mutants) gives each one's
+  reason cycle by cycle. The draw and the design stay as they are.
+- The BIST bus keeps the repair's buffers (1,643 below its registers). Two planned buses were tried (runs 50
+  and 51) and neither was smaller: each of the 1,164 BIST pin bits of the macros needs its own driver.
+- The idle bench's `test=wake` runs are not in the sign-off's extra bench, since the mutants check builds the
+  design flat; they run in `make bench-idle`, in CI and in the faults' command. One of the 22 grid phases can
+  never take a last beat (design review DR-29).
+- The size. 49,295 placed cells after the ECO, half again the plan's first 33,000 (design review R3-1). The
   locked limits plan 66,000 placed cells, twice the requirements' 33,000; the design meets the locked figure
   and misses the required one.
 - The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
   configuration of their own (`signoff/minv_drc_extra.toml`).
-- The BIST bus keeps its repeater trees (about 1,400 cells, design review DR-18).
+- The flow's own routed timing reads -0.008 ns at 7.692 ns on one lane 5 path in `bist`, where sign-off reads
+  +0.113 ns worst; sign-off's extraction is the judge.
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
   (`scripts/pair_clones.py`), which assumes that a copy without reset powers up with its original's value.
   The sign-off's `equiv` and `rtl` checks pass without that assumption.
+
+## Release 4.0
+
+Release 4.0 is commit 95ae6eb. From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command gave SIGNOFF PASS (31 passed) in 20 min
+46 s, and `signoff run signoff/minv.toml --release` on the same build passed (run 42,
+`runs/17-release-4.rst`). Its routed layout is `doc/images/minv_rev4_routed.png` (run 39). It stops the
+datapath when no tone is in flight (`runs/16-revision-4.rst`).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV, 0.25 ns | 8.333 ns | setup +0.244 ns, TNS 0 (func and bist) | 39, 40 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.143 ns (fast) | 39, 40 |
+| power, sustained workload, typical corner | at most 42.5 mW | 41.89 mW (release 3.0: 41.71 mW) | 39, 40 |
+| power, idle, typical corner | at most 10 mW | 7.67 mW (release 3.0: 36.5 mW) | 39, `make power-modes` |
+| placed cells | about 45,000 at placement, 50,000 after the ECO | 45,696 placed, 49,360 after the ECO | 39 |
+| stages between bank read register and packer | every worst path at least 4.17 ns | 5.97 to 7.09 ns, routed | 40, `make check-stages` |
+| static IR drop | 3% per rail | 0.224% fed over every TopMetal1 pin, 0.407% from the pins' ends alone | 39, 41, `make ir-feed` |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.648 to 0.854 ns | 40, `make check-clocks` |
+| DRC, LVS | no marker | 0 markers with the main and the extra rules, LVS passed | 39, 40 |
+| coverage, mutants | 28 of 30 and 20 of 20 (bar 26, 14) | 100% of lines, 98.8% of branches; 27 of 30, 18 of 20 | 40 |
 
 ## Release 3.0
 
@@ -198,10 +199,11 @@ Release 1.0's routed layout is `doc/images/minv_routed.png` (run 11).
 ## Hand-off
 
 `make views` writes into `build/flow/views/` the GDS, the abstract LEF (keep-out free on every layer), the
-netlist, the constraints of `func`, `bist` and `shift` without the port drivers, Liberty and SPEF at the
-slow, typical and fast corners (one corner a session), the clone list and the scan-chain list, with
-`manifest.txt` naming each file and the commit and database it came from. `doc/integration.rst` gives what
-the chip needs beyond the views, with revision 4's figures. None of the views is committed.
+netlist, the constraints of `func` and `bist` at each grade and of `shift` without the port drivers,
+Liberty and SPEF at the slow, typical and fast corners (one corner a session, one set for both grades), the
+clone list and the scan-chain list, with `manifest.txt` naming each file and the commit and database it came
+from. `doc/integration.rst` gives what the chip needs beyond the views, with both grades' budgets and
+revision 5's figures. None of the views is committed.
 
 ## Layout of the repository
 
@@ -228,7 +230,7 @@ names.
 
     make placed            # synthesis to the placed database
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
-    make signoff           # all of it, the sign-off command, and the project's own checks
+    make signoff           # all of it, the sign-off command at both grades on both workloads, and the project's own checks
     make views             # hand-off views with their manifest
     make model-boundary    # every port of the timing models against the routed block less the uncertainty
     make scan-enable-slack SIGNOFF_OUT=build/signoff/minv   # scan_en's worst slack in shift
