@@ -9,8 +9,8 @@ Views
 
 ``make views`` writes every view from the signed-off database into ``build/flow/views/``, with
 ``manifest.txt``, which gives each file's view, corner, mode and hash, the commit and the database that it
-came from. Release 4.0's views come from commit 95ae6eb and the routed database ``9_eco.odb`` of sha256
-fcc1a659 (run 42). ``make check-lef`` holds the abstract to the rules of this document.
+came from. Release 5.0's views come from commit fc11045 and the routed database ``9_eco.odb`` of sha256
+ad894b07 (run 59). ``make check-lef`` holds the abstract to the rules of this document.
 
 .. list-table::
    :header-rows: 1
@@ -112,12 +112,11 @@ BIST, and holds its read register otherwise, so an equalizer that reads each wor
 address costs about two reads an interval. One that gives a new address in every cycle makes every bank
 read in every cycle, and the block then draws 61.1 mW at 120 MHz.
 
-The sign-off figure of 0.224% (2.69 mV on VSS, run 39; VDD 0.10%) feeds each rail over its TopMetal1 pin
-shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid that straps every pin
-densely. The worst point lies at (1,413, 722) um, where lane 3's clock gate and the root buffer of its tree
-sit among repair buffers; release 3.0's worst VSS point was 1.12 mV. A coarser chip grid feeds each pin only
-where a strap crosses it. ``make ir-feed`` runs the sign-off's drop analysis with horizontal TopMetal2
-straps at three pitches, and with the pins fed at their north and south ends alone, on the layout of run 39:
+The sign-off figure of 0.091% (1.09 mV at 120 MHz, run 56; 0.098% and 1.18 mV at 130 MHz, run 55) feeds each
+rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
+that straps every pin densely. A coarser chip grid feeds each pin only where a strap crosses it. ``make
+ir-feed`` runs the sign-off's drop analysis at 120 MHz with horizontal TopMetal2 straps at three pitches,
+and with the pins fed at their north and south ends alone, on the layout of run 54:
 
 .. list-table:: Static drop inside the block, worst of VDD and VSS
    :header-rows: 1
@@ -127,19 +126,21 @@ straps at three pitches, and with the pins fed at their north and south ends alo
      - drop
    * - every TopMetal1 pin along its length (sign-off)
      - 30 and 31 pins
-     - 0.224% (2.69 mV)
+     - 0.091% (1.09 mV)
    * - TopMetal2 straps at a 100 um pitch
      - 435 and 451
-     - 0.227% (2.72 mV)
+     - 0.091% (1.09 mV)
    * - straps at a 200 um pitch
      - 213 and 221
-     - 0.226% (2.71 mV)
+     - 0.093% (1.12 mV)
    * - straps at a 400 um pitch
      - 111 and 115
-     - 0.246% (2.95 mV)
+     - 0.117% (1.40 mV)
    * - the north and south ends of each pin only
      - 60 and 62
-     - 0.407% (4.89 mV)
+     - 0.264% (3.17 mV)
+
+At 130 MHz the block draws 8.3% more, and each drop grows by about as much.
 
 Even the ends-only feed leaves the chip most of the 3% limit. The straps are taken as ideal sources, and their own resistance and the straps' offset are
 left to the chip's analysis.

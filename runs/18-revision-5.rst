@@ -385,3 +385,7 @@ Static drop
 
 At sign-off the worst drop is 0.091% (1.09 mV) at 120 MHz and 0.098% (1.18 mV) at 130 MHz, each rail fed over
 its TopMetal1 pins, against release 4.0's 0.224% at 120 MHz. Where the new worst point lies was not traced.
+
+The kit's extra DRC rules ran on run 54's layout in ``signoff/minv_drc_extra.toml``: 0 markers, in 4,514 s on
+a loaded machine (release 4.0: 2,020 s). The density rules were not run, since the flow places no metal
+fill.

@@ -657,3 +657,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 845,109
      - ``18-revision-5.rst``
+   * - 59
+     - 6
+     - release 5.0: commit fc11045 from a fresh clone, ``make signoff`` (four configurations, SIGNOFF PASS each) and ``signoff run --release`` for ``minv`` and ``minv130`` (SIGNOFF PASS, 31 passed, both)
+     - 49,295 after the ECO
+     - +0.113 at 7.692 ns, +0.754 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0 (and 0 with the extra rules on run 54's database)
+     - 845,109
+     - ``19-release-5.rst``

@@ -23,9 +23,13 @@ corner (release 4.0: 0.57 ns).
 face the datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the
 east region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
 
-Release 4.0 (commit 95ae6eb, below) stays the current release until revision 5's release is recorded here.
-Only a run of the sign-off command (`signoff`, installed on the machine) that ends in SIGNOFF PASS is signed
-off.
+**Release 5.0 is commit fc11045.** From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
+**SIGNOFF PASS** for `minv` and `minv130` (31 passed each) and for both idle configurations, in 50 min 53 s,
+with the project's own checks passing and every bad case failing as it must; `make views` wrote the hand-off
+views (manifest: fc11045), and `signoff run --release` on the same build gave SIGNOFF PASS for `minv` and
+`minv130` (run 59, `runs/19-release-5.rst`). Only a run of that command that ends in SIGNOFF PASS is signed
+off. The figures below come from run 54, whose routed database run 59 rebuilt byte for byte.
 
 ## Revision 5: targets by grade and measured results
 
@@ -51,7 +55,7 @@ both grades.
 | fanout after cloning | at most 24 loads per datapath flop | 24 | the same | `make check-fanout` |
 | placed cells | about 45,000 at placement, 50,000 after the ECO | 45,759 placed, 49,295 after the ECO | the same | 54 |
 | static IR drop | 3% per rail | 0.091% (1.09 mV) fed over every TopMetal1 pin (release 4.0: 0.224%) | 0.098% (1.18 mV) | 55, 56 |
-| DRC, LVS | no marker | 0 markers with the main rules, LVS passed | the same | 55, 56 |
+| DRC, LVS | no marker | 0 markers with the main and the extra rules (`signoff/minv_drc_extra.toml`), LVS passed | the same | 54, 55, 56 |
 | coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 55, 56 |
 | mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: the five survivors change no port (below) | the same | 55, 56 |
 | faults | each caught by a test | 13 of 13 | 1 of 1 (the bias register from the wrong stage) | 55, 56 |
@@ -95,6 +99,7 @@ DR-33), and four faults plant a register loaded from the wrong stage at that bou
   and misses the required one.
 - The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
   configuration of their own (`signoff/minv_drc_extra.toml`).
+- `make model-boundary` was not run on revision 5's timing models.
 - The flow's own routed timing reads -0.008 ns at 7.692 ns on one lane 5 path in `bist`, where sign-off reads
   +0.113 ns worst; sign-off's extraction is the judge.
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
