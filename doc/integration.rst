@@ -54,10 +54,12 @@ inside the block is closed by the block. ``bist_en``, ``scan_en`` and ``test_mod
 constant in the functional mode.
 
 ``make model-boundary`` reads each model as a chip's timer does, in a top that holds only the block with a 5%
-cell derate, and holds every check of every port to the routed block less the uncertainty within 0.010 ns.
-On revision 4's models (run 39) every input reads the routed figure less the uncertainty within 0.1 ps and
-every output within 5.3 ps at every corner; release 3.0's read within 0.1 and 6.1 ps
-(``runs/15-timing-models.rst``). Without the derate, late arcs read about 5% short and early arcs 5% long.
+cell derate, and holds every check of every port to the routed block less the uncertainty within 0.010 ns. On
+release 5.0's models (run 60) every input reads the routed figure less the uncertainty within 0.1 ps and every
+output within 5.2 ps at every corner (1,990 checks a corner). On revision 4's models (run 39) every input
+reads the routed figure less the uncertainty within 0.1 ps and every output within 5.3 ps at every corner;
+release 3.0's read within 0.1 and 6.1 ps (``runs/15-timing-models.rst``). Without the derate, late arcs read
+about 5% short and early arcs 5% long.
 
 Placement and keep-out
 ----------------------

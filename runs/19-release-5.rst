@@ -38,5 +38,39 @@ Also run on run 54's identical layout: ``make ir-feed``, ``make equivalence`` (E
 power run of ``make power-modes`` (61.07 mW) and the kit's extra DRC rules (0 markers). CI on a fresh clone of
 fc11045 with an empty HOME: 17 passed, 0 failed, in 12 min 3 s.
 
-Not run: the density rules (no metal fill), and ``make model-boundary`` on revision 5's timing models, which
-were written but not held to the routed block by that check.
+Not run: the density rules (no metal fill).
+
+Timing models (run 60)
+----------------------
+
+``make model-boundary`` then read run 59's slow, typical and fast models (``make views`` of commit fc11045,
+database ad894b07) each in a top that holds only the block, and held every input and output check to the
+routed block less the clock uncertainty that the views session wrote. Each corner passed with 1,990 checks
+within 0.010 ns. The slow corner's table, from ``build/checks/model_boundary_slow.txt``
+(seven of its 21 rows, the model's path made relative):
+
+::
+
+    class                  check   count  against routed        against routed less unc.
+    stream data            setup     256  -0.2501 to -0.2499    -0.0001 to +0.0001
+    stream ready           late        2  +0.0017 to +0.0027    +0.0017 to +0.0027
+    equalizer data         late      256  -0.0005 to +0.0034    -0.0005 to +0.0034
+    equalizer data         early     256  -0.0021 to -0.0001    -0.0021 to -0.0001
+    BIST inputs            setup     288  -0.2501 to -0.2499    -0.0001 to +0.0001
+    BIST inputs            hold      288  -0.0501 to -0.0499    -0.0001 to +0.0001
+    scan out               late       16  -0.0015 to +0.0052    -0.0015 to +0.0052
+    PASS model boundary of build/flow/views/minv_slow.lib: 1990 checks within 0.010 ns of the routed block less the uncertainty
+
+The models carry no period, so one set serves both grades.
+
+CI after the release
+--------------------
+
+CI on the landing of this record failed in one of its 17 steps, after 572 s; the part of its log that came
+back did not name the step. Re-run here, twice side by side with 6 GB of free disk, the faults step failed
+in both: the sign-off's faults check plants each fault in a copy of the project with its build folder,
+several at a time, and after the benches at both periods the build folder held about 1 GB, so the copies
+ran the disk out of space ("No space left on device", then simulator builds that stopped inside the
+copies). ``.ci/run`` now runs the two faults steps first, while the build folder is still small (the copies
+then took at most 2.4 GB of disk at once), and ends its log with the name and the last lines of each step
+that failed. No check, bench or limit changed.

@@ -668,3 +668,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0 (and 0 with the extra rules on run 54's database)
      - 845,109
      - ``19-release-5.rst``
+   * - 60
+     - 6
+     - ``make model-boundary`` on run 59's views (release 5.0): every port of the slow, typical and fast timing models against the routed block less the uncertainty, PASS at each corner
+     - 49,295 after the ECO
+     - (models only)
+     -
+     -
+     -
+     -
+     - 845,109
+     - ``19-release-5.rst``

@@ -99,7 +99,6 @@ DR-33), and four faults plant a register loaded from the wrong stage at that bou
   and misses the required one.
 - The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
   configuration of their own (`signoff/minv_drc_extra.toml`).
-- `make model-boundary` was not run on revision 5's timing models.
 - The flow's own routed timing reads -0.008 ns at 7.692 ns on one lane 5 path in `bist`, where sign-off reads
   +0.113 ns worst; sign-off's extraction is the judge.
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
