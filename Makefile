@@ -23,6 +23,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 include tools/tools.mk
 
 .PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture ir-feed ir-feed-bad check-floorplan check-floorplan-bad \
+  antenna-strict antenna-strict-bad \
   equivalence early early130 ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -117,6 +118,22 @@ routed-picture: $(LAYOUT_DIR)/minv.gds $(LAYOUT_DIR)/final.def scripts/routed_pi
 	$(PYTHON) scripts/routed_picture.py --gds $(LAYOUT_DIR)/minv.gds --floorplan $(LAYOUT_DIR)/floorplan.txt \
 	  --def $(LAYOUT_DIR)/final.def --out $(BUILD)/pictures/minv_routed.png
 
+# the kit's antenna rules read strictly on the merged GDS: no relief for a diode, a net with a diode of its own
+# at 0 (scripts/antenna_strict.py); about a quarter of an hour on 15 threads
+ANTENNA_DIR := build/checks/antenna_strict
+antenna-strict: $(LAYOUT_DIR)/minv.gds scripts/antenna_strict.py
+	mkdir -p $(ANTENNA_DIR)
+	$(PYTHON) scripts/antenna_strict.py --gds $(LAYOUT_DIR)/minv.gds --top minv --threads $(THREADS) --out $(ANTENNA_DIR) \
+	  > $(ANTENNA_DIR).txt; status=$$?; cat $(ANTENNA_DIR).txt; exit $$status
+
+# one gate under a 20 x 20 um Metal1 plate with no diode must fail it
+antenna-strict-bad: scripts/antenna_strict.py tests/cases/antenna_bad/make_gds.py
+	mkdir -p $(ANTENNA_DIR)_bad && $(PYTHON) tests/cases/antenna_bad/make_gds.py $(ANTENNA_DIR)_bad/antenna_bad.gds
+	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_DIR)_bad/antenna_bad.gds --top antenna_bad --threads 1 \
+	  --out $(ANTENNA_DIR)_bad > $(ANTENNA_DIR)_bad.txt; status=$$?; cat $(ANTENNA_DIR)_bad.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL Ant.b_Metal1 *1 markers$$' $(ANTENNA_DIR)_bad.txt && \
+	  echo "antenna_strict_bad: fails, as it must"
+
 # static drop with the chip's TopMetal2 straps at coarser pitches, and at the stripe ends only
 FEED_PITCHES := 100 200 400
 FEED_DIR := build/signoff/feed
@@ -152,7 +169,7 @@ early130: $(LAYOUT_DIR)/5_placed.odb
 # database is the placed one too. The chain list is the last built stage's (the clock tree stitches the
 # chains again), so on a build past placement the order check fails it, as it must.
 ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout check-fanout-bad \
-  check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
+  check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad antenna-strict-bad
 	$(MAKE) check-scan CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
 
 ci: ci-flow equivalence early early130

@@ -74,3 +74,25 @@ ran the disk out of space ("No space left on device", then simulator builds that
 copies). ``.ci/run`` now runs the two faults steps first, while the build folder is still small (the copies
 then took at most 2.4 GB of disk at once), and ends its log with the name and the last lines of each step
 that failed. No check, bench or limit changed.
+
+Antenna rules read strictly (run 61)
+------------------------------------
+
+The kit's antenna deck decides whether a gate's net is protected on the finished metal stack, so a net that
+only a higher metal joins to its driver's diffusion is held to the protected limit on the lower layers too,
+though its driver was not joined when those layers were etched. ``make antenna-strict``
+(``scripts/antenna_strict.py``) runs the kit's deck from a copy in the build folder in which each layer's
+cumulative ratio counts only the diffusion joined up to that layer, and every ratio is held to the
+unprotected limit of 200. Its bad case (``make antenna-strict-bad``, in CI), one gate under a 20 x 20 um
+Metal1 plate with no diode, fails it on seven rules, as it must.
+
+On run 59's GDS (``build/flow/layout/minv.gds`` of the release build, equal to the views' GDS), on 8 threads,
+in 14 min 14 s:
+
+::
+
+    antenna rules, strict: 31 rules on build/flow/layout/minv.gds (minv)
+    PASS 0 markers in 31 rules
+
+``make antenna-strict`` is not part of ``make signoff``. Run 61 ran the script with the make target's
+arguments, pointed at the release build's GDS (its path made relative above).

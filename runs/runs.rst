@@ -679,3 +679,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      -
      - 845,109
      - ``19-release-5.rst``
+   * - 61
+     - 6
+     - ``make antenna-strict`` on run 59's GDS: the kit's antenna rules with each layer's ratio counting only the diffusion joined up to that layer, 0 markers in 31 rules
+     - 49,295 after the ECO
+     -
+     -
+     -
+     -
+     - 0 (antenna rules, strict)
+     - 845,109
+     - ``19-release-5.rst``

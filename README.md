@@ -56,6 +56,7 @@ both grades.
 | placed cells | about 45,000 at placement, 50,000 after the ECO | 45,759 placed, 49,295 after the ECO | the same | 54 |
 | static IR drop | 3% per rail | 0.091% (1.09 mV) fed over every TopMetal1 pin (release 4.0: 0.224%) | 0.098% (1.18 mV) | 55, 56 |
 | DRC, LVS | no marker | 0 markers with the main and the extra rules (`signoff/minv_drc_extra.toml`), LVS passed | the same | 54, 55, 56 |
+| antenna rules, each layer with only the diffusion joined up to it | no marker (the project's own check) | 0 markers in 31 rules (`make antenna-strict`) | the same | 61 |
 | coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 55, 56 |
 | mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: the five survivors change no port (below) | the same | 55, 56 |
 | faults | each caught by a test | 13 of 13 | 1 of 1 (the bias register from the wrong stage) | 55, 56 |
@@ -237,6 +238,7 @@ names.
     make signoff           # all of it, the sign-off command at both grades on both workloads, and the project's own checks
     make views             # hand-off views with their manifest
     make model-boundary    # every port of the timing models against the routed block less the uncertainty
+    make antenna-strict    # the kit's antenna rules on the GDS, each layer with only the diffusion joined up to it
     make scan-enable-slack SIGNOFF_OUT=build/signoff/minv   # scan_en's worst slack in shift
     make placed-classes    # placed cells by class at each built stage
     make checks checks-bad # the project's own checks and their bad cases
