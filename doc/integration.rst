@@ -147,6 +147,54 @@ At 130 MHz the block draws 8.3% more, and each drop grows by about as much.
 Even the ends-only feed leaves the chip most of the 3% limit. The straps are taken as ideal sources, and their own resistance and the straps' offset are
 left to the chip's analysis.
 
+Fill and density
+----------------
+
+The block carries no metal or Activ fill. The sign-off command's DRC with the kit's density rules on
+(``signoff/minv_density.toml``) fails on the block alone, as it must without fill, and its deck's log gives
+each layer's global density. On release 5.0's GDS (run 62):
+
+.. list-table:: Global density of the block alone, no fill
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's bounds
+   * - Activ
+     - 29.86%
+     - 35 to 55%
+   * - GatPoly
+     - 20.67%
+     - at least 15%
+   * - Metal1
+     - 23.77%
+     - 35 to 60%
+   * - Metal2
+     - 14.87%
+     - 35 to 60%
+   * - Metal3
+     - 20.15%
+     - 35 to 60%
+   * - Metal4
+     - 19.62%
+     - 35 to 60%
+   * - Metal5
+     - 11.11%
+     - 35 to 60%
+   * - TopMetal1
+     - 5.07%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00% (the chip's layer)
+     - 25 to 70%
+
+No layer and no 800 x 800 um window is over a maximum; every minimum but GatPoly's is missed on the block
+alone, globally and in some windows (60 markers in 14 rules, all of them minimums). The chip's fill must
+therefore fill inside the block's outline, from the merged GDS with the block's shapes as its blockage: the
+abstract obstructs Metal1 to Metal5 and TopMetal1 over the core, so a fill that reads only the abstract
+leaves the block empty. The keep-out corner holds no shape of the block, and its fill is the chip's, as is
+the PLL's.
+
 Clock and timing
 ----------------
 

@@ -86,13 +86,48 @@ cumulative ratio counts only the diffusion joined up to that layer, and every ra
 unprotected limit of 200. Its bad case (``make antenna-strict-bad``, in CI), one gate under a 20 x 20 um
 Metal1 plate with no diode, fails it on seven rules, as it must.
 
-On run 59's GDS (``build/flow/layout/minv.gds`` of the release build, equal to the views' GDS), on 8 threads,
-in 14 min 14 s:
+``make antenna-strict THREADS=8`` on run 59's build (the release build's ``build/flow/layout/minv.gds``,
+equal to the views' GDS), in 13 min 55 s:
 
 ::
 
     antenna rules, strict: 31 rules on build/flow/layout/minv.gds (minv)
     PASS 0 markers in 31 rules
 
-``make antenna-strict`` is not part of ``make signoff``. Run 61 ran the script with the make target's
-arguments, pointed at the release build's GDS (its path made relative above).
+``make antenna-strict`` is not part of ``make signoff``.
+
+Density (run 62)
+----------------
+
+``signoff run signoff/minv_density.toml --only drc --out build/signoff/minv_density`` on run 59's build,
+the configuration of ``minv.toml`` with the kit's density rules on, in 27 min 47 s. The block carries no
+fill, so the check fails on the density minimums; the main rules gave no other marker:
+
+::
+
+    FAIL  drc          3 of 17 items passed, 1665 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1170.96, 780.57) in minv
+            fail rule/M2Fil.h: 15 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+            ...
+    SIGNOFF FAIL minv (not signed off): 0 passed; failed: drc; ...
+
+The passing items are ``gds/wires``, ``gds/cells`` and ``deck`` ("ran 862 KLayout rules, density"); the 14
+failing ones are the global minimums of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and the 800 x 800
+um window minimums of Activ (2 windows), Metal1 (3), Metal2 (15), Metal3 (8), Metal4 (9) and Metal5 (15), 60
+markers in all. No maximum failed. The density deck's log (``build/signoff/minv_density/drc/density.log``)
+gives each layer's global density:
+
+::
+
+    Activ      Density % = 29.86%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 20.67%  [Min = 15.00%]
+    Metal1     Density % = 23.77%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 14.87%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 20.15%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 19.62%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 11.11%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % =  5.07%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+The check stays unmet on the block, with that reason; what the chip's fill must do is in
+``doc/integration.rst`` (Fill and density). The configuration is not part of ``make signoff``.

@@ -690,3 +690,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0 (antenna rules, strict)
      - 845,109
      - ``19-release-5.rst``
+   * - 62
+     - 6
+     - ``signoff run signoff/minv_density.toml --only drc`` on run 59's build: the kit's density rules on the block alone, with no fill; SIGNOFF FAIL on every minimum but GatPoly's, no maximum and no other marker
+     - 49,295 after the ECO
+     -
+     -
+     -
+     -
+     - 60 density markers, all minimums (no fill)
+     - 845,109
+     - ``19-release-5.rst``

@@ -56,6 +56,7 @@ both grades.
 | placed cells | about 45,000 at placement, 50,000 after the ECO | 45,759 placed, 49,295 after the ECO | the same | 54 |
 | static IR drop | 3% per rail | 0.091% (1.09 mV) fed over every TopMetal1 pin (release 4.0: 0.224%) | 0.098% (1.18 mV) | 55, 56 |
 | DRC, LVS | no marker | 0 markers with the main and the extra rules (`signoff/minv_drc_extra.toml`), LVS passed | the same | 54, 55, 56 |
+| density rules (kit's, after fill) | the chip's, after its fill | **unmet on the block alone**, which carries no fill: every minimum but GatPoly's, no maximum (`signoff/minv_density.toml`) | the same | 62 |
 | antenna rules, each layer with only the diffusion joined up to it | no marker (the project's own check) | 0 markers in 31 rules (`make antenna-strict`) | the same | 61 |
 | coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 55, 56 |
 | mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: the five survivors change no port (below) | the same | 55, 56 |
@@ -98,8 +99,11 @@ DR-33), and four faults plant a register loaded from the wrong stage at that bou
 - The size. 49,295 placed cells after the ECO, half again the plan's first 33,000 (design review R3-1). The
   locked limits plan 66,000 placed cells, twice the requirements' 33,000; the design meets the locked figure
   and misses the required one.
-- The density rules were not run, because the flow places no metal fill. The kit's extra DRC rules run in a
-  configuration of their own (`signoff/minv_drc_extra.toml`).
+- The density rules are unmet: the block carries no fill, so the sign-off's DRC with the kit's density rules
+  on (`signoff/minv_density.toml`, run 62) fails on every minimum but GatPoly's, globally and in 800 um
+  windows, with no maximum exceeded and no other marker. The chip's fill must fill inside the outline
+  (`doc/integration.rst`, Fill and density). The kit's extra DRC rules run in a configuration of their own
+  (`signoff/minv_drc_extra.toml`).
 - The flow's own routed timing reads -0.008 ns at 7.692 ns on one lane 5 path in `bist`, where sign-off reads
   +0.113 ns worst; sign-off's extraction is the judge.
 - The equivalence check of the netlist after the clone step pairs each copy with its original first
