@@ -227,7 +227,7 @@ revision 5's figures. None of the views is committed.
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
-| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the extra-rules DRC and power-modes configurations and the locked limits |
+| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
