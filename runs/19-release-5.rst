@@ -38,7 +38,7 @@ Also run on run 54's identical layout: ``make ir-feed``, ``make equivalence`` (E
 power run of ``make power-modes`` (61.07 mW) and the kit's extra DRC rules (0 markers). CI on a fresh clone of
 fc11045 with an empty HOME: 17 passed, 0 failed, in 12 min 3 s.
 
-Not run: the density rules (no metal fill).
+Not run in the release: the density rules (no metal fill; run 62 below runs them and records them unmet).
 
 Timing models (run 60)
 ----------------------
