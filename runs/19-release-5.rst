@@ -131,3 +131,22 @@ gives each layer's global density:
 
 The check stays unmet on the block, with that reason; what the chip's fill must do is in
 ``doc/integration.rst`` (Fill and density). The configuration is not part of ``make signoff``.
+
+The landed commit (run 63)
+--------------------------
+
+``make signoff`` from a fresh clone of commit 2136103 (this record's last change before run 63, holding the
+CI order, ``make antenna-strict`` and ``signoff/minv_density.toml``) with an empty build folder, on 8
+threads, in 47 min 43 s:
+
+::
+
+    SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       13 of 13 items passed, 142 s
+    SIGNOFF PASS minv130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS minv-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS minv130-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed and every bad case failed with its stated message. The routed database and the
+DEF are byte for byte run 54's and run 59's (``9_eco.odb`` ad894b07, ``final.def`` 6c2446fe). CI on a fresh
+clone of 5e6daff with an empty HOME: 17 passed, 0 failed, in 10 min 36 s.

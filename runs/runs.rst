@@ -701,3 +701,14 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 60 density markers, all minimums (no fill)
      - 845,109
      - ``19-release-5.rst``
+   * - 63
+     - 6
+     - commit 2136103 from a fresh clone, ``make signoff`` (four configurations, SIGNOFF PASS each, every own check and bad case as they must be); the same database as run 59
+     - 49,295 after the ECO
+     - +0.113 at 7.692 ns, +0.754 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.134 (sign-off)
+     - none over raw capacity
+     - 0
+     - 845,109
+     - ``19-release-5.rst``
