@@ -29,7 +29,9 @@ signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, ins
 with the project's own checks passing and every bad case failing as it must; `make views` wrote the hand-off
 views (manifest: fc11045), and `signoff run --release` on the same build gave SIGNOFF PASS for `minv` and
 `minv130` (run 59, `runs/19-release-5.rst`). Only a run of that command that ends in SIGNOFF PASS is signed
-off. The figures below come from run 54, whose routed database run 59 rebuilt byte for byte.
+off. The figures below come from run 54, whose routed database run 59 rebuilt byte for byte. Commit 2136103,
+which adds records, the CI order and two checks of the GDS, gave the same four SIGNOFF PASS from a fresh clone
+with the same database (run 63).
 
 ## Revision 5: targets by grade and measured results
 
