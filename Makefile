@@ -13,7 +13,7 @@ endif
 
 FLOW_SDC := constraints/minv_merged.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_LIBRARY := flow/setup.tcl flow/config.tcl flow/checks.tcl flow/scan.tcl flow/clock_tree.tcl
+FLOW_LIBRARY := flow/setup.tcl flow/config.tcl flow/checks.tcl flow/scan.tcl flow/clock_tree.tcl flow/spares.tcl
 
 export FLOW_BUILD := $(abspath $(LAYOUT_DIR))
 export FLOW_THREADS := $(THREADS)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spares.tcl
 source $flow_dir/scan.tcl
 load_stage 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -189,6 +190,11 @@ repair_timing -setup -skip_gate_cloning
 puts "clone: [clone_pass $stages $load_limit $clone_list] flops copied after repair"
 close $clone_list
 
+# the copies stand at their loads, and a copy out of every module's reach gets a module of its own,
+# whose scan enables join the tree planned below
+set spare_sites [existing_spare_sites]
+insert_spares [plan_spare_sites $spare_sites]
+
 # the copies share their originals' leaf nets of the scan enable tree, so the tree is planned again
 remove_tree [port_net scan_en]
 plan_tree [port_net scan_en] $scan_enable_buffers $fanout_max $tree_reach scan_en_tree
@@ -199,6 +205,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 global_connect
+write_spare_list $build_dir/spare_cells.txt
 
 lassign [worst_flop_fanout $stages] worst worst_name
 puts "clone: largest flop fanout $worst ($worst_name)"
@@ -210,5 +217,6 @@ check_macros
 check_supplies
 check_constraints
 write_timing_report 5_placed
+check_spares_kept $build_dir/spare_cells.txt
 save_stage 5_placed
 write_verilog $build_dir/5_placed.v

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spares.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/clock_tree.tcl
 load_stage 5_placed
@@ -35,6 +36,7 @@ $trunk setPlacementStatus PLACED
 set trunk_net [odb::dbNet_create [block] clk_macros_trunk_net]
 [$trunk findITerm X] connect $trunk_net
 set branch_nets [list $trunk_net]
+
 set index 0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -110,5 +112,6 @@ check_macros
 check_supplies
 check_constraints
 write_timing_report 6_cts
+check_spares_kept $build_dir/spare_cells.txt
 save_stage 6_cts
 write_verilog $build_dir/6_cts.v

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spares.tcl
 set ::clock_tree_built 1
 load_stage 7_global_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,6 +19,7 @@ check_wiring
 check_supplies
 
 # the database is written ahead of extraction, which drops the router's patches
+check_spares_kept $build_dir/spare_cells.txt
 save_stage 8_detail_route
 write_verilog $build_dir/8_detail_route.v
 source $flow_dir/cut_resistance.tcl

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spares.tcl
 source $flow_dir/parasitics.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/clock_tree.tcl
@@ -106,6 +107,7 @@ check_wiring
 check_supplies
 
 # the database is written ahead of extraction, which drops the router's patches
+check_spares_kept $build_dir/spare_cells.txt
 save_stage 9_eco
 write_verilog $build_dir/9_eco.v
 read_corner_parasitics $build_dir/eco/after

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/spares.tcl
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -40,4 +41,5 @@ check_placement
 check_supplies
 check_constraints
 write_timing_report 7_global_route
+check_spares_kept $build_dir/spare_cells.txt
 save_stage 7_global_route

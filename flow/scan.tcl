@@ -50,8 +50,9 @@ proc leaf_sinks {net} {
   return $leaves
 }
 
+# spare flip-flops join no chain until a change uses them
 proc scan_flop {inst} {
-  return [expr {[[$inst getMaster] getName] in [dict values $::scan_masters]}]
+  return [expr {[[$inst getMaster] getName] in [dict values $::scan_masters] && ![string match spare_* [$inst getName]]}]
 }
 
 proc scan_flops {} {
