@@ -190,6 +190,55 @@ repair_timing -setup -skip_gate_cloning
 puts "clone: [clone_pass $stages $load_limit $clone_list] flops copied after repair"
 close $clone_list
 
+# A clock gate whose registers stand on both sides of the output macro row gets a copy in channel S
+# for those there: the tree otherwise reaches them from the other side through the corridor, over
+# 700 um of trunk that the routed tree could not even out.
+set channel_s_top [dbu [expr {[lindex $core_box 1] + 2 * [microns [[[ord::get_db] findMaster $output_bank_master] getHeight]] + $channel_s}]]
+set channel_s_east 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $output_bank_master} {
+    set channel_s_east [expr {max($channel_s_east, [[$inst getBBox] xMax])}]
+  }
+}
+proc in_channel_s {inst} {
+  lassign [$inst getLocation] x y
+  return [expr {$x < $::channel_s_east && $y < $::channel_s_top}]
+}
+set split_gates 0
+foreach gate [[block] getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$gate getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set south {}
+  set north {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[in_channel_s [$iterm getInst]]} {
+      lappend south $iterm
+    } else {
+      lappend north $iterm
+    }
+  }
+  if {![llength $south] || ![llength $north]} continue
+  set moved [expr {[in_channel_s $gate] ? $north : $south}]
+  set copy [odb::dbInst_create [block] [$gate getMaster] [free_name "[$gate getName]_split"]]
+  foreach pin {CLK GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$copy findITerm $pin] connect $net
+    $net setDoNotTouch $held
+  }
+  set copy_net [odb::dbNet_create [block] [free_name "[$gated getName]_split"]]
+  [$copy findITerm GCLK] connect $copy_net
+  foreach iterm $moved {
+    connect_load $iterm $copy_net
+  }
+  $copy setLocation {*}[centre_of [lmap iterm $moved { list $iterm }]]
+  $copy setPlacementStatus PLACED
+  incr split_gates
+}
+puts "clone: $split_gates clock gates split at the output macro row"
+
 # the copies stand at their loads, and a copy out of every module's reach gets a module of its own,
 # whose scan enables join the tree planned below
 set spare_sites [existing_spare_sites]

@@ -51,6 +51,17 @@ class Netlist:
             net = pins["A"]
         return net, parity
 
+    def gated_root(self, net):
+        """root(), with a clock gate's output named by its inputs: the layout gives a gate whose
+        registers stand on both sides of a macro row a copy, and the copy's clock is the same"""
+        start, parity = self.root(net)
+        if start in self.driver:
+            name, _ = self.driver[start]
+            master, pins = self.cells[name]
+            if master.startswith("sg13g2_slgcp_"):
+                start = ("gate",) + tuple(self.gated_root(pins.get(pin, "")) for pin in ("CLK", "GATE", "SCE"))
+        return start, parity
+
     def constant(self, net):
         """1 or 0 for a net that a tie cell drives behind repeaters, else None."""
         start, parity = self.root(net)
@@ -79,7 +90,7 @@ def compare(netlist, original, copy):
         if pin in OUTPUTS or pin == "SCD":
             continue
         net, copy_net = pins.get(pin, ""), copy_pins.get(pin, "")
-        if netlist.root(net) == netlist.root(copy_net):
+        if netlist.gated_root(net) == netlist.gated_root(copy_net):
             continue
         # tie cells are shared out by place, so a copy may take the same constant from another
         if netlist.constant(net) is not None and netlist.constant(net) == netlist.constant(copy_net):
