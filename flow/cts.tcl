@@ -37,13 +37,31 @@ set trunk_net [odb::dbNet_create [block] clk_macros_trunk_net]
 [$trunk findITerm X] connect $trunk_net
 set branch_nets [list $trunk_net]
 
+# The output banks lie some 2,400 um of trunk from the clock pin, through the corridor, and on one
+# unbuffered trunk their branch came 0.05 to 0.15 ns short of the offset once the spare modules
+# made the register tree faster. A repeater at the corridor's mouth splits that wire.
+set output_east 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $output_bank_master} {
+    set output_east [expr {max($output_east, [[$inst getBBox] xMax])}]
+  }
+}
+set south_trunk [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_root_buffer] clk_macros_south]
+$south_trunk setLocation [expr {$output_east + [dbu [expr {2 * $macro_halo}]]}] \
+  [dbu [expr {[lindex $core_box 1] + [microns [[[ord::get_db] findMaster $output_bank_master] getHeight]] + $channel_s / 2}]]
+$south_trunk setPlacementStatus PLACED
+[$south_trunk findITerm A] connect $trunk_net
+set south_net [odb::dbNet_create [block] clk_macros_south_net]
+[$south_trunk findITerm X] connect $south_net
+lappend branch_nets $south_net
+
 set index 0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set leaf [odb::dbInst_create [block] [[ord::get_db] findMaster $cts_macro_buffer] clk_macros_leaf$index]
   set leaf_net [odb::dbNet_create [block] clk_macros_leaf${index}_net]
   lappend branch_nets $leaf_net
-  [$leaf findITerm A] connect $trunk_net
+  [$leaf findITerm A] connect [expr {[[$inst getMaster] getName] eq $output_bank_master ? $south_net : $trunk_net}]
   [$leaf findITerm X] connect $leaf_net
   set first [$inst findITerm [lindex $macro_clock_pins 0]]
   lassign [[$first getBBox] ll] x y
