@@ -14,6 +14,13 @@ read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# The base ties each spare clock gate shut, which stops the clock there. Its flip-flops are timed
+# with the gate opened on its test enable, as a change that uses them would clock them.
+set spare_gates [get_pins -quiet spare_*_gate/SCE]
+if {[llength $spare_gates]} {
+  set_case_analysis 1 $spare_gates
+}
 source $platform_dir/setRC.tcl
 
 # the kit's extraction rules are nominal; the capacitance is scaled for the corner, as the flow
@@ -35,9 +42,18 @@ if {$::env(CHECK_PARASITICS) eq "extract"} {
   puts -nonewline $spef $text
   close $spef
   read_spef $::env(CHECK_OUT).spef
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![string match "*Found 0 unannotated drivers*" $annotation]} {
-    error "parasitics: nets without extracted wires"
+  # an open output (a spare's) has no net and so no wires; every other driver must have them
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+      error "parasitics: nets without extracted wires ($name)"
+    }
+  }
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    error "parasitics: no annotation report"
   }
 } else {
   estimate_parasitics -placement

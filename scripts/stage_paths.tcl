@@ -23,9 +23,18 @@ if {$::env(CHECK_PARASITICS) eq "extract"} {
   extract_routed $platform_dir/lef/sg13g2_tech.lef
   write_spef $::env(CHECK_OUT).spef
   read_spef $::env(CHECK_OUT).spef
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![string match "*Found 0 unannotated drivers*" $annotation]} {
-    error "parasitics: nets without extracted wires"
+  # an open output (a spare's) has no net and so no wires; every other driver must have them
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+      error "parasitics: nets without extracted wires ($name)"
+    }
+  }
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    error "parasitics: no annotation report"
   }
 } else {
   estimate_parasitics -placement
