@@ -16,13 +16,15 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 CHECK_SRAM_LEF := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef)
 
-.PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes \
+.PHONY: checks check-stages check-fanout check-clocks check-latency check-scan check-xstate placed-classes check-spares \
   checks-bad check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  check-clocks-window-bad placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
+  check-clocks-window-bad placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad \
+  check-spares-bad
 
-checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate
+checks: check-stages check-fanout check-clocks check-latency check-scan check-xstate check-spares
 checks-bad: check-stages-bad check-fanout-bad check-clocks-bad check-latency-bad check-scan-bad check-xstate-bad \
-  check-clocks-window-bad placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad
+  check-clocks-window-bad placed-classes-bad check-clones-bad check-scan-order-bad check-power-classes-bad model-boundary-bad \
+  check-spares-bad
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -55,6 +57,33 @@ check-clones-bad: | $(CHECKS_DIR)
 	  test $$status -eq 1 && grep -qx 'FAIL flop_clone1: pin RESET_B on low_b against high_a' $(CHECKS_DIR)/clones_bad.txt && \
 	  grep -qx 'FAIL flop_clone2: pin D on d_other against d' $(CHECKS_DIR)/clones_bad.txt && \
 	  ! grep -q 'flop_clone3' $(CHECKS_DIR)/clones_bad.txt && echo "clones_bad: fails on the two bad copies, as it must"
+
+# spare modules of the base layout, with the bounds and places of the flow's own settings
+SPARES_DEF ?= $(LAYOUT_DIR)/final.def
+CHECK_STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+# a flow setting of one line, set NAME VALUE or set NAME {LIST}
+flow_setting = $(shell sed -n 's/^set $(2) {*\([^{}]*\)}*$$/\1/p' flow/$(1).tcl)
+SPARE_SETTINGS = --lef $(CHECK_STDCELL_LEF) $(foreach lef,$(CHECK_SRAM_LEF),--lef $(lef)) \
+  --reach $(call flow_setting,spares,spare_reach) --reach-dense $(call flow_setting,spares,spare_reach_dense) \
+  --dense-units $(call flow_setting,spares,spare_dense_units) --tie-fanout $(call flow_setting,config,fanout_max) \
+  --halo $(call flow_setting,config,macro_halo) --corridor-above $(call flow_setting,config,macro_halo) \
+  --input-bank $(call flow_setting,config,input_bank_master) --output-bank $(call flow_setting,config,output_bank_master)
+
+check-spares: $(SPARES_DEF) | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --spares $(LAYOUT_DIR)/spare_cells.txt $(SPARE_SETTINGS) \
+	  $(call report_to,spares)
+
+# one module lacks a cell and another stands in the gap between the macro rows' backs, a tie cell
+# drives nine pins and a flip-flop lies far from every module
+check-spares-bad: | $(CHECKS_DIR)
+	$(PYTHON) tests/cases/spares_bad/make_def.py $(CHECKS_DIR)
+	$(PYTHON) scripts/check_spares.py --def $(CHECKS_DIR)/spares_bad.def --spares $(CHECKS_DIR)/spares_bad.txt \
+	  $(SPARE_SETTINGS) > $(CHECKS_DIR)/spares_bad_report.txt; status=$$?; cat $(CHECKS_DIR)/spares_bad_report.txt; \
+	  test $$status -eq 1 && grep -qx 'FAIL m01 lacks nand1 (sg13g2_nand2_2)' $(CHECKS_DIR)/spares_bad_report.txt && \
+	  grep -qx 'FAIL tie_lo_0 drives 9 pins on tie_lo_0_net, more than 8' $(CHECKS_DIR)/spares_bad_report.txt && \
+	  grep -q '^FAIL flip-flop u_datapath.far_q [0-9.]* um from m0[0-2], over 150 um$$' $(CHECKS_DIR)/spares_bad_report.txt && \
+	  grep -q '^FAIL m02 stands in the placement blockage 10.08 745.72 1411.25 785.72: ' $(CHECKS_DIR)/spares_bad_report.txt && \
+	  test $$(grep -c '^FAIL' $(CHECKS_DIR)/spares_bad_report.txt) -eq 4 && echo "spares_bad: fails on its four faults, as it must"
 
 # stage figures, slow corner, with each grade's constraints
 check-stages: $(CHECK_DB) | $(CHECKS_DIR)
