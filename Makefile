@@ -169,7 +169,8 @@ early130: $(LAYOUT_DIR)/5_placed.odb
 # database is the placed one too. The chain list is the last built stage's (the clock tree stitches the
 # chains again), so on a build past placement the order check fails it, as it must.
 ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout check-fanout-bad \
-  check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad antenna-strict-bad check-spares-bad
+  check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad antenna-strict-bad check-spares-bad \
+  eco-metal-bad
 	$(MAKE) check-scan CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
 
 ci: ci-flow equivalence early early130
@@ -187,6 +188,7 @@ signoff: gds timing
 	  $(MAKE) checks checks-bad || status=1; exit $$status
 
 include mk/views.mk
+include mk/eco.mk
 include mk/units.mk
 include mk/power.mk
 
