@@ -377,6 +377,54 @@ the end.
      - idle bench ``test=config_bias``, ``test=config_bank`` and ``test=config_tones`` (six gap-free packets,
        each behind its own configuration, at 8.333 and 7.692 ns); faults ``bias_from_stage_behind`` (both
        levels), ``half_copy_wrong_stage``, ``tone_count_copy_wrong_stage`` and ``bank_select_ignored``
+   * - DR-34
+     - A module's one tie cell would drive about 32 pins against the kit's fanout limit of 8, and modules
+       inserted after the flow's tie splitting would miss it, so ``electrical`` fails or the repairs buffer
+       about 50 tie nets.
+     - high
+     - Each module has five tie cells of at most eight pins, and the modules go in after the first global
+       placement, ahead of the tie splitting and the scan enable tree (``flow/spares.tcl``).
+     - the sign-off's ``electrical`` items on the trial base (run 65: 28 of 28 at 130 MHz);
+       ``make check-spares`` counts every tie net, bad case ``check-spares-bad``
+   * - DR-35
+     - On a routed block the router also moves neighbours and the clock trunks, and a resize that could even
+       them again is a base-layer change, so a metal-only change could fail the clock window, 130 MHz setup
+       or fast hold with no repair left.
+     - high
+     - The metal-only stage holds every other net as special wiring, clock nets first, routes only the
+       changed nets on Metal2 to Metal5 and gives the held wiring back; it fails if any held net's shapes
+       differ from the base (``flow/eco_metal.tcl``).
+     - the exercise's ``[frozen]`` items (run 68: 9 of 9 at both grades, ``nets_rerouted`` 10, no cell
+       added, moved or resized) and its 130 MHz setup and fast hold; ``make check-clocks`` on the exercise
+       is not yet run
+   * - DR-36
+     - At the slow corner a drive-1 spare slows by about 4.3 ns/pF and 200 um of wire adds 0.12 to 0.15 ns,
+       so a one-gate change on a 200 um grid costs 0.3 to 0.45 ns against release 5.0's +0.113 ns.
+     - medium
+     - Spares in drive 2 where the kit has one and a ``buf_4`` a module; modules placed by a cover of the
+       logic flip-flops at 150 um (120 um in the sequencer, stream input, status, read port, packer and BIST
+       bus), set from the measured delay of a spare gate into its net.
+     - the delay of a spare ``nand2_2`` into a routed net of 77 to 323 um on run 67's extracted base
+       (0.095 to 0.218 ns); ``make check-spares`` (distance by region, worst and 95th percentile; nine
+       flops over on run 69, open); the exercise's timing at 130 MHz (run 68), at 120 MHz not yet run
+   * - DR-37
+     - A rerouted long net ending on a small spare input can break the antenna ratio of 200, and a
+       metal-only change cannot add the diode that the usual repair inserts.
+     - medium
+     - Two antenna diodes in every module, which a change takes by metal alone.
+     - the sign-off's ``antenna`` on the exercise (run 68, 130 MHz: pass); ``make antenna-strict`` on its
+       GDS is listed as open
+   * - DR-38
+     - Balancing only the spare gate's clock pin puts its flip-flops one gate delay late, outside the
+       0.30 ns window, and a tied reset or scan enable leaves a used flip-flop without a branch of its tree.
+     - medium
+     - The spare flip-flops' clock pins are sinks of the register tree behind their gate, their reset is
+       on the functional reset tree and their scan enables and the gate's test enable are on ``scan_en`` in
+       the base; each module has a delay cell for hold on a change.
+     - ``make check-clocks`` counting the spare flip-flops with their gates opened (run 64: spare
+       flip-flops at 1.797 to 2.057 ns, inside the registers' spread; run 69's window of 0.331 ns is set
+       by design copies and stays open); the exercise's copy of the packer's ``singular`` with fast hold
+       met without a delay cell (+0.924 ns) and its scan stitching in chain 7 (run 68)
 
 Surviving mutants
 -----------------

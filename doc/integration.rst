@@ -268,6 +268,33 @@ with ``s_axis_tready`` low and ``eq_rdata`` zero. The same window applies when `
 then starts as after a reset, with the read port's list empty and the banks holding what the BIST session
 left in them.
 
+Metal-only changes
+------------------
+
+From revision 6 the base layers carry spare modules, each of 23 cells named ``spare_mNN_ROLE``: two scan
+flip-flops (``flop0``, ``flop1``) behind a clock gate (``gate``), drive-2 NAND2, NOR2 and inverters, a MUX2,
+A21OI, AND2, XOR2, O21AI, a ``buf_4`` (``buf``), a delay cell (``delay``), two antenna diodes and five tie
+cells. The spare flip-flops are clocked behind their gate on the register tree, reset by the functional
+reset tree and on ``scan_en``; the gate is tied shut, so they draw no clock power, and every other spare
+input is tied and every output open. The layout writes the spare list (instance, cell, place, module) as
+``spare_cells.txt`` beside the chain and copy lists.
+
+A change is written as a change list in ``eco/`` and made by ``make eco-metal`` on the routed base. Each
+``use`` line names a spare and the function it takes, each ``net`` line a new net, and each ``move`` line a
+pin, the net it leaves and the net it joins. The stage refuses a list that takes a design cell for new
+logic, moves a cell or names a pin that does not exist, routes only the changed nets on Metal2 to Metal5
+with every other net held, and adds, moves and removes no cell. ``signoff/minv_eco.toml`` and
+``signoff/minv130_eco.toml`` judge the result at each grade with every check and a ``[frozen]`` table
+against the base's DEF: ports, pins, pin order, outline, base layers, placement, the clock tree and the
+TopMetal1 grid are kept.
+
+A used spare flip-flop joins a scan chain by moving its scan input from its tie to the Q of the flop
+before it and that flop's follower's scan input to its own Q, and the chain list of the change replaces the
+base's. A change needs the slack that its added gates and nets cost at the slow corner, about 0.25 to
+0.3 ns for one gate within a module's 150 um reach, plus the stage's margin of 0.06 ns (setup) and 0.03 ns
+(fast hold) by which its own timing may read above the sign-off's on long nets (``runs/20-revision-6.rst``).
+The base of later changes is release 6.0's routed database, which is not yet released.
+
 System rules
 ------------
 

@@ -712,3 +712,69 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 845,109
      - ``19-release-5.rst``
+   * - 64
+     - 6
+     - ECO, with 89 spare modules (2,047 cells); ``make check-clocks`` window 0.416 ns
+     - not counted
+     - +0.096
+     - 0.00
+     - +0.129
+     - not read
+     - 0
+     - not measured
+     - ``20-revision-6.rst``
+   * - 65
+     - 6
+     - ECO, clock gates split at the output macro row; sign-off ``--only`` nine logic and timing checks at 130 MHz pass
+     - not counted
+     - +0.041; +0.058 at 7.692 ns (sign-off)
+     - 0.00
+     - +0.140 (sign-off)
+     - not read
+     - 0
+     - not measured
+     - ``20-revision-6.rst``
+   * - 66
+     - 6
+     - ECO, a repeater on the output banks' clock branch; SRAM clocks 0.657 to 0.880 ns early
+     - not counted
+     - -0.040
+     - -0.08
+     - +0.139
+     - not read
+     - 0
+     - not measured
+     - ``20-revision-6.rst``
+   * - 67
+     - 6
+     - GDS, modules moved after the timing-driven placement (90); sign-off ``minv130`` 29 passed, electrical and record failed
+     - 51,456 after the ECO
+     - +0.062; +0.145 at 7.692 ns (sign-off)
+     - 0.00
+     - +0.139 (sign-off)
+     - not read
+     - 0
+     - 881,960 (sign-off)
+     - ``20-revision-6.rst``
+   * - 68
+     - 6
+     - metal-only exercise on run 65's base: 10 nets rerouted, ``frozen`` 9 of 9 at both grades
+     - as run 65
+     - +0.058 at 7.692 ns (sign-off)
+     - 0.00
+     - +0.140 (sign-off)
+     - not read
+     - 0
+     - as run 65
+     - ``20-revision-6.rst``
+   * - 69
+     - 6
+     - GDS, modules added after cloning (101, 2,323 cells); window 0.331 ns and 9 flops out of reach fail
+     - 51,784 after the ECO
+     - +0.084; +0.076 at 7.692 ns (sign-off)
+     - 0.00
+     - +0.135 (sign-off)
+     - not read
+     - 0
+     - not measured
+     - ``20-revision-6.rst``

@@ -362,14 +362,18 @@ def main():
     # scan chains
     chains = read_chains(args.chains)
     lengths = [len(chain) for chain in chains]
+    # spare flip-flops join a chain only when a metal-only change uses them
+    spares = {name for name, master, location, orient in design.components
+              if name.startswith("spare_") and re.match(r"sg13g2_s?df", master)}
     flops = {name.replace("\\", "") for name, master, location, orient in design.components
-             if re.match(r"sg13g2_s?df", master)}
+             if re.match(r"sg13g2_s?df", master) and name not in spares}
     plain = [name for name, master, location, orient in design.components if re.match(r"sg13g2_df", master)]
     listed = [name for chain in chains for name in chain]
     report.check("scan chains", len(chains) == CHAINS and lengths and max(lengths) - min(lengths) <= 1,
                  "%d chains of %s flops" % (len(chains), "-".join(str(value) for value in sorted(set(lengths)))))
     report.check("scan coverage", not plain and set(listed) == flops and len(listed) == len(flops),
-                 "%d flops listed, %d in the design, %d without scan" % (len(listed), len(flops), len(plain)))
+                 "%d flops listed, %d in the design, %d without scan, %d spare" % (len(listed), len(flops), len(plain),
+                                                                                 len(spares)))
 
     # the flow's settings
     expected = {"scan_chains": CHAINS}

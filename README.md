@@ -33,6 +33,17 @@ off. The figures below come from run 54, whose routed database run 59 rebuilt by
 which adds records, the CI order and two checks of the GDS, gave the same four SIGNOFF PASS from a fresh clone
 with the same database (run 63).
 
+**Revision 6 is in progress on main and is not signed off.** It adds spare modules to the base layers (two
+scan flip-flops behind a clock gate, drive-2 gates, a buffer, a delay cell, antenna diodes and ties, about
+100 modules of 23 cells placed within 150 um of every logic flip-flop, 120 um in the control units) and a
+metal-only change stage, `make eco-metal`, judged by the sign-off's `[frozen]` check in
+`signoff/minv_eco.toml` and `signoff/minv130_eco.toml`. On trial layouts (runs 64 to 69,
+`runs/20-revision-6.rst`) the sign-off's logic, timing and electrical checks pass with the spares in, and
+the exercise of the stage rerouted 10 nets and passed `frozen` at both grades; the register clock window
+(0.331 ns on run 69, against 0.30) and nine flip-flops out of a module's reach (`make check-spares`) are still
+missed, so `make signoff` on main is expected to fail those two checks. Release 5.0 stays the signed-off
+release and builds from its commit.
+
 ## Revision 5: targets by grade and measured results
 
 Figures are the sign-off's on run 54's layout (runs 55 to 58 judge it whole at both grades and on both
