@@ -190,54 +190,84 @@ repair_timing -setup -skip_gate_cloning
 puts "clone: [clone_pass $stages $load_limit $clone_list] flops copied after repair"
 close $clone_list
 
-# A clock gate whose registers stand on both sides of the output macro row gets a copy in channel S
-# for those there: the tree otherwise reaches them from the other side through the corridor, over
-# 700 um of trunk that the routed tree could not even out.
-set channel_s_top [dbu [expr {[lindex $core_box 1] + 2 * [microns [[[ord::get_db] findMaster $output_bank_master] getHeight]] + $channel_s}]]
+# A clock gate's registers in another region than the gate, across the output macro row or farther
+# than gate_split_reach from it, get a copy of the gate among them: the tree otherwise reaches them
+# over 700 to 1,000 um of trunk, through the corridor across the row, which the routed tree could not
+# even out (runs 64 and 69).
+set output_height [microns [[[ord::get_db] findMaster $output_bank_master] getHeight]]
+set input_height [microns [[[ord::get_db] findMaster $input_bank_master] getHeight]]
+set channel_s_top [dbu [expr {[lindex $core_box 1] + 2 * $output_height + $channel_s}]]
+set channel_n_bottom [dbu [expr {[lindex $core_box 3] - $input_height - $channel_n}]]
 set channel_s_east 0
+set channel_n_east 0
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] eq $output_bank_master} {
+  set master [[$inst getMaster] getName]
+  if {$master eq $output_bank_master} {
     set channel_s_east [expr {max($channel_s_east, [[$inst getBBox] xMax])}]
+  } elseif {$master eq $input_bank_master} {
+    set channel_n_east [expr {max($channel_n_east, [[$inst getBBox] xMax])}]
   }
 }
-proc in_channel_s {inst} {
+proc gate_region {inst} {
   lassign [$inst getLocation] x y
-  return [expr {$x < $::channel_s_east && $y < $::channel_s_top}]
+  if {$x < $::channel_s_east && $y < $::channel_s_top} {
+    return south
+  }
+  if {$x < $::channel_n_east && $y > $::channel_n_bottom} {
+    return north
+  }
+  return east
 }
+set gate_split_reach 800.0
 set split_gates 0
 foreach gate [[block] getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$gate getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
-  set south {}
-  set north {}
+  set home [gate_region $gate]
+  lassign [$gate getLocation] gate_x gate_y
+  set groups {}
+  set far {}
+  set at_home 0
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[in_channel_s [$iterm getInst]]} {
-      lappend south $iterm
-    } else {
-      lappend north $iterm
+    set region [gate_region [$iterm getInst]]
+    if {$region eq $home} {
+      incr at_home
+      continue
+    }
+    dict lappend groups $region $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    if {"south" in [list $region $home] || abs($x - $gate_x) + abs($y - $gate_y) > [dbu $gate_split_reach]} {
+      dict set far $region 1
     }
   }
-  if {![llength $south] || ![llength $north]} continue
-  set moved [expr {[in_channel_s $gate] ? $north : $south}]
-  set copy [odb::dbInst_create [block] [$gate getMaster] [free_name "[$gate getName]_split"]]
-  foreach pin {CLK GATE SCE} {
-    set net [[$gate findITerm $pin] getNet]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$copy findITerm $pin] connect $net
-    $net setDoNotTouch $held
+  # a gate with none of its registers in its own region moves to its largest group instead
+  if {!$at_home && [dict size $groups]} {
+    set largest [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] 0]
+    $gate setLocation {*}[centre_of [lmap iterm [dict get $groups $largest] { list $iterm }]]
+    dict unset groups $largest
   }
-  set copy_net [odb::dbNet_create [block] [free_name "[$gated getName]_split"]]
-  [$copy findITerm GCLK] connect $copy_net
-  foreach iterm $moved {
-    connect_load $iterm $copy_net
+  dict for {region moved} $groups {
+    if {![dict exists $far $region]} continue
+    set copy [odb::dbInst_create [block] [$gate getMaster] [free_name "[$gate getName]_$region"]]
+    foreach pin {CLK GATE SCE} {
+      set net [[$gate findITerm $pin] getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $held
+    }
+    set copy_net [odb::dbNet_create [block] [free_name "[$gated getName]_$region"]]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $moved {
+      connect_load $iterm $copy_net
+    }
+    $copy setLocation {*}[centre_of [lmap iterm $moved { list $iterm }]]
+    $copy setPlacementStatus PLACED
+    incr split_gates
   }
-  $copy setLocation {*}[centre_of [lmap iterm $moved { list $iterm }]]
-  $copy setPlacementStatus PLACED
-  incr split_gates
 }
-puts "clone: $split_gates clock gates split at the output macro row"
+puts "clone: $split_gates clock gate copies for registers in other regions"
 
 # the copies stand at their loads, and a copy out of every module's reach gets a module of its own,
 # whose scan enables join the tree planned below

@@ -62,12 +62,17 @@ proc dense_flop {inst} {
 
 # boxes where no module may stand: placement blockages (keep-out, macro halos, the gap between the
 # macro rows' backs) and the corridor beside the output pair, which carries channel S's routing
-proc spare_exclusions {} {
+proc placement_blockages {} {
   set boxes {}
   foreach blockage [[block] getBlockages] {
     set box [$blockage getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  return $boxes
+}
+
+proc spare_exclusions {} {
+  set boxes [placement_blockages]
   set output_east 0
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] eq $::output_bank_master} {
@@ -199,13 +204,13 @@ proc plan_spare_sites {existing} {
   set bin [dbu 25]
   set flops {}
   set count 0
-  set exclusions [spare_exclusions]
+  # the first placement is not legal, but flops may stand in the corridor
+  set exclusions [placement_blockages]
   foreach inst [scan_flops] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    # the first placement is not legal: a flop over a macro, its halo or the gap goes to the nearest
-    # free edge of the box that holds it
+    # a flop over a macro, its halo or the gap goes to the nearest free point
     lassign [free_point $x $y $exclusions] x y
     set reach [expr {[dense_flop $inst] ? $::spare_reach_dense : $::spare_reach}]
     set reach [dbu [expr {$reach - $::spare_plan_margin}]]
@@ -397,9 +402,24 @@ proc resite_spares {sites} {
     incr module
   }
   for {} {$module < $count} {incr module} {
-    foreach inst [spare_cells] {
-      if {[string match [spare_name $module *] [$inst getName]]} {
-        odb::dbInst_destroy $inst
+    set cells [lmap inst [spare_cells] { expr {[string match [spare_name $module *] [$inst getName]] ? $inst : [continue]} }]
+    set held {}
+    foreach inst $cells {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend held [$net getName]
+        }
+      }
+    }
+    foreach inst $cells {
+      odb::dbInst_destroy $inst
+    }
+    foreach name [lsort -unique $held] {
+      if {![string match [spare_name $module *] $name]} {
+        [[block] findNet $name] setDoNotTouch 1
       }
     }
     foreach net [[block] getNets] {
