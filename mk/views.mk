@@ -1,5 +1,5 @@
 # hand-off views: layout, abstract, netlist, constraints of every mode, Liberty and parasitics for
-# each corner, and the clone and scan-chain lists, in one folder with a manifest
+# each corner, and the clone, scan-chain and spare lists, in one folder with a manifest
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func bist shift
@@ -9,7 +9,8 @@ VIEW_INPUTS := $(VIEW_DB) flow/views.tcl flow/parasitics.tcl $(FLOW_LIBRARY) $(S
 VIEW_GRADE_MODES := func bist
 VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode).sdc) \
   $(foreach mode,$(VIEW_GRADE_MODES),minv130_$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt
+  $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt \
+  spare_cells.txt
 
 .PHONY: check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
 
@@ -40,7 +41,7 @@ $(VIEWS_DIR)/minv130_func.sdc $(VIEWS_DIR)/minv130_bist.sdc: $(VIEWS_DIR)/minv13
 $(VIEWS_DIR)/minv.gds: $(LAYOUT_DIR)/minv.gds | $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/clones.txt $(VIEWS_DIR)/scan_chains.txt: $(VIEWS_DIR)/%: $(VIEW_DB) | $(VIEWS_DIR)
+$(VIEWS_DIR)/clones.txt $(VIEWS_DIR)/scan_chains.txt $(VIEWS_DIR)/spare_cells.txt: $(VIEWS_DIR)/%: $(VIEW_DB) | $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/$* $@
 
 # manifest: $(1) file, $(2) view, $(3) corner, $(4) mode
@@ -62,6 +63,7 @@ $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	    $(call view_entry,minv_$(corner).spef,parasitics,$(corner),-);) \
 	  $(call view_entry,clones.txt,clone list,-,-); \
 	  $(call view_entry,scan_chains.txt,scan chains,-,-); \
+	  $(call view_entry,spare_cells.txt,spares,-,-); \
 	} > $@.new && mv $@.new $@
 	cat $@
 

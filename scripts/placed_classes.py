@@ -17,6 +17,7 @@ CLASSES = [
     ("antenna diodes", ["antenna diodes"]),
     ("tie cells", ["tie high", "tie low"]),
     ("clones", ["flop copies", "clone inverters", "gate copies"]),
+    ("spares", ["flip-flops", "clock gates", "logic", "buffer and delay", "antenna diodes", "tie cells"]),
 ]
 EXCLUDED = ["fill and decap", "taps", "macros"]
 
@@ -25,6 +26,8 @@ PLANNED_TREE = re.compile(r"_tree_\d+(_\d+)?$")
 PORT_BUFFER = re.compile(r"(_buffer\d*|^input\d+|^output\d+)$")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 CLONE_INVERTER = re.compile(r"_(Q|Q_N)_\d+_inverter(_\d+)?$")
+GATE_COPY = re.compile(r"_(north|south|east)(_\d+)?$")
+SPARE_PREFIX = "spare_"
 REPEATER_OUTPUTS = ("X", "Y")
 
 
@@ -88,9 +91,26 @@ def is_delay(master):
     return master.startswith(CELL_PREFIX + "dlygate")
 
 
+def spare_kind(master):
+    cell = master[len(CELL_PREFIX):] if master.startswith(CELL_PREFIX) else master
+    if "df" in cell:
+        return "flip-flops"
+    if "gcp" in cell:
+        return "clock gates"
+    if cell.startswith("antenna"):
+        return "antenna diodes"
+    if cell in ("tiehi", "tielo"):
+        return "tie cells"
+    if re.match(r"(buf_\d+|dlygate)", cell):
+        return "buffer and delay"
+    return "logic"
+
+
 def classify(name, master, clock_drivers):
     """(class, kind) of one instance; class None for cells that are not counted."""
     plain = name.replace("\\", "")
+    if plain.startswith(SPARE_PREFIX):
+        return "spares", spare_kind(master)
     if not master.startswith(CELL_PREFIX):
         return None, "macros"
     cell = master[len(CELL_PREFIX):]
@@ -115,6 +135,8 @@ def classify(name, master, clock_drivers):
     if "_clone" in plain:
         return "clones", "flop copies" if "df" in cell else "gate copies"
     if plain.startswith("clone"):
+        return "clones", "gate copies"
+    if cell == "slgcp_1" and GATE_COPY.search(plain):
         return "clones", "gate copies"
     for prefix in REPAIR_PREFIXES:
         if plain.startswith(prefix):

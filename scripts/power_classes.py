@@ -21,6 +21,10 @@ FLOP = re.compile(r"sg13g2_(s?df|dl[hl])")
 DELAY = re.compile(r"sg13g2_dlygate")
 FILLER = ("sg13g2_fill", "sg13g2_decap")
 ANTENNA = ("sg13g2_antenna",)
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+SPARE_PREFIX = "spare_"
+SPARE_KINDS = ["flip-flops", "clock gates", "logic", "buffer and delay", "antenna diodes", "tie cells"]
+SPARE_DRIVER = re.compile(r"sg13g2_(buf|dlygate)")
 
 UNITS = ["u_datapath", "u_output_banks", "u_input_banks", "u_bist", "u_stream_in", "u_read_port",
          "u_sequencer", "u_status", "u_reset_sync", "ports"]
@@ -413,6 +417,20 @@ def register_group(name, original):
     return BIT_INDEX.sub("", base)
 
 
+def spare_kind(cell):
+    if FLOP.match(cell):
+        return "flip-flops"
+    if cell in GATE_CELLS:
+        return "clock gates"
+    if cell.startswith(ANTENNA):
+        return "antenna diodes"
+    if cell in TIE_CELLS:
+        return "tie cells"
+    if SPARE_DRIVER.match(cell):
+        return "buffer and delay"
+    return "logic"
+
+
 def named_unit(name, ports):
     if "." in name:
         return name.split(".", 1)[0]
@@ -429,7 +447,9 @@ def classify(netlist, original, tree):
     classes = {}
     unknown = []
     for name, cell in netlist.cells.items():
-        if cell.startswith(MACRO_PREFIX):
+        if name.startswith(SPARE_PREFIX):
+            classes[name] = ("spares", spare_kind(cell))
+        elif cell.startswith(MACRO_PREFIX):
             bank = BANK.search(name)
             if bank:
                 side = "input" if bank.group(1) == "in" else "output"
@@ -442,7 +462,7 @@ def classify(netlist, original, tree):
             classes[name] = ("filler", "filler")
         elif cell.startswith(ANTENNA):
             classes[name] = ("antenna", "antenna")
-        elif cell in ("sg13g2_tiehi", "sg13g2_tielo"):
+        elif cell in TIE_CELLS:
             classes[name] = ("tie", "tie high" if cell == "sg13g2_tiehi" else "tie low")
         elif name in tree:
             classes[name] = ("clock tree", tree[name][0])
@@ -484,6 +504,9 @@ def trace_units(netlist, loads, classes):
     for name, (group, item) in classes.items():
         if group in ("flops", "srams", "clock gates"):
             endpoint(name, name.split(".", 1)[0])
+        # a spare register or gate that a metal-only change has taken ends the trace as a register does
+        elif group == "spares" and item in ("flip-flops", "clock gates"):
+            endpoint(name, "spares")
         elif group == "other logic" and item is not None:
             endpoint(name, item)
     for port, direction in netlist.ports.items():
@@ -661,15 +684,18 @@ SECTIONS = [
     ("antenna", "antenna cells"),
     ("filler", "filler cells"),
     ("other logic", "other logic"),
+    ("spares", "spares"),
 ]
 
-# the sign-off's own split of the total, against the classes here
+# The sign-off's own split of the total, against the classes here. It counts a spare clock gate as
+# combinational, because the tied enable stops the clock there.
 REPORT_GROUPS = [
     ("macro_power_mw", "SRAMs", ("srams",)),
-    ("sequential_power_mw", "flops", ("flops",)),
+    ("sequential_power_mw", "flops and spare flip-flops", ("flops", ("spares", "flip-flops"))),
     ("clock_power_mw", "clock tree and clock gates", ("clock tree", "clock gates")),
-    ("combinational_power_mw", "all other classes",
-     ("repair", "scan tree", "tie", "hold", "antenna", "filler", "other logic")),
+    ("combinational_power_mw", "all other classes and the other spares",
+     ("repair", "scan tree", "tie", "hold", "antenna", "filler", "other logic")
+     + tuple(("spares", kind) for kind in SPARE_KINDS if kind != "flip-flops")),
 ]
 
 
@@ -711,6 +737,8 @@ def summary_rows(result):
         elif key == "other logic":
             order = [unit for unit in UNITS if unit in items] + [item for item in items if item not in UNITS]
             rows.extend((item, sums[(key, item)], 1) for item in order)
+        elif key == "spares":
+            rows.extend((kind, sums[(key, kind)], 1) for kind in SPARE_KINDS if kind in items)
         elif len(items) > 1:
             rows.extend((item, sums[(key, item)], 1) for item in items)
     rows.append(("total", sums[("total", None)], 0))
@@ -735,7 +763,8 @@ def comparison_rows(result):
     rows = [("power_mw", figures["power_mw"], sums[("total", None)]["total"] * 1e3, "total")]
     for figure, label, keys in REPORT_GROUPS:
         if isinstance(figures.get(figure), (int, float)):
-            rows.append((figure, figures[figure], sum(sums[(key, None)]["total"] for key in keys) * 1e3, label))
+            summed = sum(sums.get(key if isinstance(key, tuple) else (key, None), new_sum())["total"] for key in keys)
+            rows.append((figure, figures[figure], summed * 1e3, label))
     return rows
 
 

@@ -41,6 +41,7 @@ COLOURS = {
     "metal5_grid": (0x4d, 0x1d, 0x78),
     "topmetal1": (0xe0, 0xa8, 0x10),
     "keepout": (0xc0, 0x39, 0x2b),
+    "spares": (0x00, 0xc4, 0xdc),
     "outline": (0x20, 0x20, 0x20),
     "text": (0x20, 0x20, 0x20),
     "sram_text": (0xff, 0xff, 0xff),
@@ -49,7 +50,8 @@ COLOURS = {
 LEGEND = [
     [("metal2", "Metal2"), ("metal3", "Metal3"), ("metal4", "Metal4"), ("metal5", "Metal5"),
      ("metal5_grid", "Metal5 grid"), ("topmetal1", "TopMetal1 grid")],
-    [("cells", "standard cells"), ("filler", "filler"), ("sram", "SRAM"), ("keepout", "PLL keep-out")],
+    [("cells", "standard cells"), ("filler", "filler"), ("sram", "SRAM"), ("keepout", "PLL keep-out"),
+     ("spares", "SPARE MODULES")],
 ]
 
 
@@ -128,6 +130,29 @@ def macro_labels(def_path):
     return labels
 
 
+def spare_cells(def_path):
+    """Master, DEF location in um and orientation of every spare cell, by module number."""
+    modules = {}
+    units = 1000.0
+    name = re.compile(r"^\s*-\s+spare_m(\d+)_\S+")
+    pattern = re.compile(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("END COMPONENTS"):
+                break
+            spare = name.match(line)
+            if not spare:
+                continue
+            match = pattern.match(line)
+            if not match:
+                raise SystemExit("picture: no place for the spare cell in '%s'" % line.strip())
+            master, x, y, orientation = match.groups()
+            modules.setdefault(int(spare.group(1)), []).append((master, int(x) / units, int(y) / units, orientation))
+    return modules
+
+
 def find_layer(layout, number):
     index = layout.find_layer(*number)
     if index is None:
@@ -182,6 +207,28 @@ def collect(layout, top, labels):
     return regions, names
 
 
+def module_boxes(layout, modules):
+    """A box around the cells of each spare module, from the cells' abutment boxes."""
+    boundary = find_layer(layout, BOUNDARY)
+    sizes = {}
+    boxes = []
+    for number, cells in sorted(modules.items()):
+        box = db.DBox()
+        for master, x, y, orientation in cells:
+            if master not in sizes:
+                cell = layout.cell(master)
+                if cell is None:
+                    raise SystemExit("picture: spare module %d has a %s, which is not in the GDS" % (number, master))
+                extent = cell.dbbox(boundary)
+                sizes[master] = cell.dbbox() if extent.empty() else extent
+            width, height = sizes[master].width(), sizes[master].height()
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box += db.DBox(x, y, x + width, y + height)
+        boxes.append(box.to_itype(layout.dbu))
+    return boxes
+
+
 def text(canvas, string, height, x, y, align="left"):
     """Text whose height is given in the pixels of canvas.units, centred vertically on y."""
     generator = db.TextGenerator.default_generator()
@@ -204,7 +251,7 @@ def hatch(box, spacing, width):
     return lines & db.Region(box)
 
 
-def render(regions, names, die, keepout, width, dbu):
+def render(regions, names, spares, die, keepout, width, dbu):
     # labels and legend keep their share of the picture at every width
     size = width / 1000.0
     margin = 14 * size
@@ -236,6 +283,10 @@ def render(regions, names, die, keepout, width, dbu):
     for box in regions["sram"].each():
         sram_frame += frame(box.bbox(), canvas.units(1))
     canvas.paint(sram_frame, COLOURS["sram_frame"])
+    spare_frame = db.Region()
+    for box in spares:
+        spare_frame += frame(box.enlarged(canvas.units(1.5), canvas.units(1.5)), canvas.units(1.5))
+    canvas.paint(spare_frame, COLOURS["spares"])
     canvas.paint(hatch(keepout_box, canvas.units(9), canvas.units(1.2)), COLOURS["keepout"])
     canvas.paint(frame(keepout_box, canvas.units(2)), COLOURS["keepout"])
     canvas.paint(frame(die_box.enlarged(canvas.units(2), canvas.units(2)), canvas.units(2)), COLOURS["outline"])
@@ -257,8 +308,12 @@ def render(regions, names, die, keepout, width, dbu):
         y = die_box.bottom - canvas.units(22 + 24 * row)
         x = die_box.left
         for key, name in items:
+            if key == "spares" and not spares:
+                continue
             box = db.Box(x, y - swatch // 2, x + int(swatch * 1.6), y + swatch // 2)
-            if key == "keepout":
+            if key == "spares":
+                canvas.paint(frame(box, canvas.units(2)), COLOURS[key])
+            elif key == "keepout":
                 canvas.paint(hatch(box, canvas.units(5), canvas.units(1.2)), COLOURS[key])
                 canvas.paint(frame(box, canvas.units(1.5)), COLOURS[key])
             else:
@@ -284,7 +339,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--floorplan", required=True, help="the flow's floorplan summary, for the keep-out")
-    parser.add_argument("--def", dest="def_path", help="the routed DEF, for the SRAM names")
+    parser.add_argument("--def", dest="def_path", help="the routed DEF, for the SRAM names and the spare modules")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--large", help="a second, larger picture")
@@ -303,6 +358,7 @@ def main():
         print("picture: %d SRAM instances named in %s, not 8" % (len(labels), args.def_path))
         return 1
     regions, names = collect(layout, top, labels)
+    spares = module_boxes(layout, spare_cells(args.def_path)) if args.def_path else []
 
     # the keep-out must stay empty, or the picture would hide a fault under its hatch
     keepout_region = db.Region(keepout.to_itype(layout.dbu))
@@ -316,10 +372,11 @@ def main():
     outputs = [(args.out, args.width)] + ([(args.large, args.large_width)] if args.large else [])
     for path, width in outputs:
         os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
-        canvas = render(regions, names, die, keepout, width, layout.dbu)
+        canvas = render(regions, names, spares, die, keepout, width, layout.dbu)
         canvas.write(path)
         print("picture: %s, %d x %d px, %.2f um per px, %d kB" %
               (path, canvas.width, canvas.height, canvas.scale, os.path.getsize(path) // 1024))
+    print("picture: %d spare modules marked" % len(spares))
     print("picture: %.1f s" % (time.time() - start))
     return 0
 
