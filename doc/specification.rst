@@ -647,6 +647,35 @@ because the delays outside the block do not shrink with its clock, so each insid
 is charged or credited with the clock's insertion delay, so the registers of port paths stand by their
 pins on ordinary branches of the tree, inside the registers' arrival window.
 
+Spare modules
+-------------
+
+From revision 6 the base layers hold spare modules for metal-only changes. A module is 23 cells in three
+rows (about 35 x 11.3 um): two ``sg13g2_sdfrbp_1`` behind one ``sg13g2_slgcp_1``, two each of
+``nand2_2``, ``nor2_2`` and ``inv_2``, one each of ``mux2_2``, ``a21oi_2``, ``and2_2``, ``xor2_1``,
+``o21ai_1``, ``buf_4`` and ``dlygate4sd2_1``, two ``antennanp`` and five ``tielo`` of at most eight pins.
+The gate's clock pin is a sink of the register tree, its test enable and the flip-flops' scan enables are
+on ``scan_en``, and the flip-flops' resets are on the functional reset tree, so that a used flip-flop
+needs no new branch of any tree. Every other input is tied low, so the gate is shut and passes no clock,
+and every output is open. Spare flip-flops join no scan chain and no clone list.
+
+The reach sets the pitch. At the slow corner a spare ``nand2_2`` into a routed net of 77 to 323 um takes
+0.095 to 0.218 ns (``runs/20-revision-6.rst``), so a one-gate change, with a net in and a net out, costs
+about 0.25 to 0.3 ns within 150 um. Every logic flip-flop lies within 150 um (Manhattan, to the module's
+centre) of a module, and within 120 um in the sequencer, stream input, status, read port, packer and
+BIST bus, where control changes usually land. The layout places modules by a greedy cover of the flops
+after the first global placement, fixed ahead of the tie splitting and the scan enable tree, moves them
+once to a cover of the flops' places after the timing-driven placement, and adds modules after the clone
+step for copies out of reach. No module stands in the keep-out, a macro halo, the gap between the macro
+rows' backs or the corridor beside the output pair. Run 70 holds 98 modules (2,254 cells, 35,740 um2, 1.0% of the core
+area), and ``make check-spares`` holds the layout to the reach, the module contents, the tie fanout and the
+places.
+
+A clock gate whose registers stand in another region than the gate (channel N, channel S or the east
+region), across the output macro row or more than 800 um from it, gets a copy among them, since the tree
+otherwise reaches them over 700 to 1,000 um of trunk that the routed tree cannot even out. The output banks'
+clock branch has a repeater at the corridor's mouth for the same reason.
+
 Size
 ----
 

@@ -5,21 +5,21 @@ minv,bench_packet_cycles,2508
 minv,bench_power_from_ns,112
 minv,bench_power_to_ns,86334
 minv,bench_tone_cycles,22
-minv,cell_area_um2,845109
+minv,cell_area_um2,883491
 minv,core_area_um2,3.57193e+06
 minv,die_area_um2,3.65606e+06
-minv,excepted_endpoints,1352
+minv,excepted_endpoints,1376
 minv,exceptions,10
-minv,hold_slack_ns,0.133655
+minv,hold_slack_ns,0.107657
 minv,max_delays_ns,48.333
 minv,packet_gap_cycles,0
 minv,period_ns,8.333
-minv,power_mw,40.8265
-minv,setup_slack_ns,0.753507
+minv,power_mw,41.9377
+minv,setup_slack_ns,0.696899
 minv,synth_cells,38575
-minv,timed_endpoints,54658
+minv,timed_endpoints,54827
 minv,tone_slots,126
-minv,wire_length_um,4.96846e+06
+minv,wire_length_um,4.96997e+06
 minv-idle,bench_every_cycles,5016
 minv-idle,bench_every_from_ns,23778
 minv-idle,bench_every_to_ns,65577
@@ -29,42 +29,42 @@ minv-idle,bench_idle_to_ns,26636
 minv-idle,bench_multipliers,6
 minv-idle,bench_packet_cycles,2508
 minv-idle,bench_tone_cycles,22
-minv-idle,cell_area_um2,845109
+minv-idle,cell_area_um2,883491
 minv-idle,core_area_um2,3.57193e+06
 minv-idle,die_area_um2,3.65606e+06
-minv-idle,excepted_endpoints,1352
+minv-idle,excepted_endpoints,1376
 minv-idle,exceptions,10
-minv-idle,hold_slack_ns,0.133655
+minv-idle,hold_slack_ns,0.107657
 minv-idle,max_delays_ns,48.333
 minv-idle,packet_gap_cycles,0
 minv-idle,period_ns,8.333
-minv-idle,power_mw,7.76846
-minv-idle,setup_slack_ns,0.753507
+minv-idle,power_mw,8.55009
+minv-idle,setup_slack_ns,0.696899
 minv-idle,synth_cells,38575
-minv-idle,timed_endpoints,54658
+minv-idle,timed_endpoints,54827
 minv-idle,tone_slots,126
-minv-idle,wire_length_um,4.96846e+06
+minv-idle,wire_length_um,4.96997e+06
 minv130,bench_cycles,10372
 minv130,bench_multipliers,6
 minv130,bench_packet_cycles,2508
 minv130,bench_power_from_ns,104
 minv130,bench_power_to_ns,79693
 minv130,bench_tone_cycles,22
-minv130,cell_area_um2,845109
+minv130,cell_area_um2,883491
 minv130,core_area_um2,3.57193e+06
 minv130,die_area_um2,3.65606e+06
-minv130,excepted_endpoints,1352
+minv130,excepted_endpoints,1376
 minv130,exceptions,10
-minv130,hold_slack_ns,0.133655
+minv130,hold_slack_ns,0.107657
 minv130,max_delays_ns,47.692
 minv130,packet_gap_cycles,0
 minv130,period_ns,7.692
-minv130,power_mw,44.2329
-minv130,setup_slack_ns,0.112507
+minv130,power_mw,45.4368
+minv130,setup_slack_ns,0.055898
 minv130,synth_cells,38575
-minv130,timed_endpoints,54658
+minv130,timed_endpoints,54827
 minv130,tone_slots,126
-minv130,wire_length_um,4.96846e+06
+minv130,wire_length_um,4.96997e+06
 minv130-idle,bench_every_cycles,5016
 minv130-idle,bench_every_from_ns,21949
 minv130-idle,bench_every_to_ns,60532
@@ -74,18 +74,18 @@ minv130-idle,bench_idle_to_ns,24587
 minv130-idle,bench_multipliers,6
 minv130-idle,bench_packet_cycles,2508
 minv130-idle,bench_tone_cycles,22
-minv130-idle,cell_area_um2,845109
+minv130-idle,cell_area_um2,883491
 minv130-idle,core_area_um2,3.57193e+06
 minv130-idle,die_area_um2,3.65606e+06
-minv130-idle,excepted_endpoints,1352
+minv130-idle,excepted_endpoints,1376
 minv130-idle,exceptions,10
-minv130-idle,hold_slack_ns,0.133655
+minv130-idle,hold_slack_ns,0.107657
 minv130-idle,max_delays_ns,47.692
 minv130-idle,packet_gap_cycles,0
 minv130-idle,period_ns,7.692
-minv130-idle,power_mw,8.41471
-minv130-idle,setup_slack_ns,0.112507
+minv130-idle,power_mw,9.26143
+minv130-idle,setup_slack_ns,0.055898
 minv130-idle,synth_cells,38575
-minv130-idle,timed_endpoints,54658
+minv130-idle,timed_endpoints,54827
 minv130-idle,tone_slots,126
-minv130-idle,wire_length_um,4.96846e+06
+minv130-idle,wire_length_um,4.96997e+06
