@@ -2,10 +2,10 @@ Revision 6: spare modules and the metal-only stage
 ==================================================
 
 Revision 6 adds spare modules to the base layers and a stage that changes the function on the metal and
-via layers alone. The RTL, pins, schedule, outline and keep-out are release 5.0's. Runs 64 to 69 are
-trial layouts of the flow with spares and the exercise of the metal-only stage; none is a release, and the
-base is not yet signed off. Each trial was built with 8 threads from release 5.0's synthesized netlist
-(38,575 cells), in a build folder of its own.
+via layers alone. The RTL, pins, schedule, outline and keep-out are release 5.0's. Runs 64 to 70 are
+layouts of the flow with spares, each built with 8 threads from release 5.0's synthesized netlist (38,575
+cells) in a build folder of its own; run 70 is the base that the sign-off passes at both grades, and runs
+68 and 71 exercise the metal-only stage.
 
 Spare modules
 -------------
@@ -51,6 +51,10 @@ placement, fixed in legal row places, ahead of the tie splitting and the scan en
      - modules added after cloning where a copy is out of reach
      - 101
      - window 0.331 ns (fails); 9 flops out of reach; setup +0.076 ns, hold +0.135 ns at 130 MHz
+   * - 70
+     - corridor flops kept in the plan; gate copies by region (across the output row or over 800 um)
+     - 98
+     - window 0.256 ns; every flop within reach; SIGNOFF PASS at both grades on both workloads
 
 *Run 64.* The planned reach held on the first placement, but the timing-driven placement then moved flops
 by up to 400 um, and 283 of 6,680 were out of reach on the routed layout (east region x above 1,800 um,
@@ -80,22 +84,31 @@ registers arrive at 2.11 to 2.15 ns, the rest within 1.82 to 2.03 ns. Which bran
 from one layout to the next, as it did in revision 5, and the ECO's evening cannot speed a branch whose
 delay is its trunk wire. Both stay open for the next run.
 
-Distance by region on run 69 (``make check-spares``):
+*Run 70.* The plan moved flops standing in the corridor out of it, as it moves flops that the first
+placement leaves over a macro, so they looked covered; only placement blockages move a flop now. A clock
+gate's registers in another region than the gate (channel N, channel S, east region) get a copy among them
+when they lie across the output macro row or farther than 800 um from the gate, and a gate with none of
+its registers in its own region moves to its largest group instead: 16 copies on this netlist (a 500 um
+bound gave 58). Modules: 89 from the second plan and 9 after cloning, 98 in all (2,254 cells, 35,740 um2
+of cells). Two flops stand outside the four region boxes, and the check counts them as "elsewhere". Placed cells: 48,009 at placement, 51,343 after the ECO (release 5.0: 45,759 and 49,295).
+
+Distance by region on run 70 (``make check-spares``, every check passed):
 
 ::
 
     group                 flops    worst      p95  bound
-    west input edge          26    123.8    122.8    150
-    channel N              2357    137.3    122.3    150
-    channel S               476    133.6    122.4    150
-    east region            2135    135.2    121.1    150
-    u_sequencer             124     93.8     83.5    120
-    u_stream_in             204    104.8     94.3    120
-    u_status                  6     67.9     67.9    120
-    u_read_port             178    137.8    117.8    120
-    u_datapath.u_packer     688    106.0     89.5    120
-    u_bist                  486    124.6     93.7    120
-    9 failures
+    west input edge          26    125.2    123.2    150
+    channel N              2368    134.8    121.7    150
+    channel S               474    134.1    122.6    150
+    east region            2126    135.7    121.6    150
+    elsewhere                 2    117.8    117.8    150
+    u_sequencer             124    101.2     90.7    120
+    u_stream_in             204     96.2     89.8    120
+    u_status                  6     79.9     79.9    120
+    u_read_port             178    102.7     92.6    120
+    u_datapath.u_packer     688    104.8     92.0    120
+    u_bist                  486    112.7     95.9    120
+    all checks passed
 
 How the sign-off and the project's checks treat the spares
 ----------------------------------------------------------
@@ -108,8 +121,8 @@ on run 65's layout passed every check in 4 min 5 s. No check flags a spare:
 - ``gatesim`` passes 20 of 20, ``crossings`` 8 of 8 and ``clocks`` 15 of 15.
 - ``electrical`` passes 28 of 28: every spare tie net has at most eight pins.
 - ``constrained`` passes 26 of 26 with a note: "178 register inputs are timed in no mode, by exceptions or
-  case analysis: spare_m00_flop0/RESET_B, ...". The spare gates are tied shut, so in func and bist their
-  flip-flops have no clock, and their other inputs are constants.
+  case analysis: spare_m00_flop0/RESET_B, ..." (196 on run 70). The spare gates are tied shut, so in func
+  and bist their flip-flops have no clock, and their other inputs are constants.
 - ``slack`` passes 60 of 60, +0.058 ns setup at 7.692 ns and +0.140 ns hold.
 
 The project's clock and stage checks read the extracted wires and failed on the spares' open outputs,
@@ -145,6 +158,136 @@ against 44.23 mW at 130 MHz). The capacitance miss is one SRAM output whose net 
 long; on run 69 ``--only electrical,slack,antenna`` passed 28 of 28, 60 of 60 and 1 of 1 (setup
 +0.076 ns, hold +0.135 ns). Static drop on run 67 at 130 MHz: VDD 0.075% (0.905 mV), VSS 0.112% (1.35 mV
 at 1,416 x 737 um, the stub rails east of output bank 1 described below).
+
+Sign-off of run 70
+------------------
+
+Whole runs of the sign-off command on run 70's layout, one at a time, each with ``--record``, which wrote
+``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS minv130: 30 passed; not applicable: frozen, rebuilt, levels, record     (10 min 53 s)
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS minv-idle: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS minv130-idle: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Run 70 against release 5.0 (run 54)
+   :header-rows: 1
+
+   * - figure
+     - release 5.0
+     - run 70
+   * - setup at 7.692 ns / 8.333 ns
+     - +0.113 / +0.754 ns
+     - +0.056 / +0.697 ns
+   * - hold, fast corner
+     - +0.134 ns
+     - +0.108 ns
+   * - sustained power at 120 / 130 MHz
+     - 40.83 / 44.23 mW
+     - 41.94 / 45.44 mW
+   * - idle power at 120 / 130 MHz
+     - 7.77 / 8.41 mW
+     - 8.55 / 9.26 mW
+   * - static drop at 120 / 130 MHz (worst rail)
+     - 0.091% / 0.098%
+     - 0.084% / 0.092% (VSS, 1.01 / 1.10 mV at 1,413 x 737 um)
+   * - register window, SRAM clocks early by
+     - 0.228 ns, 0.686 to 0.852 ns
+     - 0.256 ns with the 196 spare flip-flops counted, 0.669 to 0.849 ns (``make check-clocks``)
+   * - lane pairs at 7.692 ns, stages
+     - 12.21 to 12.79 ns, 5.57 to 6.50 ns
+     - 12.01 to 12.43 ns, every stage at least 4.17 ns
+   * - cell area (sign-off), wire length
+     - 845,109 um2, 4.97 m
+     - 883,490 um2, 4.97 m
+   * - coverage, mutants
+     - 100% / 98.8%, 27 of 30 and 18 of 20
+     - the same
+   * - DRC (main rules), LVS, antenna, faults
+     - pass, 13 of 13 and 1 of 1
+     - the same
+
+The worst setup path at 7.692 ns is now in the sequencer (``half_pointer`` to ``stage_last_tone[2]``,
++0.056 ns), a control unit where modules stand within 120 um; the worst hold path is unchanged in kind
+(``bist_din[29]`` to ``u_bist.din_q[29]``, +0.108 ns). Both targets hold: setup at least +0.05 ns at
+7.692 ns, hold above 0 at the fast corner, power at most 42.5 and 46 mW sustained and 10 mW idle.
+
+.. list-table:: Worst setup path at the slow corner and worst hold path at the fast corner, run 70
+   :header-rows: 1
+
+   * - mode, grade
+     - setup (ns)
+     - setup path
+     - hold (ns)
+     - hold path
+   * - ``func`` and ``bist``, 130 MHz
+     - +0.056
+     - ``u_sequencer.half_pointer`` to ``u_sequencer.stage_last_tone[2]``
+     - +0.108
+     - ``bist_din[29]`` to ``u_bist.din_q[29]``
+   * - ``func`` and ``bist``, 120 MHz
+     - +0.697
+     - the same
+     - +0.108
+     - the same
+   * - ``shift`` (40 ns, both)
+     - +29.219
+     - ``scan_en`` to ``u_read_port.error`` (scan enable)
+     - +0.108
+     - the same
+
+Power by class (``make power-classes`` on the sustained runs, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - 120 MHz (mW)
+     - 130 MHz (mW)
+   * - SRAMs
+     - 8
+     - 5.178
+     - 5.610
+   * - flops
+     - 6,682
+     - 15.996
+     - 17.330
+   * - clock tree
+     - 1,835
+     - 6.523
+     - 7.068
+   * - clock gates (with 16 copies)
+     - 220
+     - 0.561
+     - 0.608
+   * - repair buffers
+     - 6,317
+     - 4.261
+     - 4.616
+   * - hold cells
+     - 1,253
+     - 0.100
+     - 0.108
+   * - other logic
+     - 30,158
+     - 9.144
+     - 9.907
+   * - spares (98 gates' clock pins; the rest draws leakage only)
+     - 2,254
+     - 0.175
+     - 0.189
+   * - total
+     - 153,936 with fillers
+     - 41.938
+     - 45.437
+
+Against run 54 at 120 MHz the total rises by 1.11 mW: the clock tree by 0.63 mW (1,801 to 1,835 cells;
+its leaves now also reach the 98 spare gates and the 16 gate copies), other logic by 0.20 mW, the spares'
+own row by 0.18 mW (the clock pins of their shut gates), and flops, gates and repair buffers by 0.04 mW
+each.
 
 Delay of a spare gate into a change's net
 -----------------------------------------
@@ -243,8 +386,8 @@ hold. A metal-only change adds long nets, so its stage keeps 0.06 ns of setup sl
 0.03 ns of hold slack at the fast corner in its own timing: the worst measured case and 0.01 ns for up to
 two new long nets.
 
-Metal-only stage and its exercise (run 68)
-------------------------------------------
+Metal-only stage and its exercise (runs 68 and 71)
+--------------------------------------------------
 
 ``make eco-metal`` ran ``eco/exercise.changes`` on run 65's base. The list made the packer's ``singular``
 flag (functional reset, behind the stage 2 gate, five loads) a copy on ``spare_m10_flop0``: the spare gate
@@ -263,9 +406,36 @@ rerouted 10:
 9 (cells added, removed, resized and moved 0, nets rerouted 10). ``--only slack,electrical`` at 130 MHz
 passed 60 of 60 and 28 of 28 (+0.058 ns setup, +0.140 ns hold), and ``--only antenna`` passed. Fast
 hold at the copy's data input was +0.924 ns and at its scan input +0.189 ns, with no delay cell. Not run
-on the exercise: a whole sign-off at either grade, ``make check-clocks`` and ``make antenna-strict``.
-The list names run 65's nets, so it is redone on the release base. The four bad lists of
-``make eco-metal-bad`` are each refused before anything is routed.
+on that exercise: a whole sign-off, ``make check-clocks`` and ``make antenna-strict``. The four bad lists
+of ``make eco-metal-bad`` are each refused before anything is routed.
+
+*Run 71* redid the list on run 70's base, the release's. The copy of ``singular`` is on
+``spare_m14_flop0`` behind ``spare_m14_gate``, which takes the enable of the stage 2 gate's channel S copy
+(``net13753``); it takes the original's two far loads, all four within 28 um of module m14. The copy could
+not join the chain behind its original: both chains that cover channel S already hold 836 flops, and the
+stage refuses the list that would make one 837 ("the chains would be 837 836 835 835 835 835 835 835 flops
+long, not balanced within one"). A stitch into the nearest 835-flop chain (chain 3) routed round the macros'
+east ends over 2.4 mm and broke the slew and load limits in the flow's own timing; the list kept joins
+chain 5 between two copies of ``u_bist.source``, over about 846 um each way through channel S and the
+corridor (that Q net goes from 0.022 to 0.245 pF, against 0.30). The inverter pair is on ``_22276_``
+(+2.291 ns at 130 MHz, +2.144 ns after) through ``spare_m42_inv0`` and ``inv1``. No diode and no delay cell
+were needed.
+
+::
+
+    eco: 13 pins move, 4 spares used, 3 new nets
+    eco: 50433 nets held, 2154 of them clock nets
+    eco: nets_rerouted 11: _22276_ eco_rebuffer_inner eco_rebuffer_outer eco_singular_copy net13753 ...
+    eco: 153936 cells and the wiring of 50435 nets as in 9_eco
+
+``signoff run signoff/minv130_eco.toml --only frozen,slack,electrical,antenna,clocks,equiv,rtl,structure,gatesim,constrained,crossings``
+passed all eleven (frozen 9 of 9 with cells added, removed, resized and moved 0 and nets rerouted 11;
++0.057 ns setup, +0.108 ns hold), and ``minv_eco.toml --only frozen,slack,electrical`` passed all three
+(+0.698 ns). ``make check-clocks`` on the exercise's database passed: window 0.256 ns with 6,878 clock pins
+(the copy at 1.916 ns, its original at 1.962 ns), SRAM clocks 0.668 to 0.849 ns early. ``make
+antenna-strict`` on its GDS: 0 markers in 31 rules (14 min 8 s). Fast hold, from the flow's timer on the
+stage's extraction: +1.054 ns at the copy's data input and +0.480 ns at its scan input. Whole sign-offs of
+both exercise configurations are in the release record below.
 
 Static drop between release 4.0 and 5.0
 ---------------------------------------
@@ -304,11 +474,3 @@ With that root buffer's power set to zero, release 4.0's VSS drop fell to 1.165 
 placement took the stub rows' load from 1.31 to 0.49 mW, so VSS fell and VDD became the worst. Run 67
 shows the same stub (VSS 1.35 mV at 1,416 x 737 um). Feeding those rails at the halo's edge would remove
 it; it is a change of the grid, which the metal-only flow then freezes.
-
-Not done in this revision so far
---------------------------------
-
-The base is not signed off: the register window (0.331 ns on run 69) and nine flops out of reach fail,
-the spare list is not yet in ``make views``, power by class with a spares row, idle power and a
-120 MHz sign-off of the new base were not run, and no release run has been made. Release 5.0 (fc11045)
-stays the signed-off release.

@@ -778,3 +778,25 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - not measured
      - ``20-revision-6.rst``
+   * - 70
+     - 6
+     - GDS, corridor flops kept in the spare plan, gate copies by region (98 modules, 2,254 cells); SIGNOFF PASS for ``minv``, ``minv130`` and both idle configurations
+     - 48,009 placed, 51,343 after the ECO
+     - +0.056 at 7.692 ns, +0.697 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - 1,176 overflowing edges in the placed congestion map, worst 12 tracks over
+     - 0
+     - 883,490 (sign-off)
+     - ``20-revision-6.rst``
+   * - 71
+     - 6
+     - metal-only exercise on run 70's base: 11 nets rerouted, ``frozen`` 9 of 9 at both grades, eleven checks at 130 MHz, ``make check-clocks`` and ``make antenna-strict`` pass
+     - as run 70
+     - +0.057 at 7.692 ns, +0.698 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - as run 70
+     - 0
+     - as run 70
+     - ``20-revision-6.rst``
