@@ -384,7 +384,7 @@ the end.
      - high
      - Each module has five tie cells of at most eight pins, and the modules go in after the first global
        placement, ahead of the tie splitting and the scan enable tree (``flow/spares.tcl``).
-     - the sign-off's ``electrical`` items on the trial base (run 65: 28 of 28 at 130 MHz);
+     - the sign-off's ``electrical`` items on the base (run 70: 28 of 28 at both grades);
        ``make check-spares`` counts every tie net, bad case ``check-spares-bad``
    * - DR-35
      - On a routed block the router also moves neighbours and the clock trunks, and a resize that could even
@@ -394,9 +394,9 @@ the end.
      - The metal-only stage holds every other net as special wiring, clock nets first, routes only the
        changed nets on Metal2 to Metal5 and gives the held wiring back; it fails if any held net's shapes
        differ from the base (``flow/eco_metal.tcl``).
-     - the exercise's ``[frozen]`` items (run 68: 9 of 9 at both grades, ``nets_rerouted`` 10, no cell
-       added, moved or resized) and its 130 MHz setup and fast hold; ``make check-clocks`` on the exercise
-       is not yet run
+     - the exercise's ``[frozen]`` items (runs 68 and 71: 9 of 9 at both grades, 10 and 11 nets rerouted,
+       no cell added, moved or resized), its setup and fast hold at both grades and ``make check-clocks``
+       on its database (run 71: window 0.256 ns, as the base's)
    * - DR-36
      - At the slow corner a drive-1 spare slows by about 4.3 ns/pF and 200 um of wire adds 0.12 to 0.15 ns,
        so a one-gate change on a 200 um grid costs 0.3 to 0.45 ns against release 5.0's +0.113 ns.
@@ -405,15 +405,15 @@ the end.
        logic flip-flops at 150 um (120 um in the sequencer, stream input, status, read port, packer and BIST
        bus), set from the measured delay of a spare gate into its net.
      - the delay of a spare ``nand2_2`` into a routed net of 77 to 323 um on run 67's extracted base
-       (0.095 to 0.218 ns); ``make check-spares`` (distance by region, worst and 95th percentile; nine
-       flops over on run 69, open); the exercise's timing at 130 MHz (run 68), at 120 MHz not yet run
+       (0.095 to 0.218 ns); ``make check-spares`` (distance by region, worst and 95th percentile; run 70
+       within 135.7 um and 112.7 um in the control units); the exercise's timing at both grades (run 71)
    * - DR-37
      - A rerouted long net ending on a small spare input can break the antenna ratio of 200, and a
        metal-only change cannot add the diode that the usual repair inserts.
      - medium
      - Two antenna diodes in every module, which a change takes by metal alone.
-     - the sign-off's ``antenna`` on the exercise (run 68, 130 MHz: pass); ``make antenna-strict`` on its
-       GDS is listed as open
+     - the sign-off's ``antenna`` on the exercise (runs 68 and 71: pass) and ``make antenna-strict`` on its
+       GDS (run 71: 0 markers in 31 rules)
    * - DR-38
      - Balancing only the spare gate's clock pin puts its flip-flops one gate delay late, outside the
        0.30 ns window, and a tied reset or scan enable leaves a used flip-flop without a branch of its tree.
@@ -421,10 +421,9 @@ the end.
      - The spare flip-flops' clock pins are sinks of the register tree behind their gate, their reset is
        on the functional reset tree and their scan enables and the gate's test enable are on ``scan_en`` in
        the base; each module has a delay cell for hold on a change.
-     - ``make check-clocks`` counting the spare flip-flops with their gates opened (run 64: spare
-       flip-flops at 1.797 to 2.057 ns, inside the registers' spread; run 69's window of 0.331 ns is set
-       by design copies and stays open); the exercise's copy of the packer's ``singular`` with fast hold
-       met without a delay cell (+0.924 ns) and its scan stitching in chain 7 (run 68)
+     - ``make check-clocks`` counting the 196 spare flip-flops with their gates opened (run 70: window
+       0.256 ns); the exercise's copy of the packer's ``singular`` with fast hold met without a delay cell
+       (run 71: +1.054 ns at its data input, +0.480 ns at its scan input) and stitched into chain 5
 
 Surviving mutants
 -----------------
