@@ -4,7 +4,7 @@ ECO_CHANGES ?= eco/exercise.changes
 ECO_BASE ?= 9_eco
 ECO_DIR := $(BUILD)/eco_metal
 
-.PHONY: eco-metal eco-metal-bad
+.PHONY: eco-metal eco-metal-bad signoff-eco
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -23,6 +23,10 @@ $(ECO_DIR)/minv.gds: $(ECO_DIR)/minv.odb flow/merge_gds.py
 	$(PYTHON) flow/merge_gds.py --def $(ECO_DIR)/minv.def --out $@
 
 eco-metal: $(ECO_DIR)/minv.gds
+
+# the exercise judged whole at both grades against the base, one run at a time
+signoff-eco: eco-metal
+	status=0; for config in minv130_eco minv_eco; do signoff run signoff/$$config.toml || status=1; done; exit $$status
 
 # Each bad list must be refused with its message, before anything is routed or written. The lists
 # name only what every placed build holds, so the target runs on the placed database.
