@@ -49,14 +49,17 @@ placed-classes-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/placed_classes.py --def $(CHECKS_DIR)/placed_classes_bad.def \
 	  $(call expect_failure,placed_classes_bad,^FAIL .*COMPONENTS declares 2 entries$(comma) 1 found$$)
 
-# flop copies: one takes its reset from a tie of the other constant and one its data from another
-# flop's input, and both must fail; a third takes the same constant from another tie cell and passes
+# flop copies: one takes its reset from a tie of the other constant, one its data from another flop's
+# input and one its data from rebuilt logic of another function, and all three must fail; one takes the
+# same constant from another tie cell and one its data from rebuilt logic of the same function, and both pass
 check-clones-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/pair_clones.py --netlist tests/cases/clones_bad/minv.v --clones tests/cases/clones_bad/clones.txt \
-	  --out $(CHECKS_DIR)/clones_bad.v > $(CHECKS_DIR)/clones_bad.txt; status=$$?; cat $(CHECKS_DIR)/clones_bad.txt; \
+	  --liberty $(CHECK_LIBERTY) --out $(CHECKS_DIR)/clones_bad.v > $(CHECKS_DIR)/clones_bad.txt; status=$$?; \
+	  cat $(CHECKS_DIR)/clones_bad.txt; \
 	  test $$status -eq 1 && grep -qx 'FAIL flop_clone1: pin RESET_B on low_b against high_a' $(CHECKS_DIR)/clones_bad.txt && \
 	  grep -qx 'FAIL flop_clone2: pin D on d_other against d' $(CHECKS_DIR)/clones_bad.txt && \
-	  ! grep -q 'flop_clone3' $(CHECKS_DIR)/clones_bad.txt && echo "clones_bad: fails on the two bad copies, as it must"
+	  grep -qx 'FAIL pair_clone2: pin D on y2 against y0' $(CHECKS_DIR)/clones_bad.txt && \
+	  ! grep -q 'flop_clone3\|pair_clone1' $(CHECKS_DIR)/clones_bad.txt && echo "clones_bad: fails on the three bad copies, as it must"
 
 # spare modules of the base layout, with the bounds and places of the flow's own settings
 SPARES_DEF ?= $(LAYOUT_DIR)/final.def
