@@ -55,13 +55,14 @@ run_equiv = cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; 
 
 # The checker pairs no register with several copies, and fails on the flop copies from a state
 # that no reset reaches. Each copy is first held to its original (same cell function, same input
-# nets through repeaters) and then replaced by it, so the proof covers every other cell.
+# nets through repeaters, or input logic of the same function) and then replaced by it, so the proof
+# covers every other cell.
 $(EQUIV_DIR)/in/ref.v: $(RTL_FILES) $(SYNTH_DIR)/minv_synth.v $(LAYOUT_DIR)/5_placed.odb scripts/pair_clones.py
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top minv $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $@ $(RTL_FILES) 2> $(EQUIV_DIR)/ref.log
 	$(PYTHON) scripts/pair_clones.py --netlist $(LAYOUT_DIR)/5_placed.v --clones $(LAYOUT_DIR)/clones.txt \
-	  --out $(EQUIV_DIR)/paired.v
+	  --liberty $(firstword $(EQUIV_LIBS)) --out $(EQUIV_DIR)/paired.v
 	$(call strip_scan_out,$(EQUIV_DIR)/paired.v,$(EQUIV_DIR)/in/net.v)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 
