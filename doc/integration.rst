@@ -9,8 +9,8 @@ Views
 
 ``make views`` writes every view from the signed-off database into ``build/flow/views/``, with
 ``manifest.txt``, which gives each file's view, corner, mode and hash, the commit and the database that it
-came from. Release 5.0's views come from commit fc11045 and the routed database ``9_eco.odb`` of sha256
-ad894b07 (run 59). ``make check-lef`` holds the abstract to the rules of this document.
+came from. Release 6.0's views come from commit 25ae91f and the routed database ``9_eco.odb`` of sha256
+0a909270 (run 72); release 5.0's came from commit fc11045 and ad894b07 (run 59). ``make check-lef`` holds the abstract to the rules of this document.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,9 @@ ad894b07 (run 59). ``make check-lef`` holds the abstract to the rules of this do
    * - clone list
      - ``clones.txt``
      - every flop copied by the clone step, with its copies
+   * - spare list
+     - ``spare_cells.txt``
+     - every spare cell: instance, cell, lower left place in um, module (below, Metal-only changes)
 
 One set of timing models serves both grades, since its arcs and checks do not depend on the period. The timing models carry no clock uncertainty at any port. Each setup and hold check is what the input needs
 at the block's pin, with the block's 5% derates, and each clock-to-output arc is a nominal arrival, which
@@ -293,7 +296,10 @@ before it and that flop's follower's scan input to its own Q, and the chain list
 base's. A change needs the slack that its added gates and nets cost at the slow corner, about 0.25 to
 0.3 ns for one gate within a module's 150 um reach, plus the stage's margin of 0.06 ns (setup) and 0.03 ns
 (fast hold) by which its own timing may read above the sign-off's on long nets (``runs/20-revision-6.rst``).
-The base of later changes is release 6.0's routed database, which is not yet released.
+The base of later changes is release 6.0's routed database, which ``make`` rebuilds byte for byte from
+commit 25ae91f: ``9_eco.odb`` of sha256 0a90927010c933040733fcc7086993732436672e3d8b43f9f8f509f7081e9e3b and
+``final.def`` of e6bf067c528f996ccd9030ef07c2548e186cfeb8e36003db425f61da64ea07dc (``runs/20-revision-6.rst``, Release 6.0). A change list names that
+base's nets, so a later change checks the digest before its list is written.
 
 System rules
 ------------

@@ -289,6 +289,39 @@ its leaves now also reach the 98 spare gates and the 16 gate copies), other logi
 own row by 0.18 mW (the clock pins of their shut gates), and flops, gates and repair buffers by 0.04 mW
 each.
 
+Power by class on the idle workload (the read-port bench's idle run, clock running, no traffic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 120 MHz (mW)
+     - 130 MHz (mW)
+   * - SRAMs
+     - 0.532
+     - 0.576
+   * - flops
+     - 3.018
+     - 3.269
+   * - clock tree
+     - 3.882
+     - 4.206
+   * - clock gates
+     - 0.395
+     - 0.427
+   * - hold cells, repair buffers, other logic
+     - 0.547
+     - 0.593
+   * - spares
+     - 0.175
+     - 0.189
+   * - total
+     - 8.550
+     - 9.261
+
+At idle the spares' 0.18 mW is 2% of the total; their gates are shut in both workloads, so their row is the
+same. Idle rises by 0.78 mW at 120 MHz against release 5.0 (7.77 mW), within the 10 mW target at both clocks.
+
 Delay of a spare gate into a change's net
 -----------------------------------------
 
@@ -474,3 +507,75 @@ With that root buffer's power set to zero, release 4.0's VSS drop fell to 1.165 
 placement took the stub rows' load from 1.31 to 0.49 mW, so VSS fell and VDD became the worst. Run 67
 shows the same stub (VSS 1.35 mV at 1,416 x 737 um). Feeding those rails at the halo's edge would remove
 it; it is a change of the grid, which the metal-only flow then freezes.
+
+Release 6.0 (runs 72 and 73)
+----------------------------
+
+Run 72 signs off release 6.0, commit 25ae91f, at both speed grades from a fresh clone with an empty build
+folder (the build folder a link to an empty folder outside the clone), on 8 threads. ``make signoff``
+rebuilt every stage from synthesis to the GDS, ran the sign-off command for the four configurations one at
+a time and then the project's own checks and bad cases, in 51 min 13 s:
+
+::
+
+    SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       13 of 13 items passed, 148 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS minv130: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       1 of 1 items passed, 49 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS minv-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS minv130-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS every arithmetic stage reaches 4.17 ns
+    PASS registers within 0.30 ns, every sram clock pin early by 0.6 to 1.0 ns
+    PASS 8 chains of 836/836/835/835/835/835/835/835 flops shift at 40 ns, listed in netlist order
+    PASS LATENCY 73 cycles, at most 80
+
+``make check-spares`` passed ("all checks passed") and every bad case of ``make checks-bad`` failed with
+its stated message, ``check-spares-bad`` on its four faults. The base is byte for byte run 70's:
+
+.. list-table:: Base of later metal-only changes
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/flow/layout/9_eco.odb``
+     - 0a90927010c933040733fcc7086993732436672e3d8b43f9f8f509f7081e9e3b
+   * - ``build/flow/layout/final.def``
+     - e6bf067c528f996ccd9030ef07c2548e186cfeb8e36003db425f61da64ea07dc
+   * - ``build/flow/layout/minv.gds``
+     - 5650ec28c9d30d45b7eb0f47afa6231a203d5c38a5e801de1a03ce32352ac78d
+
+``make antenna-strict`` on run 70's GDS (the same file): ``PASS 0 markers in 31 rules`` in 15 min 28 s on
+6 threads.
+
+The kit's extra DRC rules on run 70's layout (``signoff run signoff/minv_drc_extra.toml --only drc``): 862
+rules, 0 markers, in 1,917 s.
+
+Run 73: ``signoff run --release`` on run 72's build gave SIGNOFF PASS for both levels, and ``make views``
+wrote the hand-off views in 51 s, the spare list among them (manifest: commit 25ae91f, database 0a909270):
+
+::
+
+    SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels        (13 min 5 s)
+    SIGNOFF PASS minv130: 31 passed; not applicable: frozen, rebuilt, levels     (10 min 25 s)
+
+On the same build ``make eco-metal`` made run 71's change (11 nets rerouted, the same ``eco:`` lines), and
+the exercise's configurations ran whole, each with ``--record`` since ``runs/signoff.csv`` had no row for
+them (a first run of ``make signoff-eco`` stopped on that, with the 31 other checks of ``minv130_eco``
+passed):
+
+::
+
+    SIGNOFF PASS minv130_eco: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS minv_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Both passed ``frozen`` 9 of 9 (ports, pins, pin order, outline, base layers, placement, clock tree, TopVia1
+and TopMetal1 unchanged; cells added, removed, resized and moved 0; nets rerouted 11), with setup +0.057 ns
+at 7.692 ns and +0.698 ns at 8.333 ns, hold +0.108 ns and 45.44 mW at 130 MHz, in 27 min 45 s for both.
+
+CI on a fresh clone of 353b3de with an empty HOME: 17 passed, 0 failed, in 11 min 59 s. On CI's netlist,
+which differs by a few cells from a build in another environment, the copy pairing of the equivalence
+step failed on three lane 5 copies whose input logic the repair had rebuilt; the pairing now accepts a
+copy whose input cone computes the same function (``tools/README.rst``, Equivalence), and the step was
+EQUIVALENT.

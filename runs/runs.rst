@@ -800,3 +800,25 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - as run 70
      - ``20-revision-6.rst``
+   * - 72
+     - 6
+     - commit 25ae91f from a fresh clone, ``make signoff`` (four configurations, SIGNOFF PASS each, every own check and bad case as they must be); the same database as run 70
+     - 51,343 after the ECO
+     - +0.056 at 7.692 ns, +0.697 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - as run 70
+     - 0
+     - 883,490
+     - ``20-revision-6.rst``
+   * - 73
+     - 6
+     - ``signoff run --release`` for ``minv`` and ``minv130`` on run 72's build; ``make signoff-eco`` on the same build
+     - as run 72
+     - as run 72
+     - 0.00
+     - as run 72
+     - as run 70
+     - 0
+     - 883,490
+     - ``20-revision-6.rst``

@@ -89,3 +89,45 @@ minv130-idle,synth_cells,38575
 minv130-idle,timed_endpoints,54827
 minv130-idle,tone_slots,126
 minv130-idle,wire_length_um,4.96997e+06
+minv130_eco,bench_cycles,10372
+minv130_eco,bench_multipliers,6
+minv130_eco,bench_packet_cycles,2508
+minv130_eco,bench_power_from_ns,104
+minv130_eco,bench_power_to_ns,79693
+minv130_eco,bench_tone_cycles,22
+minv130_eco,cell_area_um2,883491
+minv130_eco,core_area_um2,3.57193e+06
+minv130_eco,die_area_um2,3.65606e+06
+minv130_eco,excepted_endpoints,1382
+minv130_eco,exceptions,10
+minv130_eco,hold_slack_ns,0.107657
+minv130_eco,max_delays_ns,47.692
+minv130_eco,packet_gap_cycles,0
+minv130_eco,period_ns,7.692
+minv130_eco,power_mw,45.4395
+minv130_eco,setup_slack_ns,0.056838
+minv130_eco,synth_cells,38575
+minv130_eco,timed_endpoints,54844
+minv130_eco,tone_slots,126
+minv130_eco,wire_length_um,4.97098e+06
+minv_eco,bench_cycles,10372
+minv_eco,bench_multipliers,6
+minv_eco,bench_packet_cycles,2508
+minv_eco,bench_power_from_ns,112
+minv_eco,bench_power_to_ns,86334
+minv_eco,bench_tone_cycles,22
+minv_eco,cell_area_um2,883491
+minv_eco,core_area_um2,3.57193e+06
+minv_eco,die_area_um2,3.65606e+06
+minv_eco,excepted_endpoints,1382
+minv_eco,exceptions,10
+minv_eco,hold_slack_ns,0.107657
+minv_eco,max_delays_ns,48.333
+minv_eco,packet_gap_cycles,0
+minv_eco,period_ns,8.333
+minv_eco,power_mw,41.9401
+minv_eco,setup_slack_ns,0.697838
+minv_eco,synth_cells,38575
+minv_eco,timed_endpoints,54844
+minv_eco,tone_slots,126
+minv_eco,wire_length_um,4.97098e+06

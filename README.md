@@ -7,7 +7,102 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 5, a 130 MHz speed grade: one netlist and one layout, on release 4.0's outline with the same
+This is revision 6, which makes the block ready for changes of function on the metal layers alone. The
+base layers carry 98 spare modules (2,254 cells), each of two scan flip-flops behind a clock gate, drive-2
+gates, a buffer, a delay cell, two antenna diodes and tie cells, placed so that every logic flip-flop lies
+within 150 um of one, and within 120 um in the control units. A scripted stage, `make eco-metal`, rewires
+spares from a change list on Metal2 to Metal5 while every other net keeps its wiring, and the sign-off's
+`[frozen]` check judges the result against the base (`signoff/minv_eco.toml`, `signoff/minv130_eco.toml`).
+The RTL, pins, interface, schedule, latency, outline and keep-out are release 5.0's, and both speed grades
+stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`) on one layout.
+
+![routed layout of revision 6](doc/images/minv_rev6_routed.png)
+
+*The routed layout of revision 6 (run 70), drawn from the GDS by `make routed-picture`, with the spare
+modules outlined: the input banks (IB) face the datapath channel in the north, the output banks (OB) face
+channel S west of the keep-out, and the east region above the keep-out holds the reciprocal, packer, read
+port and BIST bus.*
+
+**Release 6.0 is commit 25ae91f.** From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
+**SIGNOFF PASS** for `minv` and `minv130` (31 passed each) and for both idle configurations, in 51 min 13 s,
+with the project's own checks passing (`make check-spares` among them) and every bad case failing as it
+must, and `signoff run --release` on the same build gave SIGNOFF PASS for `minv` and `minv130` (runs 72
+and 73, `runs/20-revision-6.rst`). Only a run of that command that ends in SIGNOFF PASS is signed off. Its
+routed database (`9_eco.odb`, sha256 0a909270...) is the base of every later metal-only change and is byte
+for byte run 70's, whose figures are below. The metal-only stage's exercise on that base (run 71) passes
+`[frozen]` and the logic, timing, electrical, antenna and clock checks at both grades; on the release
+build the sign-off judged it whole at both grades, SIGNOFF PASS for `minv130_eco` and `minv_eco` (31 passed
+each, 11 nets rerouted, no cell added, moved or resized; run 73). `make signoff-eco` repeats that. Release 5.0 (commit fc11045) and the releases before it stay buildable from
+their commits and are described below.
+
+## Revision 6: targets by grade and measured results
+
+Figures are the sign-off's on run 70's layout, which the release run rebuilt byte for byte (whole runs of
+both grades on both workloads, `runs/20-revision-6.rst`). Checks of the layout alone (hold at the fast
+corner, shift, stages, fanout, DRC, LVS) hold for both grades.
+
+| target | specification | 120 MHz (`minv`) | 130 MHz (`minv130`) | run |
+|---|---|---|---|---|
+| core clock in `func` and `bist`, slow corner, 5% OCV, 0.25 ns | 8.333 / 7.692 ns; at 7.692 ns not below +0.05 ns | setup +0.697 ns (release 5.0: +0.754) | setup +0.056 ns (release 5.0: +0.113) | 70 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.108 ns (fast) | +0.108 ns (fast) | 70 |
+| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met | met | 70 |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met | met, inside 0.641 ns shorter | 70 |
+| power, sustained workload, typical corner | at most 42.5 / 46 mW | 41.94 mW (release 5.0: 40.83), spares 0.18 mW | 45.44 mW (release 5.0: 44.23) | 70 |
+| power, idle (clock running, no traffic) | at most 10 mW at both clocks | 8.55 mW (release 5.0: 7.77) | 9.26 mW (release 5.0: 8.41) | 70 |
+| stages between bank read register and packer | at least 4.17 ns, at most about 6.8 ns | every stage at least 4.17 ns | the same | `make check-stages` |
+| a lane's two stages | at most 13.6 ns (130 MHz) | 12.01 to 12.43 ns | the same | `make check-stages` |
+| registers' clock arrivals, slow corner, spare flip-flops counted | within 0.30 ns | 0.256 ns (6,878 clock pins, 196 of them spares) | the same | `make check-clocks` |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.669 to 0.849 ns | the same | `make check-clocks` |
+| spare modules' reach | every logic flip-flop within about 150 um, denser in the control units | worst 135.7 um (east region), 112.7 um in the control units against 120 | the same | `make check-spares` |
+| latency, interval, packet | 73 cycles, 22, 2,508 with no gap | 73, 22, 2,508 (20.9 us) | 73, 22, 2,508 (19.3 us) | bench `test=workload` |
+| fanout after cloning | at most 24 loads per datapath flop | 24 | the same | `make check-fanout` |
+| placed cells | about 45,000 at placement, 50,000 after the ECO | 48,009 placed, 51,343 after the ECO (2,254 spares) | the same | 70 |
+| static IR drop | 3% per rail | 0.084% (1.01 mV) | 0.092% (1.10 mV) | 70 |
+| DRC, LVS, antenna | no marker | 0 markers with the main rules, LVS passed, antenna passed; 0 markers in 31 strict antenna rules on the exercise's GDS | the same | 70, 71 |
+| density rules (kit's, after fill) | the chip's, after its fill | **unmet on the block alone**, which carries no fill (release 5.0's run 62) | the same | 62 |
+| coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 70 |
+| mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: release 5.0's five survivors, which change no port | the same | 70 |
+| faults | each caught by a test | 13 of 13 | 1 of 1 | 70 |
+| metal-only exercise | `[frozen]` and every check at both grades | frozen 9 of 9, 11 nets rerouted, no cell added, moved or resized | the same | 71 |
+
+## What is closed in revision 6
+
+`runs/20-revision-6.rst` has the work. The spare module of the plan (23 cells, five tie cells of at most eight
+pins) is inserted after the first global placement, ahead of the tie splitting and the scan enable tree,
+moved once to a cover of the flops' places after the timing-driven placement, topped up after cloning, and
+held from the repairs (`flow/spares.tcl`). Its flip-flops are clock tree sinks behind their shut gate, on
+the functional reset and `scan_en`. The sign-off's checks pass with the spares in, and the project's clock
+check times spare flip-flops with their gates opened. A spare `nand2_2` into a routed net of 77 to 323 um
+takes 0.095 to 0.218 ns at the slow corner, which sets the 150 um reach. Clock gates whose registers stand
+across the output macro row or far away get a copy among them, and the output banks' clock branch a
+repeater, which keep the register window at 0.256 ns with the spares. The flow's 0.169 ns gap to
+sign-off on release 5.0's lane 5 path was traced (extraction 0.095 ns, the layout timer's joint-input delay
+0.072 ns), and the metal-only stage keeps 0.06 ns of setup and 0.03 ns of fast hold in its own timing. The
+worst static drop of release 4.0 (0.224%) was a clock tree root buffer at the unfed end of a Metal1 rail
+beside output bank 1, which revision 5's placement moved away. The metal-only stage refuses a bad change
+list (four cases in CI), and its exercise on the release base passes `[frozen]` at both grades. The
+integration notes say how a later change is made (`doc/integration.rst`, Metal-only changes).
+
+## What is open in revision 6
+
+- Mutants: 27 of 30 and 18 of 20, release 5.0's survivors (`doc/design_review.rst`, Surviving mutants).
+- Setup at 7.692 ns fell from +0.113 to +0.056 ns (sequencer, a control unit ringed by modules); it holds the
+  +0.05 ns target, and leaves a change at 130 MHz little margin on that path.
+- The exercise's spare flip-flop joins chain 5, about 0.85 mm from its original, because both chains that
+  cover channel S already hold one flop more than the others; the base's chains are not stitched to leave
+  room for spares by region.
+- The BIST bus keeps the repair's buffers; the idle bench's `test=wake` runs stay outside the sign-off's
+  extra bench; one grid phase can never take a last beat (DR-29); as in release 5.0.
+- The size: 51,343 placed cells after the ECO, against the requirements' about 33,000 (the locked limits plan
+  66,000).
+- The density rules are unmet on the block alone, which carries no fill (release 5.0's run 62).
+- The metal-only exercise's whole sign-off (`make signoff-eco`, about 25 minutes) runs outside CI, which
+  stops at placement; CI runs the stage's four refusals (`make eco-metal-bad`) and the spare check's bad case.
+
+## Release 5.0
+
+Revision 5 added a 130 MHz speed grade: one netlist and one layout, on release 4.0's outline with the same
 pins, interface, schedule and latency in cycles, signed off at 130 MHz (7.692 ns, level `minv130`) as well
 as at 120 MHz (8.333 ns, level `minv`), so that a chip whose core clock runs 8% faster takes the same GDS. At
 130 MHz a 114-tone packet inverts in 19.3 us instead of 20.9 us. The flow builds the layout with the faster
@@ -17,11 +112,7 @@ at 130 MHz. The packer holds the exponent bias in its own register beside its ad
 registers' clock branches on the extracted wires, so that their arrivals lie within 0.23 ns at the slow
 corner (release 4.0: 0.57 ns).
 
-![routed layout of revision 5](doc/images/minv_rev5_routed.png)
-
-*The routed layout of revision 5 (run 54), drawn from the GDS by `make routed-picture`: the input banks (IB)
-face the datapath channel in the north, the output banks (OB) face channel S west of the keep-out, and the
-east region above the keep-out holds the reciprocal, packer, read port and BIST bus.*
+Its routed layout is `doc/images/minv_rev5_routed.png` (run 54).
 
 **Release 5.0 is commit fc11045.** From a clean checkout of that commit with an empty build folder, `make
 signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
@@ -33,18 +124,7 @@ off. The figures below come from run 54, whose routed database run 59 rebuilt by
 which adds records, the CI order and two checks of the GDS, gave the same four SIGNOFF PASS from a fresh clone
 with the same database (run 63).
 
-**Revision 6 is in progress on main and is not signed off.** It adds spare modules to the base layers (two
-scan flip-flops behind a clock gate, drive-2 gates, a buffer, a delay cell, antenna diodes and ties, about
-100 modules of 23 cells placed within 150 um of every logic flip-flop, 120 um in the control units) and a
-metal-only change stage, `make eco-metal`, judged by the sign-off's `[frozen]` check in
-`signoff/minv_eco.toml` and `signoff/minv130_eco.toml`. On trial layouts (runs 64 to 69,
-`runs/20-revision-6.rst`) the sign-off's logic, timing and electrical checks pass with the spares in, and
-the exercise of the stage rerouted 10 nets and passed `frozen` at both grades; the register clock window
-(0.331 ns on run 69, against 0.30) and nine flip-flops out of a module's reach (`make check-spares`) are still
-missed, so `make signoff` on main is expected to fail those two checks. Release 5.0 stays the signed-off
-release and builds from its commit.
-
-## Revision 5: targets by grade and measured results
+### Targets by grade and measured results (release 5.0)
 
 Figures are the sign-off's on run 54's layout (runs 55 to 58 judge it whole at both grades and on both
 workloads). Checks of the layout alone (hold at the fast corner, shift, stages, fanout, DRC, LVS) hold for
@@ -88,7 +168,7 @@ grades' periods, in the sign-off's two-state simulator and in the team's four-st
 is proven equal to the RTL by the sign-off's `equiv` and `rtl` checks, and the placed netlist by `make
 equivalence`.
 
-## What is closed in revision 5
+### What was closed in revision 5
 
 `runs/18-revision-5.rst` has the work: release 4.0's layout timed at 7.692 ns and its failing endpoints by
 class, the layout built at 7.692 ns, the density that paid for it in power, the packer's bias register, the
@@ -99,7 +179,7 @@ power check on the read-port bench's idle run, so release 4.0's four open goal r
 bench changes the bias, bank select and tone count between gap-free packets at both periods (design review
 DR-33), and four faults plant a register loaded from the wrong stage at that boundary.
 
-## What is open in revision 5
+### What was open in revision 5
 
 - Mutants: 27 of 30 and 18 of 20, the survivors of release 4.0 (the sign-off's bars, 26 and 14, pass). None
   of the five changes a port in any cycle; `doc/design_review.rst` (Surviving mutants) gives each one's
@@ -223,9 +303,10 @@ Release 1.0's routed layout is `doc/images/minv_routed.png` (run 11).
 `make views` writes into `build/flow/views/` the GDS, the abstract LEF (keep-out free on every layer), the
 netlist, the constraints of `func` and `bist` at each grade and of `shift` without the port drivers,
 Liberty and SPEF at the slow, typical and fast corners (one corner a session, one set for both grades), the
-clone list and the scan-chain list, with `manifest.txt` naming each file and the commit and database it came
-from. `doc/integration.rst` gives what the chip needs beyond the views, with both grades' budgets and
-revision 5's figures. None of the views is committed.
+clone list, the scan-chain list and the spare list (every spare cell with its place and module), with
+`manifest.txt` naming each file and the commit and database it came from. `doc/integration.rst` gives what
+the chip needs beyond the views, with both grades' budgets, and how a metal-only change is made against
+release 6.0's base (Metal-only changes). None of the views is committed.
 
 ## Layout of the repository
 
@@ -238,9 +319,10 @@ revision 5's figures. None of the views is committed.
 | `tb/` | self-checking top-level testbench |
 | `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the idle bench (`tests/idle`), the scan and four-state benches, and the faults that the sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
-| `flow/` | layout scripts, one per stage, and their settings |
+| `flow/` | layout scripts, one per stage, the spare modules and the metal-only stage, and their settings |
+| `eco/` | change lists of the metal-only stage |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
-| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
+| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the metal-only exercise's configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
@@ -254,6 +336,9 @@ names.
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
     make signoff           # all of it, the sign-off command at both grades on both workloads, and the project's own checks
     make views             # hand-off views with their manifest
+    make eco-metal         # the metal-only change of eco/exercise.changes on the routed base
+    make signoff-eco       # that change judged whole at both grades against the base ([frozen])
+    make check-spares      # the spare modules' reach, contents, ties and places
     make model-boundary    # every port of the timing models against the routed block less the uncertainty
     make antenna-strict    # the kit's antenna rules on the GDS, each layer with only the diffusion joined up to it
     make scan-enable-slack SIGNOFF_OUT=build/signoff/minv   # scan_en's worst slack in shift
