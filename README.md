@@ -33,8 +33,9 @@ routed database (`9_eco.odb`, sha256 0a909270...) is the base of every later met
 for byte run 70's, whose figures are below. The metal-only stage's exercise on that base (run 71) passes
 `[frozen]` and the logic, timing, electrical, antenna and clock checks at both grades; on the release
 build the sign-off judged it whole at both grades, SIGNOFF PASS for `minv130_eco` and `minv_eco` (31 passed
-each, 11 nets rerouted, no cell added, moved or resized; run 73). `make signoff-eco` repeats that. Release 5.0 (commit fc11045) and the releases before it stay buildable from
-their commits and are described below.
+each, 11 nets rerouted, no cell added, moved or resized; run 73), and `make signoff-eco` repeats that from
+main, which holds their recorded figures. Release 5.0 (commit fc11045) and the releases before it stay
+buildable from their commits and are described below.
 
 ## Revision 6: targets by grade and measured results
 
@@ -59,7 +60,7 @@ corner, shift, stages, fanout, DRC, LVS) hold for both grades.
 | fanout after cloning | at most 24 loads per datapath flop | 24 | the same | `make check-fanout` |
 | placed cells | about 45,000 at placement, 50,000 after the ECO | 48,009 placed, 51,343 after the ECO (2,254 spares) | the same | 70 |
 | static IR drop | 3% per rail | 0.084% (1.01 mV) | 0.092% (1.10 mV) | 70 |
-| DRC, LVS, antenna | no marker | 0 markers with the main rules, LVS passed, antenna passed; 0 markers in 31 strict antenna rules on the exercise's GDS | the same | 70, 71 |
+| DRC, LVS, antenna | no marker | 0 markers with the main and the extra rules (862, `signoff/minv_drc_extra.toml`), LVS passed, antenna passed; 0 markers in 31 strict antenna rules (`make antenna-strict`) on the base's GDS and on the exercise's | the same | 70, 71 |
 | density rules (kit's, after fill) | the chip's, after its fill | **unmet on the block alone**, which carries no fill (release 5.0's run 62) | the same | 62 |
 | coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 70 |
 | mutants | 28 of 30 and 20 of 20 or better (bar: 26 of 30, 14 of 20) | **27 of 30 and 18 of 20, missed**: release 5.0's five survivors, which change no port | the same | 70 |
