@@ -90,6 +90,9 @@ integration notes say how a later change is made (`doc/integration.rst`, Metal-o
 - Mutants: 27 of 30 and 18 of 20, release 5.0's survivors (`doc/design_review.rst`, Surviving mutants).
 - Setup at 7.692 ns fell from +0.113 to +0.056 ns (sequencer, a control unit ringed by modules); it holds the
   +0.05 ns target, and leaves a change at 130 MHz little margin on that path.
+- 98 modules (2,254 cells, 4.4% of the placed cells) where the plan expected 50 to 70 (1,000 to 1,400): a
+  cover at 150 um, 120 um in the control units, of logic spread over three regions needs that many, and the
+  reach is what `make check-spares` holds.
 - The exercise's spare flip-flop joins chain 5, about 0.85 mm from its original, because both chains that
   cover channel S already hold one flop more than the others; the base's chains are not stitched to leave
   room for spares by region.
