@@ -42,6 +42,9 @@ COLOURS = {
     "topmetal1": (0xe0, 0xa8, 0x10),
     "keepout": (0xc0, 0x39, 0x2b),
     "spares": (0x00, 0xc4, 0xdc),
+    "used": (0xff, 0x1e, 0xc8),
+    "changed": (0xe6, 0x00, 0x00),
+    "halo": (0xff, 0xff, 0xff),
     "outline": (0x20, 0x20, 0x20),
     "text": (0x20, 0x20, 0x20),
     "sram_text": (0xff, 0xff, 0xff),
@@ -53,6 +56,13 @@ LEGEND = [
     [("cells", "standard cells"), ("filler", "filler"), ("sram", "SRAM"), ("keepout", "PLL keep-out"),
      ("spares", "SPARE MODULES")],
 ]
+
+# the change's marks are sized for the eye, not to scale
+USED_MARGIN = 12.0
+CHANGED_WIDTH = 3
+HALO_WIDTH = 1
+
+CHANGE_LEGEND = [("used", "SPARES USED (cell box + %g um each side)" % USED_MARGIN), ("changed", "CHANGED NETS")]
 
 
 class Canvas:
@@ -153,6 +163,131 @@ def spare_cells(def_path):
     return modules
 
 
+def read_change(path):
+    """Spare cells that a change list uses and the nets that it wires, in the order given."""
+    used = []
+    nets = []
+    patterns = (
+        (re.compile(r"^use\s+(\S+)\s+as\s+\S.*$"), used),
+        (re.compile(r"^net\s+(\S+)$"), nets),
+        (re.compile(r"^move\s+\S+/\S+\s+from\s+\S+\s+to\s+(\S+)$"), nets),
+    )
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        for pattern, names in patterns:
+            match = pattern.match(line)
+            if match:
+                if match.group(1) != "-" and match.group(1) not in names:
+                    names.append(match.group(1))
+                break
+        else:
+            raise SystemExit("picture: line %d of %s is not a use, net or move line: %s" % (number, path, line))
+    if not used and not nets:
+        raise SystemExit("picture: %s names no spare and no net" % path)
+    return used, nets
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def placed_cells(def_path, names):
+    """Master, DEF location in um and orientation of the named instances."""
+    cells = {}
+    units = 1000.0
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("END COMPONENTS"):
+                break
+            match = pattern.match(line)
+            if match and unescape(match.group(1)) in names:
+                name, master, x, y, orientation = match.groups()
+                cells[unescape(name)] = (master, int(x) / units, int(y) / units, orientation)
+    missing = [name for name in names if name not in cells]
+    if missing:
+        raise SystemExit("picture: spare %s of the change is not placed in %s" % (", ".join(missing), def_path))
+    return [cells[name] for name in names]
+
+
+def net_routes(def_path, names):
+    """Wire segments and via locations in um of the named nets, from the DEF's regular wiring."""
+    wanted = set(names)
+    statements = {}
+    units = 1000.0
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS "):
+                break
+        current = None
+        for line in handle:
+            if line.startswith("END NETS"):
+                break
+            fields = line.split()
+            if fields and fields[0] == "-":
+                name = unescape(fields[1])
+                current = statements.setdefault(name, []) if name in wanted else None
+            if current is not None:
+                current.extend(fields)
+
+    routes = {}
+    for name in names:
+        if name not in statements:
+            raise SystemExit("picture: net %s of the change is not in %s" % (name, def_path))
+        tokens = statements[name]
+        wires = []
+        vias = []
+        routing = False
+        point = None
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            index += 1
+            if token == "+":
+                routing = tokens[index] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+                index += 2 if routing else 1
+                point = None
+            elif not routing or token == ";":
+                continue
+            elif token == "NEW":
+                index += 1
+                point = None
+            elif token == "TAPER":
+                continue
+            elif token in ("TAPERRULE", "STYLE", "MASK"):
+                index += 1
+            elif token == "RECT":
+                index += 6
+            elif token in ("(", "VIRTUAL"):
+                virtual = token == "VIRTUAL"
+                if virtual:
+                    index += 1
+                end = tokens.index(")", index)
+                values = tokens[index:end]
+                index = end + 1
+                if len(values) not in (2, 3) or (point is None and "*" in values[:2]):
+                    raise SystemExit("picture: cannot read the point ( %s ) of net %s" % (" ".join(values), name))
+                x = point[0] if values[0] == "*" else int(values[0]) / units
+                y = point[1] if values[1] == "*" else int(values[1]) / units
+                if point is not None and not virtual and (x, y) != point:
+                    wires.append((point, (x, y)))
+                point = (x, y)
+            else:
+                if point is None:
+                    raise SystemExit("picture: via %s of net %s has no location" % (token, name))
+                vias.append(point)
+        if not wires:
+            raise SystemExit("picture: net %s of the change has no routed segment in %s" % (name, def_path))
+        routes[name] = (wires, vias)
+    return routes
+
+
 def find_layer(layout, number):
     index = layout.find_layer(*number)
     if index is None:
@@ -207,26 +342,55 @@ def collect(layout, top, labels):
     return regions, names
 
 
+def cell_box(layout, sizes, master, x, y, orientation):
+    """The abutment box of a cell placed at a DEF location, or None for a master missing from the GDS."""
+    if master not in sizes:
+        cell = layout.cell(master)
+        if cell is None:
+            return None
+        extent = cell.dbbox(find_layer(layout, BOUNDARY))
+        sizes[master] = cell.dbbox() if extent.empty() else extent
+    width, height = sizes[master].width(), sizes[master].height()
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return db.DBox(x, y, x + width, y + height)
+
+
 def module_boxes(layout, modules):
     """A box around the cells of each spare module, from the cells' abutment boxes."""
-    boundary = find_layer(layout, BOUNDARY)
     sizes = {}
     boxes = []
     for number, cells in sorted(modules.items()):
         box = db.DBox()
         for master, x, y, orientation in cells:
-            if master not in sizes:
-                cell = layout.cell(master)
-                if cell is None:
-                    raise SystemExit("picture: spare module %d has a %s, which is not in the GDS" % (number, master))
-                extent = cell.dbbox(boundary)
-                sizes[master] = cell.dbbox() if extent.empty() else extent
-            width, height = sizes[master].width(), sizes[master].height()
-            if orientation in ("E", "W", "FE", "FW"):
-                width, height = height, width
-            box += db.DBox(x, y, x + width, y + height)
+            extent = cell_box(layout, sizes, master, x, y, orientation)
+            if extent is None:
+                raise SystemExit("picture: spare module %d has a %s, which is not in the GDS" % (number, master))
+            box += extent
         boxes.append(box.to_itype(layout.dbu))
     return boxes
+
+
+def change_marks(layout, def_path, change_path):
+    """Boxes of the used spares and paths of the changed nets, in database units, with each net's length."""
+    used, nets = read_change(change_path)
+    sizes = {}
+    boxes = []
+    for name, (master, x, y, orientation) in zip(used, placed_cells(def_path, used)):
+        box = cell_box(layout, sizes, master, x, y, orientation)
+        if box is None:
+            raise SystemExit("picture: spare %s is a %s, which is not in the GDS" % (name, master))
+        boxes.append(box.to_itype(layout.dbu))
+
+    wires = []
+    vias = []
+    lengths = {}
+    for name, (segments, points) in net_routes(def_path, nets).items():
+        lengths[name] = sum(((end[0] - start[0]) ** 2 + (end[1] - start[1]) ** 2) ** 0.5 for start, end in segments)
+        for start, end in segments:
+            wires.append((db.DPoint(*start).to_itype(layout.dbu), db.DPoint(*end).to_itype(layout.dbu)))
+        vias += [db.DPoint(*point).to_itype(layout.dbu) for point in points]
+    return {"used": used, "boxes": boxes, "wires": wires, "vias": vias, "lengths": lengths}
 
 
 def text(canvas, string, height, x, y, align="left"):
@@ -251,11 +415,16 @@ def hatch(box, spacing, width):
     return lines & db.Region(box)
 
 
-def render(regions, names, spares, die, keepout, width, dbu):
+def line(start, end, width):
+    return db.Path([start, end], width, width // 2, width // 2).polygon()
+
+
+def render(regions, names, spares, die, keepout, width, dbu, change=None):
     # labels and legend keep their share of the picture at every width
     size = width / 1000.0
     margin = 14 * size
-    legend_height = 70 * size
+    legend = LEGEND + ([CHANGE_LEGEND] if change else [])
+    legend_height = (22 + 24 * len(legend)) * size
     scale = die.width() / (width - 2 * margin)
     window = db.DBox(die.left - margin * scale, die.bottom - (margin + legend_height) * scale,
                      die.right + margin * scale, die.top + margin * scale)
@@ -301,10 +470,26 @@ def render(regions, names, spares, die, keepout, width, dbu):
     canvas.paint(db.Region(label.bbox().enlarged(canvas.units(6), canvas.units(5))), (0xff, 0xff, 0xff))
     canvas.paint(label, COLOURS["keepout"])
 
+    # marks of the change
+    if change:
+        wire = canvas.units(CHANGED_WIDTH)
+        halo = wire + 2 * canvas.units(HALO_WIDTH)
+        paths = {}
+        for stroke in (halo, wire):
+            paths[stroke] = db.Region([line(start, end, stroke) for start, end in change["wires"]])
+            paths[stroke] += db.Region([db.Box(point, point).enlarged(stroke // 2) for point in change["vias"]])
+        canvas.paint(paths[halo].merged(), COLOURS["halo"])
+        # the used spares go over the halo of their own wiring, which would hide them
+        grow = int(round(USED_MARGIN / dbu))
+        used = db.Region([box.enlarged(grow, grow) for box in change["boxes"]]).merged()
+        canvas.paint(used, COLOURS["used"])
+        canvas.paint(used - used.sized(-canvas.units(1)), COLOURS["outline"])
+        canvas.paint(paths[wire].merged(), COLOURS["changed"])
+
     # legend and scale bar
     legend_text = db.Region()
     swatch = canvas.units(15)
-    for row, items in enumerate(LEGEND):
+    for row, items in enumerate(legend):
         y = die_box.bottom - canvas.units(22 + 24 * row)
         x = die_box.left
         for key, name in items:
@@ -316,6 +501,15 @@ def render(regions, names, spares, die, keepout, width, dbu):
             elif key == "keepout":
                 canvas.paint(hatch(box, canvas.units(5), canvas.units(1.2)), COLOURS[key])
                 canvas.paint(frame(box, canvas.units(1.5)), COLOURS[key])
+            elif key == "used":
+                canvas.paint(db.Region(box), COLOURS[key])
+                canvas.paint(frame(box, canvas.units(1)), COLOURS["outline"])
+            elif key == "changed":
+                wire = canvas.units(CHANGED_WIDTH)
+                halo = wire + 2 * canvas.units(HALO_WIDTH)
+                start, end = db.Point(box.left, y), db.Point(box.right, y)
+                for stroke, colour in ((halo, COLOURS["halo"]), (wire, COLOURS[key])):
+                    canvas.paint(db.Region(db.Path([start, end], stroke).polygon()), colour)
             else:
                 canvas.paint(db.Region(box), COLOURS[key])
                 if key == "sram":
@@ -344,7 +538,10 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--large", help="a second, larger picture")
     parser.add_argument("--large-width", type=int, default=2400)
+    parser.add_argument("--change", help="a change list, whose used spares and new wiring are marked")
     args = parser.parse_args()
+    if args.change and not args.def_path:
+        parser.error("--change needs --def for the spares' places and the nets' routes")
     start = time.time()
 
     layout = db.Layout()
@@ -359,6 +556,7 @@ def main():
         return 1
     regions, names = collect(layout, top, labels)
     spares = module_boxes(layout, spare_cells(args.def_path)) if args.def_path else []
+    change = change_marks(layout, args.def_path, args.change) if args.change else None
 
     # the keep-out must stay empty, or the picture would hide a fault under its hatch
     keepout_region = db.Region(keepout.to_itype(layout.dbu))
@@ -372,11 +570,16 @@ def main():
     outputs = [(args.out, args.width)] + ([(args.large, args.large_width)] if args.large else [])
     for path, width in outputs:
         os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
-        canvas = render(regions, names, spares, die, keepout, width, layout.dbu)
+        canvas = render(regions, names, spares, die, keepout, width, layout.dbu, change)
         canvas.write(path)
         print("picture: %s, %d x %d px, %.2f um per px, %d kB" %
               (path, canvas.width, canvas.height, canvas.scale, os.path.getsize(path) // 1024))
     print("picture: %d spare modules marked" % len(spares))
+    if change:
+        for name, length in change["lengths"].items():
+            print("picture: changed net %s, %.1f um routed" % (name, length))
+        print("picture: %d used spares and %d changed nets marked, %.1f um routed in all" %
+              (len(change["used"]), len(change["lengths"]), sum(change["lengths"].values())))
     print("picture: %.1f s" % (time.time() - start))
     return 0
 
