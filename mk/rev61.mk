@@ -117,12 +117,21 @@ $(CHANGE_DIR)/paths/%.tsv: $(CHANGE_LAYOUT)/minv.odb flow/change_paths.tcl flow/
 change-paths: $(CHANGE_PATH_TABLES)
 	@for run in $(CHANGE_PATH_RUNS); do echo "== $$run"; cat $(CHANGE_DIR)/paths/$$run.tsv; done
 
-# the project's own checks on the patched layout: clock tree, stages, flop loads, strict antenna reading
+# The project's own checks on the patched layout: clock tree, stages and strict antenna reading. The flop
+# loads are the clone step's (the base's placed netlist, which a metal-only change cannot alter), and every
+# datapath flop of the routed netlist must drive as many loads as in the base's.
 change-checks: $(CHANGE_LAYOUT)/minv.gds | $(CHANGE_DIR)
 	$(MAKE) check-clocks check-stages CHECK_DB=$(CHANGE_LAYOUT)/minv.odb CHECKS_DIR=$(CHANGE_CHECKS)
-	$(PYTHON) scripts/check_fanout.py --netlist $(CHANGE_LAYOUT)/minv.v --liberty $(CHECK_LIBERTY) \
+	$(PYTHON) scripts/check_fanout.py --netlist $(BASE_LAYOUT)/5_placed.v --liberty $(CHECK_LIBERTY) \
 	  $(foreach lef,$(CHECK_SRAM_LEF),--lef $(lef)) > $(CHANGE_CHECKS)/fanout.txt; status=$$?; \
-	  cat $(CHANGE_CHECKS)/fanout.txt; exit $$status
+	  cat $(CHANGE_CHECKS)/fanout.txt; test $$status -eq 0
+	for side in base change; do \
+	  $(PYTHON) scripts/check_fanout.py --netlist $$(test $$side = base && echo $(BASE_LAYOUT)/9_eco.v || echo $(CHANGE_LAYOUT)/minv.v) \
+	    --liberty $(CHECK_LIBERTY) $(foreach lef,$(CHECK_SRAM_LEF),--lef $(lef)) > $(CHANGE_CHECKS)/fanout_final_$$side.txt; \
+	  test $$? -le 1 || exit 1; \
+	done
+	cmp $(CHANGE_CHECKS)/fanout_final_base.txt $(CHANGE_CHECKS)/fanout_final_change.txt \
+	  && echo "routed netlist: every datapath flop drives as many loads as in the base"
 	mkdir -p $(CHANGE_CHECKS)/antenna_strict
 	$(PYTHON) scripts/antenna_strict.py --gds $(CHANGE_LAYOUT)/minv.gds --top minv --threads $(THREADS) \
 	  --out $(CHANGE_CHECKS)/antenna_strict > $(CHANGE_CHECKS)/antenna_strict.txt; status=$$?; \

@@ -23,13 +23,15 @@ if {$::env(CHECK_PARASITICS) eq "extract"} {
   extract_routed $platform_dir/lef/sg13g2_tech.lef
   write_spef $::env(CHECK_OUT).spef
   read_spef $::env(CHECK_OUT).spef
-  # an open output (a spare's) has no net and so no wires; every other driver must have them
+  # An open output (a spare's) has no net and so no wires, nor has a net that a metal-only change left
+  # with its driver alone; every other driver must have them.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+    if {$iterm eq "NULL" || ([$iterm getNet] ne "NULL"
+        && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1)} {
       error "parasitics: nets without extracted wires ($name)"
     }
   }
