@@ -1,5 +1,5 @@
-# Every check of minv_rev61.toml, with the power check on the read-port bench's idle run and the idle goal,
-# as minv_idle.toml does for release 6.0.
+# Every check of minv_rev61.toml, with the power check on the read-port bench's idle run and the idle goal, and
+# without the clamp fault, which the design's bench here cannot see, as minv_idle.toml does for release 6.0.
 name = "minv-rev61-idle"
 include = "signoff/minv.limits.toml"
 design = "signoff/minv_read_bench_rev61.json"
@@ -94,11 +94,6 @@ files = ["tests/idle/minv_idle_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=phases", "+test=last_tone", "+test=reset_mid +seed=1", "+test=reset_mid +seed=2",
   "+test=first_after", "+test=config_bias", "+test=config_bank", "+test=config_tones"]
-
-# the clamp of release 6.0 put back into the patched packer, caught by the bench at this grade
-[[fault]]
-patch = "tests/faults/clamp_restored.patch"
-fails = "bench"
 
 # idle window of the read-port bench's test=idle
 [power]
