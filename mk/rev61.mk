@@ -22,7 +22,7 @@ CHANGE_CONFIGS := minv_rev61 minv130_rev61 minv_rev61_idle minv130_rev61_idle
   change-signoff change-patches-bad
 
 # the copy: the frozen RTL, model and bench with every patch applied exactly, or nothing
-$(eval $(call content_stamp,$(CHANGE_DIR)/sources.sha256,$(RTL_FILES) $(wildcard model/*.py sched/* tests/cases/*.hex) \
+$(eval $(call content_stamp,$(CHANGE_DIR)/sources.sha256,$(RTL_FILES) $(wildcard model/*.py sched/*.py sched/*.txt tests/cases/*.hex) \
   tb/minv_tb.sv $(CHANGE_PATCHES)))
 $(CHANGE_SOURCES)/applied: $(CHANGE_DIR)/sources.sha256
 	rm -rf $(CHANGE_SOURCES) && mkdir -p $(CHANGE_SOURCES)
@@ -211,3 +211,8 @@ views: change-views
 change-picture: $(CHANGE_LAYOUT)/minv.gds scripts/routed_picture.py
 	$(PYTHON) scripts/routed_picture.py --gds $(CHANGE_LAYOUT)/minv.gds --floorplan $(BASE_LAYOUT)/floorplan.txt \
 	  --def $(CHANGE_LAYOUT)/minv.def --change $(CHANGE_LIST) --out $(CHANGE_DIR)/pictures/minv_rev61_routed.png
+
+# the kit's extra DRC rules on the patched GDS, in a configuration of their own (about half an hour)
+.PHONY: change-drc-extra
+change-drc-extra: $(CHANGE_LAYOUT)/minv.gds
+	signoff run signoff/minv_rev61_drc_extra.toml --only drc --out build/signoff/minv_rev61_drc_extra
