@@ -424,6 +424,38 @@ the end.
      - ``make check-clocks`` counting the 196 spare flip-flops with their gates opened (run 70: window
        0.256 ns); the exercise's copy of the packer's ``singular`` with fast hold met without a delay cell
        (run 71: +1.054 ns at its data input, +0.480 ns at its scan input) and stitched into chain 5
+   * - DR-39
+     - The singular flag's data in the base is ``pzero`` alone, so its slack says nothing of a patch that
+       also reads the exponent adder at the foot of channel N, about 2.3 mm by way of the corridor from the
+       flag in channel S, and setup at 7.692 ns could fall below +0.05 ns.
+     - high
+     - The patch's budget is the base's slack at the exponent register's data, measured in the flow and at
+       sign-off at both grades before the change list was written (slow corner at 7.692 ns: +0.66 to
+       +2.72 ns in the flow, +0.70 to +2.78 ns at sign-off), less the added gates and long nets. The term is
+       built from the clamp's own saturation selects with one gate after the adder, and the flag's long net
+       is driven by two spare ``buf_4`` in place of the base's ``inv_2`` repeaters, so the combinational
+       patch was kept and no spare flip-flop is used.
+     - The slack table of the changed endpoints before and after the change at both grades
+       (``runs/21-revision-6.1.rst``); SIGNOFF PASS for the change's configurations at both grades
+   * - DR-40
+     - Changing the packer in ``rtl/`` moves the layout off release 6.0's digest, so the change list's base
+       names resolve to nothing or to other nets and the release judges an all-layer layout.
+     - high
+     - The RTL, flow, model and bench stay as at release 6.0. The change of the packer, the model and the
+       bench is carried as patches in ``eco/`` that make applies to a copy, the base is rebuilt from commit
+       25ae91f in a worktree, and its two digests are checked before the change list is read.
+     - ``make base`` (digests of ``9_eco.odb`` and ``final.def``) and ``make change-patches-bad`` (a stale
+       patch stops the copy); a clean ``make signoff`` at release 6.1 that signs off the base and the change
+   * - DR-41
+     - One packet has one bias, and the inputs' exponents span too little for a tone below -128 and a tone
+       above 127 in one packet, so a case with both directions would be dropped or weakened.
+     - medium
+     - The patched bench's ``test=range`` runs five back-to-back packets with biases 127 and -128 in turn,
+       each with tones of ``Eo + bias`` at 127, 128, -128 or -129 beside tones in range, a zero product
+       under each bias, and a first tone after each change of bias whose range flips; it fails if any of
+       these is not reached.
+     - ``test=range`` at both grades' periods on the patched RTL (passes) and on the base's RTL (fails on
+       exactly the tones out of range); the clamp fault caught at each grade
 
 Surviving mutants
 -----------------
@@ -431,6 +463,9 @@ Surviving mutants
 On revision 5's RTL the sign-off's mutants check leaves the same five survivors as on release 4.0's: 27 of
 30 and 18 of 20 caught, against a target of 28 and 20. None of the five changes a port in any
 cycle, so no test at the ports can catch it, and each stays listed.
+On revision 6.1's patched RTL with the patched bench the check leaves the same five (27 of 30 and 18 of
+20, run 77, both grades); the one mutant drawn in the packer's changed lines, ``zero_tone`` inverted, is
+caught by ``test=range``.
 
 .. list-table::
    :header-rows: 1

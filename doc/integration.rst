@@ -7,10 +7,14 @@ place, connect, time and test it. Port behaviour is in ``interface.rst``.
 Views
 -----
 
-``make views`` writes every view from the signed-off database into ``build/flow/views/``, with
-``manifest.txt``, which gives each file's view, corner, mode and hash, the commit and the database that it
-came from. Release 6.0's views come from commit 25ae91f and the routed database ``9_eco.odb`` of sha256
-0a909270 (run 72); release 5.0's came from commit fc11045 and ad894b07 (run 59). ``make check-lef`` holds the abstract to the rules of this document.
+``make views`` writes every view of the released layout, release 6.1's patched database, into
+``build/rev61/views/``, with ``manifest.txt``, which gives each file's view, corner, mode and hash, the
+commit, the base's digests, the change list and the database that it came from (``make views-flow`` writes
+those of the tree's own flow build into ``build/flow/views/``). Release 6.1's views come from commit
+b5941f0 and the patched database ``minv.odb`` of sha256
+80bbbadb22f25e45d6fe96849b1b26904bd5d01cd4a79be061ce726e949aace6 (run 79); release 6.0's came from
+commit 25ae91f and ``9_eco.odb`` of 0a909270 (run 72), release 5.0's from fc11045 and ad894b07 (run 59).
+``make check-lef`` holds the abstract to the rules of this document.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +49,7 @@ came from. Release 6.0's views come from commit 25ae91f and the routed database 
      - every flop copied by the clone step, with its copies
    * - spare list
      - ``spare_cells.txt``
-     - every spare cell: instance, cell, lower left place in um, module (below, Metal-only changes)
+     - every spare cell: instance, cell, lower left place in um, module, and ``used`` or ``free`` (below, Metal-only changes)
 
 One set of timing models serves both grades, since its arcs and checks do not depend on the period. The timing models carry no clock uncertainty at any port. Each setup and hold check is what the input needs
 at the block's pin, with the block's 5% derates, and each clock-to-output arc is a nominal arrival, which
@@ -99,9 +103,12 @@ VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belong
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
 so the chip joins the supply pins from its straps through TopVia2.
 
-Power in the sustained workload at the typical corner is 40.8 mW at 120 MHz and 44.2 mW at 130 MHz, 5.2
-and 5.6 mW of it in the SRAMs, and 7.8 and 8.4 mW idle, with the clock running and no traffic after a packet
-(runs 55 to 58). The idle figure sets the block's
+Power in the sustained workload at the typical corner is 41.9 mW at 120 MHz and 45.4 mW at 130 MHz, 5.2
+and 5.6 mW of it in the SRAMs, and 8.55 and 9.27 mW idle, with the clock running and no traffic after a
+packet (release 6.1, run 77; release 6.0 measured 41.94, 45.44, 8.55 and 9.26 mW, run 70, and release 5.0
+40.8, 44.2, 7.8 and 8.4 mW). The spare modules draw 0.18 and 0.19 mW of it, the clock pins of their shut
+gates; the five spares that revision 6.1 uses draw under 0.1 uW, since the out-of-range term changes only
+with the tone's exponent. The idle figure sets the block's
 average power in service, since it inverts one channel estimate a packet and waits for the rest. The
 datapath loads a register only while a tone is in flight, from the cycle before the tone's bank read to
 its last stage, 89 cycles: the lanes sit behind one clock gate a lane, every gate that the schedule opens
@@ -117,11 +124,12 @@ BIST, and holds its read register otherwise, so an equalizer that reads each wor
 address costs about two reads an interval. One that gives a new address in every cycle makes every bank
 read in every cycle, and the block then draws 61.1 mW at 120 MHz.
 
-The sign-off figure of 0.091% (1.09 mV at 120 MHz, run 56; 0.098% and 1.18 mV at 130 MHz, run 55) feeds each
-rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
+The sign-off figure of 0.084% (1.01 mV at 120 MHz; 0.092% and 1.10 mV at 130 MHz; release 6.1, run 77, as
+release 6.0's run 70) feeds each rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
 that straps every pin densely. A coarser chip grid feeds each pin only where a strap crosses it. ``make
 ir-feed`` runs the sign-off's drop analysis at 120 MHz with horizontal TopMetal2 straps at three pitches,
-and with the pins fed at their north and south ends alone, on the layout of run 54:
+and with the pins fed at their north and south ends alone, on the layout of run 54 (release 5.0, whose
+sign-off figure was 0.091%):
 
 .. list-table:: Static drop inside the block, worst of VDD and VSS
    :header-rows: 1
@@ -300,6 +308,21 @@ The base of later changes is release 6.0's routed database, which ``make`` rebui
 commit 25ae91f: ``9_eco.odb`` of sha256 0a90927010c933040733fcc7086993732436672e3d8b43f9f8f509f7081e9e3b and
 ``final.def`` of e6bf067c528f996ccd9030ef07c2548e186cfeb8e36003db425f61da64ea07dc (``runs/20-revision-6.rst``, Release 6.0). A change list names that
 base's nets, so a later change checks the digest before its list is written.
+
+Revision 6.1 is the worked example (``runs/21-revision-6.1.rst``). The change of the packer, the model and
+the bench is carried as patches in ``eco/``, which ``make change-sources`` applies to a copy of the frozen
+sources under ``build/rev61/src`` and stops if one does not apply exactly; the copy gives the reference
+netlist (``make change-synth``), which the change's configurations take as ``files.synth`` with the copy's
+RTL for ``rtl``. ``make base`` builds release 6.0 from its commit in a worktree (``build/release-6.0``, which
+needs a clone with history) and checks both digests above before the change list is read. The change list
+``eco/singular_out_of_range.changes`` reads nets of the base's clamp (``_04140_``, ``_04142_``), uses an
+inverter and two NAND2 of module m35 beside it to form the singular flag's data, and carries that 2.3 mm to
+channel S on the ``buf_4`` of m35 and of m23 in the corridor, where it takes the flag's and bit 7's inputs
+from ``net14012``. ``make change-layout`` makes it, and ``signoff/minv_rev61.toml``,
+``signoff/minv130_rev61.toml`` and their idle variants sign it off against the base's DEF. The change leaves
+96 of the 98 spare modules whole; m35 has used its inverter 1, both NAND2 and its ``buf_4``, and m23 its ``buf_4``,
+and every spare flip-flop is still free. Two base repeaters of ``pzero`` (``rebuffer4258``,
+``rebuffer14460``) are left driving nets with one load and none.
 
 System rules
 ------------

@@ -273,7 +273,7 @@ Each tone gives two 128-bit words, each value as a 15-bit two's-complement manti
      - content
    * - 0
      - 127:120
-     - exponent field, two's complement: the group exponent plus the packet's bias, limited to -128 to 127
+     - exponent field, two's complement: the group exponent plus the packet's bias; zero for a singular tone
    * - 0
      - 119:0
      - mantissa of v7 (bits 119:105) down to v0 (bits 14:0)
@@ -287,9 +287,13 @@ Each tone gives two 128-bit words, each value as a 15-bit two's-complement manti
      - 119:0
      - mantissa of v15 (bits 119:105) down to v8 (bits 14:0)
 
-Value i of the inverse is ``mantissa_i * 2^(exponent field - bias)``. A singular tone has zero mantissas, a
-zero exponent field and the singular flag set. The value order is that of the inputs (specification,
-Input values).
+Value i of the inverse is ``mantissa_i * 2^(exponent field - bias)`` for every tone whose singular flag is
+clear. A tone is singular when its determinant product is zero, or when its group exponent plus the bias
+lies outside -128 to 127, so that its field could not hold it. A singular tone has zero mantissas, a zero
+exponent field and the singular flag set. Release 6.0 and earlier write a tone out of range with its
+mantissas and the field limited to -128 or 127, for which the value rule does not hold, and with the
+singular flag clear; release 6.1 writes it as singular. The value order is that of the inputs
+(specification, Input values).
 
 Addresses
 ~~~~~~~~~
@@ -337,7 +341,8 @@ Status
      - high for one cycle, in cycle ``LATENCY + 2`` of each tone (two cycles after its second word is written)
    * - ``status_singular``
      - high with ``status_tone_done`` when the tone is singular, which is when its word 1 has the singular flag
-       set, also for a tone of a malformed packet
+       set: a zero determinant product, also for a tone of a malformed packet, or from release 6.1 an exponent
+       out of range (Output words)
    * - ``status_packet_done``
      - high with ``status_tone_done`` of a packet's last tone
    * - ``status_error``

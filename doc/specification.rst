@@ -258,7 +258,11 @@ Results and packing
 Each result is ``o_i = N_i * rs`` under ``R_i = EN + Er``. The packer
 renormalizes the sixteen results as one group to 15 bits: ``E' = max_i(R_i + bl(o_i)) - 14`` and
 ``mant_i = sat15(rne(o_i * 2^(R_i - E')))``, and undoes the input scaling with ``Eo = E' + k``. The output
-exponent is ``sat8(Eo + bias)``, with the packet's signed 8-bit bias. A singular tone has zero mantissas, a zero exponent and the singular bit set. The output
+exponent field is ``Eo + bias``, with the packet's signed 8-bit bias. A tone is singular when its
+determinant product is zero or when ``Eo + bias`` lies outside -128 to 127, and a singular tone has zero
+mantissas, a zero exponent field and the singular bit set, so that every tone that is not singular obeys
+the value rule of the output words. Release 6.0 and earlier clamp the field to ``sat8(Eo + bias)`` and keep
+the mantissas of a tone out of range; from release 6.1 such a tone is written as singular. The output
 words are given in ``interface.rst``.
 
 Schedule

@@ -822,3 +822,69 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 883,490
      - ``20-revision-6.rst``
+   * - 74
+     - 6
+     - revision 6.1, first change list on release 6.0's rebuilt base (and2 into the clamp's select, a spare ``inv_2`` into the base's ``pzero`` repeater); flow timing only
+     - as run 70
+     - -0.609 at 7.692 ns (flow, ``exponent_q[7]``)
+     - -
+     - -
+     - as run 70
+     - 0
+     - as run 70
+     - ``21-revision-6.1.rst``
+   * - 75
+     - 6
+     - second change list (a nand2 for the singular term, two spare ``buf_4`` to channel S); ``minv130_rev61`` fails ``electrical`` on the nand's fanout of 9, 30 checks pass
+     - as run 70
+     - +0.198 at 7.692 ns (flow, change's endpoints); +0.056 (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - as run 70
+     - 0
+     - as run 70
+     - ``21-revision-6.1.rst``
+   * - 76
+     - 6
+     - third change list (two nand2 share the loads): 5 spares, 22 pins, 12 nets rerouted; SIGNOFF PASS ``minv130_rev61`` (31), frozen 9 of 9, no cell added, moved, removed or resized
+     - as run 70
+     - +0.056 at 7.692 ns (sign-off; change's endpoints +0.315)
+     - 0.00
+     - +0.108 (sign-off)
+     - as run 70
+     - 0
+     - 883,490 (sign-off)
+     - ``21-revision-6.1.rst``
+   * - 77
+     - 6
+     - run 76's layout judged whole by the change's four configurations with ``--record``: SIGNOFF PASS ``minv_rev61`` and ``minv130_rev61`` (31 each), ``minv-rev61-idle`` and ``minv130-rev61-idle`` (30 each); ``make change-checks`` passes
+     - as run 70
+     - +0.056 at 7.692 ns, +0.697 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - as run 70
+     - 0
+     - 883,490 (sign-off)
+     - ``21-revision-6.1.rst``
+   * - 78
+     - 6
+     - commit b5941f0 from a fresh clone, ``make signoff``: release 6.0's base rebuilt from 25ae91f (digests match) and signed off (four SIGNOFF PASS, own checks and bad cases as they must be), then the change (four SIGNOFF PASS, change checks); 107 min 28 s
+     - 51,343 after the ECO
+     - +0.056 at 7.692 ns, +0.697 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.108 (sign-off)
+     - as run 70
+     - 0
+     - 883,490
+     - ``21-revision-6.1.rst``
+   * - 79
+     - 6
+     - ``signoff run --release`` for ``minv130_rev61`` and ``minv_rev61`` on run 78's build; ``make views``
+     - as run 78
+     - as run 78
+     - 0.00
+     - as run 78
+     - as run 70
+     - 0
+     - 883,490
+     - ``21-revision-6.1.rst``

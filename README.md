@@ -7,7 +7,102 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 6, which makes the block ready for changes of function on the metal layers alone. The
+This is revision 6.1, which changes one rule of the packer by metal only, as a chip takes a change of
+function after tape-out. A tone whose exponent plus the packet's bias lies outside -128 to 127 is now
+written as a singular tone (zero mantissas, zero exponent field, singular flag set, `status_singular` with
+its `status_tone_done`), where release 6.0 clamps the field and keeps the mantissas, so that the value rule
+of the output words holds for every tone that is not flagged. Everything else (ports, schedule, latency,
+interval, BIST, resets, status timing and every tone in range) is release 6.0's. The change is made on
+release 6.0's routed base, which `make base` rebuilds byte for byte from commit 25ae91f in a worktree and
+checks against its digests: five spare cells of two modules and 22 moved pins on Metal2 to Metal5, no
+cell added, moved, removed or resized. Release 6.0's RTL, flow, model and bench are not edited; the change
+of the packer, the model and the bench is carried as patches in `eco/` that make applies to a copy.
+
+![routed layout of revision 6.1](doc/images/minv_rev61_routed.png)
+
+*The routed layout of revision 6.1 (run 76, judged whole in run 77), drawn from the GDS by `make change-picture`: the spare modules
+outlined, the five used spares filled and the change's seven nets drawn over the layout, from the clamp at
+the foot of channel N, east along it, down the corridor and west along channel S to the singular flag. The
+input banks (IB) face the datapath channel in the north, the output banks (OB) face channel S west of the
+keep-out.*
+
+**Release 6.1 is commit b5941f0.** From a clean checkout of that commit (a clone with history) with an
+empty build folder, `make signoff` rebuilt release 6.0's base from commit 25ae91f byte for byte (both
+digests checked), signed it off as release 6.0 was, SIGNOFF PASS for `minv`, `minv130` and both idle
+configurations with every own check passing and every bad case failing as it must, then made the change
+and gave **SIGNOFF PASS** for `minv_rev61` and `minv130_rev61` (32 passed each) and `minv-rev61-idle` and
+`minv130-rev61-idle` (31 each), with the change's own checks passing and the stale patch refused, in 107 min
+28 s; `signoff run --release` passed for `minv130_rev61` and `minv_rev61` on the same build, and `make
+views` wrote the patched layout's views (runs 78 and 79, `runs/21-revision-6.1.rst`). Only a run of that
+command that ends in SIGNOFF PASS is signed off. The patched database (`minv.odb`, sha256 80bbbadb...) is
+byte for byte run 76's, whose figures are below. Release 6.0 (commit 25ae91f) and the releases before it
+stay buildable from their commits and are described below; `make base` builds release 6.0's layout from
+this tree.
+
+## Revision 6.1: targets by grade and measured results
+
+Figures are the sign-off's on the patched layout (run 77, whole runs of the change's four configurations);
+release 6.0's figure follows where the change moved it. Checks of the layout alone hold for both grades.
+
+| target | specification | 120 MHz (`minv_rev61`) | 130 MHz (`minv130_rev61`) | run |
+|---|---|---|---|---|
+| the new rule, bit for bit against the patched model | every bench run, in range and out of range | every run passes; the patched bench fails on the base's RTL on exactly the tones out of range | the same | 77 |
+| frozen against the base's DEF | ports, pins, pin order, outline, base layers, placement, clock tree, TopVia1 and TopMetal1 | 9 of 9; 0 cells added, removed, moved or resized; 12 nets rerouted | the same | 77 |
+| core clock in `func` and `bist`, slow corner, 5% OCV, 0.25 ns | 8.333 / 7.692 ns; at 7.692 ns not below +0.05 ns | setup +0.697 ns (the base's); the change's endpoints +0.956 ns at worst | setup +0.056 ns (the base's sequencer path); the change's endpoints +0.315 ns at worst (release 6.0: +0.704) | 77 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.108 ns (fast); the change's endpoints +0.336 ns | the same | 77 |
+| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met | met | 77 |
+| power, sustained workload, typical corner | at most 42.5 / 46 mW | 41.94 mW (release 6.0: 41.94) | 45.44 mW (45.44) | 77 |
+| power, idle (clock running, no traffic) | at most 10 mW at both clocks | 8.55 mW (8.55) | 9.27 mW (9.26) | 77 |
+| static IR drop | 3% per rail | 0.084% (1.01 mV) | 0.092% (1.10 mV) | 77 |
+| registers' clock arrivals, slow corner, spare flip-flops counted | within 0.30 ns | 0.256 ns (6,878 clock pins, 196 of them spares), as release 6.0 | the same | `make change-checks` |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.669 to 0.849 ns, as release 6.0 | the same | `make change-checks` |
+| stages, a lane's two stages | at least 4.17 ns; at most 13.6 ns | every stage at least 4.17 ns; the packer's rounding stage 6.214 ns (the change's path); lane pairs 12.01 to 12.43 ns | the same | `make change-checks` |
+| fanout after cloning | at most 24 loads per datapath flop | 24 (the base's placed netlist); the routed netlist's loads equal the base's | the same | `make change-checks` |
+| latency, interval, packet | 73 cycles, 22, 2,508 with no gap | 73, 22, 2,508 | 73, 22, 2,508 | bench `test=workload` |
+| DRC, LVS, antenna | no marker | DRC 0 with the main rules, LVS passed, antenna passed; 0 markers with the extra rules too (862 rules, `make change-drc-extra`); 0 markers in 31 strict antenna rules (`make change-checks`) | the same | 77 |
+| coverage, patched RTL and bench | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 77 |
+| mutants, patched RTL and bench | no fewer than 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 (release 6.0's five survivors, none in the packer; the plan's 28 and 20 stay missed) | the same | 77 |
+| faults | as now plus the new one | the clamp put back into the patched packer, caught by the bench; release 6.0's 13 of 13 in its own sign-off | the clamp, caught; release 6.0's 1 of 1 | 77, 78 |
+
+## What is closed in revision 6.1
+
+`runs/21-revision-6.1.rst` has the work. The new rule stands in the specification (Results and packing)
+and the interface (output words, value rule, `status_singular`), each saying that release 6.0 clamps. The
+patches in `eco/` change the packer alone, at the registers that the gate-level change feeds (the singular
+flag's next state and the exponent field), the model and its tests, and the locked bench where the rule
+changed, with a new run `test=range` for the edges of the review (`Eo + bias` at 127, 128, -128 and -129, a
+zero product under biases 127 and -128, back-to-back packets changing bias both ways); `make
+change-sources` applies them to a copy and stops on one that does not apply. The copy's reference netlist
+comes from the project's synthesis. The base's slack at the changed endpoints was tabled in the flow and at
+sign-off at both grades before the change list was written, and set its structure: the out-of-range term
+from the clamp's own saturation selects, one gate after the adder, and two spare `buf_4` in place of the
+base's `inv_2` repeaters on the 2.3 mm to channel S. Three change lists were tried (runs 74 to 76); the
+third keeps every changed endpoint at +0.315 ns or more at 7.692 ns and within the cells' fanout limit. The
+clamp put back into the patched packer is caught by the bench at both grades.
+
+## What is open in revision 6.1
+
+- Mutants: 27 of 30 and 18 of 20 on the patched RTL, release 6.0's five survivors, none in the packer; the
+  one mutant drawn in the changed lines is caught by `test=range` (`doc/design_review.rst`, Surviving
+  mutants).
+- Two base repeaters of `pzero` on the route to channel S (`rebuffer4258`, `rebuffer14460`) are left driving
+  nets with one load and none, and the base's or2 `_36026_` now computes a constant high; a metal-only
+  change cannot remove them, and the next all-layer revision, which applies the patches to the sources,
+  drops them.
+- Release 6.0's 13 and 1 faults act on the frozen sources and are judged by the base's own sign-off, which
+  `make signoff` runs; the change's configurations carry the clamp fault alone.
+- The routed netlist has three lane flops at 25 loads through buffers and inverters, in the base and the
+  change alike (the routing repairs'); the clone step's netlist, which the check holds, has 24.
+- CI applies the patches, runs the patched model's tests and the patched bench with coverage and mutants at
+  both grades and the clamp fault, and refuses a stale patch and the four bad change lists; the change list
+  itself, the base's rebuild and the sign-off of both run only in `make signoff` (about two hours).
+- As in release 6.0: 98 spare modules against the plan's 50 to 70, the BIST bus's buffers, the idle bench's
+  wake runs outside the sign-off's extra bench, DR-29, the size (51,343 placed cells against the
+  requirements' about 33,000), and the density rules unmet on the block alone, which carries no fill.
+
+## Release 6.0
+
+Revision 6 made the block ready for changes of function on the metal layers alone. The
 base layers carry 98 spare modules (2,254 cells), each of two scan flip-flops behind a clock gate, drive-2
 gates, a buffer, a delay cell, two antenna diodes and tie cells, placed so that every logic flip-flop lies
 within 150 um of one, and within 120 um in the control units. A scripted stage, `make eco-metal`, rewires
@@ -16,12 +111,7 @@ spares from a change list on Metal2 to Metal5 while every other net keeps its wi
 The RTL, pins, interface, schedule, latency, outline and keep-out are release 5.0's, and both speed grades
 stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`) on one layout.
 
-![routed layout of revision 6](doc/images/minv_rev6_routed.png)
-
-*The routed layout of revision 6 (run 70), drawn from the GDS by `make routed-picture`, with the spare
-modules outlined: the input banks (IB) face the datapath channel in the north, the output banks (OB) face
-channel S west of the keep-out, and the east region above the keep-out holds the reciprocal, packer, read
-port and BIST bus.*
+Its routed layout, with the spare modules outlined, is `doc/images/minv_rev6_routed.png` (run 70).
 
 **Release 6.0 is commit 25ae91f.** From a clean checkout of that commit with an empty build folder, `make
 signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
@@ -37,7 +127,7 @@ each, 11 nets rerouted, no cell added, moved or resized; run 73), and `make sign
 main, which holds their recorded figures. Release 5.0 (commit fc11045) and the releases before it stay
 buildable from their commits and are described below.
 
-## Revision 6: targets by grade and measured results
+### Targets by grade and measured results (release 6.0)
 
 Figures are the sign-off's on run 70's layout, which the release run rebuilt byte for byte (whole runs of
 both grades on both workloads, `runs/20-revision-6.rst`). Checks of the layout alone (hold at the fast
@@ -67,7 +157,7 @@ corner, shift, stages, fanout, DRC, LVS) hold for both grades.
 | faults | each caught by a test | 13 of 13 | 1 of 1 | 70 |
 | metal-only exercise | `[frozen]` and every check at both grades | frozen 9 of 9, 11 nets rerouted, no cell added, moved or resized | the same | 71 |
 
-## What is closed in revision 6
+### What was closed in revision 6
 
 `runs/20-revision-6.rst` has the work. The spare module of the plan (23 cells, five tie cells of at most eight
 pins) is inserted after the first global placement, ahead of the tie splitting and the scan enable tree,
@@ -85,7 +175,7 @@ beside output bank 1, which revision 5's placement moved away. The metal-only st
 list (four cases in CI), and its exercise on the release base passes `[frozen]` at both grades. The
 integration notes say how a later change is made (`doc/integration.rst`, Metal-only changes).
 
-## What is open in revision 6
+### What was open in revision 6
 
 - Mutants: 27 of 30 and 18 of 20, release 5.0's survivors (`doc/design_review.rst`, Surviving mutants).
 - Setup at 7.692 ns fell from +0.113 to +0.056 ns (sequencer, a control unit ringed by modules); it holds the
@@ -304,11 +394,12 @@ Release 1.0's routed layout is `doc/images/minv_routed.png` (run 11).
 
 ## Hand-off
 
-`make views` writes into `build/flow/views/` the GDS, the abstract LEF (keep-out free on every layer), the
-netlist, the constraints of `func` and `bist` at each grade and of `shift` without the port drivers,
-Liberty and SPEF at the slow, typical and fast corners (one corner a session, one set for both grades), the
-clone list, the scan-chain list and the spare list (every spare cell with its place and module), with
-`manifest.txt` naming each file and the commit and database it came from. `doc/integration.rst` gives what
+`make views` writes into `build/rev61/views/` the views of release 6.1's patched layout: the GDS, the
+abstract LEF (keep-out free on every layer), the netlist, the constraints of `func` and `bist` at each grade
+and of `shift` without the port drivers, Liberty and SPEF at the slow, typical and fast corners (one corner
+a session, one set for both grades), the clone list, the scan-chain list and the spare list (every spare
+cell with its place, module and whether the change uses it), with `manifest.txt` naming each file, the
+commit, the base's digests, the change list and the database it came from. `doc/integration.rst` gives what
 the chip needs beyond the views, with both grades' budgets, and how a metal-only change is made against
 release 6.0's base (Metal-only changes). None of the views is committed.
 
@@ -324,9 +415,9 @@ release 6.0's base (Metal-only changes). None of the views is committed.
 | `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the idle bench (`tests/idle`), the scan and four-state benches, and the faults that the sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, the spare modules and the metal-only stage, and their settings |
-| `eco/` | change lists of the metal-only stage |
+| `eco/` | change lists of the metal-only stage, revision 6.1's patches of the frozen sources and release 6.0's digests |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
-| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the metal-only exercise's configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
+| `signoff/` | sign-off configurations of both speed grades, their idle configurations, revision 6.1's four configurations and its extra-rules DRC, the metal-only exercise's configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
@@ -336,12 +427,22 @@ The project needs the machine's `signoff` command, the IHP SG13G2 kit in `$PDK_R
 pytest and ortools, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 names.
 
-    make placed            # synthesis to the placed database
+    make signoff           # release 6.0's base from its commit, signed off as that release was, then revision 6.1's change and its sign-off
+    make views             # hand-off views of the patched layout with their manifest
+    make base              # release 6.0's base built from commit 25ae91f in build/release-6.0 (a clone with history), digests checked
+    make change-sources    # the patches of eco/ applied to a copy of the frozen sources in build/rev61/src
+    make change-synth      # the copy's reference netlist
+    make change-layout     # eco/singular_out_of_range.changes made on the checked base
+    make change-signoff    # the change's four configurations, one whole run at a time
+    make change-checks     # clock tree, stages, flop loads and strict antenna reading of the patched layout
+    make change-paths change-slack   # the changed endpoints before and after, flow and sign-off
+    make change-picture change-drc-extra   # the routed picture with the change marked; the kit's extra DRC rules
+    make placed            # this tree's own flow: synthesis to the placed database (what CI runs)
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
-    make signoff           # all of it, the sign-off command at both grades on both workloads, and the project's own checks
-    make views             # hand-off views with their manifest
-    make eco-metal         # the metal-only change of eco/exercise.changes on the routed base
-    make signoff-eco       # that change judged whole at both grades against the base ([frozen])
+    make signoff-flow      # this tree's own flow signed off at both grades on both workloads, as release 6.0 did
+    make views-flow        # that flow's hand-off views
+    make eco-metal         # the metal-only exercise of eco/exercise.changes on this tree's routed base
+    make signoff-eco       # that exercise judged whole at both grades against the base ([frozen])
     make check-spares      # the spare modules' reach, contents, ties and places
     make model-boundary    # every port of the timing models against the routed block less the uncertainty
     make antenna-strict    # the kit's antenna rules on the GDS, each layer with only the diffusion joined up to it
