@@ -473,8 +473,9 @@ manifest names commit b5941f0, release 6.0's two digests, the change list and ``
 the spare list marks the five used spares); ``scripts/check_lef.py`` passes its six checks on that
 abstract.
 
-CI on a fresh clone of commit 338a8ee with an empty HOME (the change's configurations, without their records):
-22 passed, 0 failed, in 20 min 47 s while sign-off runs shared the machine.
+CI on fresh clones with an empty HOME: 22 passed, 0 failed, in 20 min 47 s on commit 338a8ee (before the
+records, while sign-off runs shared the machine) and in 14 min 33 s on e36499f, whose successor changes only
+this record and the README.
 
 Missed and unchecked
 --------------------

@@ -37,7 +37,7 @@ views` wrote the patched layout's views (runs 78 and 79, `runs/21-revision-6.1.r
 command that ends in SIGNOFF PASS is signed off. The patched database (`minv.odb`, sha256 80bbbadb...) is
 byte for byte run 76's, whose figures are below. Release 6.0 (commit 25ae91f) and the releases before it
 stay buildable from their commits and are described below; `make base` builds release 6.0's layout from
-this tree.
+this tree. CI (`.ci/run`) passes on main in about 15 minutes (22 steps, `runs/21-revision-6.1.rst`).
 
 ## Revision 6.1: targets by grade and measured results
 
