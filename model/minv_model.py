@@ -275,12 +275,13 @@ def tone(values, bias=0, two_step=False):
     output_exponent, mantissas = state.renormalize(packer_name, results, OUTPUT_BITS)
     output_exponent += state.input_shift
     state.check_exponent("Eo", output_exponent)
-    singular = bool(state.store["pzero"])
+    # a tone whose biased exponent leaves eight bits is written as singular rather than clamped
+    singular = bool(state.store["pzero"]) or not fits(output_exponent + bias, 8)
     if singular:
         mantissas = [0] * 16
         exponent_field = 0
     else:
-        exponent_field = saturate(output_exponent + bias, 8)
+        exponent_field = output_exponent + bias
     assert set(state.store) == set(VALUES) | set(EXPONENTS), set(VALUES) ^ set(state.store)
 
     trace = {
