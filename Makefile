@@ -22,7 +22,7 @@ export FLOW_NETLIST := $(abspath $(SYNTH_DIR)/minv_synth.v)
 
 include tools/tools.mk
 
-.PHONY: all signoff signoff-flow views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture ir-feed ir-feed-bad check-floorplan check-floorplan-bad \
+.PHONY: all signoff views synth floorplan place placed cts global-route route eco gds timing pictures routed-picture ir-feed ir-feed-bad check-floorplan check-floorplan-bad \
   antenna-strict antenna-strict-bad \
   equivalence early early130 ci-flow ci clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -180,18 +180,10 @@ clean-flow:
 
 include mk/checks.mk
 
-# Release 6.0's base rebuilt from its commit and signed off as that release was (its four configurations
-# and every own check), then revision 6.1's change made on it and signed off: the change's four
-# configurations, one whole run at a time, and the project's own checks of the patched layout. A base
-# whose digests differ stops the change.
-signoff:
-	status=0; $(MAKE) base-signoff || status=1; \
-	  $(MAKE) change-signoff || status=1; \
-	  $(MAKE) change-checks change-model change-patches-bad || status=1; exit $$status
-
-# this tree's own flow signed off at both grades on both workloads, as release 6.0's make signoff did
+# every stage to the GDS, the sign-off command at both grades on the sustained and the idle workload,
+# one whole run at a time, and the project's own checks
 SIGNOFF_CONFIGS := minv minv130 minv_idle minv130_idle
-signoff-flow: gds timing
+signoff: gds timing
 	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || status=1; done; \
 	  $(MAKE) checks checks-bad || status=1; exit $$status
 
@@ -209,4 +201,3 @@ bench_period_check = awk -v period='$(BENCH_PERIOD_NS)' 'BEGIN { exit !(period ~
 include mk/read_bench.mk
 include mk/gates.mk
 include mk/idle_bench.mk
-include mk/rev61.mk

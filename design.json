@@ -59,7 +59,8 @@
       "+test=malformed",
       "+test=readport",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=range"
     ]
   },
   "spec": "doc/specification.rst",

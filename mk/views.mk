@@ -12,7 +12,7 @@ VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode)
   $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt \
   spare_cells.txt
 
-.PHONY: views-flow check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
+.PHONY: views check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -67,8 +67,7 @@ $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	} > $@.new && mv $@.new $@
 	cat $@
 
-# the views of this tree's own flow build; make views writes the patched layout's (mk/rev61.mk)
-views-flow: $(VIEWS_DIR)/manifest.txt
+views: $(VIEWS_DIR)/manifest.txt
 
 # the written abstract against the keep-out, obstruction, pin and supply rules
 check-lef: $(VIEWS_DIR)/minv.lef | $(CHECKS_DIR)

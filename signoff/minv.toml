@@ -142,6 +142,11 @@ patch = "tests/faults/bank_select_ignored.patch"
 command = "make bench-idle"
 says = "FAIL test=config_bank"
 
+# the clamp of releases up to 6.0 put back into the packer, caught by the design bench
+[[fault]]
+patch = "tests/faults/clamp_restored.patch"
+fails = "bench"
+
 # sustained workload at the typical corner
 [[goal]]
 figure = "power_mw"

@@ -81,6 +81,11 @@ patch = "tests/faults/bias_from_stage_behind.patch"
 command = "make bench-idle BENCH_PERIOD_NS=7.692"
 says = "FAIL test=config_bias"
 
+# the clamp of releases up to 6.0 put back into the packer, caught by the design bench at this grade's period
+[[fault]]
+patch = "tests/faults/clamp_restored.patch"
+fails = "bench"
+
 # sustained workload at the typical corner
 [[goal]]
 figure = "power_mw"
