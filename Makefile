@@ -170,7 +170,7 @@ early130: $(LAYOUT_DIR)/5_placed.odb
 # chains again), so on a build past placement the order check fails it, as it must.
 ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout check-fanout-bad \
   check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad antenna-strict-bad check-spares-bad \
-  eco-metal-bad
+  eco-metal-bad unit-slack-bad
 	$(MAKE) check-scan CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
 
 ci: ci-flow equivalence early early130

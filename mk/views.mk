@@ -12,7 +12,7 @@ VIEW_FILES := minv.gds minv.lef minv.v $(foreach mode,$(VIEW_MODES),minv_$(mode)
   $(foreach corner,$(VIEW_CORNERS),minv_$(corner).lib minv_$(corner).spef) clones.txt scan_chains.txt \
   spare_cells.txt
 
-.PHONY: views check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
+.PHONY: views unit-slack unit-slack-bad check-lef check-lef-bad scan-enable-slack model-boundary model-boundary-bad
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -109,3 +109,20 @@ model-boundary-bad: flow/model_boundary.tcl | $(CHECKS_DIR)
 	$(call model_boundary,tests/cases/model_boundary_bad/minv_slow.lib,tests/cases/model_boundary_bad/views_boundary_slow.tsv,model_boundary_bad); \
 	test $$status -eq 1 && grep -q '^FAIL model boundary of .*: 4 of 36 checks beyond 0.010 ns or missing$$' \
 	  $(CHECKS_DIR)/model_boundary_bad.txt && echo "model_boundary_bad: fails, as it must"
+
+# worst setup slack of each unit at both grades, from the sign-off folders of minv130 and minv, for the
+# integration notes
+UNIT_SLACK_130 ?= build/signoff/minv130
+UNIT_SLACK_120 ?= build/signoff/minv
+unit-slack: scripts/unit_slack.py
+	$(PYTHON) scripts/unit_slack.py --slow-grade $(UNIT_SLACK_130) --fast-grade $(UNIT_SLACK_120) \
+	  --title "Worst setup slack by unit, slow corner, func and bist" > $(BUILD)/unit_slack.rst
+	cat $(BUILD)/unit_slack.rst
+
+# an endpoint of no known unit must stop the table
+unit-slack-bad: scripts/unit_slack.py | $(BUILD)
+	status=0; $(PYTHON) scripts/unit_slack.py --slow-grade tests/cases/unit_slack_bad \
+	  --fast-grade tests/cases/unit_slack_bad --title bad > $(BUILD)/unit_slack_bad.txt 2>&1 || status=$$?; \
+	  cat $(BUILD)/unit_slack_bad.txt; test $$status -eq 1 && \
+	  grep -q '^unit_slack: .*bist/slow_1p08V_125C/sta.tsv line 2: endpoint u_equalizer.tap\[3\]$$_DFF_P_/D is in no unit$$' \
+	    $(BUILD)/unit_slack_bad.txt && echo "unit_slack_bad: an endpoint of no unit stops the table, as it must"
