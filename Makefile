@@ -201,3 +201,4 @@ bench_period_check = awk -v period='$(BENCH_PERIOD_NS)' 'BEGIN { exit !(period ~
 include mk/read_bench.mk
 include mk/gates.mk
 include mk/idle_bench.mk
+include mk/formal.mk

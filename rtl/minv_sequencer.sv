@@ -61,6 +61,9 @@ module minv_sequencer
   logic [1:0] readable;
   logic half_pointer;
   logic [6:0] tone;
+  logic [6:0] slot_last_tone;
+  logic [7:0] slot_bias;
+  logic slot_out_half;
   logic tone_is_last;
 
   logic step_clk;
@@ -94,7 +97,6 @@ module minv_sequencer
   assign read_half = half_pointer;
   assign read_tone = tone;
   assign read_valid = phase_last & readable[read_half];
-  assign tone_is_last = tone == snap_last_tone[read_half];
   assign release_valid = read_valid & tone_is_last;
   assign release_half = read_half;
 
@@ -108,6 +110,17 @@ module minv_sequencer
       half_pointer <= half_pointer ^ release_valid;
       tone <= release_valid ? 7'd0 : tone + 7'(read_valid);
     end
+  end
+
+  // The read half's snapshot and its last-tone compare are registered in every cycle, so that the
+  // stages load them from a register and not through the half select from the loader's snapshots.
+  // half_pointer and tone change only at a slot's edge, and a half's snapshot is written only while
+  // that half is not full, so in a slot that reads these registers hold exactly what the select gives.
+  always_ff @(posedge clk) begin
+    slot_last_tone <= snap_last_tone[half_pointer];
+    slot_bias <= snap_bias[half_pointer];
+    slot_out_half <= snap_out_half[half_pointer];
+    tone_is_last <= tone == snap_last_tone[half_pointer];
   end
 
   // tone context, one stage per issue interval
@@ -128,10 +141,10 @@ module minv_sequencer
 
   always_ff @(posedge step_clk) begin
     stage_tone <= {stage_tone[STAGES-2:0], tone};
-    stage_half <= {stage_half[STAGES-2:0], snap_out_half[read_half]};
-    stage_bias <= {stage_bias[BIAS_STAGE-2:0], snap_bias[read_half]};
+    stage_half <= {stage_half[STAGES-2:0], slot_out_half};
+    stage_bias <= {stage_bias[BIAS_STAGE-2:0], slot_bias};
     stage_last <= {stage_last[STAGES-2:0], tone_is_last};
-    stage_last_tone <= {stage_last_tone[STAGES-2:0], snap_last_tone[read_half]};
+    stage_last_tone <= {stage_last_tone[STAGES-2:0], slot_last_tone};
   end
 
   assign pipe_busy = |stage_valid;
@@ -175,6 +188,18 @@ module minv_sequencer
       done_valid <= (phase == DONE_PHASE) & stage_valid[DONE_STAGE];
       done_last <= stage_last[DONE_STAGE];
     end
+  end
+
+  // Slot registers against the select they replace, and the loader's hold of a full half's snapshot.
+  // They are written without implication, which the proof's front end does not read.
+  slot_snapshot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
+    !read_valid || ((slot_last_tone == snap_last_tone[read_half]) && (slot_bias == snap_bias[read_half])
+      && (slot_out_half == snap_out_half[read_half]) && (tone_is_last == (tone == snap_last_tone[read_half]))));
+
+  for (genvar half = 0; half < 2; half++) begin : g_snapshot_held
+    snapshot_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0)
+      !$past(in_full[half]) || ({snap_last_tone[half], snap_bias[half], snap_out_half[half]}
+        == $past({snap_last_tone[half], snap_bias[half], snap_out_half[half]})));
   end
 
 endmodule
