@@ -165,13 +165,14 @@ early: $(LAYOUT_DIR)/5_placed.odb
 early130: $(LAYOUT_DIR)/5_placed.odb
 	signoff run signoff/minv130.toml --early $(LAYOUT_DIR)/5_placed.def --out $(EARLY_DIR)130
 
-# CI stops at placement, so the scan shift runs on the placed netlist, in a make of its own so that its
-# database is the placed one too. The chain list is the last built stage's (the clock tree stitches the
-# chains again), so on a build past placement the order check fails it, as it must.
-ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout check-fanout-bad \
+# CI stops at placement, so the scan shift and the flop loads run on the placed netlist, in a make of its
+# own so that its database is the placed one too (make checks reads the routed loads). The chain list is
+# the last built stage's (the clock tree stitches the chains again), so on a build past placement the
+# order check fails it, as it must.
+ci-flow: placed check-floorplan check-floorplan-bad check-lef-bad check-clones-bad check-fanout-bad \
   check-scan-bad check-scan-order-bad check-power-classes-bad model-boundary-bad antenna-strict-bad check-spares-bad \
   eco-metal-bad unit-slack-bad
-	$(MAKE) check-scan CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
+	$(MAKE) check-scan check-fanout CHECK_NETLIST=$(LAYOUT_DIR)/5_placed.v
 
 ci: ci-flow equivalence early early130
 

@@ -121,7 +121,10 @@ if {$offset < $offset_low || $offset > $offset_high} {
   puts [format "clock: the srams' offset %.3f ns lies outside the planned %.1f to %.1f ns" $offset $offset_low $offset_high]
 }
 
-repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -skip_last_gasp
+# Repairs after the copy step rebuild no cones of logic, because a rebuilt cone can read a flop at
+# more pins than before and take it past the copy step's limit (three lane flops went from 24 loads
+# to 25). Sizing, pin swaps and buffers leave every flop's loads as they are.
+repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning -skip_remap -skip_last_gasp
 detailed_placement
 global_connect
 

@@ -66,7 +66,9 @@ foreach name $scan_enable_nets {
     $net setDoNotTouch 1
   }
 }
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning -skip_last_gasp
+# no rebuilt cones, which could add loads to a copied flop
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -skip_gate_cloning -skip_remap \
+  -skip_last_gasp
 write_timing_report 9_eco_repaired
 
 # a buffer at every output whose net holds more than one buffer driving it: a flop that also feeds

@@ -27,7 +27,9 @@ write_timing_report 7_global_route_unrepaired
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_gate_cloning -skip_last_gasp
+# no rebuilt cones, which could add loads to a copied flop
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_gate_cloning -skip_remap \
+  -skip_last_gasp
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -101,15 +101,19 @@ check-stages-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/check_stages.py --no-run --paths tests/cases/stages_bad/paths.tsv \
 	  $(call expect_failure,stages_bad,^FAIL 1 arithmetic stages under 4.17 ns: lane 0 stage 2$$)
 
-# flop loads after the copy step
-check-fanout: $(LAYOUT_DIR)/5_placed.odb | $(CHECKS_DIR)
-	$(PYTHON) scripts/check_fanout.py --netlist $(LAYOUT_DIR)/5_placed.v --liberty $(CHECK_LIBERTY) \
-	  $(foreach lef,$(CHECK_SRAM_LEF),--lef $(lef)) $(call report_to,fanout)
+# flop loads after the copy step and in the routed netlist
+check-fanout: $(LAYOUT_DIR)/5_placed.odb $(CHECK_NETLIST:.v=.odb) | $(CHECKS_DIR)
+	$(PYTHON) scripts/check_fanout.py --netlist $(LAYOUT_DIR)/5_placed.v --routed $(CHECK_NETLIST) \
+	  --liberty $(CHECK_LIBERTY) $(foreach lef,$(CHECK_SRAM_LEF),--lef $(lef)) $(call report_to,fanout)
 
-# one flop drives thirty loads through a buffer and an inverter
+# one flop drives thirty loads through a buffer and an inverter, and another drives 24 after the copy
+# step and 25 once routed, where a rebuilt cone reads it at one more pin
 check-fanout-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/check_fanout.py --netlist tests/cases/fanout_bad/minv.v --liberty $(CHECK_LIBERTY) \
 	  $(call expect_failure,fanout_bad,^FAIL 1 datapath flops drive more than 24 loads$$)
+	$(PYTHON) scripts/check_fanout.py --netlist tests/cases/fanout_bad/placed.v --routed tests/cases/fanout_bad/routed.v \
+	  --liberty $(CHECK_LIBERTY) $(call expect_failure,fanout_routed_bad,^FAIL 1 datapath flops of the routed netlist drive more than 24 loads$$)
+	grep -q '^PASS worst datapath flop drives 24 loads$$' $(CHECKS_DIR)/fanout_routed_bad.txt
 
 # clock tree at every corner
 check-clocks: $(CHECK_DB) | $(CHECKS_DIR)

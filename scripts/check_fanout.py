@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Loads of every datapath flop in a placed netlist, counted through buffers and inverters."""
+"""Loads of every datapath flop after the clone step and once routed, counted through buffers and inverters."""
 
 import argparse
 import re
@@ -233,9 +233,25 @@ class Netlist:
         return leaves
 
 
+def datapath_loads(netlist):
+    """{flop: loads} of the datapath flops of a netlist."""
+    counted = {}
+    for name, outputs in netlist.flops:
+        if not DATAPATH.match(name):
+            continue
+        seen = set(outputs)
+        counted[name] = len([leaf for net in outputs for leaf in netlist.leaf_loads(net, seen)])
+    return counted
+
+
+def worst_first(counted):
+    return sorted(counted.items(), key=lambda entry: (-entry[1], entry[0]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, help="the netlist of the clone step")
+    parser.add_argument("--routed", help="the routed netlist, held to the same limit")
     parser.add_argument("--liberty", required=True, help="the standard cells' Liberty")
     parser.add_argument("--lef", action="append", default=[], help="LEF of each macro")
     parser.add_argument("--worst", type=int, default=10)
@@ -247,32 +263,50 @@ def main():
     macros = {}
     for path in arguments.lef:
         macros.update(lef_pins(path))
-    try:
-        netlist = Netlist(arguments.netlist, cells, macros)
-    except (ValueError, OSError) as error:
-        sys.exit("FAIL %s" % error)
+    paths = [arguments.netlist] + ([arguments.routed] if arguments.routed else [])
+    counts = []
+    for path in paths:
+        try:
+            counted = datapath_loads(Netlist(path, cells, macros))
+        except (ValueError, OSError) as error:
+            sys.exit("FAIL %s" % error)
+        if not counted:
+            sys.exit("FAIL no datapath flop found in %s" % path)
+        counts.append(counted)
 
-    counted = []
-    for name, outputs in netlist.flops:
-        if not DATAPATH.match(name):
-            continue
-        seen = set(outputs)
-        loads = [leaf for net in outputs for leaf in netlist.leaf_loads(net, seen)]
-        counted.append((len(loads), name))
-    if not counted:
-        sys.exit("FAIL no datapath flop found in %s" % arguments.netlist)
-    counted.sort(key=lambda entry: (-entry[0], entry[1]))
-
-    over = [entry for entry in counted if entry[0] > LIMIT]
-    print("datapath flops: %d, limit %d loads through buffers and inverters" % (len(counted), LIMIT))
+    status = 0
+    placed = counts[0]
+    print("%s: %d datapath flops, limit %d loads through buffers and inverters" % (paths[0], len(placed), LIMIT))
     print("%-6s %s" % ("loads", "flop"))
-    for loads, name in counted[:arguments.worst]:
+    for name, loads in worst_first(placed)[:arguments.worst]:
         print("%-6d %s" % (loads, name))
+    over = [name for name, loads in placed.items() if loads > LIMIT]
     if over:
         print("FAIL %d datapath flops drive more than %d loads" % (len(over), LIMIT))
-        return 1
-    print("PASS worst datapath flop drives %d loads" % counted[0][0])
-    return 0
+        status = 1
+    else:
+        print("PASS worst datapath flop drives %d loads" % max(placed.values()))
+
+    if arguments.routed:
+        routed = counts[1]
+        print()
+        print("%s: %d datapath flops, against the clone step's loads" % (paths[1], len(routed)))
+        print("%-6s %-6s %s" % ("loads", "placed", "flop"))
+        for name, loads in worst_first(routed)[:arguments.worst]:
+            print("%-6d %-6s %s" % (loads, placed.get(name, "-"), name))
+        grown = [loads - placed[name] for name, loads in routed.items() if loads > placed.get(name, loads)]
+        if grown:
+            print("%d datapath flops gained loads after the clone step, up to %d" % (len(grown), max(grown)))
+        over = [(name, loads) for name, loads in worst_first(routed) if loads > LIMIT]
+        for name, loads in over:
+            print("FAIL %s drives %d loads in the routed netlist, %s after the clone step"
+                  % (name, loads, placed.get(name, "none")))
+        if over:
+            print("FAIL %d datapath flops of the routed netlist drive more than %d loads" % (len(over), LIMIT))
+            status = 1
+        else:
+            print("PASS worst datapath flop of the routed netlist drives %d loads" % max(routed.values()))
+    return status
 
 
 if __name__ == "__main__":
