@@ -185,50 +185,117 @@ dict for {cell entry} $used {
   }
 }
 
-# A spare flip-flop joins a chain ahead of the flop F whose scan input moves to its output, with its
-# own scan input on the net that F's left. The base's chains are balanced within one flop and stay so.
+# A used spare flip-flop keeps the chain that the base stitched it into: its scan input and scan
+# enable stay, and every chain must still run from its scan input through its flops in the listed
+# order to its scan output once the list is applied.
+foreach entry $edits {
+  lassign $entry where cell pin from to
+  set inst [find_object Inst $cell]
+  if {[is_spare $inst] && [chain_flop $inst] && $pin in {SCD SCE}} {
+    lappend refusals "$where: $cell/$pin would leave [expr {$pin eq "SCD" ? "its chain" : "scan_en"}]; a used spare flip-flop keeps its chain, and only its D, Q and its gate's enable move"
+  }
+}
+
+# loads of a net once the list is applied, as cell/pin
+proc planned_loads {name} {
+  set loads {}
+  set net [find_object Net $name]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set key [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && ![dict exists $::planned $key]} {
+        lappend loads $key
+      }
+    }
+  }
+  dict for {key target} $::planned {
+    if {$target eq $name} {
+      lappend loads $key
+    }
+  }
+  return $loads
+}
+
+# the scan inputs and outputs that a net reaches through repeaters once the list is applied, and
+# the nets on the way (in nets_var)
+proc planned_scan_stops {name nets_var} {
+  upvar $nets_var seen
+  set stops {}
+  set nets [list $name]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {$current eq "-" || [dict exists $seen $current]} continue
+    dict set seen $current 1
+    set net [find_object Net $current]
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend stops [$bterm getName]
+        }
+      }
+    }
+    foreach key [planned_loads $current] {
+      set inst [find_object Inst [file dirname $key]]
+      set pin [file tail $key]
+      if {$pin eq "SCD"} {
+        lappend stops $key
+      } elseif {[is_repeater $inst] || [string match {*_dlygate*} [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend nets [planned_net $inst [[$iterm getMTerm] getName]]
+          }
+        }
+      }
+    }
+  }
+  set seen [dict keys $seen]
+  return $stops
+}
+
+set chain_list_file $build_dir/scan_chains.txt
+set in [open $chain_list_file]
+set chain_list [read $in]
+close $in
 set chain_ports {}
 set chain_flops {}
-set in [open $build_dir/scan_chains.txt]
-while {[gets $in line] >= 0} {
+foreach line [split $chain_list "\n"] {
   if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\S+)} $line -> chain scan_in scan_out]} {
     dict set chain_ports $chain [list $scan_in $scan_out]
     dict set chain_flops $chain {}
   } elseif {[string trim $line] ne ""} {
-    dict lappend chain_flops $chain [string trim $line]
+    dict lappend chain_flops $chain [lindex [string trim $line] 0]
   }
 }
-close $in
+# only a hop that the list touches can break, which also keeps a list on an earlier stage than the
+# chain list (the bad cases on the placed database) from refusals of its own
+set touched {}
 foreach entry $edits {
   lassign $entry where cell pin from to
-  if {$pin ne "SCD" || ![string match spare_* $cell]} continue
-  set copy [find_object Inst $cell]
-  set next {}
-  foreach other $edits {
-    lassign $other - other_cell other_pin other_from other_to
-    if {$other_pin eq "SCD" && $other_to eq [planned_net $copy Q] && $other_from eq $to} {
-      lappend next $other_cell
-    }
-  }
-  if {[llength $next] != 1} {
-    lappend refusals "$where: $cell/SCD joins $to, so exactly one flop's SCD must move from $to to [planned_net $copy Q]"
-    continue
-  }
-  set placed 0
-  dict for {chain flops} $chain_flops {
-    set position [lsearch -exact $flops [lindex $next 0]]
-    if {$position >= 0} {
-      dict set chain_flops $chain [linsert $flops $position $cell]
-      set placed 1
-    }
-  }
-  if {!$placed} {
-    lappend refusals "$where: [lindex $next 0] is on no chain of the base"
-  }
+  dict set touched $from 1
+  dict set touched $to 1
 }
-set lengths [lmap {chain flops} $chain_flops { llength $flops }]
-if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  lappend refusals "[file tail $changes_file]: the chains would be $lengths flops long, not balanced within one"
+dict for {chain flops} $chain_flops {
+  lassign [dict get $chain_ports $chain] scan_in scan_out
+  set port [[block] findBTerm $scan_in]
+  set net [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? "-" : [plain_name [$port getNet]]}]
+  foreach stop [concat $flops [list $scan_out]] {
+    set inst [expr {$stop eq $scan_out ? "NULL" : [find_object Inst $stop]}]
+    set wanted [expr {$stop eq $scan_out ? $scan_out : "[plain_name $inst]/SCD"}]
+    if {$inst eq "NULL" && $stop ne $scan_out} {
+      lappend refusals "[file tail $changes_file]: $stop of chain $chain is not in $base"
+      break
+    }
+    set hop [planned_scan_stops $net hop_nets]
+    set moved [expr {[dict exists $::planned $wanted] || [llength [lmap name $hop_nets { expr {[dict exists $touched $name] ? $name : [continue]} }]]}]
+    if {$moved && $hop ne [list $wanted]} {
+      lappend refusals "[file tail $changes_file]: chain $chain would break ahead of $wanted: $net reaches [expr {[llength $hop] ? [join $hop { }] : "no scan input"}]"
+      break
+    }
+    if {$inst ne "NULL"} {
+      set net [planned_net $inst Q]
+    }
+  }
 }
 
 if {[llength $refusals]} {
@@ -390,15 +457,7 @@ write_db $out_dir/minv.odb
 write_def $out_dir/minv.def
 write_verilog $out_dir/minv.v
 file copy -force $build_dir/spare_cells.txt $out_dir/spare_cells.txt
-set chain_list [open $out_dir/scan_chains.txt w]
-dict for {chain flops} $chain_flops {
-  lassign [dict get $chain_ports $chain] scan_in scan_out
-  puts $chain_list "chain $chain $scan_in $scan_out [llength $flops]"
-  foreach flop $flops {
-    puts $chain_list "  $flop"
-  }
-}
-close $chain_list
+file copy -force $chain_list_file $out_dir/scan_chains.txt
 
 # parasitics for every corner, and the timing of the changed nets on them
 read_corner_parasitics $out_dir/minv

@@ -50,13 +50,22 @@ proc leaf_sinks {net} {
   return $leaves
 }
 
-# spare flip-flops join no chain until a change uses them
+# logic flops: the spare cover, the copies and the synchronizer stages count these alone
 proc scan_flop {inst} {
   return [expr {[[$inst getMaster] getName] in [dict values $::scan_masters] && ![string match spare_* [$inst getName]]}]
 }
 
 proc scan_flops {} {
   return [lmap inst [[block] getInsts] { expr {[scan_flop $inst] ? $inst : [continue]} }]
+}
+
+# every flop on a chain: the logic flops and the spare flip-flops
+proc chain_flop {inst} {
+  return [expr {[[$inst getMaster] getName] in [dict values $::scan_masters]}]
+}
+
+proc chain_flops {} {
+  return [lmap inst [[block] getInsts] { expr {[chain_flop $inst] ? $inst : [continue]} }]
 }
 
 # removes buffers, inverters and ties that are left driving nothing
@@ -124,10 +133,11 @@ proc synchronizer_stages {} {
 }
 
 proc disconnect_chains {} {
-  foreach inst [scan_flops] {
+  foreach inst [chain_flops] {
     set scd [$inst findITerm SCD]
     set net [$scd getNet]
-    if {$net eq "NULL"} continue
+    # a spare flop that waits for its chain keeps its module's tie
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
     $scd disconnect
     remove_dangling $net
   }
@@ -161,14 +171,56 @@ proc serpentine_key {x y} {
   return [list $band [expr {$band % 2 ? -$x : $x}]]
 }
 
-# chains by location
+# chains of the logic flops by location; the spare flops join at the clock tree stage, so that the
+# placement and the tree are built as for the base
 proc stitch_scan_chains {} {
   set keyed [lmap inst [scan_flops] { concat [serpentine_key {*}[$inst getLocation]] [list [$inst getName] $inst] }]
   stitch_chains [lmap key [lsort -command compare_band_along $keyed] { lindex $key 3 }]
 }
 
-# the flops in the given order, cut into equal runs
+# Spare flip-flops follow the logic flop nearest to them, whatever order the logic flops take: the
+# clock tree's order would put them where their gate hangs on the tree, in hops of up to 700 um.
+proc spares_by_place {ordered} {
+  set logic {}
+  set spares {}
+  foreach inst $ordered {
+    if {[scan_flop $inst]} {
+      lappend logic $inst
+    } else {
+      lappend spares [list [$inst getName] $inst]
+    }
+  }
+  set behind {}
+  foreach entry [lsort -index 0 $spares] {
+    set spare [lindex $entry 1]
+    lassign [$spare getLocation] x y
+    set best -1
+    foreach inst $logic {
+      lassign [$inst getLocation] logic_x logic_y
+      set distance [expr {abs($logic_x - $x) + abs($logic_y - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    dict lappend behind $nearest $spare
+  }
+  set result {}
+  foreach inst $logic {
+    lappend result $inst
+    if {[dict exists $behind $inst]} {
+      lappend result {*}[dict get $behind $inst]
+    }
+  }
+  return $result
+}
+
+# the flops in the given order, spares by place, cut into equal runs
 proc stitch_chains {ordered} {
+  if {[llength [lmap inst $ordered { expr {[scan_flop $inst] ? [continue] : $inst} }]]} {
+    wire_spare_capture
+  }
+  set ordered [spares_by_place $ordered]
   disconnect_chains
   set count [llength $ordered]
   set base [expr {$count / $::scan_chains}]
@@ -188,13 +240,21 @@ proc stitch_chains {ordered} {
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     set net [port_net "scan_in\[$chain\]"]
     foreach inst $flops {
-      [$inst findITerm SCD] connect $net
+      set scd [$inst findITerm SCD]
+      set tie [$scd getNet]
+      if {$tie ne "NULL"} {
+        $tie setDoNotTouch 0
+        $scd disconnect
+        $tie setDoNotTouch 1
+      }
+      $scd connect $net
       set net [q_net $inst]
     }
     [[block] findBTerm "scan_out\[$chain\]"] connect $net
     lappend ::scan_chain_lists $flops
   }
-  puts "scan: $count flops on $::scan_chains chains of $base to [expr {$base + ($extra > 0)}]"
+  set spares [llength [lmap inst $ordered { expr {[scan_flop $inst] ? [continue] : $inst} }]]
+  puts "scan: $count flops, $spares of them spare, on $::scan_chains chains of $base to [expr {$base + ($extra > 0)}]"
 }
 
 # scan flops in the order of the built clock tree, depth first and the nearest branch first, so
@@ -203,7 +263,7 @@ proc clock_tree_order {net} {
   set ::tree_order {}
   set ::tree_position {0 0}
   visit_clock_net $net
-  set count [llength [scan_flops]]
+  set count [llength [chain_flops]]
   if {[llength $::tree_order] != $count} {
     error "scan: the clock tree reaches [llength $::tree_order] of $count scan flops"
   }
@@ -226,7 +286,7 @@ proc visit_clock_net {net} {
     }
     set inst [lindex $sinks $nearest]
     set sinks [lreplace $sinks $nearest $nearest]
-    if {[scan_flop $inst]} {
+    if {[chain_flop $inst]} {
       lappend ::tree_order $inst
       set ::tree_position [$inst getLocation]
     } elseif {![[$inst getMaster] isBlock] && [output_net $inst] ne "NULL"} {
@@ -256,7 +316,7 @@ proc write_scan_chains {file} {
   foreach flops $::scan_chain_lists {
     puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
     foreach inst $flops {
-      puts $out "  [plain_name $inst]"
+      puts $out "  [plain_name $inst][expr {[scan_flop $inst] ? "" : " spare"}]"
     }
     incr chain
   }
@@ -381,9 +441,10 @@ proc split_ties {limit reach} {
 }
 
 # a buffer tree planned by place from the loads up, at most limit loads a net and the leaf nets
-# within reach; masters are given by level from the leaves, and the tree's nets are held against
-# the repairs, which would plan it afresh
-proc plan_tree {net masters limit reach prefix} {
+# within reach, or grouped by columns like the levels above where no reach is given; masters are
+# given by level from the leaves, and the tree's nets are held against the repairs, which would
+# plan it afresh, unless hold is 0
+proc plan_tree {net masters limit reach prefix {hold 1}} {
   set loads [input_loads $net]
   set level 0
   set count 0
@@ -394,7 +455,7 @@ proc plan_tree {net masters limit reach prefix} {
     set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, $strongest)}]]]
     set group_limit [expr {$level >= $strongest ? $limit / 2 : $limit}]
     set inputs {}
-    if {$level} {
+    if {$level || $reach eq ""} {
       set groups [group_loads $loads $group_limit]
     } else {
       set groups [group_by_reach $loads $limit $reach]
@@ -405,7 +466,7 @@ proc plan_tree {net masters limit reach prefix} {
       foreach load $group {
         connect_load [lindex $load 0] $group_net
       }
-      $group_net setDoNotTouch 1
+      $group_net setDoNotTouch $hold
       set input [lindex [lmap iterm [$buffer getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
       $input connect $net
       lappend inputs [list $input]

@@ -11,7 +11,8 @@ set spare_rows {
 
 # Tied inputs by tie cell, at most the kit's fanout limit on each. The flip-flops' clock, reset and
 # scan enables and the gate's clock and test enable are live, so that a used flip-flop needs no new
-# branch of the clock, reset or scan enable trees.
+# branch of the clock, reset or scan enable trees. The flip-flops' inputs and the gate's enable wait
+# on tie0 until the chains are stitched in the clock tree's order (wire_spare_capture).
 set spare_ties {
   tie0 {flop0/D flop0/SCD flop1/D flop1/SCD gate/GATE inv0/A}
   tie1 {mux/A0 mux/A1 mux/S aoi/A1 aoi/A2 aoi/B1}
@@ -28,6 +29,7 @@ set spare_reach_dense 120.0
 set spare_dense_units {u_sequencer u_stream_in u_status u_read_port u_datapath.u_packer u_bist}
 set spare_plan_margin 15.0
 set spare_candidate_pitch 20.0
+set spare_seed_pitch 1.0
 set spare_spacing 5.0
 
 proc spare_name {module role} {
@@ -108,8 +110,9 @@ proc spare_row_at {index y low high} {
   return NULL
 }
 
-# lower left corners on the site and row grid where a whole module fits
-proc spare_candidates {} {
+# lower left corners on the site and row grid where a whole module fits, at the given pitch (um)
+# and within a window, the whole core by default
+proc spare_candidates {{pitch ""} {window {}}} {
   set site [[lindex [[block] getRows] 0] getSite]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
@@ -118,11 +121,20 @@ proc spare_candidates {} {
   set exclusions [spare_exclusions]
   set index [spare_row_index]
   set core [[block] getCoreArea]
-  set step [dbu $::spare_candidate_pitch]
+  set step [dbu [expr {$pitch eq "" ? $::spare_candidate_pitch : $pitch}]]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] low_x low_y high_x high_y
+  if {[llength $window]} {
+    lassign $window window_lx window_ly window_ux window_uy
+    set low_x [expr {max($low_x, $window_lx)}]
+    set low_y [expr {max($low_y, $window_ly)}]
+    set high_x [expr {min($high_x, $window_ux)}]
+    set high_y [expr {min($high_y, $window_uy)}]
+  }
+  set step_y [expr {[llength $window] ? $row_height : $step}]
   set candidates {}
-  for {set x [$core xMin]} {$x + $width <= [$core xMax]} {incr x $step} {
+  for {set x $low_x} {$x + $width <= $high_x} {incr x $step} {
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    for {set y [$core yMin]} {$y + $height <= [$core yMax]} {incr y $step} {
+    for {set y $low_y} {$y + $height <= $high_y} {incr y $step_y} {
       set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
       set fits 1
       for {set row 0} {$row < [llength $::spare_rows]} {incr row} {
@@ -197,9 +209,46 @@ proc covered_by {candidate flops span bin flop_var uncovered_var} {
   return $found
 }
 
-# Module places by greedy cover: each pick is the candidate that brings the most logic flip-flops
-# within their reach, until every one has a module. Scores only fall as flops are covered, so a
-# pick's score is computed again only when it comes to the top.
+# picks added to the given ones by greedy cover: each is the candidate that brings the most logic
+# flip-flops within their reach. Scores only fall as flops are covered, so a pick's score is
+# computed again only when it comes to the top.
+proc greedy_spare_sites {picks scored flops span bin flop_var uncovered_var} {
+  upvar $flop_var flop $uncovered_var uncovered
+  set width [expr {[spare_width] + [dbu $::spare_spacing]}]
+  set height [expr {[llength $::spare_rows] * [[[lindex [[block] getRows] 0] getSite] getHeight] + [dbu $::spare_spacing]}]
+  while {[array size uncovered] && [llength $scored]} {
+    set scored [lassign $scored top]
+    set candidate [lindex $top 1]
+    if {[spare_site_taken $candidate $picks $width $height]} continue
+    set found [covered_by $candidate $flops $span $bin flop uncovered]
+    if {![llength $found]} continue
+    set next [expr {[llength $scored] ? [lindex $scored 0 0] : 0}]
+    if {[llength $found] < $next} {
+      # insert in order by the new score
+      set position [lsearch -integer -decreasing -index 0 -bisect $scored [llength $found]]
+      set scored [linsert $scored [expr {$position + 1}] [list [llength $found] $candidate]]
+      continue
+    }
+    lappend picks $candidate
+    foreach index $found {
+      unset uncovered($index)
+    }
+  }
+  return $picks
+}
+
+proc spare_site_taken {candidate picks width height} {
+  lassign $candidate lx ly x y
+  foreach pick $picks {
+    if {abs([lindex $pick 2] - $x) < $width && abs([lindex $pick 3] - $y) < $height} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Module places for every logic flip-flop. Flops that the greedy cover leaves with no free place in
+# reach get the nearest free places first, and the cover is planned again around those.
 proc plan_spare_sites {existing} {
   set bin [dbu 25]
   set flops {}
@@ -216,52 +265,66 @@ proc plan_spare_sites {existing} {
     set reach [dbu [expr {$reach - $::spare_plan_margin}]]
     set flop($count) [list $x $y $reach]
     dict lappend flops [expr {$x / $bin}],[expr {$y / $bin}] $count
-    set uncovered($count) 1
     incr count
   }
   set span [expr {[dbu $::spare_reach] / $bin + 1}]
-  foreach site $existing {
-    foreach index [covered_by $site $flops $span $bin flop uncovered] {
-      unset uncovered($index)
-    }
-  }
-
-  set scored {}
-  foreach candidate [spare_candidates] {
-    set score [llength [covered_by $candidate $flops $span $bin flop uncovered]]
-    if {$score} {
-      lappend scored [list $score $candidate]
-    }
-  }
-  set scored [lsort -integer -decreasing -index 0 $scored]
-  set picks $existing
   set width [expr {[spare_width] + [dbu $::spare_spacing]}]
   set height [expr {[llength $::spare_rows] * [[[lindex [[block] getRows] 0] getSite] getHeight] + [dbu $::spare_spacing]}]
-  while {[array size uncovered] && [llength $scored]} {
-    set scored [lassign $scored top]
-    set candidate [lindex $top 1]
-    lassign $candidate lx ly x y
-    set near 0
-    foreach pick $picks {
-      if {abs([lindex $pick 2] - $x) < $width && abs([lindex $pick 3] - $y) < $height} {
-        set near 1
-        break
+
+  set first {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    array unset uncovered
+    for {set index 0} {$index < $count} {incr index} {
+      set uncovered($index) 1
+    }
+    foreach site [concat $existing $first] {
+      foreach index [covered_by $site $flops $span $bin flop uncovered] {
+        unset uncovered($index)
       }
     }
-    if {$near} continue
-    set found [covered_by $candidate $flops $span $bin flop uncovered]
-    if {![llength $found]} continue
-    set next [expr {[llength $scored] ? [lindex $scored 0 0] : 0}]
-    if {[llength $found] < $next} {
-      # insert in order by the new score
-      set position [lsearch -integer -decreasing -index 0 -bisect $scored [llength $found]]
-      set scored [linsert $scored [expr {$position + 1}] [list [llength $found] $candidate]]
-      continue
+    foreach index [array names forced] {
+      unset -nocomplain uncovered($index)
     }
-    lappend picks $candidate
-    foreach index $found {
-      unset uncovered($index)
+    set scored {}
+    foreach candidate [spare_candidates] {
+      set score [llength [covered_by $candidate $flops $span $bin flop uncovered]]
+      if {$score} {
+        lappend scored [list $score $candidate]
+      }
     }
+    set scored [lsort -integer -decreasing -index 0 $scored]
+    set picks [greedy_spare_sites [concat $existing $first] $scored $flops $span $bin flop uncovered]
+    if {![array size uncovered]} break
+
+    # Each flop left over takes the free place nearest to it on a fine grid, ahead of the cover on
+    # the next pass. Such flops stand deep in the corridor, where the nearest places lie above it,
+    # so the place is taken within the flop's full reach when the planning margin leaves none.
+    set left [array names uncovered]
+    foreach index [lsort -integer $left] {
+      if {[info exists forced($index)]} continue
+      lassign $flop($index) x y reach
+      set full [expr {$reach + [dbu $::spare_plan_margin]}]
+      foreach site $first {
+        if {abs([lindex $site 2] - $x) + abs([lindex $site 3] - $y) <= $full} {
+          set forced($index) 1
+          break
+        }
+      }
+      if {[info exists forced($index)]} continue
+      set best {}
+      foreach candidate [spare_candidates $::spare_seed_pitch [list [expr {$x - $full}] [expr {$y - $full}] \
+          [expr {$x + $full}] [expr {$y + $full}]]] {
+        if {[spare_site_taken $candidate [concat $existing $first] $width $height]} continue
+        set distance [expr {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y)}]
+        if {$distance <= $full && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $candidate]
+        }
+      }
+      if {$best eq ""} continue
+      lappend first [lindex $best 1]
+      set forced($index) 1
+    }
+    puts "spares: [llength $left] flip-flops beyond reach of the cover, [llength $first] places taken for them first"
   }
   if {[array size uncovered]} {
     foreach index [array names uncovered] {
@@ -316,6 +379,7 @@ proc insert_spare_module {module corner clock reset enable} {
     [$flop findITerm RESET_B] connect $reset
     [$flop findITerm SCE] connect $enable
   }
+
 
   foreach {tie pins} $::spare_ties {
     set cell [[block] findInst [spare_name $module $tie]]
@@ -372,6 +436,66 @@ proc insert_spares {sites} {
   }
 }
 
+# Each capture toggles the spare flip-flops: their data is their own Q_N and their gate opens on
+# test_mode, which is low in func and bist, so there the gate stays shut and draws no clock power.
+# The modules are wired so once the clock tree stands, as the chains take them in, so that the
+# placement, the spare cover and the tree are the base's. Wired at insertion on one trial, the copy
+# step ended with -1.7 ns of reset recovery, on which the tree builder spent 0.85 ns of skew.
+proc wire_spare_capture {} {
+  set wired 0
+  foreach gate [lmap inst [spare_cells] { expr {[string match spare_m*_gate [$inst getName]] ? $inst : [continue]} }] {
+    regexp {^spare_m0*([0-9]+)_gate$} [$gate getName] -> module
+    set enable [$gate findITerm GATE]
+    set tie [$enable getNet]
+    if {$tie eq "NULL" || ![string match spare_m*_tie0_net [$tie getName]]} continue
+    $tie setDoNotTouch 0
+    $enable disconnect
+    $enable connect [test_mode_spare_net]
+    foreach role {flop0 flop1} {
+      set flop [[block] findInst [spare_name $module $role]]
+      [$flop findITerm D] disconnect
+      set toggle [odb::dbNet_create [block] [spare_name $module ${role}_toggle]]
+      [$flop findITerm Q_N] connect $toggle
+      [$flop findITerm D] connect $toggle
+      $toggle setDoNotTouch 1
+    }
+    $tie setDoNotTouch 1
+    incr wired
+  }
+  if {$wired} {
+    plan_test_mode_tree
+    puts "spares: $wired modules wired to toggle in capture on test_mode"
+  }
+}
+
+# test_mode reaches the gates through a buffer at its port and a tree of its own below it, planned
+# again whenever modules come, go or move; the reset bypass stays on the port's net as it was
+proc test_mode_spare_net {} {
+  set net [[block] findNet test_mode_spares]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set root [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::scan_enable_buffers end-1]] test_mode_spares_root]
+  lassign [[[[block] findBTerm test_mode] getBBox] ll] pin_x pin_y
+  $root setLocation $pin_x [expr {$pin_y - [dbu 20]}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect [port_net test_mode]
+  set net [odb::dbNet_create [block] test_mode_spares]
+  [$root findITerm X] connect $net
+  return $net
+}
+
+# The tree's leaves group the modules by columns, not within the scan enable tree's leaf reach: the
+# modules stand about one reach apart, so at that reach nearly every module took a buffer of its own
+# (53 buffers for 103 modules). Its nets are left to the repairs, which held leaves could not mend
+# where a column crosses a macro row (4.1 ns at a gate's enable on the routed wires); test_mode is
+# constant in every mode, so a repair has no timing to plan it for.
+proc plan_test_mode_tree {} {
+  set net [test_mode_spare_net]
+  remove_tree $net
+  plan_tree $net $::scan_enable_buffers $::fanout_max "" test_mode_tree 0
+}
+
 proc nearest_spare_reset {pick} {
   set best ""
   set module 0
@@ -392,14 +516,18 @@ set spare_sites {}
 proc resite_spares {sites} {
   set count [llength $::spare_sites]
   set module 0
+  set added {}
   foreach site $sites {
     if {$module < $count} {
       place_spare_module $module [lrange $site 0 1]
       lset ::spare_sites $module $site
     } else {
-      insert_spares [list $site]
+      lappend added $site
     }
     incr module
+  }
+  if {[llength $added]} {
+    insert_spares $added
   }
   for {} {$module < $count} {incr module} {
     set cells [lmap inst [spare_cells] { expr {[string match [spare_name $module *] [$inst getName]] ? $inst : [continue]} }]

@@ -73,20 +73,30 @@ SPARE_SETTINGS = --lef $(CHECK_STDCELL_LEF) $(foreach lef,$(CHECK_SRAM_LEF),--le
   --input-bank $(call flow_setting,config,input_bank_master) --output-bank $(call flow_setting,config,output_bank_master)
 
 check-spares: $(SPARES_DEF) | $(CHECKS_DIR)
-	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --spares $(LAYOUT_DIR)/spare_cells.txt $(SPARE_SETTINGS) \
-	  $(call report_to,spares)
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --spares $(LAYOUT_DIR)/spare_cells.txt \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt $(SPARE_SETTINGS) $(call report_to,spares)
 
 # one module lacks a cell and another stands in the gap between the macro rows' backs, a tie cell
-# drives nine pins and a flip-flop lies far from every module
+# drives nine pins and a flip-flop lies far from every module; of the spare flip-flops one takes its
+# data from a tie, one its scan enable from the reset, one stands on a chain far from it and one on
+# none, and a gate opens on a tie
+spares_bad_report := $(CHECKS_DIR)/spares_bad_report.txt
 check-spares-bad: | $(CHECKS_DIR)
 	$(PYTHON) tests/cases/spares_bad/make_def.py $(CHECKS_DIR)
 	$(PYTHON) scripts/check_spares.py --def $(CHECKS_DIR)/spares_bad.def --spares $(CHECKS_DIR)/spares_bad.txt \
-	  $(SPARE_SETTINGS) > $(CHECKS_DIR)/spares_bad_report.txt; status=$$?; cat $(CHECKS_DIR)/spares_bad_report.txt; \
-	  test $$status -eq 1 && grep -qx 'FAIL m01 lacks nand1 (sg13g2_nand2_2)' $(CHECKS_DIR)/spares_bad_report.txt && \
-	  grep -qx 'FAIL tie_lo_0 drives 9 pins on tie_lo_0_net, more than 8' $(CHECKS_DIR)/spares_bad_report.txt && \
-	  grep -q '^FAIL flip-flop u_datapath.far_q [0-9.]* um from m0[0-2], over 150 um$$' $(CHECKS_DIR)/spares_bad_report.txt && \
-	  grep -q '^FAIL m02 stands in the placement blockage 10.08 745.72 1411.25 785.72: ' $(CHECKS_DIR)/spares_bad_report.txt && \
-	  test $$(grep -c '^FAIL' $(CHECKS_DIR)/spares_bad_report.txt) -eq 4 && echo "spares_bad: fails on its four faults, as it must"
+	  --chains $(CHECKS_DIR)/spares_bad_chains.txt $(SPARE_SETTINGS) > $(spares_bad_report); status=$$?; \
+	  cat $(spares_bad_report); \
+	  test $$status -eq 1 && grep -qx 'FAIL m01 lacks nand1 (sg13g2_nand2_2)' $(spares_bad_report) && \
+	  grep -qx 'FAIL tie_lo_0 drives 9 pins on tie_lo_0_net, more than 8' $(spares_bad_report) && \
+	  grep -q '^FAIL flip-flop u_datapath.far_q [0-9.]* um from m0[0-2], over 150 um$$' $(spares_bad_report) && \
+	  grep -q '^FAIL m02 stands in the placement blockage 10.08 745.72 1411.25 785.72: ' $(spares_bad_report) && \
+	  grep -qx 'FAIL spare_m00_flop0 pin D is on spare_m00_tie0_net, not on its own Q_N alone' $(spares_bad_report) && \
+	  grep -qx 'FAIL spare_m01_flop0 pin SCE is on rst_n, not on scan_en (it reaches rst_n)' $(spares_bad_report) && \
+	  grep -qx 'FAIL spare_m01_gate pin GATE is on spare_m01_tie0_net, not on test_mode' $(spares_bad_report) && \
+	  grep -q '^FAIL spare_m00_flop1 is on chain 1, whose nearest logic flip-flop stands [0-9.]* um from it, over 150 um$$' \
+	    $(spares_bad_report) && \
+	  grep -qx 'FAIL spare_m02_flop1 is on no scan chain' $(spares_bad_report) && \
+	  test $$(grep -c '^FAIL' $(spares_bad_report)) -eq 9 && echo "spares_bad: fails on its nine faults, as it must"
 
 # stage figures, slow corner, with each grade's constraints
 check-stages: $(CHECK_DB) | $(CHECKS_DIR)
@@ -145,11 +155,14 @@ check-scan: $(CHECK_NETLIST:.v=.odb) | $(CHECKS_DIR)
 	  --simulate "$(CHECK_SIMULATE)" --out $(CHECKS_DIR)/scan $(call report_to,scan)
 
 # chain 0 of the list names its two flops in the other order than the netlist stitches them, with the
-# right count, so that only the order check can fail it (on the netlist of check-scan-bad)
+# right count, so that only the order check can fail it (on the netlist of check-scan-bad), and chain 1
+# marks a logic flop as spare
 check-scan-order-bad: | $(CHECKS_DIR)
 	$(PYTHON) scripts/scan_shift.py --order-only --netlist tests/cases/netlist_bad/minv.v \
 	  --chains tests/cases/chains_order_bad/scan_chains.txt --simulate none --out $(CHECKS_DIR)/scan_order_bad \
-	  $(call expect_failure,scan_order_bad,^FAIL 1 chains listed out of netlist order: 0$$)
+	  $(call expect_failure,scan_order_bad,^FAIL 1 chains listed out of netlist order: 0$$) && \
+	  grep -qx 'FAIL 1 flops marked against their names: u_chain1.second' $(CHECKS_DIR)/scan_order_bad.txt && \
+	  echo "scan_order_bad: the spare mark fails too, as it must"
 
 # chain 5 of the list has three flops, the netlist's chain 5 two
 check-scan-bad: | $(CHECKS_DIR)

@@ -152,7 +152,7 @@ def read_chains(path):
         if line.startswith("chain"):
             chains.append([])
         elif line.strip():
-            chains[-1].append(line.strip().replace("\\", ""))
+            chains[-1].append(line.split()[0].replace("\\", ""))
     return chains
 
 
@@ -362,18 +362,21 @@ def main():
     # scan chains
     chains = read_chains(args.chains)
     lengths = [len(chain) for chain in chains]
-    # spare flip-flops join a chain only when a metal-only change uses them
-    spares = {name for name, master, location, orient in design.components
+    # The spare flip-flops join the chains at the clock tree stage, so the placement stage's list holds
+    # none of them and every later list holds them all.
+    spares = {name.replace("\\", "") for name, master, location, orient in design.components
               if name.startswith("spare_") and re.match(r"sg13g2_s?df", master)}
-    flops = {name.replace("\\", "") for name, master, location, orient in design.components
-             if re.match(r"sg13g2_s?df", master) and name not in spares}
     plain = [name for name, master, location, orient in design.components if re.match(r"sg13g2_df", master)]
     listed = [name for chain in chains for name in chain]
+    flops = {name.replace("\\", "") for name, master, location, orient in design.components
+             if re.match(r"sg13g2_s?df", master)}
+    if not spares & set(listed):
+        flops -= spares
     report.check("scan chains", len(chains) == CHAINS and lengths and max(lengths) - min(lengths) <= 1,
                  "%d chains of %s flops" % (len(chains), "-".join(str(value) for value in sorted(set(lengths)))))
     report.check("scan coverage", not plain and set(listed) == flops and len(listed) == len(flops),
-                 "%d flops listed, %d in the design, %d without scan, %d spare" % (len(listed), len(flops), len(plain),
-                                                                                 len(spares)))
+                 "%d flops listed, %d in the design, %d without scan, %d spare, %d spares listed"
+                 % (len(listed), len(flops), len(plain), len(spares), len(spares & set(listed))))
 
     # the flow's settings
     expected = {"scan_chains": CHAINS}

@@ -8,7 +8,7 @@ import sys
 
 # role: master and tied-low inputs
 ROLES = {
-    "flop0": ("sg13g2_sdfrbp_1", "D SCD"), "flop1": ("sg13g2_sdfrbp_1", "D SCD"), "gate": ("sg13g2_slgcp_1", "GATE"),
+    "flop0": ("sg13g2_sdfrbp_1", ""), "flop1": ("sg13g2_sdfrbp_1", ""), "gate": ("sg13g2_slgcp_1", ""),
     "nand0": ("sg13g2_nand2_2", "A B"), "nand1": ("sg13g2_nand2_2", "A B"), "nor0": ("sg13g2_nor2_2", "A B"),
     "nor1": ("sg13g2_nor2_2", "A B"), "inv0": ("sg13g2_inv_2", "A"), "inv1": ("sg13g2_inv_2", "A"),
     "mux": ("sg13g2_mux2_2", "A0 A1 S"), "aoi": ("sg13g2_a21oi_2", "A1 A2 B1"), "and": ("sg13g2_and2_2", "A B"),
@@ -17,8 +17,11 @@ ROLES = {
     "tie0": ("sg13g2_tielo", ""), "tie1": ("sg13g2_tielo", ""), "tie2": ("sg13g2_tielo", ""),
     "tie3": ("sg13g2_tielo", ""), "tie4": ("sg13g2_tielo", ""),
 }
-# pins on the clock, reset and scan enable trees
-LIVE = {"flop0": "CLK RESET_B SCE", "flop1": "CLK RESET_B SCE", "gate": "CLK SCE"}
+# pins on the clock, reset, scan enable and test_mode trees, on the chains, and a flop's data on its Q_N
+LIVE = {"flop0": "CLK RESET_B SCE D Q_N SCD Q", "flop1": "CLK RESET_B SCE D Q_N SCD Q", "gate": "CLK SCE GATE"}
+# pins that a tree of repeaters joins to a port
+PORT_PINS = {"flop0": {"SCE": "scan_en"}, "flop1": {"SCE": "scan_en"}, "gate": {"SCE": "scan_en", "GATE": "test_mode"}}
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w+?)_\d+$")
 # outputs that drive only their own module's cells
 INTERNAL = dict([("gate", "GCLK")] + [("tie%d" % index, "L_LO") for index in range(5)])
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
@@ -159,6 +162,41 @@ def centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
+def read_chains(path):
+    """{flop: chain} of the flow's chain list, names without escapes"""
+    chains = {}
+    chain = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        header = re.match(r"chain (\d+) scan_in\[\d+\] scan_out\[\d+\] \d+$", line)
+        if header:
+            chain = int(header.group(1))
+        elif line.startswith("  ") and chain is not None and len(line.split()) in (1, 2):
+            chains[line.split()[0]] = chain
+        elif line.strip():
+            raise InputError("%s:%d: unreadable line '%s'" % (path, number, line))
+    if not chains:
+        raise InputError("%s: no chain" % path)
+    return chains
+
+
+def port_through_buffers(net, nets, pins, components):
+    """The port that drives a net through buffers, delay cells and pairs of inverters alone, or None."""
+    seen = set()
+    inverted = False
+    while net and net not in seen:
+        seen.add(net)
+        ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+        if ports:
+            return None if inverted else ports[0]
+        drivers = [(inst, pin) for inst, pin in nets.get(net, [])
+                   if pin in ("X", "Y") and REPEATER.match(components.get(inst, ("",))[0])]
+        if len(drivers) != 1:
+            return None
+        inverted ^= drivers[0][1] == "Y"
+        net = pins.get(drivers[0][0], {}).get("A")
+    return None
+
+
 def percentile(values, share):
     return sorted(values)[max(0, math.ceil(share * len(values)) - 1)]
 
@@ -176,12 +214,14 @@ def main():
     parser.add_argument("--input-bank", required=True, help="master of the input banks")
     parser.add_argument("--output-bank", required=True, help="master of the output banks")
     parser.add_argument("--tie-fanout", type=int, required=True, help="most pins that a tie cell may drive")
+    parser.add_argument("--chains", required=True, help="the flow's scan-chain list")
     args = parser.parse_args()
 
     try:
         cells = read_lef(args.lef)
         layout = read_def(args.def_path, cells)
         listed = read_list(args.spares)
+        chains = read_chains(args.chains)
         die = layout["die"]
         corner = [box for box in layout["blockages"] if abs(box[2] - die[2]) < 0.01 and abs(box[1] - die[1]) < 0.01]
         if not corner:
@@ -245,6 +285,53 @@ def main():
                 if pin not in ROLES[role][1].split() + LIVE.get(role, "").split() and not internal:
                     failures.append("%s pin %s is connected (%s), which the base leaves open" % (name, pin, net))
 
+    # Capture toggles the spare flip-flops: each takes its own Q_N, its gate opens on test_mode, and
+    # the scan enables are on scan_en
+    inputs = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            inputs.setdefault(net, set()).add((inst, pin))
+    for module in sorted(modules):
+        for role, (name, box) in sorted(modules[module].items()):
+            connected = pins.get(name, {})
+            if role.startswith("flop"):
+                net = connected.get("D")
+                if not net or connected.get("Q_N") != net or inputs[net] != {(name, "D"), (name, "Q_N")}:
+                    failures.append("%s pin D is %s, not on its own Q_N alone" % (name, "on " + net if net else "open"))
+            for pin, port in sorted(PORT_PINS.get(role, {}).items()):
+                net = connected.get(pin)
+                found = port_through_buffers(net, nets, pins, components)
+                if found != port:
+                    failures.append("%s pin %s is %s, not on %s%s" % (
+                        name, pin, "on " + net if net else "open", port,
+                        " (it reaches %s)" % found if found else ""))
+
+    # Every spare flip-flop is on the chain that runs through its place: that chain holds a logic
+    # flip-flop within reach of it.
+    logic = [(name.replace("\\", ""), centre(box)) for name, (master, box) in components.items()
+             if LOGIC_FLOP.match(master) and not name.startswith("spare_") and box]
+    by_chain = {}
+    for name, middle in logic:
+        if name in chains:
+            by_chain.setdefault(chains[name], []).append(middle)
+    spare_flops = 0
+    spare_counts = {}
+    for module in sorted(modules):
+        for role, (name, box) in sorted(modules[module].items()):
+            if not role.startswith("flop"):
+                continue
+            spare_flops += 1
+            if name not in chains:
+                failures.append("%s is on no scan chain" % name)
+                continue
+            chain = chains[name]
+            spare_counts[chain] = spare_counts.get(chain, 0) + 1
+            x, y = centre(box)
+            nearest = min((abs(x - fx) + abs(y - fy) for fx, fy in by_chain.get(chain, [])), default=None)
+            if nearest is None or nearest > args.reach:
+                failures.append("%s is on chain %d, whose nearest logic flip-flop stands %s from it, over %.0f um" % (
+                    name, chain, "%.1f um" % nearest if nearest is not None else "nowhere", args.reach))
+
     # places where no spare may stand
     areas = [("the keep-out", keepout)]
     halo = args.halo
@@ -293,6 +380,8 @@ def main():
 
     print("%d spare modules of %d cells, %d logic flip-flops" %
           (len(modules), sum(len(members) for members in modules.values()), flops))
+    print("%d spare flip-flops, %d of them on the chains, by chain: %s" % (
+        spare_flops, sum(spare_counts.values()), " ".join("%d:%d" % item for item in sorted(spare_counts.items()))))
     print("Manhattan distance (um) from a logic flip-flop's centre to the nearest module's centre. The regions are "
           "boxes from the die, the macro rows and the keep-out, taken in the order below, and hold the flip-flops "
           "outside the dense units.")

@@ -13,24 +13,31 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 BENCH = os.path.join(HERE, "..", "tests", "scan", "minv_scan_tb.sv")
 
 
-def read_chains(path, orders=None):
+SPARE_FLOP = re.compile(r"spare_m\d+_flop\d+$")
+
+
+def read_chains(path, orders=None, marks=None):
     """[(chain, length)] of a chain list, each header's count checked against its flops; orders, when
-    given, takes each chain's flops in their listed order."""
+    given, takes each chain's flops in their listed order, and marks each spare flip-flop's name with
+    whether the list marks it."""
     chains = []
     flops = []
     with open(path) as text:
         for number, line in enumerate(text, 1):
             header = re.match(r"chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$", line.strip())
+            words = line.split()
             if header:
                 chain, port_in, port_out, length = (int(value) for value in header.groups())
                 if not chain == port_in == port_out == len(chains):
                     raise ValueError("%s:%d: chain %d out of order or on other ports" % (path, number, chain))
                 chains.append([chain, length, 0])
-            elif line.startswith("  ") and line.strip() and chains:
+            elif line.startswith("  ") and chains and (len(words) == 1 or words[1:] == ["spare"]):
                 chains[-1][2] += 1
-                flops.append(line.strip())
+                flops.append(words[0])
                 if orders is not None:
-                    orders.setdefault(chains[-1][0], []).append(line.strip())
+                    orders.setdefault(chains[-1][0], []).append(words[0])
+                if marks is not None and (len(words) == 2 or SPARE_FLOP.match(words[0])):
+                    marks[words[0]] = len(words) == 2
             elif line.strip():
                 raise ValueError("%s:%d: unparsed line" % (path, number))
     if len(chains) != CHAINS:
@@ -147,11 +154,21 @@ def main():
     arguments = parser.parse_args()
 
     listed = {}
+    marks = {}
     try:
-        chains = read_chains(arguments.chains, listed)
+        chains = read_chains(arguments.chains, listed, marks)
         stitched = netlist_chains(arguments.netlist)
     except (ValueError, OSError) as error:
         sys.exit("FAIL %s" % error)
+
+    # the list marks every spare flip-flop, and nothing else, with "spare"
+    wrong = sorted(name for name, marked in marks.items() if marked != bool(SPARE_FLOP.match(name)))
+    for name in wrong:
+        print("scan: %s is %s" % (name, "marked spare but is a logic flop" if marks[name] else "a spare flop left unmarked"))
+    if wrong:
+        print("FAIL %d flops marked against their names: %s" % (len(wrong), " ".join(wrong)))
+    spares = sum(1 for name, marked in marks.items() if marked and name not in wrong)
+    print("scan: %d flops on the chains, %d of them spare flip-flops" % (sum(length for _, length in chains), spares))
     unequal = [chain for chain, _ in chains if listed.get(chain, []) != stitched.get(chain)]
     for chain in unequal:
         print("scan: chain %d lists %d flops, the netlist stitches %d; they part at position %d" % (
@@ -161,9 +178,9 @@ def main():
     if unequal:
         print("FAIL %d chains listed out of netlist order: %s" % (len(unequal), " ".join(map(str, unequal))))
     if arguments.order_only:
-        if not unequal:
-            print("PASS %d chains listed in netlist order" % CHAINS)
-        return 1 if unequal else 0
+        if not unequal and not wrong:
+            print("PASS %d chains listed in netlist order, spares marked" % CHAINS)
+        return 1 if unequal or wrong else 0
 
     plusargs = ["+chain%d=%d" % chain for chain in chains]
     status, lines, log = simulate(arguments.simulate, plusargs, arguments.netlist, BENCH, arguments.out, "scan_shift")
@@ -175,7 +192,7 @@ def main():
     if bad:
         print("FAIL %d chains do not shift, see %s" % (len(bad), log))
         return 1
-    if unequal:
+    if unequal or wrong:
         return 1
     if status != 0 or len(results) != CHAINS:
         print("FAIL the simulation ended with status %d and %d of %d chain results, see %s"

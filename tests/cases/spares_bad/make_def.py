@@ -16,7 +16,7 @@ ROWS = [
      ("diode1", "sg13g2_antennanp", 1.44)],
 ]
 TIES = {
-    "tie0": "flop0/D flop0/SCD flop1/D flop1/SCD gate/GATE inv0/A",
+    "tie0": "inv0/A",
     "tie1": "mux/A0 mux/A1 mux/S aoi/A1 aoi/A2 aoi/B1",
     "tie2": "nand0/A nand0/B nand1/A nand1/B nor0/A nor0/B nor1/A nor1/B",
     "tie3": "inv1/A and/A and/B xor/A xor/B",
@@ -31,7 +31,19 @@ MODULES = [(300.0, 1000.0, ()), (600.0, 400.0, ("nand1",)), (500.0, 756.0, ())]
 # logic flip-flops: u_datapath.far_q lies far from every module
 FLOPS = [("u_datapath.lane_q\\[%d\\]" % index, 320.0 + 20 * index, 1030.0) for index in range(4)]
 FLOPS += [("u_output_banks.dout_q\\[%d\\]" % index, 620.0 + 20 * index, 430.0) for index in range(4)]
-FLOPS += [("u_sequencer.state_q", 330.0, 990.0), ("u_datapath.far_q", 2000.0, 1200.0)]
+FLOPS += [("u_sequencer.state_q", 330.0, 990.0), ("u_datapath.far_q", 2000.0, 1200.0),
+          ("u_datapath.gap_q", 520.0, 800.0)]
+
+# Spare flip-flops: m00's flop0 takes its data from a tie and its flop1 stands on chain 1, which
+# runs through channel S; m01's gate opens on a tie and its flop0 takes its scan enable from the
+# reset; m02's flop1 is on no chain. m02's gate reaches test_mode through a buffer.
+CHAINS = [
+    ["u_datapath.lane_q[%d]" % index for index in range(4)] + ["u_sequencer.state_q", "u_datapath.far_q",
+                                                               "spare_m00_flop0 spare"],
+    ["u_output_banks.dout_q[%d]" % index for index in range(4)] + ["spare_m01_flop0 spare", "spare_m01_flop1 spare",
+                                                                   "spare_m00_flop1 spare"],
+    ["u_datapath.gap_q", "spare_m02_flop0 spare"],
+]
 
 
 def dbu(value):
@@ -43,10 +55,11 @@ def main():
     components = [
         ("u_in_bank0", INPUT_BANK, 10.50, 1431.02, "N"), ("u_in_bank2", INPUT_BANK, 10.50, 785.72, "FS"),
         ("u_out_bank0", OUTPUT_BANK, 10.16, 525.95, "N"), ("u_out_bank2", OUTPUT_BANK, 10.16, 11.34, "FS"),
-        ("tie_lo_0", "sg13g2_tielo", 700.0, 1100.0, "N"),
+        ("tie_lo_0", "sg13g2_tielo", 700.0, 1100.0, "N"), ("test_mode_tree_0", "sg13g2_buf_2", 520.0, 900.0, "N"),
     ]
     components += [(name, "sg13g2_sdfrbpq_1", x, y, "N") for name, x, y in FLOPS]
-    nets = {"clk": [("PIN", "clk")], "scan_en": [("PIN", "scan_en")], "rst_n": [("PIN", "rst_n")]}
+    nets = {"clk": [("PIN", "clk")], "scan_en": [("PIN", "scan_en")], "rst_n": [("PIN", "rst_n")],
+            "test_mode": [("PIN", "test_mode"), ("test_mode_tree_0", "A")], "test_mode_leaf": [("test_mode_tree_0", "X")]}
     for name, x, y in FLOPS:
         nets["clk"].append((name, "CLK"))
         nets["scan_en"].append((name, "SCE"))
@@ -65,13 +78,21 @@ def main():
                     spares.append("%s%s %s %.2f %.2f m%02d" % (prefix, role, master, x, y0 + 3.78 * row, module))
                 x += width
         nets["clk"].append((prefix + "gate", "CLK"))
-        nets["scan_en"] += [(prefix + "gate", "SCE"), (prefix + "flop0", "SCE"), (prefix + "flop1", "SCE")]
+        nets["scan_en"].append((prefix + "gate", "SCE"))
+        nets["rst_n" if module == 1 else "scan_en"].append((prefix + "flop0", "SCE"))
+        nets["scan_en"].append((prefix + "flop1", "SCE"))
         nets["rst_n"] += [(prefix + "flop0", "RESET_B"), (prefix + "flop1", "RESET_B")]
         nets[prefix + "clock"] = [(prefix + "gate", "GCLK"), (prefix + "flop0", "CLK"), (prefix + "flop1", "CLK")]
         for tie, pins in TIES.items():
             nets[prefix + tie + "_net"] = [(prefix + tie, "L_LO")] + [
                 (prefix + pin.split("/")[0], pin.split("/")[1]) for pin in pins.split()
                 if pin.split("/")[0] not in missing]
+        for flop in ("flop0", "flop1"):
+            nets[prefix + flop + "_toggle"] = [(prefix + flop, "Q_N")] + ([] if (module, flop) == (0, "flop0") else
+                                                                          [(prefix + flop, "D")])
+        nets[prefix + "tie0_net"] += [(prefix + "flop0", "D")] if module == 0 else []
+        gate = (prefix + "gate", "GATE")
+        nets[{0: "test_mode", 1: prefix + "tie0_net", 2: "test_mode_leaf"}[module]].append(gate)
 
     blockages = [(1639.20, 0.0, 2341.92, 548.10), (10.08, 745.72, 1411.25, 785.72)]
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN minv ;",
@@ -90,6 +111,10 @@ def main():
         layout.write("\n".join(lines) + "\n")
     with open(os.path.join(out, "spares_bad.txt"), "w") as listing:
         listing.write("\n".join(["# instance cell x y module"] + sorted(spares)) + "\n")
+    with open(os.path.join(out, "spares_bad_chains.txt"), "w") as listing:
+        for chain, flops in enumerate(CHAINS):
+            listing.write("chain %d scan_in[%d] scan_out[%d] %d\n" % (chain, chain, chain, len(flops)))
+            listing.write("".join("  %s\n" % flop for flop in flops))
 
 
 if __name__ == "__main__":
