@@ -115,12 +115,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set route_bottom_layer Metal2
 set route_top_layer Metal5
-set setup_margin 0.05
+# The 130 MHz grade's worst path must keep +0.10 ns at sign-off. The flow's reading of the worst paths
+# lay within 0.015 ns of sign-off's either way at release 6.0, so the repairs work to 0.15 ns.
+set setup_margin 0.15
 
 # eco
 # On run 38 the repair left +0.100 ns, the rerouted block +0.082 ns in the ECO's timing and +0.083 ns
-# in sign-off's (runs/16-revision-4.rst): the margin covers that 0.018 ns more than twice.
-set eco_setup_margin 0.05
+# in sign-off's (runs/16-revision-4.rst), so the ECO's margin is the routing stage's.
+set eco_setup_margin 0.15
 # the ECO's repairs leave this much (percent) under the capacitance and slew limits, since the nets
 # that they touch are routed again after them (one driver came back at 300.8 fF of 300)
 set eco_electrical_margin 5
