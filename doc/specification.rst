@@ -660,8 +660,11 @@ rows (about 35 x 11.3 um): two ``sg13g2_sdfrbp_1`` behind one ``sg13g2_slgcp_1``
 ``o21ai_1``, ``buf_4`` and ``dlygate4sd2_1``, two ``antennanp`` and five ``tielo`` of at most eight pins.
 The gate's clock pin is a sink of the register tree, its test enable and the flip-flops' scan enables are
 on ``scan_en``, and the flip-flops' resets are on the functional reset tree, so that a used flip-flop
-needs no new branch of any tree. Every other input is tied low, so the gate is shut and passes no clock,
-and every output is open. Spare flip-flops join no scan chain and no clone list.
+needs no new branch of any tree. From revision 7 each spare flip-flop stands on the scan chain of its
+region, next to its nearest logic flip-flop, its D takes its own ``Q_N`` and the gate's enable takes
+``test_mode``, so that every capture of the scan test toggles it, while in ``func`` and ``bist``, where
+``test_mode`` is low, the gate is shut and passes no clock. Every other input is tied low and every other
+output is open. Spare flip-flops join no clone list.
 
 The reach sets the pitch. At the slow corner a spare ``nand2_2`` into a routed net of 77 to 323 um takes
 0.095 to 0.218 ns (``runs/20-revision-6.rst``), so a one-gate change, with a net in and a net out, costs
