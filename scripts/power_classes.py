@@ -33,6 +33,7 @@ REBUILT = re.compile(r"remap\d+$")
 SYNTHESIS_NAME = re.compile(r"_\d+_$")
 HOLD = re.compile(r"hold\d+$")
 SCAN_TREE = re.compile(r"scan_en_tree_\d+$")
+TEST_MODE_TREE = re.compile(r"test_mode_(tree_\d+|spares_root)$")
 PORT_BUFFER = re.compile(r"(.+?)(?:_(\d+)_)?_buffer\d*$")
 COPY_SUFFIX = re.compile(r"_clone\d+$")
 CELL_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]*$")
@@ -478,6 +479,8 @@ def classify(netlist, original, tree):
             classes[name] = ("repair", REPAIR.match(name).group(1))
         elif SCAN_TREE.match(name):
             classes[name] = ("scan tree", "scan_en tree")
+        elif TEST_MODE_TREE.match(name):
+            classes[name] = ("scan tree", "test_mode tree")
         elif SYNTHESIS_NAME.match(name) or REBUILT.match(name):
             classes[name] = ("other logic", None)
         else:
@@ -678,7 +681,7 @@ SECTIONS = [
     ("clock tree", "clock tree"),
     ("clock gates", "clock gates"),
     ("repair", "repair buffers"),
-    ("scan tree", "scan-enable tree"),
+    ("scan tree", "scan-enable and test-mode trees"),
     ("tie", "tie cells"),
     ("hold", "hold cells"),
     ("antenna", "antenna cells"),
