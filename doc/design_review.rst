@@ -456,6 +456,46 @@ the end.
        these is not reached.
      - ``test=range`` at both grades' periods on the patched RTL (passes) and on the base's RTL (fails on
        exactly the tones out of range); the clamp fault caught at each grade
+   * - DR-42
+     - After revision 7 the lock holds release 6.1's patched bench, so a clone of release 6.1 or 6.0 with
+       that lock beside it fails the sign-off's ``lock`` check in every configuration whose bench is
+       release 6.0's.
+     - medium
+     - A lock holds the current revision's bench and limits. An older release is rebuilt from its commit
+       in a checkout with no later lock beside it, where ``lock`` reads not applicable, as it already does
+       for release 6.0's base in the worktree that release 6.1's ``make signoff`` makes.
+     - The README's steps for rebuilding releases 6.1 and 6.0
+   * - DR-43
+     - The clamp fault in the idle configurations is not caught, since their design bench is the read-port
+       bench, whose biases keep every tone in range; and with release 6.1's configurations gone,
+       ``test=range`` would run in no design bench, since the patches leave the design files alone.
+     - medium
+     - The clamp fault, rewritten on the source packer, stands in ``minv`` and ``minv130`` only, and
+       ``design.json`` and ``design130.json`` run ``test=range``.
+     - Faults of ``minv`` (14 of 14) and ``minv130`` (2 of 2) and the bench check's 14 runs at both grades
+       (run 83, and CI)
+   * - DR-44
+     - A one-gate metal-only change on the sequencer's path costs 0.25 to 0.3 ns at the slow corner plus
+       the stage's 0.06 ns, so a target of +0.15 ns at 7.692 ns would still leave such a change 0.2 to
+       0.26 ns below the +0.05 ns floor.
+     - medium
+     - The grade's target is +0.10 ns for its worst path wherever it falls, and no room for changes is
+       promised. The sequencer's path is cut in the RTL (slot registers, proved against the select they
+       replace), the repairs work to +0.15 ns, and the integration notes give each unit's worst slack at
+       both grades.
+     - Setup at 7.692 ns in the sign-off of ``minv130`` and the table of worst slack by unit
+       (``make unit-slack``), run 83; ``make formal``
+   * - DR-45
+     - A spare flip-flop whose D or gate enable is faulty passes the scan test when both are tied and
+       ``scan_en`` is low in capture, since only its scan path is flushed, and a later change that uses it
+       then fails on the chip.
+     - medium
+     - Each spare flip-flop stands on its region's chain with D on its own ``Q_N`` and its gate's enable on
+       ``test_mode``, so every capture toggles it; a metal-only use moves D, its loads and the gate's
+       enable, and keeps the chain.
+     - ``make check-spares`` (D on ``Q_N``, enable on ``test_mode``, each spare on a chain beside a logic
+       flop within 150 um) and its bad case, the chain-order check, ``make check-scan`` on the routed
+       netlist, the ``shift`` mode's timing, and the refused change list ``moves_scd``
 
 Surviving mutants
 -----------------
@@ -466,6 +506,11 @@ cycle, so no test at the ports can catch it, and each stays listed.
 On revision 6.1's patched RTL with the patched bench the check leaves the same five (27 of 30 and 18 of
 20, run 77, both grades); the one mutant drawn in the packer's changed lines, ``zero_tone`` inverted, is
 caught by ``test=range``.
+On revision 7's RTL the draw moved with the sequencer's new lines, and the check catches 27 of 30 and 17 of
+20 at both grades (run 83), one control mutant short of the plan's 18, a miss that stays listed. The six
+survivors are the five below, the lanes' and the reciprocal's now numbered 96 and 105, and mutant 110,
+which drives the reciprocal's ``~rst_n`` term high from its other side and so has mutant 105's effect, the
+result gate open in every cycle. No survivor lies in the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -492,12 +537,12 @@ caught by ``test=range``.
        an interval and holds across both, so the flag takes the same value, and ``status_singular`` reads it
        at the done edge, after both. A reset or BIST entry between the two words clears the packer, the
        flag and the done pipeline at one edge.
-   * - 97
+   * - 97 (96 from revision 7)
      - the lanes' gate loses its reset term
      - The term opens the gate in reset so that the layout's flop copies load their original's value; the
        RTL has no copies, and no lane register is read after a reset before the tone's first load at the end
        of its cycle 2 (``make check-gates``).
-   * - 106
+   * - 106 (105 and 110 from revision 7)
      - the reciprocal's result gate is open in every cycle
      - The normalizer's result registers then load in every cycle from its stage-1 registers, which hold
        the tone's values from the result's load until after the results' last read.

@@ -7,13 +7,11 @@ place, connect, time and test it. Port behaviour is in ``interface.rst``.
 Views
 -----
 
-``make views`` writes every view of the released layout, release 6.1's patched database, into
-``build/rev61/views/``, with ``manifest.txt``, which gives each file's view, corner, mode and hash, the
-commit, the base's digests, the change list and the database that it came from (``make views-flow`` writes
-those of the tree's own flow build into ``build/flow/views/``). Release 6.1's views come from commit
-b5941f0 and the patched database ``minv.odb`` of sha256
-80bbbadb22f25e45d6fe96849b1b26904bd5d01cd4a79be061ce726e949aace6 (run 79); release 6.0's came from
-commit 25ae91f and ``9_eco.odb`` of 0a909270 (run 72), release 5.0's from fc11045 and ad894b07 (run 59).
+``make views`` writes every view of the released layout into ``build/flow/views/``, with ``manifest.txt``,
+which gives each file's view, corner, mode and hash, the commit and the database that it came from. Release
+7.0's views come from its release commit (README) and ``9_eco.odb`` of sha256 8029f5bb (run 82); release 6.1's
+came from commit b5941f0 and the patched database ``minv.odb`` of 80bbbadb (run 79), release 6.0's from
+25ae91f and ``9_eco.odb`` of 0a909270 (run 72), release 5.0's from fc11045 and ad894b07 (run 59).
 ``make check-lef`` holds the abstract to the rules of this document.
 
 .. list-table::
@@ -103,12 +101,11 @@ VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belong
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
 so the chip joins the supply pins from its straps through TopVia2.
 
-Power in the sustained workload at the typical corner is 41.9 mW at 120 MHz and 45.4 mW at 130 MHz, 5.2
-and 5.6 mW of it in the SRAMs, and 8.55 and 9.27 mW idle, with the clock running and no traffic after a
-packet (release 6.1, run 77; release 6.0 measured 41.94, 45.44, 8.55 and 9.26 mW, run 70, and release 5.0
-40.8, 44.2, 7.8 and 8.4 mW). The spare modules draw 0.18 and 0.19 mW of it, the clock pins of their shut
-gates; the five spares that revision 6.1 uses draw under 0.1 uW, since the out-of-range term changes only
-with the tone's exponent. The idle figure sets the block's
+Power in the sustained workload at the typical corner is 41.7 mW at 120 MHz and 45.1 mW at 130 MHz, 5.2
+and 5.6 mW of it in the SRAMs, and 8.53 and 9.24 mW idle, with the clock running and no traffic
+after a packet (release 7.0, run 83; release 6.1 measured 41.94, 45.44, 8.55 and 9.27 mW, run 77, and
+release 5.0 40.8, 44.2, 7.8 and 8.4 mW). The spare modules draw 0.20 and 0.22 mW of it, mostly the clock
+pins of their shut gates. The idle figure sets the block's
 average power in service, since it inverts one channel estimate a packet and waits for the rest. The
 datapath loads a register only while a tone is in flight, from the cycle before the tone's bank read to
 its last stage, 89 cycles: the lanes sit behind one clock gate a lane, every gate that the schedule opens
@@ -124,8 +121,8 @@ BIST, and holds its read register otherwise, so an equalizer that reads each wor
 address costs about two reads an interval. One that gives a new address in every cycle makes every bank
 read in every cycle, and the block then draws 61.1 mW at 120 MHz.
 
-The sign-off figure of 0.084% (1.01 mV at 120 MHz; 0.092% and 1.10 mV at 130 MHz; release 6.1, run 77, as
-release 6.0's run 70) feeds each rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
+The sign-off figure of 0.095% (1.13 mV at 120 MHz; 0.102% and 1.23 mV at 130 MHz; release 7.0, run 83;
+release 6.1 read 0.084% and 0.092%) feeds each rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
 that straps every pin densely. A coarser chip grid feeds each pin only where a strap crosses it. ``make
 ir-feed`` runs the sign-off's drop analysis at 120 MHz with horizontal TopMetal2 straps at three pitches,
 and with the pins fed at their north and south ends alone, on the layout of run 54 (release 5.0, whose
@@ -215,7 +212,7 @@ the GDS, netlist, abstract, parasitics and timing models; the chip picks a grade
 grade's constraints (``minv_func.sdc`` and ``minv_bist.sdc``, or ``minv130_func.sdc`` and
 ``minv130_bist.sdc``; ``minv_shift.sdc`` for both). Nothing else changes with the grade. The block's
 insertion delay, from ``clk`` to the registers' clock pins midway between early and late arrival, was
-measured by ``make check-clocks`` on the layout of run 54:
+measured by ``make check-clocks`` on the layout of run 82 (release 7.0), spare flip-flops included:
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -225,19 +222,19 @@ measured by ``make check-clocks`` on the layout of run 54:
      - spread
      - SRAM clock pins, min / max
    * - slow (1.08 V, 125 C)
-     - 1.704 / 1.800 / 1.932
-     - 0.228
-     - 0.948 / 1.114
+     - 1.639 / 1.733 / 1.831
+     - 0.192
+     - 0.815 / 1.031
    * - typical (1.2 V, 25 C)
-     - 1.056 / 1.129 / 1.233
-     - 0.177
-     - 0.593 / 0.770
+     - 1.029 / 1.087 / 1.151
+     - 0.122
+     - 0.508 / 0.648
    * - fast (1.32 V, -40 C)
-     - 0.679 / 0.743 / 0.846
-     - 0.167
-     - 0.392 / 0.561
+     - 0.665 / 0.713 / 0.766
+     - 0.101
+     - 0.334 / 0.459
 
-The SRAMs' clock pins are clocked early on purpose, 0.686 to 0.852 ns before the registers' mean at the
+The SRAMs' clock pins are clocked early on purpose, 0.701 to 0.917 ns before the registers' mean at the
 slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
 registers, the same in nanoseconds at both grades, since the delays outside the block do not shrink with
 its clock; inside the block each budget leaves 0.641 ns less at 130 MHz:
@@ -269,8 +266,13 @@ must not switch ``scan_en`` while ``clk`` runs at the core period of either grad
 Test
 ----
 
-Scan is full, on eight chains of 831 or 832 flops, shifted at 25 MHz with ``scan_en`` and ``test_mode`` high.
-Every register group with a load enable sits behind an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
+Scan is full, on eight chains of 862 or 863 flops (6,898, of which 202 are spare flip-flops), shifted at
+25 MHz with ``scan_en`` and ``test_mode`` high. A pattern takes 863 shift cycles and one capture cycle,
+34.56 us at 40 ns, so the tester time is 34.56 us a pattern plus the last unload. Every register group with a
+load enable sits behind an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``. Each spare flip-flop stands
+on its region's chain beside its nearest logic flop, and the chain list marks it ``spare``. Its D takes its
+own ``Q_N`` and its module's gate opens on ``test_mode``, so every capture toggles it and the scan test
+covers its data, clock and gate paths, while in ``func`` and ``bist`` the gate is shut.
 The BIST controller drives the SRAMs through the ``bist_*`` bus on the core clock. It enters BIST with the
 stream idle, since tones in flight and a packet being loaded are dropped. If edge e samples the change of
 ``bist_en``, it keeps ``bist_men`` low at edges e, e + 1 and e + 2, and gives the first request at edge
@@ -286,43 +288,118 @@ From revision 6 the base layers carry spare modules, each of 23 cells named ``sp
 flip-flops (``flop0``, ``flop1``) behind a clock gate (``gate``), drive-2 NAND2, NOR2 and inverters, a MUX2,
 A21OI, AND2, XOR2, O21AI, a ``buf_4`` (``buf``), a delay cell (``delay``), two antenna diodes and five tie
 cells. The spare flip-flops are clocked behind their gate on the register tree, reset by the functional
-reset tree and on ``scan_en``; the gate is tied shut, so they draw no clock power, and every other spare
-input is tied and every output open. The layout writes the spare list (instance, cell, place, module) as
-``spare_cells.txt`` beside the chain and copy lists.
+reset tree and on ``scan_en``, and from revision 7 they stand on the scan chains with D on their own
+``Q_N`` and the gate's enable on ``test_mode`` (Test, above), so in ``func`` and ``bist`` the gate is shut
+and they draw no clock power. Every other spare input is tied and every other output open. The layout
+writes the spare list (instance, cell, place, module) as ``spare_cells.txt`` beside the chain and copy
+lists. Release 7.0 holds 101 modules, every one of them free.
 
 A change is written as a change list in ``eco/`` and made by ``make eco-metal`` on the routed base. Each
 ``use`` line names a spare and the function it takes, each ``net`` line a new net, and each ``move`` line a
 pin, the net it leaves and the net it joins. The stage refuses a list that takes a design cell for new
-logic, moves a cell or names a pin that does not exist, routes only the changed nets on Metal2 to Metal5
-with every other net held, and adds, moves and removes no cell. ``signoff/minv_eco.toml`` and
-``signoff/minv130_eco.toml`` judge the result at each grade with every check and a ``[frozen]`` table
-against the base's DEF: ports, pins, pin order, outline, base layers, placement, the clock tree and the
-TopMetal1 grid are kept.
+logic, moves a cell, names a pin that does not exist or a net that the pin is not on, moves a spare
+flip-flop's scan input or scan enable, or leaves a chain that no longer runs from its scan input to its
+scan output. It routes only the changed nets on Metal2 to Metal5 with every other net held, and adds, moves
+and removes no cell. ``signoff/minv_eco.toml`` and ``signoff/minv130_eco.toml`` judge the result at each
+grade with every check and a ``[frozen]`` table against the base's DEF: ports, pins, pin order, outline,
+base layers, placement, the clock tree and the TopMetal1 grid are kept.
 
-A used spare flip-flop joins a scan chain by moving its scan input from its tie to the Q of the flop
-before it and that flop's follower's scan input to its own Q, and the chain list of the change replaces the
-base's. A change needs the slack that its added gates and nets cost at the slow corner, about 0.25 to
-0.3 ns for one gate within a module's 150 um reach, plus the stage's margin of 0.06 ns (setup) and 0.03 ns
-(fast hold) by which its own timing may read above the sign-off's on long nets (``runs/20-revision-6.rst``).
-The base of later changes is release 6.0's routed database, which ``make`` rebuilds byte for byte from
-commit 25ae91f: ``9_eco.odb`` of sha256 0a90927010c933040733fcc7086993732436672e3d8b43f9f8f509f7081e9e3b and
-``final.def`` of e6bf067c528f996ccd9030ef07c2548e186cfeb8e36003db425f61da64ea07dc (``runs/20-revision-6.rst``, Release 6.0). A change list names that
-base's nets, so a later change checks the digest before its list is written.
+A used spare flip-flop keeps its place on its chain. Its D moves from its ``Q_N`` to the new data, its
+gate's enable from ``test_mode`` to the enable that it copies, and its new loads join its output net, which
+still feeds the next flop's scan input, so the chain list of the base stands. The exercise in
+``eco/exercise.changes`` makes a copy of the packer's singular flag that way with module m11 and puts a pair
+of m56's inverters on a register's data; ``make signoff-eco`` signs it off at both grades (run 84).
 
-Revision 6.1 is the worked example (``runs/21-revision-6.1.rst``). The change of the packer, the model and
-the bench is carried as patches in ``eco/``, which ``make change-sources`` applies to a copy of the frozen
-sources under ``build/rev61/src`` and stops if one does not apply exactly; the copy gives the reference
-netlist (``make change-synth``), which the change's configurations take as ``files.synth`` with the copy's
-RTL for ``rtl``. ``make base`` builds release 6.0 from its commit in a worktree (``build/release-6.0``, which
-needs a clone with history) and checks both digests above before the change list is read. The change list
-``eco/singular_out_of_range.changes`` reads nets of the base's clamp (``_04140_``, ``_04142_``), uses an
-inverter and two NAND2 of module m35 beside it to form the singular flag's data, and carries that 2.3 mm to
-channel S on the ``buf_4`` of m35 and of m23 in the corridor, where it takes the flag's and bit 7's inputs
-from ``net14012``. ``make change-layout`` makes it, and ``signoff/minv_rev61.toml``,
-``signoff/minv130_rev61.toml`` and their idle variants sign it off against the base's DEF. The change leaves
-96 of the 98 spare modules whole; m35 has used its inverter 1, both NAND2 and its ``buf_4``, and m23 its ``buf_4``,
-and every spare flip-flop is still free. Two base repeaters of ``pzero`` (``rebuffer4258``,
-``rebuffer14460``) are left driving nets with one load and none.
+A change needs the slack that its added gates and nets cost at the slow corner, about 0.25 to 0.3 ns for
+one gate within a module's 150 um reach, plus the stage's margin of 0.06 ns (setup) and 0.03 ns (fast
+hold) by which its own timing may read above the sign-off's on long nets (``runs/20-revision-6.rst``). The
+table gives the room that release 7.0 leaves in each unit (``make unit-slack`` on the sign-off folders of
+run 83). A one-gate change at 7.692 ns fits only in a unit whose worst slack exceeds about 0.4 ns, and
+the 120 MHz grade has 0.641 ns more everywhere.
+
+.. list-table:: Worst setup slack by unit, slow corner, func and bist (run 83)
+   :header-rows: 1
+
+   * - unit
+     - 7.692 ns (ns)
+     - 8.333 ns (ns)
+     - worst path at 7.692 ns
+   * - sequencer
+     - +1.165
+     - +1.806
+     - ``scan_in[1]`` to ``u_sequencer.stage_last_tone[13]$_DFF_P_/SCD`` (func)
+   * - stream input
+     - +2.278
+     - +2.919
+     - ``s_axis_tvalid`` to ``u_stream_in.u_beat_gate.u_cell/GATE`` (func)
+   * - status
+     - +2.921
+     - +3.562
+     - ``u_sequencer.write_valid$_DFF_PP0_/Q`` to ``u_status.singular$_DFFE_PP0P_/D`` (func)
+   * - read port
+     - +1.681
+     - +2.322
+     - ``u_sequencer.write_valid$_DFF_PP0_/Q`` to ``u_read_port.count[2]$_DFF_PP0_/D`` (func)
+   * - reset synchronizer
+     - +4.355
+     - +4.996
+     - ``rst_n`` to ``u_reset_sync.sync_stage1$_DFF_P_/D`` (func)
+   * - BIST bus
+     - +0.160
+     - +0.801
+     - ``u_input_banks.g_bank[3].brr_q[1]$_DFF_P_/Q`` to ``u_bist.bist_dout[1]$_DFF_PP0_/D`` (func)
+   * - input banks
+     - +0.638
+     - +1.279
+     - ``u_bist.in_men[2]$_DFF_PP0_/Q`` to ``u_input_banks.u_in_bank2.u_macro/A_BIST_MEN`` (func)
+   * - output banks
+     - +0.587
+     - +1.228
+     - ``u_output_banks.u_out_bank3.u_macro/A_DOUT[9]`` to ``u_output_banks.g_bank[3].a_dout_q[9]$_DFF_P_/D`` (func)
+   * - packer
+     - +0.440
+     - +1.081
+     - ``u_datapath.u_packer.exp_pn_held[1]$_DFF_P_/Q`` to ``u_datapath.u_packer.u_renorm.g_member[11].mant_q[2]$_DFF_P_/D`` (func)
+   * - group renormalizers
+     - +0.324
+     - +0.965
+     - ``u_datapath.u_mul_tree.g_group[1].g_k2.e1_held[0]$_DFF_P_/Q`` to ``u_datapath.u_mul_tree.g_group[1].u_renorm.g_member[3].mant_q[11]$_DFF_P_/D`` (func)
+   * - lanes
+     - +0.264
+     - +0.905
+     - ``u_datapath.u_mul_tree.g_lane[3].pair_sum[1]$_DFF_P_/Q`` to ``u_datapath.u_mul_tree.g_lane[3].length[3]$_DFF_P__clone1/D`` (func)
+   * - input normalizer
+     - +0.446
+     - +1.087
+     - ``u_input_banks.g_bank[2].brr_q[0]$_DFF_P_/Q`` to ``u_datapath.u_operand_mux.u_input_norm.nrr[238]$_DFF_P_/D`` (func)
+   * - operand muxes
+     - +1.958
+     - +2.599
+     - ``u_sequencer.stage_valid[2]$_DFFE_PP0P__clone1/Q`` to ``u_datapath.u_operand_mux.g_lane[5].g_side[1].g_source[0].g_used.select_q$_DFF_P_/D`` (func)
+   * - reciprocal
+     - +0.589
+     - +1.230
+     - ``u_datapath.u_recip.length_q[0]$_DFF_P_/Q`` to ``u_datapath.u_recip.epn[9]$_DFF_P_/D`` (func)
+   * - store
+     - +2.029
+     - +2.670
+     - ``u_reset_sync.func_stage$_DFF_P_/Q`` to ``u_datapath.u_store.g_value[7].g_chain.u_gate.u_cell/GATE`` (func)
+   * - datapath control
+     - +5.562
+     - +6.203
+     - ``u_datapath.phase_hot[20]$_DFF_P_/Q`` to ``u_datapath.phase_hot[3]$_DFF_P_/SCD`` (func)
+   * - gating checks on unnamed cells
+     - +4.507
+     - +5.148
+     - ``rst_n`` to ``_32815_/A1`` (func)
+
+The base of later changes is release 7.0's routed database, which ``make`` rebuilds byte for byte from
+its release commit (README): ``9_eco.odb`` of sha256
+8029f5bb4ad2723f7b528c58f92b795a40599f8622365d393f6a905dd63cb662 and ``final.def`` of
+ddc1e623684683143172bff62c1e918da386b1d088b49523ba32bc71346c8e2c (run 82, ``runs/22-revision-7.rst``). A
+change list names that base's nets, so a later change checks the digest before its list is written.
+Revision 6.1 was made this way on release 6.0's base (``runs/21-revision-6.1.rst``), and revision 7 took
+its rule into the sources.
 
 System rules
 ------------

@@ -564,7 +564,7 @@ before the first legal request at edge ``e + 3``, and stays open through the rea
 before the exit. The register that samples ``bist_en`` and the switch registers stay on the free clock,
 since a gate that they open could never open. Scan is full, on eight chains balanced within one flop, stitched by place after
 placement and again in the built clock tree's order after the tree, so that most hops join flops of one leaf
-net. The reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
+net; at the second stitch each spare flip-flop follows its nearest logic flop. The reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
 
 The macros' clock pins are on the same tree as the registers and are clocked early. The 2P bank's read
 path sets the offset: DOUT is 6.64 ns after its clock at a typical load, 6.97 ns with the 5% derate, so
@@ -673,10 +673,12 @@ centre) of a module, and within 120 um in the sequencer, stream input, status, r
 BIST bus, where control changes usually land. The layout places modules by a greedy cover of the flops
 after the first global placement, fixed ahead of the tie splitting and the scan enable tree, moves them
 once to a cover of the flops' places after the timing-driven placement, and adds modules after the clone
-step for copies out of reach. No module stands in the keep-out, a macro halo, the gap between the macro
-rows' backs or the corridor beside the output pair. Run 70 holds 98 modules (2,254 cells, 35,740 um2, 1.0% of the core
-area), and ``make check-spares`` holds the layout to the reach, the module contents, the tie fanout and the
-places.
+step for copies out of reach. A flop that the cover leaves with no module place in reach takes the nearest
+free place, and the cover is planned again around it. No module stands in the keep-out, a macro halo, the
+gap between the macro rows' backs or the corridor beside the output pair. Run 70 held 98 modules (2,254
+cells, 35,740 um2, 1.0% of the core area) and run 82 holds 101 (2,323 cells), and ``make check-spares``
+holds the layout to the reach, the module contents, the tie fanout, the places, and each spare
+flip-flop's data, gate enable, scan enable and chain.
 
 A clock gate whose registers stand in another region than the gate (channel N, channel S or the east
 region), across the output macro row or more than 800 um from it, gets a copy among them, since the tree
@@ -722,6 +724,12 @@ density of 0.70, it has 45,759 cells after the copy step, 47,835 after the clock
 ECO (run 54): 36,310 logic (6,480 flops and 204 clock gates among them), 7,835 repair buffers (1,023 of them
 the ``scan_en`` tree and 277 at the ports), 1,801 the clock tree, 1,373 hold cells, 1,520 tie cells, 407
 flop copies and their inverters, and 49 antenna diodes (``runs/18-revision-5.rst``).
+
+Revision 7 adds the sequencer's slot registers and synthesizes to 38,543 cells. It has 47,916 cells after
+the copy step, 50,159 after the clock tree and 51,949 after the ECO (run 82): 35,999 logic (6,497 flops and
+204 clock gates among them), 8,273 repair buffers (1,084 of them the ``scan_en`` and ``test_mode`` trees and
+276 at the ports), 1,868 the clock tree, 1,500 hold cells, 1,515 tie cells, 421 flop copies, their
+inverters and gate copies, 50 antenna diodes and 2,323 spare cells (``runs/22-revision-7.rst``).
 
 Power
 -----

@@ -888,3 +888,58 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 883,490
      - ``21-revision-6.1.rst``
+   * - 80
+     - 6
+     - placement stopped: revision 7's sources (release 6.1's patches applied) through release 6.1's flow, three read-port flops beyond every spare module place
+     - 38,650 synthesized
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``22-revision-7.rst``
+   * - 81
+     - 6
+     - routed: the sequencer's slot registers, repairs after the copy step without rebuilt cones (four threads)
+     - 38,543 synthesized
+     - +0.088 to +0.111 at 7.692 ns
+     - 0.00
+     -
+     - 0
+     - 0
+     -
+     - ``22-revision-7.rst``
+   * - 82
+     - 6
+     - routed, the release layout: spare flip-flops on the chains, repairs to +0.15 ns of setup slack (eight threads)
+     - 51,949 after the ECO
+     - +0.143 at 7.692 ns, +0.78 at 8.333 ns
+     - 0.00
+     - +0.127
+     - 0
+     - 0
+     - 887,623
+     - ``22-revision-7.rst``
+   * - 83
+     - 6
+     - run 82's layout judged whole by the four configurations with ``--record``
+     - as run 82
+     - +0.160 at 7.692 ns, +0.801 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 887,623 (sign-off)
+     - ``22-revision-7.rst``
+   * - 84
+     - 6
+     - the metal-only exercise on run 82's base (``make eco-metal``), judged whole at both grades with ``--record``
+     - as run 82, no cell added, moved or resized
+     - +0.159 at 7.692 ns, +0.800 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - as run 83
+     - ``22-revision-7.rst``

@@ -7,42 +7,121 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 6.1, which changes one rule of the packer by metal only, as a chip takes a change of
-function after tape-out. A tone whose exponent plus the packet's bias lies outside -128 to 127 is now
-written as a singular tone (zero mantissas, zero exponent field, singular flag set, `status_singular` with
-its `status_tone_done`), where release 6.0 clamps the field and keeps the mantissas, so that the value rule
-of the output words holds for every tone that is not flagged. Everything else (ports, schedule, latency,
-interval, BIST, resets, status timing and every tone in range) is release 6.0's. The change is made on
-release 6.0's routed base, which `make base` rebuilds byte for byte from commit 25ae91f in a worktree and
-checks against its digests: five spare cells of two modules and 22 moved pins on Metal2 to Metal5, no
-cell added, moved, removed or resized. Release 6.0's RTL, flow, model and bench are not edited; the change
-of the packer, the model and the bench is carried as patches in `eco/` that make applies to a copy.
+This is revision 7, the all-layer revision after release 6.1. Release 6.1 changed one rule of the packer
+by metal only: a tone whose exponent plus the packet's bias lies outside -128 to 127 is written as a
+singular tone (zero mantissas, zero exponent field, singular flag set, `status_singular` with its
+`status_tone_done`). Revision 7 takes that rule into the RTL, the model and the bench, so that sources,
+netlist and layout agree again, and its function is release 6.1's bit for bit. It also fixes what a
+metal-only change could not: every spare flip-flop now stands on a scan chain and toggles in capture, no
+repair after the copy step adds a load to a copied flop, and the 130 MHz grade's worst path, which ran
+from the sequencer's half pointer over the die, is cut in the RTL by registers a slot ahead. Ports,
+schedule, latency, interval, outline, keep-out, pins, macros, grid and clock structure are release 6.1's,
+and both speed grades stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`) on one layout.
 
-![routed layout of revision 6.1](doc/images/minv_rev61_routed.png)
+![routed layout of revision 7](doc/images/minv_rev7_routed.png)
 
-*The routed layout of revision 6.1 (run 76, judged whole in run 77), drawn from the GDS by `make change-picture`: the spare modules
-outlined, the five used spares filled and the change's seven nets drawn over the layout, from the clamp at
-the foot of channel N, east along it, down the corridor and west along channel S to the singular flag. The
-input banks (IB) face the datapath channel in the north, the output banks (OB) face channel S west of the
-keep-out.*
+*The routed layout of revision 7 (run 82), drawn from the GDS by `make routed-picture`, with the 101
+spare modules outlined. The input banks (IB) face the datapath channel in the north, the output banks (OB)
+face channel S west of the keep-out.*
+
+## Revision 7: targets by grade and measured results
+
+Figures are the sign-off's on run 82's layout (whole runs of both grades on both workloads, run
+83); release 6.1's figure follows where it moved. Checks of the layout alone hold for both grades.
+
+| target | specification | 120 MHz (`minv`) | 130 MHz (`minv130`) | run |
+|---|---|---|---|---|
+| function, bit for bit against the model | release 6.1's rule; every bench run, `test=range` in both design benches | every run passes (14 at each grade) | the same | 83 |
+| core clock in `func` and `bist`, slow corner, 5% OCV, 0.25 ns | 8.333 / 7.692 ns; at 7.692 ns at least +0.10 ns for the worst path | setup +0.801 ns (release 6.1: +0.697) | setup **+0.160 ns** (release 6.1: +0.056), the BIST read-back; the sequencer +1.165 | 83 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.124 ns (fast, a new scan hop in `shift`) | the same | 83 |
+| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met, setup +30.018 ns | the same | 83 |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns | met | met, inside 0.641 ns shorter | 83 |
+| power, sustained workload, typical corner | at most 42.5 / 46 mW | 41.66 mW (41.94), spares 0.20 mW | 45.14 mW (45.44) | 83 |
+| power, idle (clock running, no traffic) | at most 10 mW at both clocks | 8.53 mW (8.55) | 9.24 mW (9.27) | 83 |
+| static IR drop | 3% per rail | 0.095% (1.13 mV) | 0.102% (1.23 mV) | 83 |
+| registers' clock arrivals, slow corner, spare flip-flops counted | within 0.30 ns | 0.192 ns (release 6.1: 0.256) | the same | `make check-clocks` |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.701 to 0.917 ns | the same | `make check-clocks` |
+| stages, a lane's two stages | at least 4.17 ns; at most 13.6 ns | every stage at least 4.17 ns at both grades | the same | `make check-stages` |
+| fanout after cloning | at most 24 loads per datapath flop, read after cloning and routed | 24 on both netlists (release 6.1: 25 routed) | the same | `make check-fanout` |
+| scan chains | eight, within one flop, every spare flip-flop on one and toggled in capture | 863, 863 and six of 862 (202 spares); 34.56 us a pattern at 25 MHz | the same | `make check-scan`, `make check-spares` |
+| latency, interval, packet | 73 cycles, 22, 2,508 with no gap | 73, 22, 2,508 | 73, 22, 2,508 | bench `test=workload` |
+| placed cells | within about 1% of release 6.0's base plus the spares' new ties and the `test_mode` tree | 51,949 after the ECO, 1.2% over release 6.0's 51,343 (`runs/22-revision-7.rst`, Layout) | the same | 82 |
+| DRC, LVS, antenna | no marker | DRC 0 with the main rules, LVS passed, antenna passed; 0 markers with the extra rules too (862 rules, `signoff/minv_drc_extra.toml`); 0 markers in 31 strict antenna rules (`make antenna-strict`) | the same | 83 |
+| coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 83 |
+| mutants | no fewer than 27 of 30 and 18 of 20 | **27 of 30 and 17 of 20, missed**: the draw moved, and the sixth survivor acts as an earlier one | the same | 83 |
+| faults | release 6.0's and the clamp | 14 of 14 | 2 of 2 | 83 |
+| metal-only exercise | `[frozen]` 9 of 9 at both grades, a used spare flip-flop on its chain | frozen 9 of 9, 13 nets rerouted, no cell added, moved or resized; the used spare flip-flop keeps its chain; SIGNOFF PASS (`minv_eco`, 31 passed) | the same (`minv130_eco`, 31 passed) | 84 |
+
+## What is closed in revision 7
+
+`runs/22-revision-7.rst` has the work. The packer, the model and its tests and the bench hold release
+6.1's patches as they stood, the bench equal to the locked one; the specification (Results and packing)
+and the interface state the rule as the design's, with one sentence each on the releases up to 6.0 that
+clamp. `design.json` and `design130.json` run `test=range`, and the clamp put back into the source packer
+is a fault of `minv` and `minv130` beside release 6.0's thirteen and one. The sequencer registers the read
+half's last tone, bias, output half and last-tone compare in every cycle, and the stages load those
+registers; `make formal` proves them equal to the select they replace by k-induction and a miter against
+the earlier sequencer, and `make bench-assertions` runs the locked bench with the RTL's assertions on. The
+repairs after the copy step rebuild no cones, so the routed netlist holds every datapath flop to 24 loads,
+as the copy step left it, and `make check-fanout` holds both netlists to it; the routing and ECO repairs
+work to +0.15 ns of setup slack. The spare flip-flops stand on the chains beside their nearest logic flop with D on their own `Q_N`
+and the gate on `test_mode`; the spare check, the chain-order check and a fifth refused change list cover
+it, and the metal-only exercise keeps its spare on its chain. The integration notes give each unit's
+worst setup slack at both grades (`make unit-slack`).
+
+## What is open in revision 7
+
+- Mutants: 27 of 30 and 17 of 20 at both grades against the plan's 27 and 18. The draw moved with the
+  sequencer's new lines; the sixth survivor (110) drives the reciprocal's `~rst_n` term high, the effect of
+  survivor 105, and no port shows either (`doc/design_review.rst`, Surviving mutants).
+- 101 spare modules, three more than release 6.0's 98, by the same cover rule on the new placement.
+- The placed cell count is 1.2% over release 6.0's base (51,949 against 51,343), 0.2% more than the spares'
+  ties and the `test_mode` tree explain; the repairs' new margin and the scan hops' hold cells make the rest
+  (`runs/22-revision-7.rst`, Layout).
+- The sign-off runs the bench without the RTL's assertions; `make bench-assertions` runs them at both
+  periods, in CI.
+- The metal-only exercise's whole sign-off (`make signoff-eco`, about 25 minutes) runs outside CI, which
+  stops at placement; CI runs the stage's five refusals.
+- As in release 6.1: the BIST bus's buffers, the idle bench's `test=wake` runs outside the sign-off's extra
+  bench, DR-29, the size (51,949 placed cells against the requirements' about 33,000; the locked limits plan
+  66,000), and the density rules unmet on the block alone, which carries no fill.
+
+## Rebuilding earlier releases
+
+The sign-off's `lock` check compares the project with the lock of the current revision, which holds
+release 7.0's bench (release 6.1's patched bench) and the limits. A release before 7.0 carries another
+bench, so it is rebuilt from its commit in a clone with history, checked out where no later lock stands
+beside it; its sign-off then reads `lock` as not applicable, as release 6.0's base does in the worktree that
+release 6.1's `make signoff` makes. For release 6.1 that is `git checkout b5941f0` and `make signoff`,
+which builds release 6.0's base from commit 25ae91f in a worktree, checks its digests, signs it off and
+then makes and signs off the change (about two hours). For release 6.0 it is `git checkout 25ae91f` and
+`make signoff`; the releases before it are rebuilt the same way from their commits below.
+
+## Release 6.1
+
+Revision 6.1 changed the packer's rule for out-of-range exponents by metal only, as a chip takes a change
+of function after tape-out. The change was made on release 6.0's routed base, which its `make base`
+rebuilt byte for byte from commit 25ae91f in a worktree and checked against its digests: five spare cells
+of two modules and 22 moved pins on Metal2 to Metal5, no cell added, moved, removed or resized. Release
+6.0's RTL, flow, model and bench were not edited; the change of the packer, the model and the bench was
+carried as patches that make applied to a copy. Its routed layout with the change marked is
+`doc/images/minv_rev61_routed.png` (run 76). The make targets that this section names are those of
+commit b5941f0.
 
 **Release 6.1 is commit b5941f0.** From a clean checkout of that commit (a clone with history) with an
 empty build folder, `make signoff` rebuilt release 6.0's base from commit 25ae91f byte for byte (both
 digests checked), signed it off as release 6.0 was, SIGNOFF PASS for `minv`, `minv130` and both idle
 configurations with every own check passing and every bad case failing as it must, then made the change
-and gave **SIGNOFF PASS** for `minv_rev61` and `minv130_rev61` (32 passed each) and `minv-rev61-idle` and
+and gave SIGNOFF PASS for `minv_rev61` and `minv130_rev61` (32 passed each) and `minv-rev61-idle` and
 `minv130-rev61-idle` (31 each), with the change's own checks passing and the stale patch refused, in 107 min
 28 s; `signoff run --release` passed for `minv130_rev61` and `minv_rev61` on the same build, and `make
-views` wrote the patched layout's views (runs 78 and 79, `runs/21-revision-6.1.rst`). Only a run of that
-command that ends in SIGNOFF PASS is signed off. The patched database (`minv.odb`, sha256 80bbbadb...) is
-byte for byte run 76's, whose figures are below. Release 6.0 (commit 25ae91f) and the releases before it
-stay buildable from their commits and are described below; `make base` builds release 6.0's layout from
-this tree. CI (`.ci/run`) passes on main in about 15 minutes (22 steps, `runs/21-revision-6.1.rst`).
+views` wrote the patched layout's views (runs 78 and 79, `runs/21-revision-6.1.rst`). The patched database
+(`minv.odb`, sha256 80bbbadb...) is byte for byte run 76's, whose figures are below.
 
-## Revision 6.1: targets by grade and measured results
+### Targets by grade and measured results (release 6.1)
 
 Figures are the sign-off's on the patched layout (run 77, whole runs of the change's four configurations);
-release 6.0's figure follows where the change moved it. Checks of the layout alone hold for both grades.
+release 6.0's figure follows where the change moved it.
 
 | target | specification | 120 MHz (`minv_rev61`) | 130 MHz (`minv130_rev61`) | run |
 |---|---|---|---|---|
@@ -64,7 +143,7 @@ release 6.0's figure follows where the change moved it. Checks of the layout alo
 | mutants, patched RTL and bench | no fewer than 27 of 30 and 18 of 20 | 27 of 30 and 18 of 20 (release 6.0's five survivors, none in the packer; the plan's 28 and 20 stay missed) | the same | 77 |
 | faults | as now plus the new one | the clamp put back into the patched packer, caught by the bench; release 6.0's 13 of 13 in its own sign-off | the clamp, caught; release 6.0's 1 of 1 | 77, 78 |
 
-## What is closed in revision 6.1
+### What was closed in revision 6.1
 
 `runs/21-revision-6.1.rst` has the work. The new rule stands in the specification (Results and packing)
 and the interface (output words, value rule, `status_singular`), each saying that release 6.0 clamps. The
@@ -80,7 +159,7 @@ base's `inv_2` repeaters on the 2.3 mm to channel S. Three change lists were tri
 third keeps every changed endpoint at +0.315 ns or more at 7.692 ns and within the cells' fanout limit. The
 clamp put back into the patched packer is caught by the bench at both grades.
 
-## What is open in revision 6.1
+### What was open in revision 6.1
 
 - Mutants: 27 of 30 and 18 of 20 on the patched RTL, release 6.0's five survivors, none in the packer; the
   one mutant drawn in the changed lines is caught by `test=range` (`doc/design_review.rst`, Surviving
@@ -123,8 +202,7 @@ routed database (`9_eco.odb`, sha256 0a909270...) is the base of every later met
 for byte run 70's, whose figures are below. The metal-only stage's exercise on that base (run 71) passes
 `[frozen]` and the logic, timing, electrical, antenna and clock checks at both grades; on the release
 build the sign-off judged it whole at both grades, SIGNOFF PASS for `minv130_eco` and `minv_eco` (31 passed
-each, 11 nets rerouted, no cell added, moved or resized; run 73), and `make signoff-eco` repeats that from
-main, which holds their recorded figures. Release 5.0 (commit fc11045) and the releases before it stay
+each, 11 nets rerouted, no cell added, moved or resized; run 73). Release 5.0 (commit fc11045) and the releases before it stay
 buildable from their commits and are described below.
 
 ### Targets by grade and measured results (release 6.0)
@@ -394,14 +472,14 @@ Release 1.0's routed layout is `doc/images/minv_routed.png` (run 11).
 
 ## Hand-off
 
-`make views` writes into `build/rev61/views/` the views of release 6.1's patched layout: the GDS, the
-abstract LEF (keep-out free on every layer), the netlist, the constraints of `func` and `bist` at each grade
-and of `shift` without the port drivers, Liberty and SPEF at the slow, typical and fast corners (one corner
-a session, one set for both grades), the clone list, the scan-chain list and the spare list (every spare
-cell with its place, module and whether the change uses it), with `manifest.txt` naming each file, the
-commit, the base's digests, the change list and the database it came from. `doc/integration.rst` gives what
-the chip needs beyond the views, with both grades' budgets, and how a metal-only change is made against
-release 6.0's base (Metal-only changes). None of the views is committed.
+`make views` writes into `build/flow/views/` the views of release 7.0's layout: the GDS, the abstract LEF
+(keep-out free on every layer), the netlist, the constraints of `func` and `bist` at each grade and of
+`shift` without the port drivers, Liberty and SPEF at the slow, typical and fast corners (one corner a
+session, one set for both grades), the clone list, the scan-chain list (spare flip-flops marked) and the
+spare list, with `manifest.txt` naming each file, the commit and the database it came from.
+`doc/integration.rst` gives what the chip needs beyond the views, with both grades' budgets, the scan test
+time, and how a metal-only change is made against release 7.0's base, with the room that each unit leaves
+(Metal-only changes). None of the views is committed.
 
 ## Layout of the repository
 
@@ -412,37 +490,32 @@ release 6.0's base (Metal-only changes). None of the views is committed.
 | `sched/` | modulo scheduler and its checker; writes `rtl/minv_schedule_pkg.sv` |
 | `rtl/` | SystemVerilog, one module per file; `minv.sv` is the top |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the idle bench (`tests/idle`), the scan and four-state benches, and the faults that the sign-off plants (`tests/faults`) |
+| `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the idle bench (`tests/idle`), the scan and four-state benches, the sequencer's proofs (`tests/formal`), and the faults that the sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, the spare modules and the metal-only stage, and their settings |
-| `eco/` | change lists of the metal-only stage, revision 6.1's patches of the frozen sources and release 6.0's digests |
+| `eco/` | change lists of the metal-only stage |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
-| `signoff/` | sign-off configurations of both speed grades, their idle configurations, revision 6.1's four configurations and its extra-rules DRC, the metal-only exercise's configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
+| `signoff/` | sign-off configurations of both speed grades, their idle configurations, the metal-only exercise's configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
 ## Building
 
-The project needs the machine's `signoff` command, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with numpy,
-pytest and ortools, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
-names.
+The project needs the machine's `signoff` command, which is its sign-off, the IHP SG13G2 kit in
+`$PDK_ROOT`, Python 3 with numpy, pytest and ortools, SymbiYosys with Yices for the proofs, Verilator for
+the bench with assertions, and the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` names.
 
-    make signoff           # release 6.0's base from its commit, signed off as that release was, then revision 6.1's change and its sign-off
-    make views             # hand-off views of the patched layout with their manifest
-    make base              # release 6.0's base built from commit 25ae91f in build/release-6.0 (a clone with history), digests checked
-    make change-sources    # the patches of eco/ applied to a copy of the frozen sources in build/rev61/src
-    make change-synth      # the copy's reference netlist
-    make change-layout     # eco/singular_out_of_range.changes made on the checked base
-    make change-signoff    # the change's four configurations, one whole run at a time
-    make change-checks     # clock tree, stages, flop loads and strict antenna reading of the patched layout
-    make change-paths change-slack   # the changed endpoints before and after, flow and sign-off
-    make change-picture change-drc-extra   # the routed picture with the change marked; the kit's extra DRC rules
-    make placed            # this tree's own flow: synthesis to the placed database (what CI runs)
+    make signoff           # every stage to the GDS, the four configurations one whole run at a time, the project's own checks and bad cases
+    make views             # hand-off views with their manifest
+    make placed            # synthesis to the placed database (what CI runs)
     make gds timing        # routing, ECO, GDS, timing of every mode and corner
-    make signoff-flow      # this tree's own flow signed off at both grades on both workloads, as release 6.0 did
-    make views-flow        # that flow's hand-off views
-    make eco-metal         # the metal-only exercise of eco/exercise.changes on this tree's routed base
+    make eco-metal         # the metal-only exercise of eco/exercise.changes on the routed base
     make signoff-eco       # that exercise judged whole at both grades against the base ([frozen])
+    make formal formal-bad # the sequencer's slot registers proved, and the proofs failing on a late copy
+    make bench-assertions  # the locked bench with the RTL's assertions on (BENCH_PERIOD_NS=7.692 for 130 MHz)
+    make unit-slack        # worst setup slack by unit at both grades, from the sign-off folders
+    make routed-picture    # the routed layout with the spare modules outlined
     make check-spares      # the spare modules' reach, contents, ties and places
     make model-boundary    # every port of the timing models against the routed block less the uncertainty
     make antenna-strict    # the kit's antenna rules on the GDS, each layer with only the diffusion joined up to it
