@@ -9,7 +9,7 @@ Views
 
 ``make views`` writes every view of the released layout into ``build/flow/views/``, with ``manifest.txt``,
 which gives each file's view, corner, mode and hash, the commit and the database that it came from. Release
-7.0's views come from its release commit (README) and ``9_eco.odb`` of sha256 8029f5bb (run 82); release 6.1's
+7.0's views come from commit fd00179 and ``9_eco.odb`` of sha256 8029f5bb (run 86); release 6.1's
 came from commit b5941f0 and the patched database ``minv.odb`` of 80bbbadb (run 79), release 6.0's from
 25ae91f and ``9_eco.odb`` of 0a909270 (run 72), release 5.0's from fc11045 and ad894b07 (run 59).
 ``make check-lef`` holds the abstract to the rules of this document.
@@ -394,9 +394,9 @@ the 120 MHz grade has 0.641 ns more everywhere.
      - ``rst_n`` to ``_32815_/A1`` (func)
 
 The base of later changes is release 7.0's routed database, which ``make`` rebuilds byte for byte from
-its release commit (README): ``9_eco.odb`` of sha256
+commit fd00179 (run 85): ``9_eco.odb`` of sha256
 8029f5bb4ad2723f7b528c58f92b795a40599f8622365d393f6a905dd63cb662 and ``final.def`` of
-ddc1e623684683143172bff62c1e918da386b1d088b49523ba32bc71346c8e2c (run 82, ``runs/22-revision-7.rst``). A
+ddc1e623684683143172bff62c1e918da386b1d088b49523ba32bc71346c8e2c (runs 82 and 85, ``runs/22-revision-7.rst``). A
 change list names that base's nets, so a later change checks the digest before its list is written.
 Revision 6.1 was made this way on release 6.0's base (``runs/21-revision-6.1.rst``), and revision 7 took
 its rule into the sources.

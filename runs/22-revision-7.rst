@@ -1,5 +1,5 @@
 Revision 7: release 6.1's rule in the sources, spares on the chains
-=================================================================
+===================================================================
 
 Revision 7 is the all-layer revision after release 6.1. The packer, the model and its tests and the bench
 take release 6.1's three patches as they stood, so the bench equals the locked one and the function is
@@ -434,6 +434,32 @@ the base's chain list unchanged::
 Both read ``[frozen]`` 9 of 9, no cell added, removed, moved or resized and 13 nets rerouted by the
 sign-off's count, setup +0.159 ns at 7.692 ns and +0.800 ns at 8.333 ns, hold +0.124 ns, and
 45.14 and 41.67 mW. The stage's five refusals pass in ``make eco-metal-bad``.
+
+Release 7.0
+-----------
+
+Run 85 is ``make signoff`` in a fresh clone of commit fd00179 (the records of runs 83 and 84 included)
+with an empty build folder, 42 min 26 s with eight threads. Synthesis gave the same netlist as run 82's,
+and ``9_eco.odb`` and ``final.def`` are byte for byte run 82's (8029f5bb and ddc1e623); the GDS holds the
+same layout under a new header. The four configurations passed whole, ``record`` included, and the
+project's own checks passed and every bad case failed as it must::
+
+    SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS minv130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS minv-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS minv130-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run 86 is ``signoff run --release`` on run 85's build for ``minv130`` (SIGNOFF PASS, 31 passed, 11 min
+19 s) and ``minv`` (SIGNOFF PASS, 31 passed, 10 min 32 s, faults 14 of 14), and ``make views`` on the same build (32 s; the manifest names commit fd00179 and ``9_eco.odb``
+8029f5bb, and the chain list marks the 202 spare flip-flops); ``make check-lef`` passes its six checks on
+that abstract. The first ``--release`` run of ``minv`` failed ``faults`` (6 of 14): the eight faults that
+``make bench-idle`` judges could not build their bench in the sign-off's copies, since the machine's disk
+had filled (``No space left on device``) with earlier sessions' build folders; these were removed and the
+run repeated.
+
+CI on fresh clones with an empty HOME: 20 passed, 0 failed, in 18 min 24 s on commit 131cb0a (while the
+sign-off of run 83 shared the machine) and in 14 min 20 s on fd00179 (beside run 86), whose successors
+change only the records and documents.
 
 Missed and unchecked
 --------------------

@@ -943,3 +943,25 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - as run 83
      - ``22-revision-7.rst``
+   * - 85
+     - 6
+     - commit fd00179 from a fresh clone, ``make signoff``: every stage rebuilt (``9_eco.odb`` and ``final.def`` byte for byte run 82's), four SIGNOFF PASS, own checks and bad cases as they must be; 42 min 26 s
+     - 51,949 after the ECO
+     - +0.160 at 7.692 ns, +0.801 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 887,623
+     - ``22-revision-7.rst``
+   * - 86
+     - 6
+     - ``signoff run --release`` for ``minv130`` and ``minv`` on run 85's build; ``make views``
+     - as run 85
+     - as run 85
+     - 0.00
+     - as run 85
+     - 0
+     - 0
+     - 887,623
+     - ``22-revision-7.rst``

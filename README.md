@@ -24,6 +24,17 @@ and both speed grades stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`)
 spare modules outlined. The input banks (IB) face the datapath channel in the north, the output banks (OB)
 face channel S west of the keep-out.*
 
+**Release 7.0 is commit fd00179.** From a clean checkout of that commit with an empty build folder, `make
+signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
+**SIGNOFF PASS** for `minv` and `minv130` (31 passed each) and for `minv-idle` and `minv130-idle` (30 each),
+with the project's own checks passing and every bad case failing as it must, in 42 min 26 s; `signoff run
+--release` on the same build gave SIGNOFF PASS for `minv130` and `minv`, and `make views` wrote the views
+(runs 85 and 86, `runs/22-revision-7.rst`). Only a run of that command that ends in SIGNOFF PASS is signed
+off. Its routed database (`9_eco.odb`, sha256 8029f5bb...) and DEF are byte for byte run 82's, whose
+figures are below, and it is the base of later metal-only changes. Release 6.1 (commit b5941f0) and the
+releases before it stay buildable from their commits (Rebuilding earlier releases) and are described
+below. CI (`.ci/run`) passes on main in about 15 minutes (20 steps, run on fresh clones with an empty HOME).
+
 ## Revision 7: targets by grade and measured results
 
 Figures are the sign-off's on run 82's layout (whole runs of both grades on both workloads, run
