@@ -405,7 +405,8 @@ Power by class (``make power-classes`` on the sustained runs, typical corner):
      - 45.137
 
 ``make checks`` on run 82's layout: registers' clock window 0.192 ns (the spares counted), SRAM clocks
-0.701 to 0.917 ns early (mean 0.801 ns), every arithmetic stage at least 4.17 ns at both grades, flop loads
+0.701 to 0.917 ns early (mean 0.801 ns), every arithmetic stage at least 4.17 ns at both grades and a lane's
+two stages 12.36 to 12.83 ns at the slow corner (against 13.6 ns), flop loads
 24 on the copy step's and the routed netlist, LATENCY 73, every chain shifting at 40 ns, outputs known from
 the internal reset, and every gated load inside its gate's opening; ``make checks-bad`` failed every bad
 case as it must, and ``make check-floorplan`` passed (6,898 flops listed, 202 of them spares).

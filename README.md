@@ -52,7 +52,7 @@ Figures are the sign-off's on run 82's layout (whole runs of both grades on both
 | static IR drop | 3% per rail | 0.095% (1.13 mV) | 0.102% (1.23 mV) | 83 |
 | registers' clock arrivals, slow corner, spare flip-flops counted | within 0.30 ns | 0.192 ns (release 6.1: 0.256) | the same | `make check-clocks` |
 | SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.701 to 0.917 ns | the same | `make check-clocks` |
-| stages, a lane's two stages | at least 4.17 ns; at most 13.6 ns | every stage at least 4.17 ns at both grades | the same | `make check-stages` |
+| stages, a lane's two stages | at least 4.17 ns; at most 13.6 ns | every stage at least 4.17 ns at both grades; lane pairs 12.36 to 12.83 ns (release 6.1: 12.01 to 12.43) | the same | `make check-stages` |
 | fanout after cloning | at most 24 loads per datapath flop, read after cloning and routed | 24 on both netlists (release 6.1: 25 routed) | the same | `make check-fanout` |
 | scan chains | eight, within one flop, every spare flip-flop on one and toggled in capture | 863, 863 and six of 862 (202 spares); 34.56 us a pattern at 25 MHz | the same | `make check-scan`, `make check-spares` |
 | latency, interval, packet | 73 cycles, 22, 2,508 with no gap | 73, 22, 2,508 | 73, 22, 2,508 | bench `test=workload` |
