@@ -459,8 +459,8 @@ had filled (``No space left on device``) with earlier sessions' build folders; t
 run repeated.
 
 CI on fresh clones with an empty HOME: 20 passed, 0 failed, in 18 min 24 s on commit 131cb0a (while the
-sign-off of run 83 shared the machine) and in 14 min 20 s on fd00179 (beside run 86), whose successors
-change only the records and documents.
+sign-off of run 83 shared the machine), in 14 min 20 s on fd00179 (beside run 86) and in 12 min 23 s on
+7759f06, whose successors change only the records and documents.
 
 Missed and unchecked
 --------------------
