@@ -9,7 +9,8 @@ READ_BENCH_LOGS := $(READ_BENCH_DIR)/$(BENCH_PERIOD_NS)ns
 # one run a word, its plusargs joined by commas as the sign-off names runs
 READ_BENCH_RUNS := test=hold_write,seed=1 test=hold_write,seed=2 test=half_change test=reset_hold \
   test=bist_hold test=bist_switch test=bist_first test=bist_portb test=join_edge test=reset_edge \
-  test=bist_edge test=reset_flight test=bist_flight test=idle test=every_cycle test=throughput
+  test=bist_edge test=reset_flight test=bist_flight test=bist_reset test=bist_reset_change test=idle \
+  test=every_cycle test=throughput
 
 .PHONY: bench-read bench-read-four-state bench-read-plusargs
 

@@ -76,13 +76,11 @@ module minv_bist (
 
   // north port registers. The bist_en register and the switch registers stay on the free clock,
   // since they open the bus gate; the bus loads from the edge after bist_en is first sampled high
-  // until the read returns after the exit.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      en_q <= 1'b0;
-    end else begin
-      en_q <= bist_en;
-    end
+  // until the read returns after the exit. They have no reset: they take bist_en at every edge, in
+  // reset too, so a reset neither ends a BIST session nor looks like a change of bist_en, and the
+  // functional tree stays held through a reset while bist_en is high.
+  always_ff @(posedge clk) begin
+    en_q <= bist_en;
   end
 
   assign bus_open = en_q | in_force_low | in_settling | out_force_low | out_settling | ~rst_n;
@@ -121,22 +119,13 @@ module minv_bist (
   assign in_force_low = (en_q != in_en_near) | (in_en_near != in_bist_en);
   assign out_force_low = (en_q != out_en_near) | (out_en_near != out_bist_en);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_en_near <= 1'b0;
-      in_bist_en <= 1'b0;
-      in_settling <= 1'b0;
-      out_en_near <= 1'b0;
-      out_bist_en <= 1'b0;
-      out_settling <= 1'b0;
-    end else begin
-      in_en_near <= en_q;
-      in_bist_en <= in_en_near;
-      in_settling <= in_force_low;
-      out_en_near <= en_q;
-      out_bist_en <= out_en_near;
-      out_settling <= out_force_low;
-    end
+  always_ff @(posedge clk) begin
+    in_en_near <= en_q;
+    in_bist_en <= in_en_near;
+    in_settling <= in_force_low;
+    out_en_near <= en_q;
+    out_bist_en <= out_en_near;
+    out_settling <= out_force_low;
   end
 
   // second register stage, near each macro group. A request sampled with the

@@ -20,7 +20,8 @@ module minv_reset_sync (
     sync_stage2 <= sync_stage1;
   end
 
-  // one register after the synchronizer, then the trees; the functional tree also follows bist mode
+  // one register after the synchronizer, then the trees; the functional tree also follows bist mode,
+  // whose register has no reset, so that a reset with bist_en high keeps the functional tree held
   always_ff @(posedge clk) begin
     delay_stage <= sync_stage2;
     tree_stage <= delay_stage;

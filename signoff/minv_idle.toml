@@ -73,7 +73,8 @@ files = ["tests/power/minv_read_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hold_write +seed=1", "+test=hold_write +seed=2", "+test=half_change", "+test=reset_hold",
   "+test=bist_hold", "+test=bist_switch", "+test=bist_first", "+test=bist_portb", "+test=join_edge",
-  "+test=reset_edge", "+test=bist_edge", "+test=reset_flight", "+test=bist_flight"]
+  "+test=reset_edge", "+test=bist_edge", "+test=reset_flight", "+test=bist_flight", "+test=bist_reset",
+  "+test=bist_reset_change"]
 
 # the idle bench without its wake runs, as in minv.toml
 [[extra_bench]]

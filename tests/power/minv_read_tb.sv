@@ -166,6 +166,7 @@ module minv_read_tb;
   int packet_beats [PACKETS];
   int packet_loaded [PACKETS];
   int packet_start [PACKETS];
+  int packet_first [PACKETS];
   bit packet_lost [PACKETS];
 
   function automatic int word_edge(int p, int word);
@@ -184,6 +185,7 @@ module minv_read_tb;
   int beat_head = 0;
   int beat_tail = 0;
   bit ready_before = 1'b0;
+  bit keep_offer = 1'b0;
 
   function automatic void queue_beat(logic [127:0] data, bit last, bit user, int p);
     if (beat_tail - beat_head >= BEATS) begin
@@ -221,6 +223,7 @@ module minv_read_tb;
     packet_loaded[p] = -1;
     packet_start[p] = -1;
     packet_lost[p] = 1'b0;
+    packet_first[p] = -1;
     for (int t = 0; t < tones; t++) begin
       line = tone_line[tone_index(base, t)];
       queue_beat(line[383:256], 1'b0, 1'b0, p);
@@ -303,6 +306,7 @@ module minv_read_tb;
         for (int a = 0; a < 256; a++) input_known[bank][a] = '0;
       packet_bias[p] = config_bias;
       packet_half[p] = config_half;
+      packet_first[p] = now;
       config_half = 1 - config_half;
       loading = p;
     end
@@ -350,6 +354,11 @@ module minv_read_tb;
   int bist_off [EVENTS];
   int bist_count = 0;
   bit bist_sampled = 1'b0;
+
+  function automatic bit bus_cleared(int e);
+    for (int k = 0; k < reset_count; k++) if (e >= reset_low[k] + 2 && e <= reset_high[k] + 3) return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic bit reset_zero(int c);
     for (int k = 0; k < reset_count; k++) if (c >= reset_low[k] + 3 && c <= reset_high[k] + 3) return 1'b1;
@@ -642,11 +651,19 @@ module minv_read_tb;
         k++;
       end
     end
-    for (int p = 0; p < packet_total; p++)
+    for (int p = 0; p < packet_total; p++) begin
+      if (keep_offer && packet_first[p] < 0) continue;
       if (packet_start[p] < 0 || word_edge(p, 0) >= from) packet_lost[p] = 1'b1;
+    end
     waiting.delete();
-    if (beat_head != beat_tail) miss("bench: beats still queued at a reset or BIST entry");
-    beat_head = beat_tail;
+
+    // with keep_offer the queued beats stay offered through the reset or BIST session
+    if (keep_offer) begin
+      if (loading >= 0) miss("bench: a packet partly loaded while its beats are kept offered");
+    end else begin
+      if (beat_head != beat_tail) miss("bench: beats still queued at a reset or BIST entry");
+      beat_head = beat_tail;
+    end
     loading = -1;
     config_tones = 114;
     config_bias = 0;
@@ -697,10 +714,10 @@ module minv_read_tb;
     end
     ready_before = s_axis_tready === 1'b1;
 
+    // a reset clears the BIST bus registers, but the session goes on
     if (bist_men === 1'b1) begin
-      if (bist_sampled && c >= bist_on[bist_count - 1] + 3) bist_access();
-      else if ((bist_sampled && c <= bist_on[bist_count - 1] + 2) ||
-               (!bist_sampled && bist_count > 0 && c <= bist_off[bist_count - 1] + 2)) bist_dropped++;
+      if (bist_sampled && c >= bist_on[bist_count - 1] + 3 && !bus_cleared(c)) bist_access();
+      else if (bist_sampled || (bist_count > 0 && c <= bist_off[bist_count - 1] + 2)) bist_dropped++;
       else miss("bench: bist_men high outside BIST");
     end
 
@@ -1758,6 +1775,121 @@ module minv_read_tb;
     end
   endtask
 
+  // BIST words used across a reset: the first eight are written from edge b + 4 and read back, the last
+  // six are written while the reset clears the bus and must keep their earlier contents
+  int target_select [14] = '{0, 5, 2, 7, 4, 1, 6, 3,  1, 4, 6, 3, 7, 0};
+  int target_port [14] = '{0, 0, 0, 1, 1, 0, 0, 0,  0, 0, 1, 0, 0, 0};
+  int target_address [14] = '{21, 296, 33, 297, 298, 34, 299, 35,  50, 306, 307, 51, 308, 52};
+
+  function automatic logic [63:0] target_word(int k, int round);
+    return pattern(110 + round, 512 * target_select[k] + target_address[k]);
+  endfunction
+
+  task automatic target_write(int k, int round);
+    bist_write(target_select[k], target_port[k], target_address[k], target_word(k, round));
+  endtask
+
+  task automatic target_read(int k);
+    bist_read(target_select[k], target_port[k], target_address[k]);
+  endtask
+
+  task automatic run_bist_reset();
+    int p;
+    int low;
+    int high;
+    cycle_limit = 4500;
+    run_for(10);
+
+    // a session, a data packet offered from its start, and the words read back later
+    enter_bist();
+    keep_offer = 1'b1;
+    p = send_packet(114, random_base());
+    dout_strict = 1'b1;
+    for (int k = 0; k < 14; k++) target_write(k, 0);
+    run_for(6);
+
+    // a reset of the minimum length with bist_en high, bist_men low at edges a and a + 1, then a write at
+    // every edge from a + 2 to b + 3
+    low = now + 1;
+    high = low + 4;
+    rst_n = 1'b0;
+    run_for(2);
+    for (int k = 8; k < 14; k++) begin
+      if (now + 1 == high) rst_n = 1'b1;
+      target_write(k, 1);
+    end
+
+    // a request at every edge from b + 4, the first a write that reads at once
+    bist_do(target_select[0], target_port[0], target_address[0], target_word(0, 2), '1, 1'b1, 1'b1);
+    for (int k = 1; k < 8; k++) target_write(k, 2);
+    for (int k = 0; k < 14; k++) target_read(k);
+    run_for(12);
+    leave_bist();
+    keep_offer = 1'b0;
+
+    // the packet offered all along runs once the session ends
+    wait_started(p);
+    void'(trail(p, 5, 1'b1));
+    wait_settled();
+  endtask
+
+  task automatic run_bist_reset_change();
+    int p [2];
+    int low;
+    int high;
+    cycle_limit = 4500;
+    run_for(8);
+
+    enter_bist();
+    dout_strict = 1'b1;
+    for (int k = 0; k < 4; k++) target_write(k, 0);
+    leave_bist();
+    run_for(8);
+
+    // bist_en low through a reset and first sampled high at edge b + 3, a configuration and a packet
+    // offered from edge a + 3
+    low = now + 4;
+    high = low + 4;
+    run_to(low - 1);
+    rst_n = 1'b0;
+    run_to(low + 1);
+    keep_offer = 1'b1;
+    send_config(4, 3, 1);
+    p[0] = send_packet(4, random_base());
+    run_to(high - 1);
+    rst_n = 1'b1;
+    run_to(high + 2);
+    bist_en = 1'b1;
+    for (int k = 0; k < 3; k++) target_write(k, 1);
+    bist_do(target_select[3], target_port[3], target_address[3], target_word(3, 2), '1, 1'b1, 1'b1);
+    for (int k = 0; k < 4; k++) target_read(k);
+    run_for(3);
+    leave_bist();
+    keep_offer = 1'b0;
+    wait_started(p[0]);
+    void'(trail(p[0], 5, 1'b1));
+    wait_settled();
+
+    // bist_en high before a reset and first sampled low at edge b + 1, so the functional logic starts at
+    // edge b + 3 and the offered packet's first beat is taken at b + 5, or at b + 6 after a reserved cycle
+    enter_bist();
+    keep_offer = 1'b1;
+    p[1] = send_packet(114, random_base());
+    run_for(8);
+    high = now + 5;
+    reset_for(4);
+    run_to(high);
+    bist_en = 1'b0;
+    run_to(high + 6);
+    keep_offer = 1'b0;
+    if (packet_first[p[1]] != high + 5 && packet_first[p[1]] != high + 6)
+      miss($sformatf("the first beat of packet %0d was taken at edge %0d, expected %0d or %0d", p[1],
+                     packet_first[p[1]], high + 5, high + 6));
+    wait_started(p[1]);
+    void'(trail(p[1], 5, 1'b1));
+    wait_settled();
+  endtask
+
   task automatic run_idle();
     int p;
     int from;
@@ -1910,6 +2042,7 @@ module minv_read_tb;
     for (int p = 0; p < PACKETS; p++) begin
       packet_start[p] = -1;
       packet_lost[p] = 1'b0;
+      packet_first[p] = -1;
     end
 
     void'($value$plusargs("test=%s", test));
@@ -1940,6 +2073,8 @@ module minv_read_tb;
       "bist_edge": run_bist_edge();
       "reset_flight": run_reset_flight();
       "bist_flight": run_bist_flight();
+      "bist_reset": run_bist_reset();
+      "bist_reset_change": run_bist_reset_change();
       "idle": run_idle();
       "every_cycle": run_every_cycle();
       "throughput": run_throughput();
