@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] clock.sdc]
 set_case_analysis 0 [get_ports scan_en]
 # bist mode: resets come from the synchronizer, not from the test bypass
 set_case_analysis 0 [get_ports test_mode]
-# bist mode: the macros listen to their bist pins
-set_case_analysis 1 [get_ports bist_en]
+# bist_en is left free: it changes while clk runs, at every BIST entry and exit, so its path to its port
+# register is timed here with the north budget
 
 source [file join [file dirname [info script]] boundary.sdc]

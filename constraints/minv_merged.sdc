@@ -4,8 +4,9 @@
 source [file join [file dirname [info script]] grade_130.sdc]
 source [file join [file dirname [info script]] clock.sdc]
 
-# test_mode is static in every mode, and its only paths (through the reset bypass) are bounded
-# in the shift mode by the period of 40 ns; held here, the reset trees are timed from the synchronizer
+# test_mode is set before a mode starts and does not change while clk runs. Every sign-off mode holds
+# it by case analysis (0 in func and bist, 1 in shift), so no mode times its paths (the reset bypass and
+# the spare gates' enable). Held at 0 here, the reset trees are timed from the synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] boundary.sdc]

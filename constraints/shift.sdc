@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] clock.sdc]
 
 # shift mode: the tester drives the resets through the synchronizer bypass
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: the bist bus is idle
+# shift mode: the tester holds bist_en low through the scan test
 set_case_analysis 0 [get_ports bist_en]
 
 source [file join [file dirname [info script]] boundary.sdc]
