@@ -19,6 +19,9 @@ set channel_s 294.84
 set back_gap 40.0
 set corridor 237.95
 set corridor_min 150.0
+# logic in the corridor, from its west edge and its top: a module's centre beside it lies within the
+# read port's 120 um reach, less the 15 um plan margin and half a module
+set corridor_logic_depth 80.0
 set keepout_margin 1.92
 set utilization_max 0.60
 set macro_halo 10.0

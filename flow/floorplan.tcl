@@ -167,6 +167,11 @@ foreach {west east} [list {*}[lrange $input_banks 0 1] {*}[lrange $input_banks 2
   }
 }
 
+# The corridor beyond a spare module's reach from channel S and from the east region above carries
+# routing only, because a flip-flop there would have no module within reach.
+create_blockage -region [list [expr {$output_east + $corridor_logic_depth}] $core_ly $keepout_lx \
+  [expr {$keepout_uy + $macro_halo - $corridor_logic_depth}]]
+
 # halos, and the gap between the pairs' backs, carry routing only
 foreach {inst x y orientation} $macro_places {
   set box [$inst getBBox]

@@ -264,6 +264,7 @@ proc plan_spare_sites {existing} {
     set reach [expr {[dense_flop $inst] ? $::spare_reach_dense : $::spare_reach}]
     set reach [dbu [expr {$reach - $::spare_plan_margin}]]
     set flop($count) [list $x $y $reach]
+    set flop_name($count) [$inst getName]
     dict lappend flops [expr {$x / $bin}],[expr {$y / $bin}] $count
     incr count
   }
@@ -328,7 +329,8 @@ proc plan_spare_sites {existing} {
   }
   if {[array size uncovered]} {
     foreach index [array names uncovered] {
-      puts [format "spares: flip-flop at %.1f %.1f uncovered" [microns [lindex $flop($index) 0]] [microns [lindex $flop($index) 1]]]
+      puts [format "spares: flip-flop %s at %.1f %.1f uncovered" $flop_name($index) [microns [lindex $flop($index) 0]] \
+        [microns [lindex $flop($index) 1]]]
     }
     error "spares: [array size uncovered] flip-flops lie beyond reach of every place a module fits"
   }
