@@ -55,7 +55,8 @@ carries no uncertainty in any case. The chip applies its own setup and hold unce
 as to its other registers, and its own cell derate to the block's arcs. The minimum period of each model
 keeps the block's own setup uncertainty of 0.25 ns, because a chip's timer adds none to that check.
 ``rst_n`` has a setup arc only, the check of the first synchronizer stage at ``clk``, and the bound on its wire
-inside the block is closed by the block. ``bist_en``, ``scan_en`` and ``test_mode`` have no arcs, since they are
+inside the block is closed by the block. ``bist_en`` has setup and hold arcs at ``clk``, since it changes
+while ``clk`` runs, at every entry and exit of BIST. ``scan_en`` and ``test_mode`` have no arcs, since they are
 constant in the functional mode.
 
 ``make model-boundary`` reads each model as a chip's timer does, in a top that holds only the block with a 5%
@@ -258,8 +259,9 @@ its clock; inside the block each budget leaves 0.641 ns less at 130 MHz:
      - 4.2
      - 4.2
 
-``rst_n`` is asynchronous; the block synchronizes it. ``test_mode`` and ``scan_en`` are static in ``func``
-and ``bist`` and must be low there. ``scan_en`` changes only in the scan test on the 40 ns tester clock: the
+``rst_n`` is asynchronous; the block synchronizes it. ``bist_en`` is a synchronous input with the north
+budget, timed in ``func`` and ``bist``. ``test_mode`` and ``scan_en`` are static in ``func`` and ``bist`` and
+must be low there. ``scan_en`` changes only in the scan test on the 40 ns tester clock: the
 layout gave its paths four core periods, and ``shift`` signs them off at 40 ns with no exception, so the chip
 must not switch ``scan_en`` while ``clk`` runs at the core period of either grade.
 
@@ -279,7 +281,11 @@ stream idle, since tones in flight and a packet being loaded are dropped. If edg
 e + 3. Requests in that window are dropped. While ``bist_en`` is high the functional logic is held in reset,
 with ``s_axis_tready`` low and ``eq_rdata`` zero. The same window applies when ``bist_en`` falls. The block
 then starts as after a reset, with the read port's list empty and the banks holding what the BIST session
-left in them.
+left in them. A chip reset does not end a session: ``bist_en`` is sampled at every edge, also in reset, the
+functional logic stays held through the reset while ``bist_en`` is high, and a change of ``bist_en`` sampled
+during the reset counts as at any other edge. The reset clears the BIST bus, so the controller gives its
+first request after a reset at edge b + 4 or later, where b is the first edge that samples ``rst_n`` high
+(interface, Reset).
 
 Metal-only changes
 ------------------

@@ -3,7 +3,8 @@ MINV interface
 
 This document gives what is seen at MINV's ports and at the registers behind them, fully enough to verify
 the block from. Cycle numbers count rising edges of ``clk``. "Sampled at edge e" means the port register
-takes the value at edge e, and "from edge e" means the output changes just after edge e. The schedule
+takes the value at edge e, "from edge e" means the output changes just after edge e, and cycle c is the
+cycle that begins at edge c. The schedule
 constants ``II`` (issue interval, 22 at the six multipliers of this build) and ``LATENCY`` (73) come from the schedule package
 ``rtl/minv_schedule_pkg.sv``.
 
@@ -164,6 +165,13 @@ s therefore ends as follows.
 A reset leaves the banks' contents as they are. Every word that port A did not write again keeps its
 earlier contents and can be read after the reset.
 
+A reset does not end a BIST session. ``bist_en`` is sampled at every edge, also while ``rst_n`` or the
+internal reset is asserted, so a reset with ``bist_en`` high is no change of ``bist_en``, and a change
+sampled during a reset counts as at any other edge (BIST). The internal reset clears the BIST bus: a write
+sampled at edge ``a + 1`` or earlier is made, a read sampled at edge ``a - 2`` or earlier returns its data,
+every later request up to the one sampled at edge ``b + 3`` is dropped, and the request sampled at edge
+``b + 4`` is the first that is taken, unless it falls in the window of a change of ``bist_en``.
+
 With ``test_mode`` high, ``rst_n`` drives the reset tree directly, so that the tester controls it.
 
 Estimator stream
@@ -213,6 +221,8 @@ Malformed packets
      - the whole configuration is ignored, ``status_error`` pulses
    * - configuration beat without ``s_axis_tlast``
      - the configuration takes effect, the beats up to the next ``s_axis_tlast`` are taken and dropped, ``status_error`` pulses
+   * - configuration with tone count 0 or above 128 and without ``s_axis_tlast``
+     - the configuration is ignored, the beats up to the next ``s_axis_tlast`` are taken and dropped, ``status_error`` pulses once
    * - data packet with ``s_axis_tlast`` before its last beat
      - the packet ends there; the loader writes zero beats for the rest of its tones (``s_axis_tready`` low meanwhile), and ``status_error`` pulses; those tones are processed as written, so a tone that got no beat comes out singular
    * - data packet without ``s_axis_tlast`` on its last beat
@@ -228,7 +238,9 @@ Flow control
 
 * in one cycle of every issue interval, at a fixed phase, because the input banks' single port is then
   reserved for a tone read whether or not a tone issues;
-* while both input halves hold packets that have not been read completely;
+* while both input halves hold packets that have not been read completely, except while beats are dropped
+  (Malformed packets), which are still taken by the alternating rule below; only the beat after the dropped
+  ``s_axis_tlast`` needs a free half;
 * while the loader writes zero beats for an early ``s_axis_tlast``;
 * during reset as given above, and in BIST mode.
 
@@ -239,11 +251,15 @@ low in the cycle after each cycle in which it was high, once the packet's second
 taken; before that, the full half does not lower it. An input half is free again once its packet's last tone
 has been read.
 
-When an early ``s_axis_tlast`` is sampled at edge e, the loader writes the missing beats as zeros, one in each
-cycle from the cycle after edge e, except in cycles of phase ``II - 1``. If the last zero beat is written in
-the cycle after edge f, ``s_axis_tready`` is low from edge ``e + 1`` to edge f and high from edge ``f + 1``,
-unless edge ``f + 1`` begins the reserved cycle, the other input half is full, or a beat was taken at edge
-``e + 1``. Such a beat waits in the port register until the zero beats are written and a half is free.
+The loader takes a beat at the edge that accepts it, unless the beat waits in the port register as below.
+When an early ``s_axis_tlast`` is sampled at edge e, the loader writes that beat in cycle e and the missing
+beats as zeros, one in each cycle from cycle ``e + 1``, except in cycles of phase ``II - 1``. If the last zero
+beat is written in cycle f, ``s_axis_tready`` is low from edge ``e + 1`` to edge f and high from edge
+``f + 1``, unless edge ``f + 1`` begins the reserved cycle, the other input half is full, or a beat was taken
+at edge ``e + 1``. Such a beat waits in the port register. The loader takes it at edge t, the first edge from
+``f + 1`` that begins a cycle not of phase ``II - 1`` and, for a data beat, finds an input half free (a
+configuration beat needs none). ``s_axis_tready`` is low from edge ``f + 1`` to edge t and can be high from
+edge ``t + 1``.
 
 Processing
 ----------
@@ -300,7 +316,8 @@ Addresses
 
 Output bank b holds bits ``32b + 31`` to ``32b`` of every word at address ``{half, tone[6:0], word}``. Port A
 writes, port B reads. The input banks hold a tone at address ``{half, tone[6:0]}``, bank b holding values
-``4b`` to ``4b + 3``.
+``4b`` to ``4b + 3``, value ``4b + j`` in bits ``16j + 15`` to ``16j``. The first data packet after a reset
+or a BIST session loads into input half 0, and the input halves alternate.
 
 Read port
 ~~~~~~~~~
@@ -319,7 +336,8 @@ address the last word of a packet and then 0 again before the next packet is due
 go to the half of the packet that left it last (half 0 after a reset or a BIST session). So while a finished
 packet is still listed, a step at address 0 sampled at edge W or later goes straight to the joining packet,
 and a step sampled earlier empties the list, so that the samples up to edge ``W - 1`` go to the half of the
-packet that left. A packet that would join a full list is not listed and ``status_error`` pulses.
+packet that left. A packet that would join a list of four is not listed, and ``status_error`` pulses, also
+when a step at address 0 sampled at edge ``W - 1`` lets the oldest packet leave.
 
 The equalizer must not read a tone before it is written. For a word that port A writes in cycle W,
 ``eq_addr`` sampled at edge ``W - 2`` or earlier returns the earlier contents, a sample at edge ``W - 1``
@@ -335,8 +353,9 @@ Status
      - meaning
    * - ``status_busy``
      - high, one cycle later, while a packet is being loaded, a loaded packet waits, or a tone is in the
-       pipeline; a tone counts as in the pipeline from its read to the end of the issue interval that holds
-       its ``status_tone_done`` pulse
+       pipeline. A data packet counts as loading from edge ``t + 2``, where the loader takes its first beat
+       at edge t (Flow control); configuration beats and dropped beats do not count. A tone counts as in the
+       pipeline from its read to the end of the issue interval that holds its ``status_tone_done`` pulse
    * - ``status_tone_done``
      - high for one cycle, in cycle ``LATENCY + 2`` of each tone (two cycles after its second word is written)
    * - ``status_singular``
@@ -346,7 +365,9 @@ Status
    * - ``status_packet_done``
      - high with ``status_tone_done`` of a packet's last tone
    * - ``status_error``
-     - high for one cycle after a malformed packet or a list overflow (Malformed packets, Read port)
+     - high for one cycle, from edge ``t + 2`` for a malformed packet, where the loader takes the beat that
+       shows the fault at edge t (Flow control), and from edge ``W + 1`` for a list overflow (Read port).
+       Causes whose pulses fall in one cycle give one pulse
 
 BIST
 ----
@@ -356,14 +377,16 @@ again near the macros at edge ``e + 1``, and reaches the selected macro's BIST p
 every macro and port not selected keeps its BIST memory enable low. A request is an edge that samples
 ``bist_men`` high, and ``bist_wen`` and ``bist_ren`` are ignored at other edges. ``bist_wen`` writes the bits
 of ``bist_din`` that are set in ``bist_bm``, and ``bist_ren`` reads the word. A request with both returns the
-word as written, as the macros' write-through does, and a request with neither changes nothing. A read's data
-is on ``bist_dout`` from edge ``e + 4`` until the next read's data replaces it, so idle cycles, writes and
-requests without a read leave it as it is, whichever macro they select.
+stored word after the masked write, as the macros' write-through does, and a request with neither changes
+nothing. A read's data is on ``bist_dout`` from edge ``e + 4`` until the next read's data replaces it, so
+idle cycles, writes and requests without a read leave it as it is, whichever macro they select.
 
 When ``bist_en`` changes (sampled at edge e), every functional and BIST memory enable at the macros is low
-in cycles ``e + 1`` and ``e + 2``, the macros' BIST_EN pins change at edge ``e + 2``, and enables resume in
-cycle ``e + 3``. The BIST controller therefore keeps ``bist_men`` low at the edge that samples the change and
-at the two edges after it; a request in that window is dropped.
+in cycles ``e + 1`` and ``e + 2``, and the macros' BIST_EN pins change at edge ``e + 2``. Functional enables
+resume in cycle ``e + 3``, and BIST enables in cycle ``e + 4``, with the first request, sampled at edge
+``e + 3``. The BIST controller therefore keeps ``bist_men`` low at the edge that samples the change and at
+the two edges after it; a request in that window is dropped. ``bist_en`` is sampled at every edge, also
+during a reset (Reset).
 
 If ``bist_en`` is first sampled high at edge e and first sampled low again at edge x, the stream input,
 sequencer, pipeline, writer, read port and status outputs are held in reset from edge ``e + 1`` to edge
@@ -375,6 +398,12 @@ is served after the session, on ``eq_rdata`` from edge ``x + 6``. It goes to out
 keep what the session left in them. The first sample served comes one edge later than after a reset,
 because the read for a sample at edge ``x + 1`` would fall in cycle ``x + 2``, where the enables are held
 low.
+
+A reset during a session does not end this hold. The functional logic is held in reset while either the
+session (edges ``e + 1`` to ``x + 1``) or the internal reset (edges ``a + 3`` to ``b + 3``) holds it, so with
+the two overlapping it starts again at the later of edges ``x + 1`` and ``b + 3``, and no beat is taken
+before. A session whose ``bist_en`` is first sampled high at edge ``b + 3`` is an entry at ``e = b + 3``: the
+functional logic, released at edge ``b + 3``, is held again from edge ``b + 4``, and no beat is taken.
 
 Where requests meet
 -------------------
@@ -399,7 +428,7 @@ Where requests meet
    * - reset during a packet
      - the packet loading is dropped, the tones in flight keep the port A writes of cycle ``a + 2`` and earlier (Reset), and the banks keep their contents
    * - two status events in one cycle
-     - ``status_tone_done`` and ``status_packet_done`` are high together; errors in one cycle give one pulse
+     - ``status_tone_done`` and ``status_packet_done`` are high together; ``status_error`` causes whose pulses fall in one cycle give one pulse
 
 Test ports
 ----------

@@ -16,9 +16,9 @@ Data flow
 
 The loader writes each tone's two stream beats into one half of the input banks. The sequencer issues one
 tone every issue interval from the other half, on a free-running grid. A tone is read from the four input
-banks in one cycle into the bank read register. Eight multiply-accumulate lanes then run a fixed modulo
-schedule: operands come from the bank read register, the intermediate store and the reciprocal unit, results
-go to renormalizers, which write the intermediate store. The reciprocal unit turns the determinant product
+banks in one cycle into the bank read register. Six multiply-accumulate lanes (``MULTIPLIERS``) then run a
+fixed modulo schedule: operands come from the bank read register, the intermediate store and the reciprocal
+unit, results go to renormalizers, which write the intermediate store. The reciprocal unit turns the determinant product
 into a normalized reciprocal, the lanes scale the sixteen numerators by it, and the packer writes two
 128-bit words per tone into the output banks.
 
@@ -532,12 +532,12 @@ and the fast corner, both with 5% derates early and late on cells and nets.
    * - ``func``
      - 0
      - 0
-     - 0
+     - low in use, free in timing
      - 8.333 or 7.692
    * - ``bist``
      - 0
      - 0
-     - 1
+     - high in use, free in timing
      - 8.333 or 7.692
    * - ``shift``
      - free: 1 to shift, 0 to capture
@@ -554,6 +554,10 @@ against those 40 ns with nothing relaxed; the per-mode constraints that sign-off
 ``scan_en``. Timed over one period instead, the layout built the ``scan_en`` tree and the paths behind it for a
 speed that no mode asks of them, and missed global route by 0.32 ns (``runs/11-revision-2-closure.rst``).
 
+``bist_en`` changes while ``clk`` runs, at every entry and exit of BIST, so ``func`` and ``bist`` leave it
+free and time its path to its port register with the north budget. ``test_mode`` is set before a mode starts
+and held by case analysis in every mode, so no mode times its paths.
+
 Every register group with a load enable sits behind ``minv_clock_gate`` (``sg13g2_slgcp_1``), whose test
 enable is ``scan_en``. Registers whose data stand still most of the time are gated by their load condition:
 the stream data register by a transfer, the output banks' port B address by a read, their read data by a
@@ -562,7 +566,8 @@ A address by a request, and the BIST bus by the sampled ``bist_en``, the switch'
 the settling cycle after it. That last enable opens from the edge after ``bist_en`` is first sampled high,
 before the first legal request at edge ``e + 3``, and stays open through the read returns of a request just
 before the exit. The register that samples ``bist_en`` and the switch registers stay on the free clock,
-since a gate that they open could never open. Scan is full, on eight chains balanced within one flop, stitched by place after
+since a gate that they open could never open, and have no reset, so that they follow ``bist_en`` through a
+reset and a reset during BIST leaves the functional logic held. Scan is full, on eight chains balanced within one flop, stitched by place after
 placement and again in the built clock tree's order after the tree, so that most hops join flops of one leaf
 net; at the second stitch each spare flip-flop follows its nearest logic flop. The reset enters through ``minv_reset_sync`` as ``interface.rst`` gives it.
 
@@ -631,7 +636,10 @@ their pins up. The output banks form the south pair around channel S west of the
 R0 and OB2 and OB3 in MX, because two output banks side by side (1,371 um) fit only there. Macros are placed
 by query from the die size, never rotated, with a 10 um halo. Over the macros only Metal5 is free, and it runs
 east to west, so every net between channel S and the rest passes through the corridor. The keep-out has a
-placement blockage and a routing blockage on every layer, and no grid shape enters it.
+placement blockage and a routing blockage on every layer, and no grid shape enters it. The corridor holds
+cells only within 80 um of its west edge and of its top (``corridor_logic_depth``), and a placement blockage
+covers the rest: no spare module stands in the corridor, and a flip-flop deeper in it would lie beyond a
+module's reach from channel S and from the east region (Spare cells).
 
 The input pair (1,569 um of macros) ends 39.7 um short of the keep-out's west edge, so the corridor's nets can
 also continue north past input banks 2 and 3, besides turning east in the band between the keep-out's top and
@@ -883,6 +891,10 @@ and mutants, and ``make bench-read`` and ``make bench-read-four-state`` run it i
      - the same through BIST sessions, the shortest of three edges among them
    * - ``test=reset_flight``, ``test=bist_flight``
      - a two-tone packet cut by a reset or a BIST entry at six offsets around its second tone's writes, then every word read back
+   * - ``test=bist_reset``
+     - a reset of the minimum length inside a BIST session, with a data packet's first beat offered all along and a request at every edge from ``b + 4``; no beat is taken until the session ends, the writes from edge ``a + 2`` to ``b + 3`` are dropped and every later request is served
+   * - ``test=bist_reset_change``
+     - ``bist_en`` first sampled high at edge ``b + 3`` (requests from ``e + 3`` served, none of ``e`` to ``e + 2``), then ``bist_en`` first sampled low during a reset (the packet after it runs as after a reset)
 
 The idle bench ``tests/idle/minv_idle_tb.sv`` is the project's own too, and judges the gates of section
 Loads in flight at the ports: every tone's status strobe and first read cycle, and both output words read
