@@ -19,9 +19,4 @@ source [file join [file dirname [info script]] boundary.sdc]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 
-# The layout's repairs keep every slew under 1.5 ns, 60% of the library's 2.5 ns. Near the library's limit
-# the timing repair left two minimum-size inverters on a 1.3 mm path of the BIST read-back (2.07 ns of
-# slew at the slow corner), which their next size closed by 2 ns.
-set_max_transition 1.5 [current_design]
-
 source [file join [file dirname [info script]] drivers.sdc]

@@ -4,6 +4,7 @@ source $flow_dir/parasitics.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/clock_tree.tcl
 set ::clock_tree_built 1
+set repair_slew_max ""
 load_stage 8_detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set base [expr {[info exists ::env(FLOW_ECO_BASE)] ? $::env(FLOW_ECO_BASE) : "9_eco"}]
 set changes_file $::env(FLOW_ECO_CHANGES)
 set out_dir $::env(FLOW_ECO_OUT)
+set repair_slew_max ""
 load_stage $base
 
 # names as the netlist and the chain list spell them, or with the database's escapes

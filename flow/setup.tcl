@@ -38,6 +38,9 @@ proc read_constraints {} {
     error "constraints: warnings while reading $::env(FLOW_SDC)"
   }
   source $::platform_dir/setRC.tcl
+  if {$::repair_slew_max ne ""} {
+    set_max_transition $::repair_slew_max [current_design]
+  }
 }
 
 proc load_netlist {} {
