@@ -62,7 +62,8 @@ constant in the functional mode.
 ``make model-boundary`` reads each model as a chip's timer does, in a top that holds only the block with a 5%
 cell derate, and holds every check of every port to the routed block less the uncertainty within 0.010 ns. On
 release 5.0's models (run 60) every input reads the routed figure less the uncertainty within 0.1 ps and every
-output within 5.2 ps at every corner (1,990 checks a corner). On revision 4's models (run 39) every input
+output within 5.2 ps at every corner (1,990 checks a corner). Revision 7.1's models add ``bist_en``'s four
+arcs and hold all 1,994 checks a corner within 0.010 ns (run 94). On revision 4's models (run 39) every input
 reads the routed figure less the uncertainty within 0.1 ps and every output within 5.3 ps at every corner;
 release 3.0's read within 0.1 and 6.1 ps (``runs/15-timing-models.rst``). Without the derate, late arcs read
 about 5% short and early arcs 5% long.
@@ -102,9 +103,9 @@ VDD and 31 of VSS), which the chip's TopMetal2 grid must strap. TopMetal2 belong
 on it. The abstract obstructs TopMetal1 over the core, pins included, and leaves TopVia2 and TopMetal2 free,
 so the chip joins the supply pins from its straps through TopVia2.
 
-Power in the sustained workload at the typical corner is 41.7 mW at 120 MHz and 45.1 mW at 130 MHz, 5.2
-and 5.6 mW of it in the SRAMs, and 8.53 and 9.24 mW idle, with the clock running and no traffic
-after a packet (release 7.0, run 83; release 6.1 measured 41.94, 45.44, 8.55 and 9.27 mW, run 77, and
+Power in the sustained workload at the typical corner is 41.9 mW at 120 MHz and 45.4 mW at 130 MHz, 5.2
+and 5.6 mW of it in the SRAMs, and 8.31 and 9.00 mW idle, with the clock running and no traffic
+after a packet (release 7.1, run 91; release 7.0 measured 41.66, 45.14, 8.53 and 9.24 mW, run 83, and
 release 5.0 40.8, 44.2, 7.8 and 8.4 mW). The spare modules draw 0.20 and 0.22 mW of it, mostly the clock
 pins of their shut gates. The idle figure sets the block's
 average power in service, since it inverts one channel estimate a packet and waits for the rest. The
@@ -122,8 +123,8 @@ BIST, and holds its read register otherwise, so an equalizer that reads each wor
 address costs about two reads an interval. One that gives a new address in every cycle makes every bank
 read in every cycle, and the block then draws 61.1 mW at 120 MHz.
 
-The sign-off figure of 0.095% (1.13 mV at 120 MHz; 0.102% and 1.23 mV at 130 MHz; release 7.0, run 83;
-release 6.1 read 0.084% and 0.092%) feeds each rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
+The sign-off figure of 0.090% (1.08 mV at 120 MHz; 0.097% and 1.17 mV at 130 MHz; release 7.1, run 91;
+release 7.0 read 0.095% and 0.102%) feeds each rail over its TopMetal1 pin shapes, as the sign-off's analysis feeds a block, and so stands for a chip grid
 that straps every pin densely. A coarser chip grid feeds each pin only where a strap crosses it. ``make
 ir-feed`` runs the sign-off's drop analysis at 120 MHz with horizontal TopMetal2 straps at three pitches,
 and with the pins fed at their north and south ends alone, on the layout of run 54 (release 5.0, whose
@@ -213,7 +214,7 @@ the GDS, netlist, abstract, parasitics and timing models; the chip picks a grade
 grade's constraints (``minv_func.sdc`` and ``minv_bist.sdc``, or ``minv130_func.sdc`` and
 ``minv130_bist.sdc``; ``minv_shift.sdc`` for both). Nothing else changes with the grade. The block's
 insertion delay, from ``clk`` to the registers' clock pins midway between early and late arrival, was
-measured by ``make check-clocks`` on the layout of run 82 (release 7.0), spare flip-flops included:
+measured by ``make check-clocks`` on the layout of run 90 (release 7.1), spare flip-flops included:
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -223,19 +224,19 @@ measured by ``make check-clocks`` on the layout of run 82 (release 7.0), spare f
      - spread
      - SRAM clock pins, min / max
    * - slow (1.08 V, 125 C)
-     - 1.639 / 1.733 / 1.831
-     - 0.192
-     - 0.815 / 1.031
+     - 1.819 / 1.955 / 2.091
+     - 0.272
+     - 1.103 / 1.295
    * - typical (1.2 V, 25 C)
-     - 1.029 / 1.087 / 1.151
-     - 0.122
-     - 0.508 / 0.648
+     - 1.134 / 1.221 / 1.299
+     - 0.165
+     - 0.681 / 0.850
    * - fast (1.32 V, -40 C)
-     - 0.665 / 0.713 / 0.766
-     - 0.101
-     - 0.334 / 0.459
+     - 0.747 / 0.801 / 0.843
+     - 0.097
+     - 0.426 / 0.586
 
-The SRAMs' clock pins are clocked early on purpose, 0.701 to 0.917 ns before the registers' mean at the
+The SRAMs' clock pins are clocked early on purpose, 0.659 to 0.852 ns before the registers' mean at the
 slow corner. The chip balances its tree to the registers' mean. Port budgets are external delays against the mean clock arrival at the port
 registers, the same in nanoseconds at both grades, since the delays outside the block do not shrink with
 its clock; inside the block each budget leaves 0.641 ns less at 130 MHz:
@@ -268,9 +269,9 @@ must not switch ``scan_en`` while ``clk`` runs at the core period of either grad
 Test
 ----
 
-Scan is full, on eight chains of 862 or 863 flops (6,898, of which 202 are spare flip-flops), shifted at
-25 MHz with ``scan_en`` and ``test_mode`` high. A pattern takes 863 shift cycles and one capture cycle,
-34.56 us at 40 ns, so the tester time is 34.56 us a pattern plus the last unload. Every register group with a
+Scan is full, on eight chains of 861 or 862 flops (6,895, of which 198 are spare flip-flops), shifted at
+25 MHz with ``scan_en`` and ``test_mode`` high. A pattern takes 862 shift cycles and one capture cycle,
+34.52 us at 40 ns, so the tester time is 34.52 us a pattern plus the last unload. Every register group with a
 load enable sits behind an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``. Each spare flip-flop stands
 on its region's chain beside its nearest logic flop, and the chain list marks it ``spare``. Its D takes its
 own ``Q_N`` and its module's gate opens on ``test_mode``, so every capture toggles it and the scan test
@@ -298,7 +299,7 @@ reset tree and on ``scan_en``, and from revision 7 they stand on the scan chains
 ``Q_N`` and the gate's enable on ``test_mode`` (Test, above), so in ``func`` and ``bist`` the gate is shut
 and they draw no clock power. Every other spare input is tied and every other output open. The layout
 writes the spare list (instance, cell, place, module) as ``spare_cells.txt`` beside the chain and copy
-lists. Release 7.0 holds 101 modules, every one of them free.
+lists. Release 7.1 holds 99 modules, every one of them free.
 
 A change is written as a change list in ``eco/`` and made by ``make eco-metal`` on the routed base. Each
 ``use`` line names a spare and the function it takes, each ``net`` line a new net, and each ``move`` line a
@@ -313,17 +314,17 @@ base layers, placement, the clock tree and the TopMetal1 grid are kept.
 A used spare flip-flop keeps its place on its chain. Its D moves from its ``Q_N`` to the new data, its
 gate's enable from ``test_mode`` to the enable that it copies, and its new loads join its output net, which
 still feeds the next flop's scan input, so the chain list of the base stands. The exercise in
-``eco/exercise.changes`` makes a copy of the packer's singular flag that way with module m11 and puts a pair
-of m56's inverters on a register's data; ``make signoff-eco`` signs it off at both grades (run 84).
+``eco/exercise.changes`` makes a copy of the packer's singular flag that way with module m22 and puts a pair
+of m59's inverters on a register's data; ``make signoff-eco`` signs it off at both grades (run 92).
 
 A change needs the slack that its added gates and nets cost at the slow corner, about 0.25 to 0.3 ns for
 one gate within a module's 150 um reach, plus the stage's margin of 0.06 ns (setup) and 0.03 ns (fast
 hold) by which its own timing may read above the sign-off's on long nets (``runs/20-revision-6.rst``). The
-table gives the room that release 7.0 leaves in each unit (``make unit-slack`` on the sign-off folders of
-run 83). A one-gate change at 7.692 ns fits only in a unit whose worst slack exceeds about 0.4 ns, and
+table gives the room that release 7.1 leaves in each unit (``make unit-slack`` on the sign-off folders of
+run 91). A one-gate change at 7.692 ns fits only in a unit whose worst slack exceeds about 0.4 ns, and
 the 120 MHz grade has 0.641 ns more everywhere.
 
-.. list-table:: Worst setup slack by unit, slow corner, func and bist (run 83)
+.. list-table:: Worst setup slack by unit, slow corner, func and bist (run 91)
    :header-rows: 1
 
    * - unit
@@ -331,79 +332,79 @@ the 120 MHz grade has 0.641 ns more everywhere.
      - 8.333 ns (ns)
      - worst path at 7.692 ns
    * - sequencer
-     - +1.165
-     - +1.806
-     - ``scan_in[1]`` to ``u_sequencer.stage_last_tone[13]$_DFF_P_/SCD`` (func)
+     - +1.672
+     - +2.313
+     - ``u_sequencer.half_pointer$_DFF_PP0__clone1/Q`` to ``u_sequencer.slot_out_half$_DFF_P_/D`` (func)
    * - stream input
-     - +2.278
-     - +2.919
-     - ``s_axis_tvalid`` to ``u_stream_in.u_beat_gate.u_cell/GATE`` (func)
+     - +0.614
+     - +1.255
+     - ``scan_in[7]`` to ``u_stream_in.beat[0]$_DFFE_PP0P_/SCD`` (func)
    * - status
-     - +2.921
-     - +3.562
-     - ``u_sequencer.write_valid$_DFF_PP0_/Q`` to ``u_status.singular$_DFFE_PP0P_/D`` (func)
+     - +2.661
+     - +3.302
+     - ``u_sequencer.write_word$_DFF_PP0_/Q`` to ``u_status.singular$_DFFE_PP0P_/D`` (func)
    * - read port
-     - +1.681
-     - +2.322
-     - ``u_sequencer.write_valid$_DFF_PP0_/Q`` to ``u_read_port.count[2]$_DFF_PP0_/D`` (func)
+     - +0.820
+     - +1.461
+     - ``u_reset_sync.func_stage$_DFF_P_/Q`` to ``u_read_port.g_data[0].u_gate.u_cell/GATE`` (func)
    * - reset synchronizer
-     - +4.355
-     - +4.996
+     - +4.388
+     - +5.029
      - ``rst_n`` to ``u_reset_sync.sync_stage1$_DFF_P_/D`` (func)
    * - BIST bus
-     - +0.160
-     - +0.801
-     - ``u_input_banks.g_bank[3].brr_q[1]$_DFF_P_/Q`` to ``u_bist.bist_dout[1]$_DFF_PP0_/D`` (func)
+     - +0.652
+     - +1.293
+     - ``u_bist.en_q$_DFF_P_/Q`` to ``u_bist.in_men[0]$_DFF_PP0_/D`` (func)
    * - input banks
-     - +0.638
-     - +1.279
-     - ``u_bist.in_men[2]$_DFF_PP0_/Q`` to ``u_input_banks.u_in_bank2.u_macro/A_BIST_MEN`` (func)
+     - +0.982
+     - +1.623
+     - ``u_input_banks.u_in_bank0.u_macro/A_DOUT[33]`` to ``u_input_banks.g_bank[0].brr_q[33]$_DFF_P_/D`` (func)
    * - output banks
-     - +0.587
-     - +1.228
-     - ``u_output_banks.u_out_bank3.u_macro/A_DOUT[9]`` to ``u_output_banks.g_bank[3].a_dout_q[9]$_DFF_P_/D`` (func)
+     - +0.201
+     - +0.842
+     - ``u_output_banks.u_out_bank0.u_macro/B_DOUT[0]`` to ``u_output_banks.g_bank[0].b_dout_q[0]$_DFF_P_/D`` (func)
    * - packer
-     - +0.440
-     - +1.081
-     - ``u_datapath.u_packer.exp_pn_held[1]$_DFF_P_/Q`` to ``u_datapath.u_packer.u_renorm.g_member[11].mant_q[2]$_DFF_P_/D`` (func)
+     - +0.244
+     - +0.885
+     - ``u_datapath.u_packer.exp_pn_held[0]$_DFF_P_/Q`` to ``u_datapath.u_packer.u_renorm.g_member[5].mant_q[13]$_DFF_P_/D`` (func)
    * - group renormalizers
-     - +0.324
-     - +0.965
-     - ``u_datapath.u_mul_tree.g_group[1].g_k2.e1_held[0]$_DFF_P_/Q`` to ``u_datapath.u_mul_tree.g_group[1].u_renorm.g_member[3].mant_q[11]$_DFF_P_/D`` (func)
+     - +0.383
+     - +1.024
+     - ``u_datapath.u_mul_tree.g_group[0].u_renorm.exp_early[1]$_DFF_P_/Q`` to ``u_datapath.u_mul_tree.g_group[0].u_renorm.g_member[6].mant_q[7]$_DFF_P_/D`` (func)
    * - lanes
-     - +0.264
-     - +0.905
-     - ``u_datapath.u_mul_tree.g_lane[3].pair_sum[1]$_DFF_P_/Q`` to ``u_datapath.u_mul_tree.g_lane[3].length[3]$_DFF_P__clone1/D`` (func)
+     - +0.252
+     - +0.893
+     - ``u_datapath.u_mul_tree.g_lane[3].pair_sum[1]$_DFF_P_/Q`` to ``u_datapath.u_mul_tree.g_lane[3].length[5]$_DFF_P__clone1/D`` (func)
    * - input normalizer
-     - +0.446
-     - +1.087
-     - ``u_input_banks.g_bank[2].brr_q[0]$_DFF_P_/Q`` to ``u_datapath.u_operand_mux.u_input_norm.nrr[238]$_DFF_P_/D`` (func)
+     - +0.552
+     - +1.193
+     - ``u_input_banks.g_bank[2].brr_q[39]$_DFF_P_/Q`` to ``u_datapath.u_operand_mux.u_input_norm.nrr[238]$_DFF_P_/D`` (func)
    * - operand muxes
-     - +1.958
-     - +2.599
-     - ``u_sequencer.stage_valid[2]$_DFFE_PP0P__clone1/Q`` to ``u_datapath.u_operand_mux.g_lane[5].g_side[1].g_source[0].g_used.select_q$_DFF_P_/D`` (func)
+     - +2.001
+     - +2.642
+     - ``scan_in[5]`` to ``u_datapath.u_operand_mux.g_lane[3].g_side[0].g_source[12].g_used.select_q$_DFF_P_/SCD`` (func)
    * - reciprocal
-     - +0.589
-     - +1.230
+     - +0.533
+     - +1.174
      - ``u_datapath.u_recip.length_q[0]$_DFF_P_/Q`` to ``u_datapath.u_recip.epn[9]$_DFF_P_/D`` (func)
    * - store
-     - +2.029
-     - +2.670
-     - ``u_reset_sync.func_stage$_DFF_P_/Q`` to ``u_datapath.u_store.g_value[7].g_chain.u_gate.u_cell/GATE`` (func)
+     - +0.713
+     - +1.354
+     - ``u_reset_sync.func_stage$_DFF_P_/Q`` to ``u_datapath.u_store.g_exponent[0].g_chain.u_gate.u_cell/GATE`` (func)
    * - datapath control
-     - +5.562
-     - +6.203
-     - ``u_datapath.phase_hot[20]$_DFF_P_/Q`` to ``u_datapath.phase_hot[3]$_DFF_P_/SCD`` (func)
+     - +5.598
+     - +6.239
+     - ``u_sequencer.phase[4]$_DFF_PP0_/Q`` to ``u_datapath.phase_hot[8]$_DFF_P_/D`` (func)
    * - gating checks on unnamed cells
-     - +4.507
-     - +5.148
-     - ``rst_n`` to ``_32815_/A1`` (func)
+     - +4.872
+     - +5.513
+     - ``rst_n`` to ``_32789_/A1`` (func)
 
-The base of later changes is release 7.0's routed database, which ``make`` rebuilds byte for byte from
-commit fd00179 (run 85): ``9_eco.odb`` of sha256
-8029f5bb4ad2723f7b528c58f92b795a40599f8622365d393f6a905dd63cb662 and ``final.def`` of
-ddc1e623684683143172bff62c1e918da386b1d088b49523ba32bc71346c8e2c (runs 82 and 85, ``runs/22-revision-7.rst``). A
-change list names that base's nets, so a later change checks the digest before its list is written.
+The base of later changes is release 7.1's routed database of run 90: ``9_eco.odb`` of sha256
+37b0e39aa61f06f47d4f9419123fcf75c16ad9b947a1e3d6716935f274e92814 and ``final.def`` of
+ef0ec03e5246ea2f1ad5074288fc906e7e3cb07587b80d5e9ac35fbc1aa94e9d (``runs/23-revision-7.1.rst``). A change
+list names that base's nets, so a later change checks the digest before its list is written. Release 7.0's
+base (``9_eco.odb`` 8029f5bb, commit fd00179) carries release 7.0's exercise, ``eco/release-7.0``.
 Revision 6.1 was made this way on release 6.0's base (``runs/21-revision-6.1.rst``), and revision 7 took
 its rule into the sources.
 

@@ -684,7 +684,7 @@ once to a cover of the flops' places after the timing-driven placement, and adds
 step for copies out of reach. A flop that the cover leaves with no module place in reach takes the nearest
 free place, and the cover is planned again around it. No module stands in the keep-out, a macro halo, the
 gap between the macro rows' backs or the corridor beside the output pair. Run 70 held 98 modules (2,254
-cells, 35,740 um2, 1.0% of the core area) and run 82 holds 101 (2,323 cells), and ``make check-spares``
+cells, 35,740 um2, 1.0% of the core area), run 82 held 101 (2,323 cells) and run 90 holds 99 (2,277 cells), and ``make check-spares``
 holds the layout to the reach, the module contents, the tie fanout, the places, and each spare
 flip-flop's data, gate enable, scan enable and chain.
 
@@ -738,6 +738,13 @@ the copy step, 50,159 after the clock tree and 51,949 after the ECO (run 82): 35
 204 clock gates among them), 8,273 repair buffers (1,084 of them the ``scan_en`` and ``test_mode`` trees and
 276 at the ports), 1,868 the clock tree, 1,500 hold cells, 1,515 tie cells, 421 flop copies, their
 inverters and gate copies, 50 antenna diodes and 2,323 spare cells (``runs/22-revision-7.rst``).
+
+Revision 7.1 synthesizes to 38,536 cells. It has 48,807 cells after the copy step, 50,741 after the clock
+tree and 52,558 after the ECO (run 90): 36,175 logic (6,497 flops and 204 clock gates among them), 8,807
+repair buffers (1,083 of them the planned ``scan_en`` and ``test_mode`` trees and 251 at the ports), 1,778
+the clock tree, 1,528 hold cells, 1,521 tie cells, 418 flop copies, their inverters and gate copies, 54
+antenna diodes and 2,277 spare cells. The repairs up to the global route keep slews under 1.5 ns, which
+adds most of the 534 repair buffers over revision 7 (``runs/23-revision-7.1.rst``).
 
 Power
 -----

@@ -965,3 +965,58 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 887,623
      - ``22-revision-7.rst``
+   * - 87
+     - 6
+     - placement stopped at the spare cover: the timing-driven placement put 29 of the read port's ``eq_rdata`` flops 90 to 125 um down the corridor, beyond every module place
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not kept
+     - ``23-revision-7.1.rst``
+   * - 88
+     - 6
+     - routed, with the corridor beyond a module's reach blocked for placement (90 modules); worst path the BIST read-back through two ``inv_1`` repeaters
+     - not kept
+     - +0.062 at 7.692 ns, +0.70 at 8.333 ns
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - not kept
+     - ``23-revision-7.1.rst``
+   * - 89
+     - 6
+     - routed, slews bounded at 1.5 ns in the merged constraints; sign-off ``electrical`` failed on two scan enable tree buffers (2.608 ns) behind an ECO buffer whose net took a 3,066 um detour
+     - not kept
+     - +0.168 at 7.692 ns, +0.81 at 8.333 ns
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - not kept
+     - ``23-revision-7.1.rst``
+   * - 90
+     - 6
+     - routed, the release layout: the slew bound on the repairs up to the global route only (eight threads, 3 min 28 s)
+     - 52,558 after the ECO
+     - +0.178 at 7.692 ns, +0.82 at 8.333 ns
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 891,881
+     - ``23-revision-7.1.rst``
+   * - 91
+     - 6
+     - run 90's layout judged whole by the four configurations with ``--record``
+     - as run 90
+     - +0.201 at 7.692 ns, +0.842 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.126 (sign-off)
+     - 0
+     - 0
+     - 891,881 (sign-off)
+     - ``23-revision-7.1.rst``

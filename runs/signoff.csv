@@ -5,21 +5,21 @@ minv,bench_packet_cycles,2508
 minv,bench_power_from_ns,112
 minv,bench_power_to_ns,86334
 minv,bench_tone_cycles,22
-minv,cell_area_um2,887623
+minv,cell_area_um2,891881
 minv,core_area_um2,3.57193e+06
 minv,die_area_um2,3.65606e+06
-minv,excepted_endpoints,1788
-minv,exceptions,10
-minv,hold_slack_ns,0.124456
+minv,excepted_endpoints,1754
+minv,exceptions,8
+minv,hold_slack_ns,0.126284
 minv,max_delays_ns,48.333
 minv,packet_gap_cycles,0
 minv,period_ns,8.333
-minv,power_mw,41.661
-minv,setup_slack_ns,0.801278
-minv,synth_cells,38535
-minv,timed_endpoints,55514
+minv,power_mw,41.911
+minv,setup_slack_ns,0.841976
+minv,synth_cells,38528
+minv,timed_endpoints,55436
 minv,tone_slots,126
-minv,wire_length_um,4.99045e+06
+minv,wire_length_um,5.13283e+06
 minv-idle,bench_every_cycles,5016
 minv-idle,bench_every_from_ns,23778
 minv-idle,bench_every_to_ns,65577
@@ -29,21 +29,21 @@ minv-idle,bench_idle_to_ns,26636
 minv-idle,bench_multipliers,6
 minv-idle,bench_packet_cycles,2508
 minv-idle,bench_tone_cycles,22
-minv-idle,cell_area_um2,887623
+minv-idle,cell_area_um2,891881
 minv-idle,core_area_um2,3.57193e+06
 minv-idle,die_area_um2,3.65606e+06
-minv-idle,excepted_endpoints,1788
-minv-idle,exceptions,10
-minv-idle,hold_slack_ns,0.124456
+minv-idle,excepted_endpoints,1754
+minv-idle,exceptions,8
+minv-idle,hold_slack_ns,0.126284
 minv-idle,max_delays_ns,48.333
 minv-idle,packet_gap_cycles,0
 minv-idle,period_ns,8.333
-minv-idle,power_mw,8.53397
-minv-idle,setup_slack_ns,0.801278
-minv-idle,synth_cells,38535
-minv-idle,timed_endpoints,55514
+minv-idle,power_mw,8.31237
+minv-idle,setup_slack_ns,0.841976
+minv-idle,synth_cells,38528
+minv-idle,timed_endpoints,55436
 minv-idle,tone_slots,126
-minv-idle,wire_length_um,4.99045e+06
+minv-idle,wire_length_um,5.13283e+06
 minv-rev61-idle,bench_every_cycles,5016
 minv-rev61-idle,bench_every_from_ns,23778
 minv-rev61-idle,bench_every_to_ns,65577
@@ -74,21 +74,21 @@ minv130,bench_packet_cycles,2508
 minv130,bench_power_from_ns,104
 minv130,bench_power_to_ns,79693
 minv130,bench_tone_cycles,22
-minv130,cell_area_um2,887623
+minv130,cell_area_um2,891881
 minv130,core_area_um2,3.57193e+06
 minv130,die_area_um2,3.65606e+06
-minv130,excepted_endpoints,1788
-minv130,exceptions,10
-minv130,hold_slack_ns,0.124456
+minv130,excepted_endpoints,1754
+minv130,exceptions,8
+minv130,hold_slack_ns,0.126284
 minv130,max_delays_ns,47.692
 minv130,packet_gap_cycles,0
 minv130,period_ns,7.692
-minv130,power_mw,45.137
-minv130,setup_slack_ns,0.160278
-minv130,synth_cells,38535
-minv130,timed_endpoints,55514
+minv130,power_mw,45.4078
+minv130,setup_slack_ns,0.200976
+minv130,synth_cells,38528
+minv130,timed_endpoints,55436
 minv130,tone_slots,126
-minv130,wire_length_um,4.99045e+06
+minv130,wire_length_um,5.13283e+06
 minv130-idle,bench_every_cycles,5016
 minv130-idle,bench_every_from_ns,21949
 minv130-idle,bench_every_to_ns,60532
@@ -98,21 +98,21 @@ minv130-idle,bench_idle_to_ns,24587
 minv130-idle,bench_multipliers,6
 minv130-idle,bench_packet_cycles,2508
 minv130-idle,bench_tone_cycles,22
-minv130-idle,cell_area_um2,887623
+minv130-idle,cell_area_um2,891881
 minv130-idle,core_area_um2,3.57193e+06
 minv130-idle,die_area_um2,3.65606e+06
-minv130-idle,excepted_endpoints,1788
-minv130-idle,exceptions,10
-minv130-idle,hold_slack_ns,0.124456
+minv130-idle,excepted_endpoints,1754
+minv130-idle,exceptions,8
+minv130-idle,hold_slack_ns,0.126284
 minv130-idle,max_delays_ns,47.692
 minv130-idle,packet_gap_cycles,0
 minv130-idle,period_ns,7.692
-minv130-idle,power_mw,9.24397
-minv130-idle,setup_slack_ns,0.160278
-minv130-idle,synth_cells,38535
-minv130-idle,timed_endpoints,55514
+minv130-idle,power_mw,9.00389
+minv130-idle,setup_slack_ns,0.200976
+minv130-idle,synth_cells,38528
+minv130-idle,timed_endpoints,55436
 minv130-idle,tone_slots,126
-minv130-idle,wire_length_um,4.99045e+06
+minv130-idle,wire_length_um,5.13283e+06
 minv130-rev61-idle,bench_every_cycles,5016
 minv130-rev61-idle,bench_every_from_ns,21949
 minv130-rev61-idle,bench_every_to_ns,60532
@@ -143,21 +143,21 @@ minv130_eco,bench_packet_cycles,2508
 minv130_eco,bench_power_from_ns,104
 minv130_eco,bench_power_to_ns,79693
 minv130_eco,bench_tone_cycles,22
-minv130_eco,cell_area_um2,887623
+minv130_eco,cell_area_um2,891881
 minv130_eco,core_area_um2,3.57193e+06
 minv130_eco,die_area_um2,3.65606e+06
-minv130_eco,excepted_endpoints,1790
-minv130_eco,exceptions,10
-minv130_eco,hold_slack_ns,0.124456
+minv130_eco,excepted_endpoints,1756
+minv130_eco,exceptions,8
+minv130_eco,hold_slack_ns,0.126284
 minv130_eco,max_delays_ns,47.692
 minv130_eco,packet_gap_cycles,0
 minv130_eco,period_ns,7.692
-minv130_eco,power_mw,45.1416
-minv130_eco,setup_slack_ns,0.159158
-minv130_eco,synth_cells,38535
-minv130_eco,timed_endpoints,55533
+minv130_eco,power_mw,45.4098
+minv130_eco,setup_slack_ns,0.205956
+minv130_eco,synth_cells,38528
+minv130_eco,timed_endpoints,55453
 minv130_eco,tone_slots,126
-minv130_eco,wire_length_um,4.98993e+06
+minv130_eco,wire_length_um,5.13201e+06
 minv130_rev61,bench_cycles,10372
 minv130_rev61,bench_multipliers,6
 minv130_rev61,bench_packet_cycles,2508
@@ -185,21 +185,21 @@ minv_eco,bench_packet_cycles,2508
 minv_eco,bench_power_from_ns,112
 minv_eco,bench_power_to_ns,86334
 minv_eco,bench_tone_cycles,22
-minv_eco,cell_area_um2,887623
+minv_eco,cell_area_um2,891881
 minv_eco,core_area_um2,3.57193e+06
 minv_eco,die_area_um2,3.65606e+06
-minv_eco,excepted_endpoints,1790
-minv_eco,exceptions,10
-minv_eco,hold_slack_ns,0.124456
+minv_eco,excepted_endpoints,1756
+minv_eco,exceptions,8
+minv_eco,hold_slack_ns,0.126284
 minv_eco,max_delays_ns,48.333
 minv_eco,packet_gap_cycles,0
 minv_eco,period_ns,8.333
-minv_eco,power_mw,41.6653
-minv_eco,setup_slack_ns,0.800158
-minv_eco,synth_cells,38535
-minv_eco,timed_endpoints,55533
+minv_eco,power_mw,41.9128
+minv_eco,setup_slack_ns,0.846956
+minv_eco,synth_cells,38528
+minv_eco,timed_endpoints,55453
 minv_eco,tone_slots,126
-minv_eco,wire_length_um,4.98993e+06
+minv_eco,wire_length_um,5.13201e+06
 minv_rev61,bench_cycles,10372
 minv_rev61,bench_multipliers,6
 minv_rev61,bench_packet_cycles,2508

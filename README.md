@@ -7,22 +7,115 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 7, the all-layer revision after release 6.1. Release 6.1 changed one rule of the packer
-by metal only: a tone whose exponent plus the packet's bias lies outside -128 to 127 is written as a
-singular tone (zero mantissas, zero exponent field, singular flag set, `status_singular` with its
-`status_tone_done`). Revision 7 takes that rule into the RTL, the model and the bench, so that sources,
-netlist and layout agree again, and its function is release 6.1's bit for bit. It also fixes what a
-metal-only change could not: every spare flip-flop now stands on a scan chain and toggles in capture, no
-repair after the copy step adds a load to a copied flop, and the 130 MHz grade's worst path, which ran
-from the sequencer's half pointer over the die, is cut in the RTL by registers a slot ahead. Ports,
-schedule, latency, interval, outline, keep-out, pins, macros, grid and clock structure are release 6.1's,
-and both speed grades stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`) on one layout.
+This is revision 7.1, the all-layer revision after release 7.0. It mends two faults of release 7.0. A reset
+with `bist_en` held high released the functional logic for two cycles, so `s_axis_tready` rose and a beat
+was taken and lost, and the BIST switch saw a new entry and dropped the first three requests after the
+reset: the `bist_en` register and the switch registers now follow `bist_en` through a reset, so a reset
+neither ends a BIST session nor counts as a change of `bist_en`. And `bist_en`'s path from its port was
+timed in no sign-off mode, since `func` and `bist` held it by case analysis: both modes now time it with
+the north budget, and the timing models carry its setup and hold arcs. The interface and the integration
+notes state what a reset does to a BIST session and from which edge requests are taken. Function,
+ports, schedule, latency, interval, outline, keep-out, pins, macros, grid and clock structure are release
+7.0's, and both speed grades stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`) on one layout.
 
-![routed layout of revision 7](doc/images/minv_rev7_routed.png)
+![routed layout of revision 7.1](doc/images/minv_rev71_routed.png)
 
-*The routed layout of revision 7 (run 82), drawn from the GDS by `make routed-picture`, with the 101
+*The routed layout of revision 7.1 (run 90), drawn from the GDS by `make routed-picture`, with the 99
 spare modules outlined. The input banks (IB) face the datapath channel in the north, the output banks (OB)
-face channel S west of the keep-out.*
+face channel S west of the keep-out, and the corridor between OB1 and OB3 and the keep-out holds cells only
+near channel S and near its top.*
+
+The figures below are the sign-off's on run 90's layout (run 91), whose build `make signoff` repeats
+from a clean checkout. Only a run of the sign-off command (`signoff`, installed on the machine) that ends
+in SIGNOFF PASS is signed off. Release 7.0 (commit fd00179) and the releases before it stay buildable from
+their commits (Rebuilding earlier releases) and are described below. CI (`.ci/run`) runs on main in about
+15 minutes (run on fresh clones with an empty HOME).
+
+## Revision 7.1: targets by grade and measured results
+
+Figures are the sign-off's on run 90's layout (whole runs of both grades on both workloads, run 91);
+release 7.0's figure follows where it moved. Checks of the layout alone hold for both grades.
+
+| target | specification | 120 MHz (`minv`) | 130 MHz (`minv130`) | run |
+|---|---|---|---|---|
+| function, bit for bit against the model | release 7.0's; every bench run | every run passes (14 at each grade) | the same | 91 |
+| reset during BIST | functional logic held through a reset while `bist_en` is high, requests taken from edge b + 4 | read-port bench `test=bist_reset` and `test=bist_reset_change` pass (both fail on release 7.0's RTL) | the same | 91, `make bench-read` |
+| core clock in `func` and `bist`, slow corner, 5% OCV, 0.25 ns | 8.333 / 7.692 ns; at 7.692 ns at least +0.10 ns for the worst path | setup +0.842 ns (release 7.0: +0.801) | setup **+0.201 ns** (release 7.0: +0.160), output bank 0's read to its port B register | 91 |
+| hold, slow and fast, 0.05 ns | no negative slack | +0.126 ns (fast, a scan hop in input bank 1's port A registers) | +0.126 ns | 91 |
+| scan test (`shift`) | 40 ns, `scan_en` timed with no exception | met, setup +30.125 ns | the same | 91 |
+| port budgets | west 3.3 ns, east 3.8 / 4.2 ns, north 4.2 ns, `bist_en` included | met; `bist_en` setup +2.744 ns, hold +0.200 ns | met; `bist_en` setup +2.103 ns, hold +0.200 ns | 91 |
+| power, sustained workload, typical corner | at most 42.5 / 46 mW | 41.91 mW (41.66) | 45.41 mW (45.14) | 91 |
+| power, idle (clock running, no traffic) | at most 10 mW at both clocks | 8.31 mW (8.53) | 9.00 mW (9.24) | 91 |
+| static IR drop | 3% per rail | 0.090% (1.08 mV) | 0.097% (1.17 mV) | 91 |
+| registers' clock arrivals, slow corner, spare flip-flops counted | within 0.30 ns | 0.272 ns (release 7.0: 0.192) | the same | `make check-clocks` |
+| SRAM clock offset (plan) | 0.6 to 1.0 ns early | 0.659 to 0.852 ns (release 7.0: 0.701 to 0.917) | the same | `make check-clocks` |
+| stages, a lane's two stages | at least 4.17 ns; at most 13.6 ns | every stage at least 4.17 ns at both grades; lane pairs 12.50 to 12.71 ns (release 7.0: 12.36 to 12.83) | the same | `make check-stages` |
+| fanout after cloning | at most 24 loads per datapath flop, read after cloning and routed | 24 on both netlists | the same | `make check-fanout` |
+| scan chains | eight, within one flop, every spare flip-flop on one and toggled in capture | 862 (seven) and 861 (198 spares); 34.52 us a pattern at 25 MHz | the same | `make check-scan`, `make check-spares` |
+| latency, interval, packet | 73 cycles, 22, 2,508 with no gap | 73, 22, 2,508 | 73, 22, 2,508 | bench `test=workload` |
+| placed cells | at most 66,000 (locked limits); release 7.0 placed 51,949 | 52,558 after the ECO, 1.2% over release 7.0 (`runs/23-revision-7.1.rst`, Layout) | the same | 90 |
+| DRC, LVS, antenna | no marker | DRC 0 with the main rules, LVS passed, antenna passed; 0 markers with the extra rules too (862 rules, `signoff/minv_drc_extra.toml`); 0 markers in 31 strict antenna rules (`make antenna-strict`) | the same | 91 |
+| coverage | 100% / 98.8% or better | 100% of lines, 98.8% of branches | the same | 91 |
+| mutants | no fewer than 27 of 30 and 18 of 20 | **27 of 30 and 17 of 20, missed**, as in release 7.0 | the same | 91 |
+| faults | release 6.0's and the clamp | 14 of 14 | 2 of 2 | 91 |
+| metal-only exercise | `[frozen]` 9 of 9 at both grades, a used spare flip-flop on its chain | frozen 9 of 9, 13 nets rerouted, no cell added, moved or resized; the used spare flip-flop keeps its chain; SIGNOFF PASS (`minv_eco`, 31 passed) | the same (`minv130_eco`, 31 passed) | 92 |
+
+## What is closed in revision 7.1
+
+`runs/23-revision-7.1.rst` has the work. The `bist_en` register and the BIST switch registers have no
+reset and take `bist_en` at every edge, so the functional logic stays held through a reset while `bist_en`
+is high, and the first request after a reset is the one sampled at edge b + 4; the read-port bench's
+`test=bist_reset` and `test=bist_reset_change` fail on release 7.0's RTL and pass, at both periods, in both
+simulators and as the sign-off's extra bench. `func` and `bist` leave `bist_en` free and time its path with
+the north budget at both grades, the timing models carry its arcs (`make model-boundary`: 1,994 checks a
+corner), and the merged constraints' comment on `test_mode` says that no mode times its paths. The
+interface gives a reset's effect on a BIST session, the edges from which `bist_en` and requests are taken,
+and eleven corrections and additions at the ports (cycle numbering, zero and waiting beats, status
+latencies, the list overflow, the input banks' bit order, BIST enables and masked writes). On the layout,
+the corridor beyond a spare module's reach is blocked for placement, since the new placement put 29 read
+port flops there, and the repairs up to the global route keep slews under 1.5 ns, which cured a BIST
+read-back path left with minimum inverters.
+
+## What is open in revision 7.1
+
+- Mutants: 27 of 30 and 17 of 20 at both grades against the plan's 27 and 18, as in release 7.0; the
+  survivors and their reasons are in `doc/design_review.rst` (Surviving mutants).
+- The placed cell count is 1.2% over release 7.0's (52,558 against 51,949), mostly repair buffers under the
+  new slew bound, and the register clock window widened from 0.192 to 0.272 ns, within its 0.30 ns.
+- At a BIST entry `s_axis_tready`'s register loads at edge e + 1 before the functional reset reaches it,
+  so the port can pulse high within cycle e + 1 (b + 4 for an entry sampled at b + 3 after a reset); no
+  edge samples it high. Found by reading the RTL, not mended.
+- The new bench runs do not check requests sampled at edges a and a + 1, nor `bist_dout` in cycles b + 4
+  to b + 7, which the interface leaves open.
+- The sign-off runs the bench without the RTL's assertions; `make bench-assertions` runs them at both
+  periods, in CI. The metal-only exercise's whole sign-off (`make signoff-eco`) runs outside CI, which
+  runs the stage's five refusals.
+- As in release 7.0: the BIST bus's buffers, the idle bench's `test=wake` runs outside the sign-off's extra
+  bench, DR-29, the size (52,558 placed cells against the requirements' about 33,000; the locked limits plan
+  66,000), and the density rules unmet on the block alone, which carries no fill.
+
+## Rebuilding earlier releases
+
+The sign-off's `lock` check compares the project with the lock of the current revision, which holds
+the bench of releases 7.0 and 7.1 (release 6.1's patched bench) and the limits. Release 7.0 is rebuilt by
+`git checkout fd00179` and `make signoff` in a clone, with the same lock. A release before 7.0 carries another
+bench, so it is rebuilt from its commit in a clone with history, checked out where no later lock stands
+beside it; its sign-off then reads `lock` as not applicable, as release 6.0's base does in the worktree that
+release 6.1's `make signoff` makes. For release 6.1 that is `git checkout b5941f0` and `make signoff`,
+which builds release 6.0's base from commit 25ae91f in a worktree, checks its digests, signs it off and
+then makes and signs off the change (about two hours). For release 6.0 it is `git checkout 25ae91f` and
+`make signoff`; the releases before it are rebuilt the same way from their commits below.
+
+## Release 7.0
+
+Revision 7 was the all-layer revision after release 6.1. It took release 6.1's rule (a tone whose exponent
+plus the packet's bias lies outside -128 to 127 is written as singular) into the RTL, the model and the
+bench, so that sources, netlist and layout agreed again, with release 6.1's function bit for bit. It also
+fixed what a metal-only change could not: every spare flip-flop stands on a scan chain and toggles in
+capture, no repair after the copy step adds a load to a copied flop, and the 130 MHz grade's worst path,
+from the sequencer's half pointer over the die, is cut in the RTL by registers a slot ahead. Its routed
+layout is `doc/images/minv_rev7_routed.png` (run 82, 101 spare modules outlined). The make targets that
+this section names are those of commit fd00179.
 
 **Release 7.0 is commit fd00179.** From a clean checkout of that commit with an empty build folder, `make
 signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on the machine) gave
@@ -31,11 +124,11 @@ with the project's own checks passing and every bad case failing as it must, in 
 --release` on the same build gave SIGNOFF PASS for `minv130` and `minv`, and `make views` wrote the views
 (runs 85 and 86, `runs/22-revision-7.rst`). Only a run of that command that ends in SIGNOFF PASS is signed
 off. Its routed database (`9_eco.odb`, sha256 8029f5bb...) and DEF are byte for byte run 82's, whose
-figures are below, and it is the base of later metal-only changes. Release 6.1 (commit b5941f0) and the
-releases before it stay buildable from their commits (Rebuilding earlier releases) and are described
-below. CI (`.ci/run`) passes on main in about 15 minutes (20 steps, run on fresh clones with an empty HOME).
+figures are below, and it is the base of metal-only changes to release 7.0: its exercise is
+`eco/release-7.0/exercise.changes`, which runs at commit fd00179 (as `eco/exercise.changes` there) with
+`make eco-metal` and `make signoff-eco`.
 
-## Revision 7: targets by grade and measured results
+### Targets by grade and measured results (release 7.0)
 
 Figures are the sign-off's on run 82's layout (whole runs of both grades on both workloads, run
 83); release 6.1's figure follows where it moved. Checks of the layout alone hold for both grades.
@@ -63,7 +156,7 @@ Figures are the sign-off's on run 82's layout (whole runs of both grades on both
 | faults | release 6.0's and the clamp | 14 of 14 | 2 of 2 | 83 |
 | metal-only exercise | `[frozen]` 9 of 9 at both grades, a used spare flip-flop on its chain | frozen 9 of 9, 13 nets rerouted, no cell added, moved or resized; the used spare flip-flop keeps its chain; SIGNOFF PASS (`minv_eco`, 31 passed) | the same (`minv130_eco`, 31 passed) | 84 |
 
-## What is closed in revision 7
+### What was closed in revision 7
 
 `runs/22-revision-7.rst` has the work. The packer, the model and its tests and the bench hold release
 6.1's patches as they stood, the bench equal to the locked one; the specification (Results and packing)
@@ -80,7 +173,7 @@ and the gate on `test_mode`; the spare check, the chain-order check and a fifth 
 it, and the metal-only exercise keeps its spare on its chain. The integration notes give each unit's
 worst setup slack at both grades (`make unit-slack`).
 
-## What is open in revision 7
+### What was open in revision 7
 
 - Mutants: 27 of 30 and 17 of 20 at both grades against the plan's 27 and 18. The draw moved with the
   sequencer's new lines; the sixth survivor (110) drives the reciprocal's `~rst_n` term high, the effect of
@@ -96,17 +189,6 @@ worst setup slack at both grades (`make unit-slack`).
 - As in release 6.1: the BIST bus's buffers, the idle bench's `test=wake` runs outside the sign-off's extra
   bench, DR-29, the size (51,949 placed cells against the requirements' about 33,000; the locked limits plan
   66,000), and the density rules unmet on the block alone, which carries no fill.
-
-## Rebuilding earlier releases
-
-The sign-off's `lock` check compares the project with the lock of the current revision, which holds
-release 7.0's bench (release 6.1's patched bench) and the limits. A release before 7.0 carries another
-bench, so it is rebuilt from its commit in a clone with history, checked out where no later lock stands
-beside it; its sign-off then reads `lock` as not applicable, as release 6.0's base does in the worktree that
-release 6.1's `make signoff` makes. For release 6.1 that is `git checkout b5941f0` and `make signoff`,
-which builds release 6.0's base from commit 25ae91f in a worktree, checks its digests, signs it off and
-then makes and signs off the change (about two hours). For release 6.0 it is `git checkout 25ae91f` and
-`make signoff`; the releases before it are rebuilt the same way from their commits below.
 
 ## Release 6.1
 
@@ -483,13 +565,13 @@ Release 1.0's routed layout is `doc/images/minv_routed.png` (run 11).
 
 ## Hand-off
 
-`make views` writes into `build/flow/views/` the views of release 7.0's layout: the GDS, the abstract LEF
+`make views` writes into `build/flow/views/` the views of release 7.1's layout: the GDS, the abstract LEF
 (keep-out free on every layer), the netlist, the constraints of `func` and `bist` at each grade and of
-`shift` without the port drivers, Liberty and SPEF at the slow, typical and fast corners (one corner a
-session, one set for both grades), the clone list, the scan-chain list (spare flip-flops marked) and the
+`shift` without the port drivers, Liberty (with `bist_en`'s setup and hold arcs) and SPEF at the slow,
+typical and fast corners (one corner a session, one set for both grades), the clone list, the scan-chain list (spare flip-flops marked) and the
 spare list, with `manifest.txt` naming each file, the commit and the database it came from.
 `doc/integration.rst` gives what the chip needs beyond the views, with both grades' budgets, the scan test
-time, and how a metal-only change is made against release 7.0's base, with the room that each unit leaves
+time, and how a metal-only change is made against release 7.1's base, with the room that each unit leaves
 (Metal-only changes). None of the views is committed.
 
 ## Layout of the repository
@@ -504,7 +586,7 @@ time, and how a metal-only change is made against release 7.0's base, with the r
 | `tests/` | vectors and check inputs that the project writes, the read-port bench (`tests/power`), the idle bench (`tests/idle`), the scan and four-state benches, the sequencer's proofs (`tests/formal`), and the faults that the sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`), the port drivers, and the sign-off files `minv_*.sdc` |
 | `flow/` | layout scripts, one per stage, the spare modules and the metal-only stage, and their settings |
-| `eco/` | change lists of the metal-only stage |
+| `eco/` | change lists of the metal-only stage (release 7.0's exercise in `eco/release-7.0`, not built here) |
 | `scripts/`, `mk/` | the project's own checks, the views' rules and pictures |
 | `signoff/` | sign-off configurations of both speed grades, their idle configurations, the metal-only exercise's configurations, the extra-rules DRC, density and power-modes configurations and the locked limits |
 | `runs/` | runs table, run records, `signoff.csv` |
