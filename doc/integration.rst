@@ -9,7 +9,8 @@ Views
 
 ``make views`` writes every view of the released layout into ``build/flow/views/``, with ``manifest.txt``,
 which gives each file's view, corner, mode and hash, the commit and the database that it came from. Release
-7.0's views come from commit fd00179 and ``9_eco.odb`` of sha256 8029f5bb (run 86); release 6.1's
+7.1's views come from commit b059fd3 and ``9_eco.odb`` of sha256 37b0e39a (run 94), release 7.0's from
+fd00179 and 8029f5bb (run 86); release 6.1's
 came from commit b5941f0 and the patched database ``minv.odb`` of 80bbbadb (run 79), release 6.0's from
 25ae91f and ``9_eco.odb`` of 0a909270 (run 72), release 5.0's from fc11045 and ad894b07 (run 59).
 ``make check-lef`` holds the abstract to the rules of this document.
@@ -400,7 +401,8 @@ the 120 MHz grade has 0.641 ns more everywhere.
      - +5.513
      - ``rst_n`` to ``_32789_/A1`` (func)
 
-The base of later changes is release 7.1's routed database of run 90: ``9_eco.odb`` of sha256
+The base of later changes is release 7.1's routed database, which ``make`` rebuilds byte for byte from
+commit b059fd3 (run 93): ``9_eco.odb`` of sha256
 37b0e39aa61f06f47d4f9419123fcf75c16ad9b947a1e3d6716935f274e92814 and ``final.def`` of
 ef0ec03e5246ea2f1ad5074288fc906e7e3cb07587b80d5e9ac35fbc1aa94e9d (``runs/23-revision-7.1.rst``). A change
 list names that base's nets, so a later change checks the digest before its list is written. Release 7.0's

@@ -246,7 +246,24 @@ and 45.41 and 41.91 mW. The stage's five refusals pass in ``make eco-metal-bad``
 Release 7.1
 -----------
 
-Release 7.1 is made from the commit that holds these records; runs 93 and 94 are recorded with it.
+Run 93 is ``make signoff`` in a fresh clone of commit b059fd3 (the records of runs 90 to 92 included) with
+an empty build folder and an empty HOME, 37 min 24 s with eight threads. Synthesis gave the same netlist
+as run 90's, and ``9_eco.odb`` and ``final.def`` are byte for byte run 90's (37b0e39a and ef0ec03e); the GDS
+holds the same layout under a new header. The four configurations passed whole, ``record`` included, and
+the project's own checks passed and every bad case failed as it must (32 bad cases)::
+
+    SIGNOFF PASS minv: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS minv130: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS minv-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS minv130-idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run 94 is ``signoff run --release`` on run 93's build for ``minv130`` (SIGNOFF PASS, 31 passed, 9 min 37 s)
+and ``minv`` (SIGNOFF PASS, 31 passed, 12 min 50 s, faults 14 of 14), then ``make views model-boundary
+check-lef`` on the same build: the manifest names commit b059fd3 and ``9_eco.odb`` 37b0e39a, the models
+hold 1,994 checks a corner within 0.010 ns, and the abstract passes its six checks.
+
+CI on fresh clones with an empty HOME: 20 passed, 0 failed, in 11 min 50 s on commit fb1857e, whose
+successors up to the release change only records, documents and the exercise list.
 
 Missed and unchecked
 --------------------

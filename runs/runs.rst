@@ -1020,3 +1020,25 @@ standard-cell area without the macros (975,323 um2 in every run).
      - 0
      - 891,881 (sign-off)
      - ``23-revision-7.1.rst``
+   * - 93
+     - 6
+     - commit b059fd3 from a fresh clone, ``make signoff``: every stage rebuilt (``9_eco.odb`` and ``final.def`` byte for byte run 90's), four SIGNOFF PASS, own checks and bad cases as they must be; 37 min 24 s
+     - 52,558 after the ECO
+     - +0.201 at 7.692 ns, +0.842 at 8.333 ns (sign-off)
+     - 0.00
+     - +0.126 (sign-off)
+     - 0
+     - 0
+     - 891,881
+     - ``23-revision-7.1.rst``
+   * - 94
+     - 6
+     - ``signoff run --release`` for ``minv130`` and ``minv`` on run 93's build; ``make views``, ``model-boundary``, ``check-lef``
+     - as run 93
+     - as run 93
+     - 0.00
+     - as run 93
+     - 0
+     - 0
+     - 891,881
+     - ``23-revision-7.1.rst``

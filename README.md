@@ -25,11 +25,17 @@ spare modules outlined. The input banks (IB) face the datapath channel in the no
 face channel S west of the keep-out, and the corridor between OB1 and OB3 and the keep-out holds cells only
 near channel S and near its top.*
 
-The figures below are the sign-off's on run 90's layout (run 91), whose build `make signoff` repeats
-from a clean checkout. Only a run of the sign-off command (`signoff`, installed on the machine) that ends
-in SIGNOFF PASS is signed off. Release 7.0 (commit fd00179) and the releases before it stay buildable from
-their commits (Rebuilding earlier releases) and are described below. CI (`.ci/run`) runs on main in about
-15 minutes (run on fresh clones with an empty HOME).
+**Release 7.1 is commit b059fd3.** From a clean checkout of that commit with an empty build folder and an
+empty HOME, `make signoff` rebuilt every stage to the GDS and the sign-off command (`signoff`, installed on
+the machine) gave **SIGNOFF PASS** for `minv` and `minv130` (31 passed each) and for `minv-idle` and
+`minv130-idle` (30 each), with the project's own checks passing and every bad case failing as it must, in
+37 min 24 s; `signoff run --release` on the same build gave SIGNOFF PASS for `minv130` and `minv`, and
+`make views` wrote the views (runs 93 and 94, `runs/23-revision-7.1.rst`). Only a run of that command that
+ends in SIGNOFF PASS is signed off. Its routed database (`9_eco.odb`, sha256 37b0e39a...) and DEF are byte
+for byte run 90's, whose figures are below, and it is the base of later metal-only changes. Release 7.0
+(commit fd00179) and the releases before it stay buildable from their commits (Rebuilding earlier
+releases) and are described below. CI (`.ci/run`) passes on main in about 12 minutes (20 steps, run on
+fresh clones with an empty HOME).
 
 ## Revision 7.1: targets by grade and measured results
 
