@@ -107,11 +107,10 @@ set cts_even_routed 0.20
 set cts_even_passes 8
 set cts_even_slew 0.15
 set hold_margin 0.1
-# Repairs up to the global route keep slews under 1.5 ns, 60% of the library's 2.5 ns. Near the
-# library's limit the timing repair left two minimum-size inverters on 1.3 mm of the BIST read-back
-# (2.07 ns at the slow corner), which their next size closed by 2 ns. The ECO repairs to the library's
-# limit: its new buffers are routed around a finished block, and one on the scan enable tree, added for
-# the tighter bound, took a 3 mm detour to 2.6 ns.
+# Repairs up to the global route keep slews under 1.5 ns, 60% of the library's 2.5 ns, because near the
+# library's limit the timing repair leaves minimum-size repeaters on long nets that a larger size would
+# close. The ECO repairs to the library's limit, because its new buffers are routed around a finished
+# block, where a buffer that the tighter bound adds to the scan enable tree can detour by millimetres.
 set repair_slew_max 1.5
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

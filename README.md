@@ -7,16 +7,15 @@ leaves the sixteen results in block floating point in output banks that the equa
 It is one flat level on IHP SG13G2 at 120 MHz, with four 1P 256x64 and four 2P 512x32 SRAMs and a fixed
 outline of 2,341.92 x 1,561.14 um with a PLL keep-out in the south-east corner.
 
-This is revision 7.1, the all-layer revision after release 7.0. It mends two faults of release 7.0. A reset
-with `bist_en` held high released the functional logic for two cycles, so `s_axis_tready` rose and a beat
-was taken and lost, and the BIST switch saw a new entry and dropped the first three requests after the
-reset: the `bist_en` register and the switch registers now follow `bist_en` through a reset, so a reset
-neither ends a BIST session nor counts as a change of `bist_en`. And `bist_en`'s path from its port was
-timed in no sign-off mode, since `func` and `bist` held it by case analysis: both modes now time it with
-the north budget, and the timing models carry its setup and hold arcs. The interface and the integration
-notes state what a reset does to a BIST session and from which edge requests are taken. Function,
-ports, schedule, latency, interval, outline, keep-out, pins, macros, grid and clock structure are release
-7.0's, and both speed grades stay: 120 MHz (level `minv`) and 130 MHz (level `minv130`) on one layout.
+This is revision 7.1, the all-layer revision after release 7.0. A reset during a BIST session leaves the
+functional logic held while `bist_en` is high, since the `bist_en` register and the BIST switch registers
+follow `bist_en` through a reset, and the first request after a reset is the one sampled at edge b + 4,
+where b is the first edge that samples `rst_n` high.
+`bist_en` is timed in `func` and `bist` with the north budget at both grades, and the timing models carry
+its setup and hold arcs. Function, ports, schedule, latency, interval, outline, keep-out, pins, macros,
+grid and clock structure are release 7.0's, and both speed grades stay: 120 MHz (level `minv`) and 130 MHz
+(level `minv130`) on one layout. `runs/23-revision-7.1.rst` tells what release 7.0 did and how it was
+mended.
 
 ![routed layout of revision 7.1](doc/images/minv_rev71_routed.png)
 
