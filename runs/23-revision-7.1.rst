@@ -263,7 +263,9 @@ check-lef`` on the same build: the manifest names commit b059fd3 and ``9_eco.odb
 hold 1,994 checks a corner within 0.010 ns, and the abstract passes its six checks.
 
 CI on fresh clones with an empty HOME: 20 passed, 0 failed, in 11 min 50 s on commit fb1857e, whose
-successors up to the release change only records, documents and the exercise list.
+successors up to the release change only records, documents and the exercise list, in 12 min 59 s on
+d9a834d and in 12 min 5 s on b10ab44, which changes the README and a comment of the flow's settings; the
+flow on b10ab44 gives ``9_eco.odb`` and ``final.def`` byte for byte run 90's.
 
 Missed and unchecked
 --------------------
