@@ -238,28 +238,29 @@ Flow control
 
 * in one cycle of every issue interval, at a fixed phase, because the input banks' single port is then
   reserved for a tone read whether or not a tone issues;
-* while both input halves hold packets that have not been read completely, except while beats are dropped
-  (Malformed packets), which are still taken by the alternating rule below; only the beat after the dropped
-  ``s_axis_tlast`` needs a free half;
+* in the cycle after each cycle in which both input halves hold packets and neither is free, except while
+  beats are dropped (Malformed packets), which are still taken by the alternating rule below; only the beat
+  after the dropped ``s_axis_tlast`` needs a free half;
 * while the loader writes zero beats for an early ``s_axis_tlast``;
 * during reset as given above, and in BIST mode.
 
+An input half is free from edge s, where s is the cycle in which its packet's last tone is read.
+
 Because ``s_axis_tready`` is registered, the loader sets it one cycle ahead and reckons with a transfer at
 every edge at which it is high. A beat after a packet's last beat begins a new packet, which needs a free
-half. So while the other input half holds a packet that has not been read completely, ``s_axis_tready`` is
-low in the cycle after each cycle in which it was high, once the packet's second-to-last beat has been
-taken; before that, the full half does not lower it. An input half is free again once its packet's last tone
-has been read.
+half. So ``s_axis_tready`` is low in the cycle after each cycle in which it was high and the other input half
+was not free, once the packet's second-to-last beat has been taken; before that, the other half does not
+lower it.
 
 The loader takes a beat at the edge that accepts it, unless the beat waits in the port register as below.
 When an early ``s_axis_tlast`` is sampled at edge e, the loader writes that beat in cycle e and the missing
 beats as zeros, one in each cycle from cycle ``e + 1``, except in cycles of phase ``II - 1``. If the last zero
 beat is written in cycle f, ``s_axis_tready`` is low from edge ``e + 1`` to edge f and high from edge
-``f + 1``, unless edge ``f + 1`` begins the reserved cycle, the other input half is full, or a beat was taken
-at edge ``e + 1``. Such a beat waits in the port register. The loader takes it at edge t, the first edge from
-``f + 1`` that begins a cycle not of phase ``II - 1`` and, for a data beat, finds an input half free (a
-configuration beat needs none). ``s_axis_tready`` is low from edge ``f + 1`` to edge t and can be high from
-edge ``t + 1``.
+``f + 1``, unless edge ``f + 1`` begins the reserved cycle, the other input half is not free in cycle f, or a
+beat was taken at edge ``e + 1``. Such a beat waits in the port register. The loader takes it at edge t, the
+first edge from ``f + 1`` that begins a cycle not of phase ``II - 1`` and, for a data beat, finds an input half
+free (a configuration beat needs none). ``s_axis_tready`` is low from edge ``f + 1`` to edge t and can be high
+from edge ``t + 1``.
 
 Processing
 ----------

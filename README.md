@@ -91,7 +91,7 @@ read-back path left with minimum inverters.
   so the port can pulse high within cycle e + 1 (b + 4 for an entry sampled at b + 3 after a reset); no
   edge samples it high. Found by reading the RTL, not mended.
 - The new bench runs do not check requests sampled at edges a and a + 1, nor `bist_dout` in cycles b + 4
-  to b + 7, which the interface leaves open.
+  to b + 7.
 - The sign-off runs the bench without the RTL's assertions; `make bench-assertions` runs them at both
   periods, in CI. The metal-only exercise's whole sign-off (`make signoff-eco`) runs outside CI, which
   runs the stage's five refusals.
