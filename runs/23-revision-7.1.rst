@@ -267,6 +267,9 @@ successors up to the release change only records, documents and the exercise lis
 d9a834d and in 12 min 5 s on b10ab44, which changes the README and a comment of the flow's settings; the
 flow on b10ab44 gives ``9_eco.odb`` and ``final.def`` byte for byte run 90's.
 
+Commit fcfe5e0 changes the interface's flow-control text (the edge from which an input half is free) and
+the README alone; CI on a fresh clone with an empty HOME: 20 passed, 0 failed, in 11 min 24 s.
+
 Missed and unchecked
 --------------------
 
